@@ -1,0 +1,220 @@
+======================
+Aisne-MC design review
+======================
+
+The plan was reviewed before design work, against the requirements and the
+plan alone. Rows R1 to R12 and S1 to S5 are faults shown with a failing case,
+worked by reading and arithmetic, and row S6 records a change of the response
+order. Each fix is built into the Aisne-MC specification and the Aisne-MC
+interface, and no requirement was eased. The last column names
+the bench run, model or flow report that covers the row. Runs that come later
+in the flow are marked "run planned" until they have a result.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Read and write modes deadlock. A single write to A below the high
+       watermark is never served in read mode, and a later read of A waits
+       behind it. Writes held by reads keep a drain from ending. A watermark
+       above QUEUE_DEPTH never starts a drain.
+     - serious
+     - A drain also starts when a write is queued and no read is eligible, or
+       when the oldest write reaches an age limit, and ends when no write is
+       eligible. Batch minimums apply only while their mode has eligible work.
+       Watermarks are clamped to QUEUE_DEPTH.
+     - ``modes`` (lone write then read of its address, the reverse,
+       watermarks at 0 and above the depth), Murphi pipeline model. Depths 24
+       and 48 are not run, because the bench overrides no parameter.
+   * - R2
+     - Read-buffer credits were pulses into the partition. Sent while its
+       gate was closed they were lost, and after a few idle periods no read
+       could be sent.
+     - serious
+     - Read-buffer entries are taken at acceptance on clk_fab, like
+       write-buffer entries, and the request carries its entry. The partition
+       needs no credits.
+     - ``backpressure`` (read bursts with ``fab_rsp_ready`` low across gate
+       closure, then traffic)
+   * - R3
+     - Write completions were unbounded. With ``fab_rsp_ready`` low and writes
+       arriving, entries were freed at CRC pass and completions piled up past
+       any FIFO.
+     - serious
+     - An entry returns to its free list only when its response has been
+       accepted, so at most 64 responses of each kind are pending and the
+       release FIFO never fills.
+     - ``backpressure`` (long response back-pressure under write traffic)
+   * - R4
+     - A reset of one domain lost state. A clk_fab reset refilled the free
+       lists while the channel held entries, so data were overwritten and
+       entries freed twice, and unread read-buffer entries were lost. A clk_mc
+       reset of a gated channel never reached its synchronous-reset flops.
+     - serious
+     - The clk_mc side keeps the vector of held entries and rebuilds the
+       clk_fab free lists from it before new requests are accepted. Responses
+       from before a clk_fab reset are dropped. After a clk_mc reset every
+       entry handed out is answered with an error. Regional gates stay open
+       during a clk_mc reset.
+     - ``reset_mc``, ``reset_fab`` (each in mid-traffic, with a gated
+       channel, and a request in the first cycle after the reset)
+   * - R5
+     - ``pwr_idle`` rose while a request sat in the boundary registers. The
+       gate closed with the request taken, and the frozen DFI register
+       repeated its command until the next refresh.
+     - serious
+     - ``pwr_idle`` needs ``req_ready`` low for three cycles with the input
+       register empty. The top's request register counts as pending, and the
+       gate opens whenever ``pwr_idle`` falls.
+     - ``power`` (a request in each cycle around power-down entry), Murphi
+       pipeline model
+   * - R6
+     - Replay had no limit. A stuck EDC lane replayed every command forever,
+       held every entry, and no response came back.
+     - serious
+     - A programmable retry limit ends the command with an error response,
+       frees its entries, counts it and raises the interrupt.
+     - ``retry_limit`` (permanent fault on one lane), Murphi message model
+   * - R7
+     - A sequential read stream reached about 83%. Row hits always won, so
+       the PRE and ACT for the next bank went out after the last hit and
+       exposed tRP and tRCD every 256 bursts, on top of refresh. A loop over
+       rows already open hides this.
+     - serious
+     - A PRE or ACT for the oldest request whose bank holds no older hit goes
+       ahead of hits to other banks, which leaves about 89% after refresh at
+       QUEUE_DEPTH 32. The throughput run streams across many rows.
+     - ``workload`` (``FIGURE read_stream_pct``, goal 85)
+   * - R8
+     - The top's cells were booked at the partition's 0.16 um2 a cell. Its
+       registers (scan flops of 0.36 um2) and the macros' hold buffers take
+       the top to 54% to 58%, over its 52%.
+     - serious
+     - The top is booked from its registers, port buffers and hold buffers
+       (about 6,500 um2), and boundary signals are registered on the
+       partition's side only. The die grows to about 486 x 194 um.
+     - cell and area count at first synthesis (run planned), floorplan check
+       script at RTL freeze (run planned)
+   * - R9
+     - The ring was planned on M4 and M6 across the macro rows, which block
+       M1 to M4 over their outline and leave about 83 M4 tracks.
+     - serious
+     - The ring runs on M2 and M4 in a corridor between the macro rows and on
+       M6 over the macros.
+     - global route congestion map of the first top placement (run planned)
+   * - R10
+     - The macros put about 3.4 W/mm2 in the north strip (96 mW in about
+       486 x 60 um), which reads about 2.7% drop at a 50 um bump pitch, over
+       the top's share.
+     - serious
+     - The limit is split as 1.7% at the top and 0.3% in a partition. Bump
+       pitch (about 37 um a rail or closer) and M8 and M9 strap width are set
+       from the first floorplan's drop.
+     - sign-off ir at each level (run planned), early drop estimate on the
+       first top floorplan (run planned)
+   * - R11
+     - The write-CRC decision was counted from the partition's input
+       register, one cycle after the pins, which allowed five cycles.
+     - minor
+     - The four cycles count from the block's ``dfi_wrcrc_valid`` port, and
+       the top has no register on DFI signals.
+     - ``crc_replay`` (cycle count from ``dfi_wrcrc_valid`` to the replayed
+       command on ``dfi_cmd``), Murphi pipeline model
+   * - R12
+     - Block-wide clk_mc skew was not allocated. 25 ps between taps plus
+       80 ps in a partition is 105 ps, over 100 ps, before the top's own
+       registers.
+     - minor
+     - Taps within 20 ps, 60 ps in a partition, and the top's branch within
+       15 ps of the partitions' mean, 95 ps in all.
+     - trunk report (run planned), flat timing hold at SS and FF (run
+       planned)
+
+Second review
+=============
+
+The changes below came after the plan's first fixes and were reviewed in the
+same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Mode starvation from turnaround timers. Just after a switch, tRTW or
+       tWTRL makes every request of the new mode ineligible, so the mode looks
+       empty and the channel switches back before serving anything, again and
+       again.
+     - serious
+     - Mode rules count requests free of address dependencies and ignore bank
+       timers. After a switch the mode holds until one column command of its
+       kind has been sent, and only then do the watermarks and the minimum
+       batch apply.
+     - ``modes`` (mode changes under turnaround timers), Murphi pipeline
+       model
+   * - S2
+     - A failed write with a queue full of dependent reads. Every queued read
+       waits for the write to its address, the queue has no entry for the
+       replay, and the mode rules see no eligible work of either kind, so the
+       channel stops.
+     - serious
+     - The replay tracker offers the failed command to the scheduler directly,
+       without a queue entry. It counts as pending work of its kind, can
+       request its own PRE and ACT and goes before every younger request to
+       its address.
+     - ``modes`` (failed write behind a full queue of dependent reads),
+       ``crc_replay``, Murphi message model
+   * - S3
+     - A clk_mc reset forgets open rows and reads in flight. The partition
+       then sends ACT to an open bank, commands to a device in power-down or
+       self-refresh, and matches read data and write CRCs of old commands to
+       new ones.
+     - serious
+     - Reset recovery holds ``dfi_cke_n`` low, waits tXS plus twice the sum
+       of the read, write and write-CRC latencies while discarding returns,
+       then sends PREA and REF before taking requests.
+     - ``reset_mc`` (mid-traffic, with open rows, and with a channel in
+       self-refresh), device model timing checks
+   * - S4
+     - The refresh timer runs in self-refresh. Refresh requests build up
+       against a channel that cannot take them, and after the exit the first
+       REF can come a whole interval late.
+     - serious
+     - The top stops the timer while ``pwr_self_refresh`` is high and raises
+       ``pwr_refresh_due`` at once when it falls.
+     - ``power`` (self-refresh entry and exit, REF spacing checked by the
+       device model)
+   * - S5
+     - Settings are lost across a reset of one domain. After a clk_mc reset a
+       channel runs on reset values or on nothing. After a clk_fab reset the
+       registers read reset values while the channels run on older ones.
+     - serious
+     - ``cfg_valid`` holds the partition until settings arrive. After a
+       clk_mc reset the clk_fab side resends the settings with
+       ``fab_req_ready`` low until they are acknowledged. After a clk_fab reset
+       each channel keeps its settings and COMMIT loaded reads 0 until software
+       commits.
+     - ``reset_mc``, ``reset_fab``, ``regs``
+   * - S6
+     - Responses in completion order would need a completion queue of 128
+       entries per channel, and order adds nothing because every response
+       carries its tag.
+     - change
+     - Each finished entry is answered exactly once, and the order among
+       finished entries is free.
+     - every run's scoreboard, which matches responses by tag, and
+       ``backpressure``
