@@ -1,0 +1,2290 @@
+`timescale 1ns/1ps
+
+module aisne_mc_tb;
+
+  import mc_reference_model_pkg::*;
+
+  localparam int CHANNELS = 8;
+  localparam int ENTRIES = 64;
+  localparam int TAGS = 256;
+
+  // REGISTER MAP
+  localparam logic [7:0] REG_CTRL = 8'h00;
+  localparam logic [7:0] REG_TIMING0 = 8'h04;
+  localparam logic [7:0] REG_TIMING1 = 8'h08;
+  localparam logic [7:0] REG_TIMING2 = 8'h0C;
+  localparam logic [7:0] REG_TIMING3 = 8'h10;
+  localparam logic [7:0] REG_LATENCY = 8'h14;
+  localparam logic [7:0] REG_SCHED = 8'h18;
+  localparam logic [7:0] REG_RETRY = 8'h1C;
+  localparam logic [7:0] REG_REFRESH = 8'h20;
+  localparam logic [7:0] REG_SELF_REFRESH = 8'h24;
+  localparam logic [7:0] REG_COMMIT = 8'h28;
+  localparam logic [7:0] REG_STATUS = 8'h2C;
+  localparam logic [7:0] REG_IRQ_STATUS = 8'h30;
+  localparam logic [7:0] REG_IRQ_ENABLE = 8'h34;
+  localparam logic [7:0] REG_ERROR_COUNT = 8'h40;
+
+  // CLOCKS AND RESETS
+  real    mc_period_ns = 1.25;
+  logic   clk_mc = 1'b0;
+  logic   clk_fab = 1'b0;
+  logic   scan_clk = 1'b0;
+  logic   scan_mode = 1'b0;
+  logic   scan_en = 1'b0;
+  logic   rst_mc_n = 1'b0;
+  logic   rst_fab_n = 1'b0;
+  longint mc_cycle = 0;
+  longint fab_cycle = 0;
+
+  // The phase offset is not a multiple of either half period, so no edges of
+  // the two clocks ever coincide.
+  initial begin
+    void'($value$plusargs("period_ns=%f", mc_period_ns));
+    #0.37;
+    forever begin
+      #(mc_period_ns / 2.0);
+      clk_mc = ~clk_mc;
+    end
+  end
+
+  always #0.5 clk_fab = ~clk_fab;
+
+  always @(posedge clk_mc) mc_cycle <= mc_cycle + 1;
+  always @(posedge clk_fab) fab_cycle <= fab_cycle + 1;
+
+  // DESIGN PORTS
+  logic [CHANNELS-1:0]       fab_req_valid;
+  logic [CHANNELS-1:0]       fab_req_ready;
+  logic [CHANNELS-1:0]       fab_req_write;
+  logic [24*CHANNELS-1:0]    fab_req_addr;
+  logic [8*CHANNELS-1:0]     fab_req_tag;
+  logic [256*CHANNELS-1:0]   fab_req_wdata;
+  logic [CHANNELS-1:0]       fab_rsp_valid;
+  logic [CHANNELS-1:0]       fab_rsp_ready;
+  logic [CHANNELS-1:0]       fab_rsp_write;
+  logic [8*CHANNELS-1:0]     fab_rsp_tag;
+  logic [CHANNELS-1:0]       fab_rsp_error;
+  logic [256*CHANNELS-1:0]   fab_rsp_rdata;
+  logic                      fab_irq;
+
+  logic        ahb_hsel = 1'b0;
+  logic [31:0] ahb_haddr = '0;
+  logic [1:0]  ahb_htrans = 2'b00;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize = 3'd2;
+  logic [2:0]  ahb_hburst = 3'd0;
+  logic [3:0]  ahb_hprot = 4'b0011;
+  logic [31:0] ahb_hwdata = '0;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  assign ahb_hready = ahb_hreadyout !== 1'b0;
+
+  logic [559:0] ring_in = '0;
+  logic [559:0] ring_out;
+
+  logic [35:0] scan_in = '0;
+  logic [35:0] scan_out;
+
+  logic [4*CHANNELS-1:0]     dfi_cmd;
+  logic [4*CHANNELS-1:0]     dfi_bank;
+  logic [14*CHANNELS-1:0]    dfi_row;
+  logic [6*CHANNELS-1:0]     dfi_column;
+  logic [CHANNELS-1:0]       dfi_cke_n;
+  logic [CHANNELS-1:0]       dfi_wrdata_en;
+  logic [256*CHANNELS-1:0]   dfi_wrdata;
+  logic [32*CHANNELS-1:0]    dfi_wrdata_dbi_n;
+  logic [CHANNELS-1:0]       dfi_rddata_valid;
+  logic [256*CHANNELS-1:0]   dfi_rddata;
+  logic [32*CHANNELS-1:0]    dfi_rddata_dbi_n;
+  logic [16*CHANNELS-1:0]    dfi_rdcrc;
+  logic [CHANNELS-1:0]       dfi_wrcrc_valid;
+  logic [16*CHANNELS-1:0]    dfi_wrcrc;
+  logic [CHANNELS-1:0]       dfi_init_complete;
+
+  aisne_mc dut (
+    .clk_mc            (clk_mc),
+    .clk_fab           (clk_fab),
+    .scan_clk          (scan_clk),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .rst_mc_n          (rst_mc_n),
+    .rst_fab_n         (rst_fab_n),
+    .fab_req_valid     (fab_req_valid),
+    .fab_req_ready     (fab_req_ready),
+    .fab_req_write     (fab_req_write),
+    .fab_req_addr      (fab_req_addr),
+    .fab_req_tag       (fab_req_tag),
+    .fab_req_wdata     (fab_req_wdata),
+    .fab_rsp_valid     (fab_rsp_valid),
+    .fab_rsp_ready     (fab_rsp_ready),
+    .fab_rsp_write     (fab_rsp_write),
+    .fab_rsp_tag       (fab_rsp_tag),
+    .fab_rsp_error     (fab_rsp_error),
+    .fab_rsp_rdata     (fab_rsp_rdata),
+    .fab_irq           (fab_irq),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hsize         (ahb_hsize),
+    .ahb_hburst        (ahb_hburst),
+    .ahb_hprot         (ahb_hprot),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hready        (ahb_hready),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hresp         (ahb_hresp),
+    .ahb_hrdata        (ahb_hrdata),
+    .ring_in           (ring_in),
+    .ring_out          (ring_out),
+    .dfi_cmd           (dfi_cmd),
+    .dfi_bank          (dfi_bank),
+    .dfi_row           (dfi_row),
+    .dfi_column        (dfi_column),
+    .dfi_cke_n         (dfi_cke_n),
+    .dfi_wrdata_en     (dfi_wrdata_en),
+    .dfi_wrdata        (dfi_wrdata),
+    .dfi_wrdata_dbi_n  (dfi_wrdata_dbi_n),
+    .dfi_rddata_valid  (dfi_rddata_valid),
+    .dfi_rddata        (dfi_rddata),
+    .dfi_rddata_dbi_n  (dfi_rddata_dbi_n),
+    .dfi_rdcrc         (dfi_rdcrc),
+    .dfi_wrcrc_valid   (dfi_wrcrc_valid),
+    .dfi_wrcrc         (dfi_wrcrc),
+    .dfi_init_complete (dfi_init_complete)
+  );
+
+  // DEVICE MODELS
+  logic [32*CHANNELS-1:0] channel_ids;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      channel_ids[32*c +: 32] = c;
+    end
+  end
+
+  // The device clock starts a few cycles into the power-up reset, so that the
+  // models never sample design outputs that reset has not yet set.
+  logic device_clock_enable = 1'b0;
+  logic device_clk;
+
+  assign device_clk = clk_mc & device_clock_enable;
+
+  // The array is declared high to low so that u_device[c] takes slice c.
+  gddr6_channel_model u_device [CHANNELS-1:0] (
+    .clk               (device_clk),
+    .channel_id        (channel_ids),
+    .dfi_cmd           (dfi_cmd),
+    .dfi_bank          (dfi_bank),
+    .dfi_row           (dfi_row),
+    .dfi_column        (dfi_column),
+    .dfi_cke_n         (dfi_cke_n),
+    .dfi_wrdata_en     (dfi_wrdata_en),
+    .dfi_wrdata        (dfi_wrdata),
+    .dfi_wrdata_dbi_n  (dfi_wrdata_dbi_n),
+    .dfi_rddata_valid  (dfi_rddata_valid),
+    .dfi_rddata        (dfi_rddata),
+    .dfi_rddata_dbi_n  (dfi_rddata_dbi_n),
+    .dfi_rdcrc         (dfi_rdcrc),
+    .dfi_wrcrc_valid   (dfi_wrcrc_valid),
+    .dfi_wrcrc         (dfi_wrcrc),
+    .dfi_init_complete (dfi_init_complete)
+  );
+
+  // SETTINGS
+  typedef struct {
+    int t_rcd;
+    int t_rp;
+    int t_ras;
+    int t_rc;
+    int t_ccdl;
+    int t_ccds;
+    int t_rrdl;
+    int t_rrds;
+    int t_faw;
+    int t_rtp;
+    int t_wtrl;
+    int t_wtrs;
+    int t_rtw;
+    int t_wr;
+    int t_rfc;
+    int t_xp;
+    int t_xs;
+    int read_latency;
+    int write_latency;
+    int wrcrc_latency;
+    int wm_high;
+    int wm_low;
+    int write_age;
+    int turnaround_ratio;
+    int hit_cap;
+    int retry_limit;
+    int refresh_interval;
+    int pd_idle;
+    bit gate_enable;
+    bit pd_enable;
+    bit dbi_enable;
+  } settings_t;
+
+  function automatic settings_t default_settings();
+    settings_t s;
+    s.t_rcd = 10;
+    s.t_rp = 10;
+    s.t_ras = 23;
+    s.t_rc = 33;
+    s.t_ccdl = 2;
+    s.t_ccds = 1;
+    s.t_rrdl = 4;
+    s.t_rrds = 3;
+    s.t_faw = 24;
+    s.t_rtp = 3;
+    s.t_wtrl = 14;
+    s.t_wtrs = 12;
+    s.t_rtw = 8;
+    s.t_wr = 16;
+    s.t_rfc = 96;
+    s.t_xp = 6;
+    s.t_xs = 120;
+    s.read_latency = 12;
+    s.write_latency = 8;
+    s.wrcrc_latency = 10;
+    s.wm_high = 24;
+    s.wm_low = 8;
+    s.write_age = 64;
+    s.turnaround_ratio = 4;
+    s.hit_cap = 16;
+    s.retry_limit = 3;
+    s.refresh_interval = 1520;
+    s.pd_idle = 32;
+    s.gate_enable = 1'b1;
+    s.pd_enable = 1'b1;
+    s.dbi_enable = 1'b1;
+    return s;
+  endfunction
+
+  function automatic logic [31:0] register_value(settings_t s, logic [7:0] address);
+    logic [31:0] value;
+    value = '0;
+    case (address)
+      REG_CTRL: begin
+        value[0] = s.gate_enable;
+        value[1] = s.pd_enable;
+        value[2] = s.dbi_enable;
+        value[15:8] = s.pd_idle[7:0];
+      end
+      REG_TIMING0: value = {1'b0, s.t_rc[6:0], 1'b0, s.t_ras[6:0], 2'b0, s.t_rp[5:0], 2'b0, s.t_rcd[5:0]};
+      REG_TIMING1: value = {4'b0, s.t_rtp[3:0], 2'b0, s.t_faw[5:0], s.t_rrds[3:0], s.t_rrdl[3:0], 1'b0, s.t_ccds[2:0], 1'b0, s.t_ccdl[2:0]};
+      REG_TIMING2: value = {2'b0, s.t_wr[5:0], 3'b0, s.t_rtw[4:0], 3'b0, s.t_wtrs[4:0], 3'b0, s.t_wtrl[4:0]};
+      REG_TIMING3: value = {8'b0, s.t_xs[7:0], 3'b0, s.t_xp[4:0], s.t_rfc[7:0]};
+      REG_LATENCY: value = {11'b0, s.wrcrc_latency[4:0], 3'b0, s.write_latency[4:0], 3'b0, s.read_latency[4:0]};
+      REG_SCHED: value = {4'b0, s.turnaround_ratio[3:0], s.write_age[7:0], 2'b0, s.wm_low[5:0], 2'b0, s.wm_high[5:0]};
+      REG_RETRY: value = {21'b0, s.retry_limit[2:0], 3'b0, s.hit_cap[4:0]};
+      REG_REFRESH: value = {21'b0, s.refresh_interval[10:0]};
+      default: value = '0;
+    endcase
+    return value;
+  endfunction
+
+  // Writable bits of each read-write register.
+  function automatic logic [31:0] register_mask(logic [7:0] address);
+    case (address)
+      REG_CTRL: return 32'h0000_FF07;
+      REG_TIMING0: return 32'h7F7F_3F3F;
+      REG_TIMING1: return 32'h0F3F_FF77;
+      REG_TIMING2: return 32'h3F1F_1F1F;
+      REG_TIMING3: return 32'h00FF_1FFF;
+      REG_LATENCY: return 32'h001F_1F1F;
+      REG_SCHED: return 32'h0FFF_3F3F;
+      REG_RETRY: return 32'h0000_071F;
+      REG_REFRESH: return 32'h0000_07FF;
+      REG_SELF_REFRESH: return 32'h0000_00FF;
+      REG_IRQ_ENABLE: return 32'h0000_00FF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  localparam logic [7:0] SETTINGS_REGISTERS [9] = '{REG_CTRL, REG_TIMING0, REG_TIMING1, REG_TIMING2, REG_TIMING3,
+                                                    REG_LATENCY, REG_SCHED, REG_RETRY, REG_REFRESH};
+
+  settings_t device_settings [CHANNELS];
+  event      device_settings_update;
+
+  // ERROR INJECTION AND DEVICE CONTROL
+  int   inject_read [CHANNELS];
+  int   inject_write [CHANNELS];
+  bit   stuck_lane [CHANNELS];
+  bit   controller_in_reset = 1'b0;
+  event device_control_update;
+
+  // DEVICE MIRRORS
+  int     device_violations [CHANNELS];
+  longint device_rd_count [CHANNELS];
+  longint device_wr_count [CHANNELS];
+  longint device_act_count [CHANNELS];
+  longint device_ref_count [CHANNELS];
+  longint device_pd_cycles [CHANNELS];
+  bit     device_in_self_refresh [CHANNELS];
+  int     device_rd_errors_left [CHANNELS];
+  int     device_wr_errors_left [CHANNELS];
+
+  // FAILURE REPORTING
+  int    failures = 0;
+  string first_failure = "";
+  bit    run_finished = 1'b0;
+  string test_name = "";
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures == 1) begin
+      first_failure = message;
+    end
+    if (failures <= 30) begin
+      $display("FAIL %0.1f ns: %s", $realtime, message);
+    end
+  endfunction
+
+  function automatic string kind_name(bit write);
+    string name;
+    name = "read";
+    if (write) begin
+      name = "write";
+    end
+    return name;
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0.1f ns: %s", $realtime, message);
+  endfunction
+
+  // SCOREBOARD STATE
+  typedef struct {
+    bit           write;
+    logic [23:0]  address;
+    logic [255:0] data;
+  } request_t;
+
+  typedef struct {
+    bit          write;
+    int          model_id;
+    logic [23:0] address;
+    longint      accept_cycle;
+    longint      latency_limit;
+    bit          error_allowed;
+    bit          error_required;
+  } outstanding_t;
+
+  typedef struct {
+    int           model_id;
+    logic [23:0]  address;
+    logic [255:0] data;
+    int           tag;
+  } deferred_t;
+
+  mc_reference_model model [CHANNELS];
+  request_t          request_queue [CHANNELS][$];
+  outstanding_t      outstanding [CHANNELS][int];
+  deferred_t         deferred [CHANNELS][$];
+  bit                tag_busy [CHANNELS][TAGS];
+  bit                tag_dead [CHANNELS][TAGS];
+  int                next_tag [CHANNELS];
+  bit                presenting [CHANNELS];
+  int                outstanding_reads [CHANNELS];
+  int                outstanding_writes [CHANNELS];
+  longint            accepted_reads [CHANNELS];
+  longint            accepted_writes [CHANNELS];
+  longint            error_responses [CHANNELS];
+  longint            last_response_cycle [CHANNELS];
+  longint            max_latency [CHANNELS];
+
+  // Traffic shaping and expectations, per channel.
+  int     valid_gap_percent [CHANNELS];
+  int     ready_percent [CHANNELS];
+  bit     error_mode [CHANNELS];        // requests accepted now must end in error
+  longint latency_limit = 0;            // clk_fab cycles from acceptance to response, 0 for none
+
+  // A request unanswered after 6,000 clk_fab cycles (more than three refresh
+  // intervals) counts as starved, in every run.
+  longint liveness_limit = 6000;             // +liveness_limit=N overrides, 0 for none, while debugging
+
+  initial begin
+    void'($value$plusargs("liveness_limit=%d", liveness_limit));
+  end
+  bit     mc_reset_window = 1'b0;       // requests accepted now may be lost to a clk_mc reset
+  bit     checks_enabled = 1'b0;
+
+  int mc_reset_edges = 0;               // clk_fab edges seen with rst_mc_n low
+  int fab_reset_edges = 0;
+  bit fab_reset_recent = 1'b0;
+
+  always @(posedge clk_fab) begin
+    mc_reset_edges <= rst_mc_n ? 0 : mc_reset_edges + 1;
+    fab_reset_edges <= rst_fab_n ? 0 : fab_reset_edges + 1;
+    fab_reset_recent <= !rst_fab_n;
+  end
+
+  initial begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      model[c] = new(c);
+      device_settings[c] = default_settings();
+      inject_read[c] = 0;
+      inject_write[c] = 0;
+      stuck_lane[c] = 1'b0;
+      next_tag[c] = 0;
+      presenting[c] = 1'b0;
+      outstanding_reads[c] = 0;
+      outstanding_writes[c] = 0;
+      accepted_reads[c] = 0;
+      accepted_writes[c] = 0;
+      error_responses[c] = 0;
+      last_response_cycle[c] = 0;
+      max_latency[c] = 0;
+      valid_gap_percent[c] = 0;
+      ready_percent[c] = 100;
+      error_mode[c] = 1'b0;
+      for (int t = 0; t < TAGS; t++) begin
+        tag_busy[c][t] = 1'b0;
+        tag_dead[c][t] = 1'b0;
+      end
+    end
+  end
+
+  function automatic int allocate_tag(int c);
+    for (int step = 0; step < TAGS; step++) begin
+      int tag;
+      tag = (next_tag[c] + step) % TAGS;
+      if (!tag_busy[c][tag] && !tag_dead[c][tag]) begin
+        tag_busy[c][tag] = 1'b1;
+        next_tag[c] = (tag + 1) % TAGS;
+        return tag;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void accept_request(int c, request_t request, int tag);
+    outstanding_t entry;
+    if (mc_reset_edges >= 4 || fab_reset_edges >= 2) begin
+      fail($sformatf("channel %0d accepted a request while in reset", c));
+    end
+    // A transfer at the first edge of a clk_fab reset is lost with the rest.
+    if (!rst_fab_n) begin
+      int unused;
+      if (request.write) begin
+        unused = model[c].accept_write(request.address, request.data);
+        model[c].write_response(unused, 1'b1);
+      end
+      tag_dead[c][tag] = 1'b1;
+      tag_busy[c][tag] = 1'b0;
+      return;
+    end
+    entry.write = request.write;
+    entry.address = request.address;
+    entry.accept_cycle = fab_cycle;
+    entry.latency_limit = latency_limit;
+    entry.error_allowed = error_mode[c] || mc_reset_window;
+    entry.error_required = error_mode[c];
+    if (request.write) begin
+      entry.model_id = model[c].accept_write(request.address, request.data);
+      accepted_writes[c]++;
+      outstanding_writes[c]++;
+      if (outstanding_writes[c] > ENTRIES) begin
+        fail($sformatf("channel %0d holds %0d unanswered writes, more than its %0d entries", c, outstanding_writes[c], ENTRIES));
+      end
+    end else begin
+      entry.model_id = model[c].accept_read(request.address);
+      accepted_reads[c]++;
+      outstanding_reads[c]++;
+      if (outstanding_reads[c] > ENTRIES) begin
+        fail($sformatf("channel %0d holds %0d unanswered reads, more than its %0d entries", c, outstanding_reads[c], ENTRIES));
+      end
+    end
+    outstanding[c][tag] = entry;
+  endfunction
+
+  // REQUEST DRIVERS AND RESPONSE COLLECTORS
+  logic              request_valid [CHANNELS];
+  request_t          request_current [CHANNELS];
+  logic [7:0]        request_tag [CHANNELS];
+  logic              response_ready [CHANNELS];
+  event              memory_check_request;
+  int                memory_checks_done = 0;
+  longint            read_bursts_seen [CHANNELS];
+  longint            cke_rise_cycle [CHANNELS];
+  bit                no_command_check = 1'b0;
+
+  // Trace of one channel for debugging (+trace=C, +trace_from_ns=T)
+  int                trace_channel = -1;
+  real               trace_from_ns = 0.0;
+
+  initial begin
+    void'($value$plusargs("trace=%d", trace_channel));
+    void'($value$plusargs("trace_from_ns=%f", trace_from_ns));
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_port
+    logic         held_valid = 1'b0;
+    logic         held_write;
+    logic [7:0]   held_tag;
+    logic         held_error;
+    logic [255:0] held_rdata;
+    logic         previous_cke_n = 1'b0;
+
+    assign fab_req_valid[c] = request_valid[c];
+    assign fab_req_write[c] = request_current[c].write;
+    assign fab_req_addr[24*c +: 24] = request_current[c].address;
+    assign fab_req_tag[8*c +: 8] = request_tag[c];
+    assign fab_req_wdata[256*c +: 256] = request_current[c].write ? request_current[c].data : '0;
+    assign fab_rsp_ready[c] = response_ready[c];
+
+    initial begin
+      request_valid[c] = 1'b0;
+      request_current[c] = '{write: 1'b0, address: '0, data: '0};
+      request_tag[c] = '0;
+      response_ready[c] = 1'b0;
+      read_bursts_seen[c] = 0;
+      cke_rise_cycle[c] = 0;
+    end
+
+    // Request driver. The valid request is held unchanged until accepted.
+    always @(posedge clk_fab) begin
+      if (trace_channel == c && $realtime >= trace_from_ns) begin
+        if (request_valid[c] && fab_req_ready[c]) begin
+          $display("trace %0.1f ns: accept %s %06h tag %0d", $realtime, request_current[c].write ? "WR" : "RD",
+                   request_current[c].address, request_tag[c]);
+        end
+        if (fab_rsp_valid[c] && response_ready[c]) begin
+          $display("trace %0.1f ns: respond %s tag %0d error %0d", $realtime, fab_rsp_write[c] ? "WR" : "RD",
+                   fab_rsp_tag[8*c +: 8], fab_rsp_error[c]);
+        end
+      end
+      if (request_valid[c] && fab_req_ready[c]) begin
+        accept_request(c, request_current[c], int'(request_tag[c]));
+        request_valid[c] <= 1'b0;
+        presenting[c] = 1'b0;
+      end
+      if (!presenting[c] && request_queue[c].size() > 0 && $urandom_range(99) >= valid_gap_percent[c]) begin
+        int tag;
+        tag = allocate_tag(c);
+        if (tag >= 0) begin
+          request_current[c] <= request_queue[c].pop_front();
+          request_tag[c] <= 8'(tag);
+          request_valid[c] <= 1'b1;
+          presenting[c] = 1'b1;
+        end
+      end
+    end
+
+    // Read data check
+    function automatic void check_read(int tag, int model_id, logic [23:0] address, logic [255:0] data, bit deferred_check);
+      logic [255:0] expected;
+      expect_kind_e kind;
+      kind = model[c].read_expectation(model_id, expected);
+      if (kind == EXPECT_BACKGROUND) begin
+        expected = u_device[c].background(mc_reference_model::bank_of(address), mc_reference_model::row_of(address),
+                                          mc_reference_model::column_of(address));
+      end
+      case (kind)
+        EXPECT_DATA, EXPECT_BACKGROUND: begin
+          if (data !== expected) begin
+            fail($sformatf("channel %0d read tag %0d address %06h returned %064h, expected %064h (%s)",
+                           c, tag, address, data, expected, kind == EXPECT_DATA ? "last write" : "background"));
+          end
+          model[c].read_retire(model_id);
+        end
+        EXPECT_ANY: begin
+          model[c].read_retire(model_id);
+        end
+        EXPECT_PENDING: begin
+          if (deferred_check) begin
+            fail($sformatf("channel %0d read tag %0d address %06h answered, but the write before it never did", c, tag, address));
+          end else begin
+            deferred[c].push_back('{model_id: model_id, address: address, data: data, tag: tag});
+          end
+        end
+        default: ;
+      endcase
+    endfunction
+
+    function automatic void recheck_deferred(bit final_check);
+      deferred_t waiting [$];
+      waiting = deferred[c];
+      deferred[c].delete();
+      foreach (waiting[index]) begin
+        check_read(waiting[index].tag, waiting[index].model_id, waiting[index].address, waiting[index].data, final_check);
+      end
+    endfunction
+
+    function automatic void take_response(int tag, bit write, bit error, logic [255:0] rdata);
+      outstanding_t entry;
+      longint latency;
+      if (!outstanding[c].exists(tag)) begin
+        if (tag_dead[c][tag]) begin
+          fail($sformatf("channel %0d answered tag %0d, a request whose response the clk_fab reset must drop", c, tag));
+        end else begin
+          fail($sformatf("channel %0d answered tag %0d, which has no unanswered request", c, tag));
+        end
+        return;
+      end
+      entry = outstanding[c][tag];
+      outstanding[c].delete(tag);
+      tag_busy[c][tag] = 1'b0;
+      last_response_cycle[c] = fab_cycle;
+      latency = fab_cycle - entry.accept_cycle;
+      if (latency > max_latency[c]) begin
+        max_latency[c] = latency;
+      end
+      if (entry.latency_limit > 0 && latency > entry.latency_limit) begin
+        fail($sformatf("channel %0d tag %0d (%s %06h) answered after %0d clk_fab cycles, limit %0d",
+                       c, tag, kind_name(entry.write), entry.address, latency, entry.latency_limit));
+      end
+      if (entry.write) begin
+        outstanding_writes[c]--;
+      end else begin
+        outstanding_reads[c]--;
+      end
+      if (write !== entry.write) begin
+        fail($sformatf("channel %0d tag %0d answered as %s, accepted as %s", c, tag,
+                       kind_name(write), kind_name(entry.write)));
+      end
+      if (error) begin
+        error_responses[c]++;
+        if (!entry.error_allowed) begin
+          fail($sformatf("channel %0d tag %0d (%s %06h) answered with an error", c, tag, kind_name(entry.write), entry.address));
+        end
+      end else if (entry.error_required) begin
+        fail($sformatf("channel %0d tag %0d (%s %06h) answered without the error that the stuck lane must cause",
+                       c, tag, kind_name(entry.write), entry.address));
+      end
+      if (entry.write) begin
+        model[c].write_response(entry.model_id, error);
+        if (deferred[c].size() > 0) begin
+          recheck_deferred(1'b0);
+        end
+      end else if (error) begin
+        model[c].read_retire(entry.model_id);
+      end else begin
+        check_read(tag, entry.model_id, entry.address, rdata, 1'b0);
+      end
+    endfunction
+
+    // Response collector and ready/valid stability
+    always @(posedge clk_fab) begin
+      if (checks_enabled) begin
+        if (held_valid && !fab_reset_recent && rst_fab_n) begin
+          if (fab_rsp_valid[c] !== 1'b1) begin
+            fail($sformatf("channel %0d withdrew fab_rsp_valid before fab_rsp_ready", c));
+          end else if (fab_rsp_write[c] !== held_write || fab_rsp_tag[8*c +: 8] !== held_tag
+                       || fab_rsp_error[c] !== held_error || fab_rsp_rdata[256*c +: 256] !== held_rdata) begin
+            fail($sformatf("channel %0d changed a response while it waited for fab_rsp_ready", c));
+          end
+        end
+        if (fab_reset_edges >= 2 && fab_rsp_valid[c] === 1'b1) begin
+          fail($sformatf("channel %0d offers a response while clk_fab is in reset", c));
+        end
+        if (fab_reset_edges >= 2 && fab_req_ready[c] === 1'b1) begin
+          fail($sformatf("channel %0d fab_req_ready high while clk_fab is in reset", c));
+        end
+        if (mc_reset_edges >= 4 && fab_req_ready[c] === 1'b1) begin
+          fail($sformatf("channel %0d fab_req_ready high while clk_mc is in reset", c));
+        end
+        if (fab_rsp_valid[c] === 1'b1 && response_ready[c] && rst_fab_n) begin
+          take_response(int'(fab_rsp_tag[8*c +: 8]), fab_rsp_write[c], fab_rsp_error[c], fab_rsp_rdata[256*c +: 256]);
+        end
+        held_valid <= (fab_rsp_valid[c] === 1'b1) && !response_ready[c];
+      end else begin
+        held_valid <= 1'b0;
+      end
+      held_write <= fab_rsp_write[c];
+      held_tag <= fab_rsp_tag[8*c +: 8];
+      held_error <= fab_rsp_error[c];
+      held_rdata <= fab_rsp_rdata[256*c +: 256];
+      response_ready[c] <= $urandom_range(99) < ready_percent[c];
+      if (dfi_cke_n[c] === 1'b1 && previous_cke_n !== 1'b1) begin
+        cke_rise_cycle[c] = fab_cycle;
+      end
+      previous_cke_n <= dfi_cke_n[c];
+    end
+
+    // DFI activity
+    always @(posedge clk_mc) begin
+      if (trace_channel == c && $realtime >= trace_from_ns) begin
+        if (dfi_cmd[4*c +: 4] != 4'd0 || dfi_wrdata_en[c] || dfi_rddata_valid[c] || dfi_wrcrc_valid[c]) begin
+          $display("trace %0.1f ns: dfi cmd %0d bank %0d row %0d column %0d cke_n %0d wrdata_en %0d rddata_valid %0d wrcrc_valid %0d",
+                   $realtime, dfi_cmd[4*c +: 4], dfi_bank[4*c +: 4], dfi_row[14*c +: 14], dfi_column[6*c +: 6],
+                   dfi_cke_n[c], dfi_wrdata_en[c], dfi_rddata_valid[c], dfi_wrcrc_valid[c]);
+        end
+      end
+      if (dfi_rddata_valid[c] === 1'b1) begin
+        read_bursts_seen[c]++;
+      end
+      if (dfi_cmd[4*c +: 4] !== 4'd0 && checks_enabled && no_command_check) begin
+        fail($sformatf("channel %0d issued DFI command %0d in self-refresh", c, dfi_cmd[4*c +: 4]));
+      end
+    end
+
+    // Device settings and error injection
+    always @(device_settings_update) begin
+      u_device[c].t_rcd = device_settings[c].t_rcd;
+      u_device[c].t_rp = device_settings[c].t_rp;
+      u_device[c].t_ras = device_settings[c].t_ras;
+      u_device[c].t_rc = device_settings[c].t_rc;
+      u_device[c].t_ccdl = device_settings[c].t_ccdl;
+      u_device[c].t_ccds = device_settings[c].t_ccds;
+      u_device[c].t_rrdl = device_settings[c].t_rrdl;
+      u_device[c].t_rrds = device_settings[c].t_rrds;
+      u_device[c].t_faw = device_settings[c].t_faw;
+      u_device[c].t_rtp = device_settings[c].t_rtp;
+      u_device[c].t_wtrl = device_settings[c].t_wtrl;
+      u_device[c].t_wtrs = device_settings[c].t_wtrs;
+      u_device[c].t_rtw = device_settings[c].t_rtw;
+      u_device[c].t_wr = device_settings[c].t_wr;
+      u_device[c].t_rfc = device_settings[c].t_rfc;
+      u_device[c].t_xp = device_settings[c].t_xp;
+      u_device[c].t_xs = device_settings[c].t_xs;
+      u_device[c].read_latency = device_settings[c].read_latency;
+      u_device[c].write_latency = device_settings[c].write_latency;
+      u_device[c].wrcrc_latency = device_settings[c].wrcrc_latency;
+      u_device[c].refresh_interval = device_settings[c].refresh_interval;
+      u_device[c].dbi_enable = device_settings[c].dbi_enable;
+    end
+
+    always @(device_control_update) begin
+      u_device[c].rd_crc_error_count = u_device[c].rd_crc_error_count + inject_read[c];
+      u_device[c].wr_crc_error_count = u_device[c].wr_crc_error_count + inject_write[c];
+      inject_read[c] = 0;
+      inject_write[c] = 0;
+      u_device[c].stuck_lane_error = stuck_lane[c];
+      u_device[c].controller_reset = controller_in_reset;
+    end
+
+    assign device_violations[c] = u_device[c].violations;
+    assign device_rd_count[c] = u_device[c].rd_count;
+    assign device_wr_count[c] = u_device[c].wr_count;
+    assign device_act_count[c] = u_device[c].act_count;
+    assign device_ref_count[c] = u_device[c].ref_count;
+    assign device_pd_cycles[c] = u_device[c].pd_cycles;
+    assign device_in_self_refresh[c] = u_device[c].in_self_refresh;
+    assign device_rd_errors_left[c] = u_device[c].rd_crc_error_count;
+    assign device_wr_errors_left[c] = u_device[c].wr_crc_error_count;
+
+    // End of run: the device holds the last good write of every address.
+    always @(memory_check_request) begin
+      logic [255:0] contents [logic [23:0]];
+      logic [255:0] stored;
+      int           mismatches;
+      mismatches = 0;
+      recheck_deferred(1'b1);
+      model[c].settled_contents(contents);
+      foreach (contents[address]) begin
+        stored = u_device[c].peek(mc_reference_model::bank_of(address), mc_reference_model::row_of(address),
+                                  mc_reference_model::column_of(address));
+        if (stored !== contents[address]) begin
+          mismatches++;
+          if (mismatches <= 3) begin
+            fail($sformatf("channel %0d device holds %064h at %06h, last good write was %064h", c, stored, address, contents[address]));
+          end
+        end
+      end
+      memory_checks_done++;
+    end
+  end
+
+  // DEVICE VIOLATIONS
+  int violations_reported [CHANNELS];
+
+  initial begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      violations_reported[c] = 0;
+    end
+  end
+
+  always @(posedge clk_mc) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (device_violations[c] != violations_reported[c]) begin
+        fail($sformatf("device model of channel %0d reported a violation (%0d in all)", c, device_violations[c]));
+        violations_reported[c] = device_violations[c];
+      end
+    end
+  end
+
+  // AHB CHECKS
+  int fab_since_reset = 0;
+
+  always @(posedge clk_fab) begin
+    fab_since_reset <= rst_fab_n ? fab_since_reset + 1 : 0;
+  end
+
+  // Wait states are tolerated only in the first cycles after a clk_fab reset.
+  always @(posedge clk_fab) begin
+    if (checks_enabled && rst_fab_n && fab_since_reset > 4) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        fail($sformatf("AHB hreadyout %b hresp %b, expected a zero-wait OKAY slave", ahb_hreadyout, ahb_hresp));
+      end
+    end
+  end
+
+  // BACKGROUND THREADS
+  bit injection_active = 1'b0;
+  int background_threads = 0;
+  int injected_reads [CHANNELS];
+  int injected_writes [CHANNELS];
+
+  // CRC ERROR INJECTION
+  // Each channel injects one error (or two in a row) at a time, and waits at
+  // least injection_spacing cycles after it is consumed before the next, so
+  // the replay has gone out before another error can hit the same command.
+  int injection_spacing = 300;
+  bit injection_doubles = 1'b0;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_injector
+    initial begin
+      int shot;
+      int count;
+      shot = 0;
+      injected_reads[c] = 0;
+      injected_writes[c] = 0;
+      forever begin
+        while (!injection_active) begin
+          @(posedge clk_mc);
+        end
+        repeat (injection_spacing + $urandom_range(injection_spacing)) @(posedge clk_mc);
+        if (injection_active) begin
+          count = (injection_doubles && shot % 4 == 3) ? 2 : 1;
+          if ((shot + c) % 2 == 0) begin
+            injected_reads[c] += count;
+            inject_errors(c, count, 0);
+          end else begin
+            injected_writes[c] += count;
+            inject_errors(c, 0, count);
+          end
+          while (device_rd_errors_left[c] != 0 || device_wr_errors_left[c] != 0) begin
+            @(posedge clk_mc);
+          end
+          shot++;
+        end
+      end
+    end
+  end
+
+  // Stops injection and takes back errors that no burst consumed.
+  task automatic stop_injection();
+    injection_active = 1'b0;
+    wait_mc(2);
+    for (int c = 0; c < CHANNELS; c++) begin
+      injected_reads[c] -= device_rd_errors_left[c];
+      injected_writes[c] -= device_wr_errors_left[c];
+      if (device_rd_errors_left[c] != 0 || device_wr_errors_left[c] != 0) begin
+        inject_errors(c, -device_rd_errors_left[c], -device_wr_errors_left[c]);
+      end
+    end
+  endtask
+
+  // WAITS
+  task automatic wait_fab(int cycles);
+    repeat (cycles) @(posedge clk_fab);
+  endtask
+
+  task automatic wait_mc(int cycles);
+    repeat (cycles) @(posedge clk_mc);
+  endtask
+
+  // AHB MASTER
+  // Bench tasks drive 100 ps after the clk_fab edge and sample at the edge,
+  // because the simulator runs a non-blocking assignment in a task as a
+  // blocking one and would race the design's flops. A transfer is an address
+  // phase, a data phase and one idle cycle.
+  localparam realtime DRIVE_SKEW = 0.1;
+
+  task automatic ahb_drive(bit select, logic [7:0] address, logic [1:0] trans, bit write, logic [2:0] size);
+    ahb_hsel = select;
+    ahb_haddr = {24'd0, address};
+    ahb_htrans = trans;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+  endtask
+
+  typedef struct {
+    bit          write;
+    logic [7:0]  address;
+    logic [31:0] data;
+    logic [2:0]  size;
+    bit          start_now;
+  } ahb_request_t;
+
+  ahb_request_t ahb_requests [$];
+  int           ahb_issued = 0;
+  int           ahb_done = 0;
+  logic [31:0]  ahb_result = '0;
+
+  // Tests hand transfers to this one process, which keeps the simulator from
+  // copying the bus sequence into every call site.
+  initial begin : ahb_master
+    forever begin
+      ahb_request_t op;
+      wait (ahb_issued > ahb_done);
+      op = ahb_requests.pop_front();
+      if (!op.start_now) begin
+        @(posedge clk_fab);
+        #DRIVE_SKEW;
+      end
+      ahb_drive(1'b1, op.address, 2'b10, op.write, op.size);
+      do begin
+        @(posedge clk_fab);
+      end while (!ahb_hready);
+      #DRIVE_SKEW;
+      ahb_drive(1'b0, op.address, 2'b00, 1'b0, 3'd2);
+      ahb_hwdata = op.write ? op.data : 32'h0;
+      do begin
+        @(posedge clk_fab);
+      end while (!ahb_hready);
+      ahb_result = ahb_hrdata;
+      ahb_done++;
+    end
+  end
+
+  task automatic ahb_transfer(input bit write, input logic [7:0] address, input logic [31:0] write_data,
+                              output logic [31:0] read_data, input logic [2:0] size = 3'd2, input bit start_now = 1'b0);
+    int ticket;
+    ahb_requests.push_back('{write: write, address: address, data: write_data, size: size, start_now: start_now});
+    ahb_issued++;
+    ticket = ahb_issued;
+    while (ahb_done < ticket) begin
+      @(ahb_done);
+    end
+    read_data = ahb_result;
+  endtask
+
+  task automatic ahb_write(logic [7:0] address, logic [31:0] data, logic [2:0] size = 3'd2);
+    logic [31:0] unused;
+    ahb_transfer(1'b1, address, data, unused, size);
+  endtask
+
+  task automatic ahb_read(input logic [7:0] address, output logic [31:0] data);
+    ahb_transfer(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic ahb_expect(logic [7:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register %02h reads %08h, expected %08h under mask %08h", what, address, data, expected, mask));
+    end
+  endtask
+
+  // REGISTER POLLING
+  // Polls a register until the field at low_bit, under mask, equals expected.
+  typedef struct {
+    logic [7:0] address;
+    int         low_bit;
+    logic [7:0] mask;
+    logic [7:0] expected;
+    int         limit;
+    string      what;
+  } poll_request_t;
+
+  poll_request_t poll_request;
+  int            poll_issued = 0;
+  int            poll_done = 0;
+
+  initial begin : register_poller
+    forever begin
+      logic [31:0] data;
+      int          polls;
+      wait (poll_issued > poll_done);
+      polls = 0;
+      do begin
+        ahb_read(poll_request.address, data);
+        polls++;
+        if (polls > poll_request.limit) begin
+          fail($sformatf("register %02h reads %08h: %s of channels %02h not reached", poll_request.address, data,
+                         poll_request.what, poll_request.mask));
+          break;
+        end
+      end while ((data[poll_request.low_bit +: 8] & poll_request.mask) != poll_request.expected);
+      poll_done++;
+    end
+  end
+
+  task automatic poll_register(logic [7:0] address, int low_bit, logic [7:0] mask, logic [7:0] expected, int limit, string what);
+    poll_request = '{address: address, low_bit: low_bit, mask: mask, expected: expected, limit: limit, what: what};
+    poll_issued++;
+    wait (poll_done == poll_issued);
+  endtask
+
+  task automatic wait_commit(logic [7:0] mask, int limit = 4000);
+    poll_register(REG_COMMIT, 0, mask, 8'h00, limit, "COMMIT busy clear");
+  endtask
+
+  task automatic wait_status(int low_bit, logic [7:0] mask, logic [7:0] expected, int limit, string what);
+    poll_register(REG_STATUS, low_bit, mask, expected, limit, what);
+  endtask
+
+  // SETTINGS PROGRAMMING
+  // The device models check with the smaller of the old and new timings while
+  // the update crosses, then with the new ones. Latencies change at once,
+  // which is only safe with no read or write in flight.
+  function automatic settings_t lenient(settings_t a, settings_t b);
+    settings_t s;
+    s = b;
+    s.t_rcd = a.t_rcd < b.t_rcd ? a.t_rcd : b.t_rcd;
+    s.t_rp = a.t_rp < b.t_rp ? a.t_rp : b.t_rp;
+    s.t_ras = a.t_ras < b.t_ras ? a.t_ras : b.t_ras;
+    s.t_rc = a.t_rc < b.t_rc ? a.t_rc : b.t_rc;
+    s.t_ccdl = a.t_ccdl < b.t_ccdl ? a.t_ccdl : b.t_ccdl;
+    s.t_ccds = a.t_ccds < b.t_ccds ? a.t_ccds : b.t_ccds;
+    s.t_rrdl = a.t_rrdl < b.t_rrdl ? a.t_rrdl : b.t_rrdl;
+    s.t_rrds = a.t_rrds < b.t_rrds ? a.t_rrds : b.t_rrds;
+    s.t_faw = a.t_faw < b.t_faw ? a.t_faw : b.t_faw;
+    s.t_rtp = a.t_rtp < b.t_rtp ? a.t_rtp : b.t_rtp;
+    s.t_wtrl = a.t_wtrl < b.t_wtrl ? a.t_wtrl : b.t_wtrl;
+    s.t_wtrs = a.t_wtrs < b.t_wtrs ? a.t_wtrs : b.t_wtrs;
+    s.t_rtw = a.t_rtw < b.t_rtw ? a.t_rtw : b.t_rtw;
+    s.t_wr = a.t_wr < b.t_wr ? a.t_wr : b.t_wr;
+    s.t_rfc = a.t_rfc < b.t_rfc ? a.t_rfc : b.t_rfc;
+    s.t_xp = a.t_xp < b.t_xp ? a.t_xp : b.t_xp;
+    s.t_xs = a.t_xs < b.t_xs ? a.t_xs : b.t_xs;
+    s.refresh_interval = a.refresh_interval > b.refresh_interval ? a.refresh_interval : b.refresh_interval;
+    return s;
+  endfunction
+
+  task automatic set_device_settings(settings_t s, logic [7:0] mask);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (mask[c]) begin
+        device_settings[c] = s;
+      end
+    end
+    -> device_settings_update;
+    #0;
+  endtask
+
+  settings_t settings_request;
+  logic [7:0] settings_mask;
+  int         settings_issued = 0;
+  int         settings_done = 0;
+
+  initial begin : settings_programmer
+    forever begin
+      settings_t  s;
+      logic [7:0] mask;
+      wait (settings_issued > settings_done);
+      s = settings_request;
+      mask = settings_mask;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (mask[c]) begin
+          device_settings[c] = lenient(device_settings[c], s);
+        end
+      end
+      -> device_settings_update;
+      foreach (SETTINGS_REGISTERS[index]) begin
+        ahb_write(SETTINGS_REGISTERS[index], register_value(s, SETTINGS_REGISTERS[index]));
+      end
+      ahb_write(REG_COMMIT, {24'd0, mask});
+      wait_commit(mask);
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (mask[c]) begin
+          device_settings[c].read_latency = s.read_latency;
+          device_settings[c].write_latency = s.write_latency;
+          device_settings[c].wrcrc_latency = s.wrcrc_latency;
+          device_settings[c].dbi_enable = s.dbi_enable;
+        end
+      end
+      -> device_settings_update;
+      wait_mc(300);
+      set_device_settings(s, mask);
+      settings_done++;
+    end
+  end
+
+  task automatic program_settings(settings_t s, logic [7:0] mask = 8'hFF);
+    settings_request = s;
+    settings_mask = mask;
+    settings_issued++;
+    wait (settings_done == settings_issued);
+  endtask
+
+  task automatic inject_errors(int c, int reads, int writes);
+    inject_read[c] = reads;
+    inject_write[c] = writes;
+    -> device_control_update;
+    #0;
+  endtask
+
+  task automatic set_stuck_lane(int c, bit value);
+    stuck_lane[c] = value;
+    -> device_control_update;
+    #0;
+  endtask
+
+  // TRAFFIC
+  function automatic logic [255:0] random_data();
+    logic [255:0] data;
+    for (int word = 0; word < 8; word++) begin
+      data[32*word +: 32] = $urandom();
+    end
+    return data;
+  endfunction
+
+  function automatic logic [23:0] make_address(int row, int bank, int column, int group);
+    return {row[13:0], bank[1:0], column[5:0], group[1:0]};
+  endfunction
+
+  function automatic void push_request(int c, bit write, logic [23:0] address);
+    request_t request;
+    request.write = write;
+    request.address = address;
+    request.data = write ? random_data() : '0;
+    request_queue[c].push_back(request);
+  endfunction
+
+  // Addresses from a few hot locations in two rows of one bank (same-address
+  // and row conflicts) and a small random space.
+  function automatic logic [23:0] random_address(int c, int hot_percent);
+    if ($urandom_range(99) < hot_percent) begin
+      int pick;
+      pick = $urandom_range(7);
+      return make_address(pick[0] + 2 * c, 1, pick / 2, c % 4);
+    end
+    return make_address($urandom_range(7), $urandom_range(3), $urandom_range(63), $urandom_range(3));
+  endfunction
+
+  function automatic void random_traffic(logic [7:0] mask, int count, int write_percent, int hot_percent);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (mask[c]) begin
+        for (int index = 0; index < count; index++) begin
+          push_request(c, $urandom_range(99) < write_percent, random_address(c, hot_percent));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void set_shaping(logic [7:0] mask, int gap, int ready);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (mask[c]) begin
+        valid_gap_percent[c] = gap;
+        ready_percent[c] = ready;
+      end
+    end
+  endfunction
+
+  function automatic bit channel_drained(int c);
+    return request_queue[c].size() == 0 && !presenting[c] && outstanding[c].size() == 0;
+  endfunction
+
+  logic [7:0] drain_mask;
+  int         drain_limit;
+  string      drain_what;
+  int         drain_issued = 0;
+  int         drain_done = 0;
+
+  initial begin : drain_watcher
+    forever begin
+      int waited;
+      bit done;
+      wait (drain_issued > drain_done);
+      waited = 0;
+      do begin
+        done = 1'b1;
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (drain_mask[c] && !channel_drained(c)) begin
+            done = 1'b0;
+          end
+        end
+        if (!done) begin
+          @(posedge clk_fab);
+          waited++;
+        end
+      end while (!done && waited < drain_limit);
+      if (!done) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (drain_mask[c] && !channel_drained(c)) begin
+            fail($sformatf("%s: channel %0d still has %0d queued, %0d reads and %0d writes unanswered after %0d clk_fab cycles",
+                           drain_what, c, request_queue[c].size() + int'(presenting[c]), outstanding_reads[c],
+                           outstanding_writes[c], drain_limit));
+          end
+        end
+      end
+      drain_done++;
+    end
+  end
+
+  task automatic wait_drained(logic [7:0] mask, int limit, string what);
+    drain_mask = mask;
+    drain_limit = limit;
+    drain_what = what;
+    drain_issued++;
+    wait (drain_done == drain_issued);
+  endtask
+
+  // RESETS
+  task automatic reset_mc(int hold_cycles);
+    for (int c = 0; c < CHANNELS; c++) begin
+      foreach (outstanding[c][tag]) begin
+        outstanding[c][tag].error_allowed = 1'b1;
+      end
+    end
+    mc_reset_window = 1'b1;
+    controller_in_reset = 1'b1;
+    -> device_control_update;
+    @(posedge clk_mc);
+    #0.21;
+    rst_mc_n = 1'b0;
+    wait_mc(hold_cycles);
+    #0.33;
+    rst_mc_n = 1'b1;
+    mc_reset_window = 1'b0;
+    wait_mc(2);
+    controller_in_reset = 1'b0;
+    -> device_control_update;
+  endtask
+
+  // RUN END
+  task automatic finish_run();
+    int violations_total;
+    memory_checks_done = 0;
+    -> memory_check_request;
+    wait (memory_checks_done == CHANNELS);
+    violations_total = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      violations_total += device_violations[c];
+      if (deferred[c].size() != 0) begin
+        fail($sformatf("channel %0d has %0d reads still unchecked", c, deferred[c].size()));
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("channel %0d: %0d reads, %0d writes accepted; %0d errors; longest latency %0d clk_fab cycles; device RD %0d WR %0d ACT %0d REF %0d",
+               c, accepted_reads[c], accepted_writes[c], error_responses[c], max_latency[c],
+               device_rd_count[c], device_wr_count[c], device_act_count[c], device_ref_count[c]);
+    end
+    if (violations_total != 0 && failures == 0) begin
+      fail($sformatf("device models reported %0d violations", violations_total));
+    end
+    run_finished = 1'b1;
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d failures, first: %s", test_name, failures, first_failure);
+    end
+    $finish;
+  endtask
+
+  // WATCHDOG
+  realtime watchdog_ns = 30000.0;       // absolute limit of the current step
+
+  initial begin
+    forever begin
+      #1000;
+      if ($realtime > watchdog_ns && !run_finished) begin
+        fail($sformatf("watchdog: run %s did not finish within %0t ns", test_name, watchdog_ns));
+        run_finished = 1'b1;
+        $display("BENCH FAIL %s: %0d failures, first: %s", test_name, failures, first_failure);
+        $finish;
+      end
+    end
+  end
+
+  // POWER-UP
+  task automatic power_up();
+    rst_mc_n = 1'b0;
+    rst_fab_n = 1'b0;
+    wait_mc(8);
+    @(negedge clk_mc);
+    device_clock_enable = 1'b1;
+    #30.3;
+    rst_fab_n = 1'b1;
+    #0.9;
+    rst_mc_n = 1'b1;
+    wait_fab(4);
+    checks_enabled = 1'b1;
+    wait_commit(8'hFF);
+    wait_status(16, 8'hFF, 8'hFF, 4000, "channel ready after power-up");
+  endtask
+
+  // TEST: REGISTERS AND RING
+  task automatic test_regs();
+    logic [7:0]  rw_registers [$];
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] reads [4];
+    settings_t   defaults;
+    int          busy_seen;
+
+    defaults = default_settings();
+    rw_registers = '{REG_CTRL, REG_TIMING0, REG_TIMING1, REG_TIMING2, REG_TIMING3, REG_LATENCY, REG_SCHED,
+                     REG_RETRY, REG_REFRESH, REG_SELF_REFRESH, REG_IRQ_ENABLE};
+
+    // Reset values
+    foreach (rw_registers[index]) begin
+      ahb_expect(rw_registers[index], register_value(defaults, rw_registers[index]), 32'hFFFF_FFFF, "reset value");
+    end
+    ahb_expect(REG_COMMIT, 32'h0000_FF00, 32'hFFFF_FFFF, "COMMIT after power-up");
+    ahb_expect(REG_STATUS, 32'h00FF_0000, 32'hFFFF_FF00, "STATUS after power-up");
+    ahb_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "reset value");
+    for (int c = 0; c < CHANNELS; c++) begin
+      ahb_expect(REG_ERROR_COUNT + 8'(4 * c), 32'h0, 32'hFFFF_FFFF, "reset value");
+    end
+    foreach (rw_registers[index]) begin
+      if (register_value(defaults, rw_registers[index]) != (register_value(defaults, rw_registers[index]) & register_mask(rw_registers[index]))) begin
+        fail($sformatf("bench register table: reset value of %02h outside its mask", rw_registers[index]));
+      end
+    end
+
+    // Read-write behaviour
+    foreach (rw_registers[index]) begin
+      for (int round = 0; round < 3; round++) begin
+        value = (round == 0) ? 32'hFFFF_FFFF : (round == 1) ? 32'h0 : $urandom();
+        ahb_write(rw_registers[index], value);
+        ahb_expect(rw_registers[index], value & register_mask(rw_registers[index]), 32'hFFFF_FFFF,
+                   $sformatf("write %08h", value));
+      end
+      // Byte and halfword writes are ignored.
+      ahb_write(rw_registers[index], 32'hA5A5_A5A5, 3'd0);
+      ahb_write(rw_registers[index], 32'h5A5A_5A5A, 3'd1);
+      ahb_expect(rw_registers[index], value & register_mask(rw_registers[index]), 32'hFFFF_FFFF, "after byte and halfword writes");
+      ahb_write(rw_registers[index], register_value(defaults, rw_registers[index]));
+      ahb_expect(rw_registers[index], register_value(defaults, rw_registers[index]), 32'hFFFF_FFFF, "restored");
+    end
+
+    // Idle and unselected transfers change nothing
+    @(posedge clk_fab);
+    #DRIVE_SKEW;
+    ahb_drive(1'b1, REG_CTRL, 2'b00, 1'b1, 3'd2);
+    @(posedge clk_fab);
+    #DRIVE_SKEW;
+    ahb_drive(1'b0, REG_TIMING0, 2'b10, 1'b1, 3'd2);
+    ahb_hwdata = 32'h0;
+    @(posedge clk_fab);
+    #DRIVE_SKEW;
+    ahb_drive(1'b0, REG_TIMING0, 2'b00, 1'b0, 3'd2);
+    ahb_hwdata = 32'h0;
+    ahb_expect(REG_CTRL, register_value(defaults, REG_CTRL), 32'hFFFF_FFFF, "after an IDLE transfer");
+    ahb_expect(REG_TIMING0, register_value(defaults, REG_TIMING0), 32'hFFFF_FFFF, "after an unselected transfer");
+
+    // Read-only, write-one-to-clear and unmapped registers
+    ahb_write(REG_STATUS, 32'h0);
+    ahb_expect(REG_STATUS, 32'h00FF_0000, 32'hFFFF_FF00, "STATUS after a write");
+    ahb_write(REG_IRQ_STATUS, 32'hFF);
+    ahb_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after clearing nothing");
+    for (int c = 0; c < CHANNELS; c++) begin
+      ahb_write(REG_ERROR_COUNT + 8'(4 * c), 32'hFFFF);
+      ahb_expect(REG_ERROR_COUNT + 8'(4 * c), 32'h0, 32'hFFFF_FFFF, "ERROR_COUNT after a write");
+    end
+    foreach (rw_registers[index]) begin
+      ahb_write(rw_registers[index], register_value(defaults, rw_registers[index]));
+    end
+    for (int address = 'h38; address < 'h100; address += 4) begin
+      if (address >= 'h40 && address < 'h60) begin
+        continue;
+      end
+      ahb_write(8'(address), 32'hFFFF_FFFF);
+      ahb_expect(8'(address), 32'h0, 32'hFFFF_FFFF, "unmapped address");
+    end
+    ahb_write(REG_IRQ_ENABLE, 32'hFF);
+    wait_fab(3);
+    if (fab_irq !== 1'b0) begin
+      fail("fab_irq high with IRQ_STATUS clear");
+    end
+    ahb_write(REG_IRQ_ENABLE, 32'h0);
+
+    // Back-to-back reads
+    @(posedge clk_fab);
+    #DRIVE_SKEW;
+    ahb_drive(1'b1, REG_TIMING0, 2'b10, 1'b0, 3'd2);
+    for (int index = 0; index < 4; index++) begin
+      @(posedge clk_fab);
+      if (index > 0) begin
+        reads[index - 1] = ahb_hrdata;
+      end
+      #DRIVE_SKEW;
+      if (index == 3) begin
+        ahb_drive(1'b0, REG_TIMING0, 2'b00, 1'b0, 3'd2);
+      end else begin
+        ahb_drive(1'b1, REG_TIMING0 + 8'(4 * (index + 1)), 2'b10, 1'b0, 3'd2);
+      end
+    end
+    @(posedge clk_fab);
+    reads[3] = ahb_hrdata;
+    for (int index = 0; index < 4; index++) begin
+      if (reads[index] !== register_value(defaults, REG_TIMING0 + 8'(4 * index))) begin
+        fail($sformatf("back-to-back read %0d of %02h returned %08h", index, REG_TIMING0 + 8'(4 * index), reads[index]));
+      end
+    end
+
+    // COMMIT handshake
+    ahb_write(REG_COMMIT, 32'h0000_000F);
+    busy_seen = 0;
+    for (int poll = 0; poll < 3; poll++) begin
+      ahb_read(REG_COMMIT, data);
+      if ((data[7:0] & 8'hF0) != 0) begin
+        fail($sformatf("COMMIT busy %02h covers channels outside the mask 0F", data[7:0]));
+      end
+      busy_seen |= int'(data[7:0]);
+    end
+    if (busy_seen == 0) begin
+      fail("COMMIT busy never seen after a commit");
+    end
+    wait_commit(8'hFF);
+    ahb_expect(REG_COMMIT, 32'h0000_FF00, 32'hFFFF_FFFF, "COMMIT after the handshake");
+
+    // A commit reaches only the channels in its mask: DBI off in channel 0.
+    begin
+      settings_t no_dbi;
+      no_dbi = defaults;
+      no_dbi.dbi_enable = 1'b0;
+      program_settings(no_dbi, 8'h01);
+      ahb_write(REG_CTRL, register_value(defaults, REG_CTRL));
+      set_shaping(8'hFF, 10, 90);
+      random_traffic(8'hFF, 60, 50, 30);
+      wait_drained(8'hFF, 20000, "traffic after a one-channel commit");
+      program_settings(defaults, 8'h01);
+    end
+
+    // Ring stage latency
+    begin
+      logic [559:0] driven [$];
+      logic [559:0] value_now;
+      for (int cycle = 0; cycle < 200; cycle++) begin
+        @(posedge clk_fab);
+        if (driven.size() >= 2) begin
+          if (ring_out !== driven[driven.size() - 2]) begin
+            fail($sformatf("ring_out at cycle %0d is not ring_in of the previous cycle", cycle));
+          end
+        end
+        for (int word = 0; word < 18; word++) begin
+          value_now[32*word +: 32] = $urandom();
+        end
+        #DRIVE_SKEW;
+        ring_in = value_now;
+        driven.push_back(value_now);
+      end
+    end
+  endtask
+
+  // TEST: THROUGHPUT WORKLOAD
+  task automatic test_workload();
+    int           warmup;
+    int           window;
+    int           reads_per_channel;
+    longint       start_bursts [CHANNELS];
+    longint       start_cycle;
+    longint       total;
+    longint       pd_start [CHANNELS];
+    longint       idle_cycles_start;
+    int           idle_cycles;
+    int           percent;
+    int           rows [CHANNELS];
+
+    warmup = 400;
+    window = 3 * 1520;
+    reads_per_channel = 6200;
+    watchdog_ns = $realtime + 40000.0;
+    set_shaping(8'hFF, 0, 100);
+    for (int c = 0; c < CHANNELS; c++) begin
+      rows[c] = 64 * c;
+      for (int index = 0; index < reads_per_channel; index++) begin
+        push_request(c, 1'b0, 24'((rows[c] << 10) + index));
+      end
+    end
+
+    // Steady window starts once every channel streams.
+    wait (read_bursts_seen[0] > 0 && read_bursts_seen[7] > 0);
+    wait_mc(warmup);
+    start_cycle = mc_cycle;
+    for (int c = 0; c < CHANNELS; c++) begin
+      start_bursts[c] = read_bursts_seen[c];
+    end
+    $display("FIGURE stream_start_ns %0d", int'($realtime));
+    wait_mc(window);
+    total = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      total += read_bursts_seen[c] - start_bursts[c];
+      $display("channel %0d delivered %0d read bursts in %0d clk_mc cycles", c, read_bursts_seen[c] - start_bursts[c], mc_cycle - start_cycle);
+      if (request_queue[c].size() == 0) begin
+        fail($sformatf("channel %0d ran out of requests inside the window", c));
+      end
+    end
+    $display("FIGURE stream_end_ns %0d", int'($realtime));
+    percent = int'((total * 100) / (longint'(CHANNELS) * (mc_cycle - start_cycle)));
+    $display("FIGURE read_stream_pct %0d", percent);
+
+    wait_drained(8'hFF, 20000, "read stream");
+
+    // Idle time with power-down and gating
+    idle_cycles = 1200;
+    wait_mc(100);
+    idle_cycles_start = mc_cycle;
+    for (int c = 0; c < CHANNELS; c++) begin
+      pd_start[c] = device_pd_cycles[c];
+    end
+    $display("FIGURE idle_start_ns %0d", int'($realtime));
+    wait_mc(idle_cycles);
+    $display("FIGURE idle_end_ns %0d", int'($realtime));
+    total = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      total += device_pd_cycles[c] - pd_start[c];
+    end
+    $display("FIGURE idle_power_down_pct %0d", int'((total * 100) / (longint'(CHANNELS) * (mc_cycle - idle_cycles_start))));
+    wait_status(0, 8'hFF, 8'hFF, 200, "pwr_idle when idle");
+  endtask
+
+  // TEST: MIXED RANDOM TRAFFIC
+  task automatic test_random(int seed);
+    settings_t s;
+    int        requests;
+
+    s = default_settings();
+    if (seed == 2) begin
+      s.dbi_enable = 1'b0;
+      s.read_latency = 16;
+      s.write_latency = 11;
+      s.wrcrc_latency = 14;
+      s.t_rcd = 12;
+      s.t_rp = 12;
+      s.t_ras = 27;
+      s.t_rc = 39;
+      s.t_ccdl = 3;
+      s.t_ccds = 2;
+      s.t_rrdl = 5;
+      s.t_rrds = 4;
+      s.t_faw = 28;
+      s.t_rtp = 4;
+      s.t_wtrl = 16;
+      s.t_wtrs = 13;
+      s.t_rtw = 10;
+      s.t_wr = 18;
+      s.t_rfc = 110;
+      s.t_xp = 7;
+      s.t_xs = 130;
+      s.wm_high = 12;
+      s.wm_low = 4;
+      s.write_age = 20;
+      s.turnaround_ratio = 2;
+      s.hit_cap = 4;
+      s.retry_limit = 5;
+      s.refresh_interval = 900;
+      s.pd_idle = 12;
+    end else begin
+      s.wm_high = 16;
+      s.wm_low = 6;
+      s.write_age = 40;
+      s.hit_cap = 8;
+      s.t_faw = 26;
+      s.pd_idle = 20;
+      s.refresh_interval = 1200;
+      s.turnaround_ratio = 6;
+    end
+    program_settings(s);
+
+    requests = 300;
+    watchdog_ns = $realtime + 60000.0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      valid_gap_percent[c] = $urandom_range(40);
+      ready_percent[c] = 60 + $urandom_range(40);
+    end
+    random_traffic(8'hFF, requests, 45, 40);
+
+    // Sparse single CRC errors
+    injection_spacing = 300;
+    injection_doubles = 1'b0;
+    injection_active = 1'b1;
+    wait_drained(8'hFF, 40000, "random traffic");
+    stop_injection();
+    wait_drained(8'hFF, 10000, "random traffic after the last injection");
+    latency_limit = liveness_limit;
+  endtask
+
+  // TEST: CRC REPLAY
+  task automatic test_crc_replay();
+    longint rd_start [CHANNELS];
+    longint wr_start [CHANNELS];
+    longint reads_start [CHANNELS];
+    longint writes_start [CHANNELS];
+
+    watchdog_ns = $realtime + 60000.0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      rd_start[c] = device_rd_count[c];
+      wr_start[c] = device_wr_count[c];
+      reads_start[c] = accepted_reads[c];
+      writes_start[c] = accepted_writes[c];
+      injected_reads[c] = 0;
+      injected_writes[c] = 0;
+    end
+    set_shaping(8'hFF, 10, 90);
+    random_traffic(8'hFF, 300, 50, 85);
+
+    // Errors on every channel, single and double, read and write
+    injection_spacing = 80;
+    injection_doubles = 1'b1;
+    injection_active = 1'b1;
+    wait_drained(8'hFF, 40000, "traffic with CRC errors");
+    stop_injection();
+    wait_drained(8'hFF, 10000, "traffic after the last injection");
+    latency_limit = liveness_limit;
+    wait_mc(100);
+    for (int c = 0; c < CHANNELS; c++) begin
+      longint extra_reads;
+      longint extra_writes;
+      extra_reads = (device_rd_count[c] - rd_start[c]) - (accepted_reads[c] - reads_start[c]);
+      extra_writes = (device_wr_count[c] - wr_start[c]) - (accepted_writes[c] - writes_start[c]);
+      note($sformatf("channel %0d: %0d read and %0d write CRC errors injected, %0d RD and %0d WR reissued",
+                     c, injected_reads[c], injected_writes[c], extra_reads, extra_writes));
+      if (injected_reads[c] == 0 || injected_writes[c] == 0) begin
+        fail($sformatf("channel %0d saw no injected read or write CRC error", c));
+      end
+      if (extra_reads != injected_reads[c]) begin
+        fail($sformatf("channel %0d reissued %0d reads for %0d read CRC errors", c, extra_reads, injected_reads[c]));
+      end
+      if (extra_writes != injected_writes[c]) begin
+        fail($sformatf("channel %0d replayed %0d writes for %0d write CRC errors", c, extra_writes, injected_writes[c]));
+      end
+    end
+  endtask
+
+  // TEST: RETRY LIMIT
+  task automatic test_retry_limit();
+    localparam int STUCK = 3;
+    logic [31:0] data;
+    longint      rd_start;
+    longint      wr_start;
+    int          stuck_requests;
+    logic [23:0] failed_addresses [$];
+
+    watchdog_ns = $realtime + 60000.0;
+    ahb_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE before the stuck lane");
+    rd_start = device_rd_count[STUCK];
+    wr_start = device_wr_count[STUCK];
+
+    // Stuck lane on one channel, normal traffic elsewhere
+    set_stuck_lane(STUCK, 1'b1);
+    error_mode[STUCK] = 1'b1;
+    set_shaping(8'hFF, 10, 90);
+    stuck_requests = 0;
+    for (int index = 0; index < 12; index++) begin
+      logic [23:0] address;
+      address = make_address(3, index % 4, index, index % 4);
+      push_request(STUCK, 1'b1, address);
+      push_request(STUCK, 1'b0, address);
+      failed_addresses.push_back(address);
+      stuck_requests += 2;
+    end
+    random_traffic(8'hF7, 150, 50, 40);
+    wait_drained(8'hFF, 40000, "traffic with a stuck lane");
+    if (error_responses[STUCK] != stuck_requests) begin
+      fail($sformatf("stuck channel answered %0d of %0d requests with an error", error_responses[STUCK], stuck_requests));
+    end
+    if (device_rd_count[STUCK] - rd_start != 4 * (stuck_requests / 2)) begin
+      fail($sformatf("stuck channel issued %0d RD for %0d reads, expected each tried 1 + 3 times",
+                     device_rd_count[STUCK] - rd_start, stuck_requests / 2));
+    end
+    if (device_wr_count[STUCK] - wr_start != 4 * (stuck_requests / 2)) begin
+      fail($sformatf("stuck channel issued %0d WR for %0d writes, expected each tried 1 + 3 times",
+                     device_wr_count[STUCK] - wr_start, stuck_requests / 2));
+    end
+    set_stuck_lane(STUCK, 1'b0);
+    error_mode[STUCK] = 1'b0;
+
+    // Status, counters and the interrupt
+    wait_fab(10);
+    ahb_expect(REG_IRQ_STATUS, 32'(1 << STUCK), 32'hFFFF_FFFF, "IRQ_STATUS after retry-limit errors");
+    for (int c = 0; c < CHANNELS; c++) begin
+      ahb_expect(REG_ERROR_COUNT + 8'(4 * c), (c == STUCK) ? 32'(stuck_requests) : 32'h0, 32'hFFFF_FFFF, "ERROR_COUNT");
+    end
+    if (fab_irq !== 1'b0) begin
+      fail("fab_irq high with IRQ_ENABLE clear");
+    end
+    ahb_write(REG_IRQ_ENABLE, 32'(1 << ((STUCK + 1) % 8)));
+    wait_fab(3);
+    if (fab_irq !== 1'b0) begin
+      fail("fab_irq high with the channel's enable bit clear");
+    end
+    ahb_write(REG_IRQ_ENABLE, 32'hFF);
+    wait_fab(3);
+    if (fab_irq !== 1'b1) begin
+      fail("fab_irq low with IRQ_STATUS and IRQ_ENABLE set");
+    end
+    ahb_write(REG_IRQ_STATUS, 32'(~(1 << STUCK)) & 32'hFF);
+    ahb_expect(REG_IRQ_STATUS, 32'(1 << STUCK), 32'hFFFF_FFFF, "IRQ_STATUS after clearing other bits");
+    ahb_write(REG_IRQ_STATUS, 32'(1 << STUCK));
+    ahb_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after clearing");
+    wait_fab(3);
+    if (fab_irq !== 1'b0) begin
+      fail("fab_irq high after IRQ_STATUS was cleared");
+    end
+    ahb_write(REG_ERROR_COUNT + 8'(4 * STUCK), 32'h0);
+    ahb_expect(REG_ERROR_COUNT + 8'(4 * STUCK), 32'h0, 32'hFFFF_FFFF, "ERROR_COUNT after clearing");
+
+    // A lower limit: each command tried 1 + 1 times
+    begin
+      settings_t s;
+      s = default_settings();
+      s.retry_limit = 1;
+      program_settings(s);
+      rd_start = device_rd_count[STUCK];
+      wr_start = device_wr_count[STUCK];
+      set_stuck_lane(STUCK, 1'b1);
+      error_mode[STUCK] = 1'b1;
+      push_request(STUCK, 1'b1, failed_addresses[0]);
+      push_request(STUCK, 1'b0, failed_addresses[1]);
+      wait_drained(8'hFF, 20000, "stuck lane with retry limit 1");
+      if (device_rd_count[STUCK] - rd_start != 2 || device_wr_count[STUCK] - wr_start != 2) begin
+        fail($sformatf("retry limit 1: %0d RD and %0d WR issued, expected 2 each",
+                       device_rd_count[STUCK] - rd_start, device_wr_count[STUCK] - wr_start));
+      end
+      set_stuck_lane(STUCK, 1'b0);
+      error_mode[STUCK] = 1'b0;
+      wait_fab(10);
+      ahb_expect(REG_ERROR_COUNT + 8'(4 * STUCK), 32'd2, 32'hFFFF_FFFF, "ERROR_COUNT with retry limit 1");
+      wait_fab(3);
+      if (fab_irq !== 1'b1) begin
+        fail("fab_irq low after a new retry-limit error");
+      end
+      ahb_write(REG_IRQ_STATUS, 32'hFF);
+      ahb_write(REG_IRQ_ENABLE, 32'h0);
+      program_settings(default_settings());
+    end
+
+    // The channel recovers: rewrite the failed addresses and read them back.
+    foreach (failed_addresses[index]) begin
+      push_request(STUCK, 1'b0, failed_addresses[index]);
+      push_request(STUCK, 1'b1, failed_addresses[index]);
+      push_request(STUCK, 1'b0, failed_addresses[index]);
+    end
+    wait_drained(8'hFF, 20000, "recovery after the stuck lane");
+  endtask
+
+  // TEST: RESPONSE BACK-PRESSURE
+  task automatic test_backpressure();
+    longint writes_start [CHANNELS];
+    logic [31:0] data;
+
+    watchdog_ns = $realtime + 80000.0;
+
+    // R3: writes keep coming while no response is taken.
+    set_shaping(8'h0F, 0, 0);
+    for (int c = 0; c < 4; c++) begin
+      writes_start[c] = accepted_writes[c];
+      for (int index = 0; index < 200; index++) begin
+        push_request(c, 1'b1, random_address(c, 50));
+      end
+    end
+    wait_fab(1500);
+    for (int c = 0; c < 4; c++) begin
+      if (accepted_writes[c] - writes_start[c] != ENTRIES) begin
+        fail($sformatf("channel %0d accepted %0d writes with no response taken, expected exactly %0d",
+                       c, accepted_writes[c] - writes_start[c], ENTRIES));
+      end
+      if (fab_rsp_valid[c] !== 1'b1) begin
+        fail($sformatf("channel %0d offers no response after %0d writes", c, ENTRIES));
+      end
+    end
+    set_shaping(8'h0F, 0, 100);
+    wait_fab(200);
+    set_shaping(8'h0F, 0, 5);
+    wait_fab(600);
+    set_shaping(8'h0F, 5, 70);
+    random_traffic(8'h0F, 100, 40, 40);
+    wait_drained(8'h0F, 30000, "writes after long back-pressure");
+
+    // R2: reads held across regional gate closure, several times over.
+    for (int round = 0; round < 4; round++) begin
+      set_shaping(8'hF0, 0, 0);
+      for (int c = 4; c < CHANNELS; c++) begin
+        for (int index = 0; index < 40 + 10 * round; index++) begin
+          push_request(c, round == 3 && index % 4 == 0, random_address(c, 30));
+        end
+      end
+      wait_fab(400);
+      wait_status(0, 8'hF0, 8'hF0, 400, "pwr_idle with responses held");
+      wait_fab(300);
+      set_shaping(8'hF0, 0, 100);
+      wait_drained(8'hF0, 10000, $sformatf("reads across gate closure, round %0d", round));
+    end
+
+    // Read buffer full: more reads than entries with responses held
+    set_shaping(8'hF0, 0, 0);
+    for (int c = 4; c < CHANNELS; c++) begin
+      for (int index = 0; index < 100; index++) begin
+        push_request(c, 1'b0, random_address(c, 30));
+      end
+    end
+    wait_fab(800);
+    for (int c = 4; c < CHANNELS; c++) begin
+      if (outstanding_reads[c] != ENTRIES) begin
+        fail($sformatf("channel %0d holds %0d reads with no response taken, expected %0d", c, outstanding_reads[c], ENTRIES));
+      end
+    end
+    set_shaping(8'hF0, 0, 50);
+    wait_drained(8'hF0, 20000, "reads after a full read buffer");
+  endtask
+
+  // TEST: POWER-DOWN AND SELF-REFRESH
+  task automatic test_power();
+    settings_t   s;
+    longint      entry_delay [CHANNELS];
+    longint      ref_start [CHANNELS];
+    longint      pd_start [CHANNELS];
+    logic [31:0] data;
+    int          hold_cycles;
+    bit          stayed;
+    bit          entered;
+
+    watchdog_ns = $realtime + 80000.0;
+    s = default_settings();
+    s.pd_idle = 16;
+    program_settings(s);
+    set_shaping(8'hFF, 0, 100);
+
+    // Delay from the last response to power-down entry
+    for (int c = 0; c < CHANNELS; c++) begin
+      push_request(c, 1'b1, make_address(5, 0, c, 0));
+    end
+    wait_drained(8'hFF, 2000, "write before power-down");
+    for (int cycle = 0; cycle < 1000; cycle++) begin
+      entered = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        entered &= cke_rise_cycle[c] > last_response_cycle[c];
+      end
+      if (entered) begin
+        break;
+      end
+      @(posedge clk_fab);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (cke_rise_cycle[c] > last_response_cycle[c]) begin
+        entry_delay[c] = cke_rise_cycle[c] - last_response_cycle[c];
+      end else begin
+        fail($sformatf("channel %0d did not enter power-down", c));
+        entry_delay[c] = 40;
+      end
+    end
+    note($sformatf("power-down entry %0d clk_fab cycles after the last response of channel 0", entry_delay[0]));
+
+    // R5: a request in each cycle around power-down entry
+    latency_limit = 300;
+    for (int offset = -12; offset <= 12; offset++) begin
+      longint base [CHANNELS];
+      for (int c = 0; c < CHANNELS; c++) begin
+        base[c] = last_response_cycle[c];
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        automatic int channel = c;
+        automatic longint target = base[c] + entry_delay[c] + offset - 2;
+        fork
+          begin
+            while (fab_cycle < target) begin
+              @(posedge clk_fab);
+            end
+            push_request(channel, (offset + channel) % 2 != 0, make_address(5, 0, channel, 0));
+            background_threads--;
+          end
+        join_none
+        background_threads++;
+      end
+      wait (background_threads == 0);
+      wait_drained(8'hFF, 2000, $sformatf("request at offset %0d from power-down entry", offset));
+    end
+    latency_limit = liveness_limit;
+
+    // Power-down held across many refresh intervals
+    s.refresh_interval = 300;
+    program_settings(s);
+    wait_mc(100);
+    for (int c = 0; c < CHANNELS; c++) begin
+      ref_start[c] = device_ref_count[c];
+      pd_start[c] = device_pd_cycles[c];
+    end
+    wait_status(0, 8'hFF, 8'hFF, 400, "pwr_idle when idle");
+    hold_cycles = 10 * s.refresh_interval;
+    wait_mc(hold_cycles);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (device_ref_count[c] == ref_start[c]) begin
+        fail($sformatf("channel %0d issued no REF in %0d idle cycles", c, hold_cycles));
+      end
+      if (device_pd_cycles[c] - pd_start[c] < hold_cycles / 2) begin
+        fail($sformatf("channel %0d spent only %0d of %0d idle cycles in power-down", c, device_pd_cycles[c] - pd_start[c], hold_cycles));
+      end
+    end
+
+    // Self-refresh held past two refresh intervals, gate closed, no REF
+    ahb_write(REG_SELF_REFRESH, 32'hFF);
+    ahb_write(REG_COMMIT, 32'hFF);
+    wait_commit(8'hFF);
+    for (int cycle = 0; cycle < 3000; cycle++) begin
+      entered = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        entered &= device_in_self_refresh[c];
+      end
+      if (entered) begin
+        break;
+      end
+      @(posedge clk_mc);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!device_in_self_refresh[c]) begin
+        fail($sformatf("channel %0d did not enter self-refresh", c));
+      end
+      ref_start[c] = device_ref_count[c];
+    end
+    wait_status(8, 8'hFF, 8'hFF, 200, "pwr_self_refresh");
+    wait_status(0, 8'hFF, 8'hFF, 200, "pwr_idle in self-refresh");
+    no_command_check = 1'b1;
+    hold_cycles = 2 * s.refresh_interval + 400;
+    stayed = 1'b1;
+    for (int cycle = 0; cycle < hold_cycles; cycle++) begin
+      @(posedge clk_mc);
+      for (int c = 0; c < CHANNELS; c++) begin
+        stayed &= device_in_self_refresh[c];
+      end
+    end
+    no_command_check = 1'b0;
+    if (!stayed) begin
+      fail("a channel left self-refresh while it was requested");
+    end
+    ahb_read(REG_STATUS, data);
+    if (data[15:8] != 8'hFF || data[7:0] != 8'hFF) begin
+      fail($sformatf("STATUS %08h at the end of self-refresh, expected pwr_idle and pwr_self_refresh set", data));
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (device_ref_count[c] != ref_start[c]) begin
+        fail($sformatf("channel %0d issued REF in self-refresh", c));
+      end
+    end
+
+    // Wake-up: refresh follows at once, then traffic
+    ahb_write(REG_SELF_REFRESH, 32'h00);
+    ahb_write(REG_COMMIT, 32'hFF);
+    wait_commit(8'hFF);
+    for (int cycle = 0; cycle < s.t_xs + 400; cycle++) begin
+      entered = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        entered &= device_ref_count[c] > ref_start[c];
+      end
+      if (entered) begin
+        break;
+      end
+      @(posedge clk_mc);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (device_in_self_refresh[c]) begin
+        fail($sformatf("channel %0d still in self-refresh after the request was withdrawn", c));
+      end else if (device_ref_count[c] == ref_start[c]) begin
+        fail($sformatf("channel %0d issued no REF within tXS + 400 cycles of the commit that ended self-refresh", c));
+      end
+    end
+    wait_status(8, 8'hFF, 8'h00, 200, "self-refresh exit");
+    set_shaping(8'hFF, 20, 80);
+    random_traffic(8'hFF, 80, 50, 30);
+    wait_drained(8'hFF, 20000, "traffic after self-refresh");
+  endtask
+
+  // TEST: CLK_MC RESET ALONE
+  task automatic test_reset_mc();
+    settings_t   s;
+    logic [31:0] data;
+    int          error_before [CHANNELS];
+
+    watchdog_ns = $realtime + 80000.0;
+    s = default_settings();
+    s.read_latency = 14;
+    s.write_latency = 10;
+    s.wrcrc_latency = 12;
+    s.dbi_enable = 1'b0;
+    s.t_rcd = 12;
+    s.t_rp = 11;
+    s.t_rfc = 104;
+    s.t_xs = 126;
+    s.pd_idle = 10;
+    s.refresh_interval = 1000;
+    s.wm_high = 20;
+    program_settings(s);
+
+    // Busy channels 0 to 6; channel 7 idle with its gate closed
+    set_shaping(8'h7F, 5, 85);
+    random_traffic(8'h7F, 300, 50, 40);
+    wait_mc(200);
+    wait_status(0, 8'h80, 8'h80, 100, "pwr_idle of the idle channel");
+    set_shaping(8'hFF, 0, 85);
+    for (int cycle = 0; cycle < 2000; cycle++) begin
+      bit busy;
+      busy = 1'b1;
+      for (int c = 0; c < 7; c++) begin
+        busy &= outstanding_reads[c] > 0 && outstanding_writes[c] > 0 && request_queue[c].size() > 0;
+      end
+      if (busy) begin
+        break;
+      end
+      @(posedge clk_fab);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      error_before[c] = error_responses[c];
+      if (c < 7 && (outstanding_reads[c] == 0 || request_queue[c].size() == 0)) begin
+        fail($sformatf("channel %0d has no read in flight or no request waiting at the reset", c));
+      end
+    end
+
+    // First cycle after the reset: fabric requests held valid from inside the
+    // reset, and a register read
+    fork
+      reset_mc(24);
+      begin
+        @(negedge rst_mc_n);
+        wait_fab(8);
+        for (int c = 0; c < CHANNELS; c++) begin
+          push_request(c, 1'b0, make_address(6, 2, c, 1));
+          push_request(c, 1'b1, make_address(6, 2, c, 1));
+          push_request(c, 1'b0, make_address(6, 2, c, 1));
+        end
+        wait_fab(2);
+        if (!request_valid[7]) begin
+          fail("bench: no request held valid on the idle channel during clk_mc reset");
+        end
+      end
+      begin
+        @(posedge rst_mc_n);
+        ahb_transfer(1'b0, REG_TIMING0, 32'h0, data, 3'd2, 1'b1);
+        if (data !== register_value(s, REG_TIMING0)) begin
+          fail($sformatf("TIMING0 reads %08h in the first cycle after clk_mc reset, expected %08h", data, register_value(s, REG_TIMING0)));
+        end
+      end
+    join
+
+    wait_drained(8'hFF, 40000, "traffic across clk_mc reset");
+    for (int c = 0; c < 7; c++) begin
+      note($sformatf("channel %0d: %0d requests answered with an error after the clk_mc reset", c, error_responses[c] - error_before[c]));
+    end
+    if (error_responses[0] + error_responses[1] + error_responses[2] + error_responses[3]
+        + error_responses[4] + error_responses[5] + error_responses[6] == 0) begin
+      fail("no request was answered with an error after a clk_mc reset in mid-traffic");
+    end
+    wait_commit(8'hFF);
+    ahb_expect(REG_COMMIT, 32'h0000_FF00, 32'hFFFF_FFFF, "COMMIT after clk_mc reset");
+    wait_status(16, 8'hFF, 8'hFF, 400, "channel ready after clk_mc reset");
+    ahb_expect(REG_LATENCY, register_value(s, REG_LATENCY), 32'hFFFF_FFFF, "settings after clk_mc reset");
+    ahb_expect(REG_CTRL, register_value(s, REG_CTRL), 32'hFFFF_FFFF, "settings after clk_mc reset");
+
+    // The non-default settings are in force: the device models still use them.
+    set_shaping(8'hFF, 10, 90);
+    random_traffic(8'hFF, 150, 50, 50);
+    wait_drained(8'hFF, 30000, "traffic after clk_mc reset");
+  endtask
+
+  // TEST: CLK_FAB RESET ALONE
+  task automatic test_reset_fab();
+    settings_t   s;
+    logic [31:0] data;
+    longint      ref_start [CHANNELS];
+    int          hold_cycles;
+
+    watchdog_ns = $realtime + 80000.0;
+    s = default_settings();
+    s.read_latency = 13;
+    s.write_latency = 9;
+    s.wrcrc_latency = 11;
+    s.t_rcd = 11;
+    s.t_rfc = 100;
+    s.pd_idle = 10;
+    s.refresh_interval = 250;
+    program_settings(s);
+
+    set_shaping(8'hFF, 5, 60);
+    random_traffic(8'hFF, 400, 50, 40);
+    wait_mc(600);
+
+    // Reset: unanswered requests lose their responses.
+    @(posedge clk_fab);
+    #0.27;
+    rst_fab_n = 1'b0;
+    #0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      int write_ids [$];
+      int read_ids [$];
+      foreach (outstanding[c][tag]) begin
+        if (outstanding[c][tag].write) begin
+          write_ids.push_back(outstanding[c][tag].model_id);
+          outstanding_writes[c]--;
+        end else begin
+          read_ids.push_back(outstanding[c][tag].model_id);
+          outstanding_reads[c]--;
+        end
+        tag_dead[c][tag] = 1'b1;
+        tag_busy[c][tag] = 1'b0;
+      end
+      outstanding[c].delete();
+      model[c].drop_outstanding(write_ids, read_ids);
+      ref_start[c] = device_ref_count[c];
+    end
+    // Longer than eight postponed intervals, so the device model also checks
+    // that refresh kept going.
+    hold_cycles = 2600;
+    wait_fab(hold_cycles);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (device_ref_count[c] == ref_start[c]) begin
+        fail($sformatf("channel %0d issued %0d REF during %0d clk_fab cycles of clk_fab reset", c, device_ref_count[c] - ref_start[c], hold_cycles));
+      end
+    end
+
+    // First cycle after the reset: requests stay valid, and a register read
+    #0.41;
+    rst_fab_n = 1'b1;
+    ahb_transfer(1'b0, REG_CTRL, 32'h0, data, 3'd2, 1'b1);
+    if (data !== register_value(default_settings(), REG_CTRL)) begin
+      fail($sformatf("CTRL reads %08h in the first cycle after clk_fab reset, expected its reset value %08h",
+                     data, register_value(default_settings(), REG_CTRL)));
+    end
+    ahb_expect(REG_TIMING0, register_value(default_settings(), REG_TIMING0), 32'hFFFF_FFFF, "TIMING0 after clk_fab reset");
+    ahb_expect(REG_LATENCY, register_value(default_settings(), REG_LATENCY), 32'hFFFF_FFFF, "LATENCY after clk_fab reset");
+    wait_commit(8'hFF);
+    ahb_expect(REG_COMMIT, 32'h0, 32'h0000_FF00, "COMMIT loaded after clk_fab reset");
+
+    // Traffic goes on with the settings the channels kept.
+    wait_drained(8'hFF, 40000, "traffic across clk_fab reset");
+    random_traffic(8'hFF, 120, 50, 50);
+    wait_drained(8'hFF, 30000, "traffic after clk_fab reset");
+
+    // A new commit loads every channel again.
+    program_settings(default_settings());
+    ahb_expect(REG_COMMIT, 32'h0000_FF00, 32'hFFFF_FFFF, "COMMIT after a new commit");
+    random_traffic(8'hFF, 60, 50, 50);
+    wait_drained(8'hFF, 20000, "traffic after the new commit");
+  endtask
+
+  // TEST: SCHEDULER MODES
+  task automatic lone_pairs(string what);
+    latency_limit = 500;
+    for (int c = 0; c < CHANNELS; c++) begin
+      push_request(c, c % 2 == 0, make_address(9, 1, 3, c % 4));
+      push_request(c, c % 2 != 0, make_address(9, 1, 3, c % 4));
+    end
+    wait_drained(8'hFF, 3000, what);
+    for (int c = 0; c < CHANNELS; c++) begin
+      push_request(c, c % 2 != 0, make_address(10, 2, 4, c % 4));
+      push_request(c, c % 2 == 0, make_address(10, 2, 4, c % 4));
+    end
+    wait_drained(8'hFF, 3000, what);
+    latency_limit = liveness_limit;
+  endtask
+
+  task automatic test_modes();
+    settings_t s;
+    longint    writes_done_at;
+    longint    reads_left;
+
+    watchdog_ns = $realtime + 80000.0;
+    set_shaping(8'hFF, 0, 100);
+
+    // R1: a lone write then a read of its address, and the reverse. The age
+    // limit is at its maximum so that only the no-eligible-read rule can
+    // start the drain in time.
+    s = default_settings();
+    s.write_age = 255;
+    program_settings(s);
+    lone_pairs("lone write and read of one address");
+
+    // Watermarks at zero
+    s.wm_high = 0;
+    s.wm_low = 0;
+    program_settings(s);
+    lone_pairs("lone pairs with watermarks at 0");
+    set_shaping(8'hFF, 10, 90);
+    random_traffic(8'hFF, 120, 50, 40);
+    wait_drained(8'hFF, 20000, "traffic with watermarks at 0");
+
+    // Watermarks at their maximum, above the queue depth
+    s.wm_high = 63;
+    s.wm_low = 63;
+    program_settings(s);
+    set_shaping(8'hFF, 0, 100);
+    lone_pairs("lone pairs with watermarks at 63");
+    set_shaping(8'hFF, 10, 90);
+    random_traffic(8'hFF, 120, 60, 40);
+    wait_drained(8'hFF, 20000, "traffic with watermarks at 63");
+
+    // Queued writes get their batch while a row-hit read stream runs.
+    program_settings(default_settings());
+    set_shaping(8'hFF, 0, 100);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int index = 0; index < 1200; index++) begin
+        if (index >= 200 && index < 204) begin
+          push_request(c, 1'b1, make_address(40, 3, index - 200, c % 4));
+        end else begin
+          push_request(c, 1'b0, 24'((20 << 10) + index));
+        end
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      automatic int channel = c;
+      fork
+        begin
+          longint writes_target;
+          writes_target = accepted_writes[channel] + 4;
+          while (accepted_writes[channel] != writes_target || outstanding_writes[channel] != 0) begin
+            @(posedge clk_fab);
+          end
+          if (request_queue[channel].size() < 300) begin
+            fail($sformatf("channel %0d: the four writes finished only with %0d reads left in the stream",
+                           channel, request_queue[channel].size()));
+          end
+          background_threads--;
+        end
+      join_none
+      background_threads++;
+    end
+    wait_drained(8'hFF, 30000, "read stream with queued writes");
+    wait (background_threads == 0);
+
+    // A write with a failed CRC, then enough reads of its address to fill the queue
+    latency_limit = 4000;
+    for (int c = 0; c < CHANNELS; c++) begin
+      inject_errors(c, 0, 1 + c % 3);
+      push_request(c, 1'b1, make_address(12, 1, 7, c % 4));
+      for (int index = 0; index < 48; index++) begin
+        push_request(c, 1'b0, make_address(12, 1, 7, c % 4));
+      end
+    end
+    wait_drained(8'hFF, 8000, "reads behind a replayed write");
+    latency_limit = liveness_limit;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (device_wr_errors_left[c] != 0) begin
+        fail($sformatf("channel %0d: injected write CRC error not consumed", c));
+      end
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    int seed;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("run %s, seed %0d, clk_mc period %0.3f ns", test_name, seed, mc_period_ns);
+
+    power_up();
+    watchdog_ns = $realtime + 60000.0;
+    latency_limit = liveness_limit;
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random(seed);
+      "crc_replay": test_crc_replay();
+      "retry_limit": test_retry_limit();
+      "backpressure": test_backpressure();
+      "power": test_power();
+      "reset_mc": test_reset_mc();
+      "reset_fab": test_reset_fab();
+      "regs": test_regs();
+      "modes": test_modes();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    wait_drained(8'hFF, 20000, "end of run");
+    wait_mc(200);
+    finish_run();
+  end
+
+endmodule
