@@ -33,8 +33,9 @@ Plan review
        eligible. Batch minimums apply only while their mode has eligible work.
        Watermarks are clamped to QUEUE_DEPTH.
      - ``modes`` (lone write then read of its address, the reverse,
-       watermarks at 0 and above the depth), Murphi pipeline model. Depths 24
-       and 48 are not run, because the bench overrides no parameter.
+       watermarks at 0 and above the depth), Murphi pipeline model. The bench
+       runs the default depth of 24. Depth 48 is not run, because the bench
+       overrides no parameter.
    * - R2
      - Read-buffer credits were pulses into the partition. Sent while its
        gate was closed they were lost, and after a few idle periods no read
@@ -90,9 +91,10 @@ Plan review
        exposed tRP and tRCD every 256 bursts, on top of refresh. A loop over
        rows already open hides this.
      - serious
-     - A PRE or ACT for the oldest request whose bank holds no older hit goes
-       ahead of hits to other banks, which leaves about 89% after refresh at
-       QUEUE_DEPTH 32. The throughput run streams across many rows.
+     - A PRE or ACT for the oldest request whose bank holds no pending hit
+       goes ahead of hits to other banks, which leaves about 89% after refresh
+       at QUEUE_DEPTH 32. At the chosen depth of 24 the estimate is 88% to
+       89%. The throughput run streams across many rows.
      - ``workload`` (``FIGURE read_stream_pct``, goal 85)
    * - R8
      - The top's cells were booked at the partition's 0.16 um2 a cell. Its
@@ -218,3 +220,60 @@ same way.
        finished entries is free.
      - every run's scoreboard, which matches responses by tag, and
        ``backpressure``
+
+Changes made with the RTL
+=========================
+
+The RTL brought the changes below. Each is built into the Aisne-MC
+specification and the Aisne-MC interface. They have not yet had a review like
+the plan's, so the table gives the case that each one answers rather than a
+reviewed failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - Row
+     - Case
+     - Severity
+     - Change
+     - Covered by
+   * - C1
+     - The planned QUEUE_DEPTH of 32 came out well above the partition's
+       estimate of 24,000 cells.
+     - change
+     - QUEUE_DEPTH is 24, the lowest legal depth. The throughput estimate
+       drops from about 89% to 88% to 89%.
+     - ``workload`` (``FIGURE read_stream_pct``), cell count at first
+       synthesis (run planned)
+   * - C2
+     - An issued command leaves the queue, so a younger request to its
+       address that arrives later has no queue entry to wait for.
+     - change
+     - A new request that meets a listed command to its address, with a
+       write on either side, waits at the partition input. An issued entry
+       with a younger dependent keeps its queue slot until the tracker is done
+       with it.
+     - ``crc_replay``, ``random`` (same-address traffic)
+   * - C3
+     - An owed-refresh count is never used when every refresh is served at
+       once.
+     - change
+     - No owed count is kept. REFRESH must exceed the service time of a
+       refresh, and overlapping requests merge.
+     - ``power``, REF spacing checked by the device model in every run
+   * - C4
+     - A division in the minimum batch would sit in the pick loop.
+     - change
+     - The minimums come from counts of pending requests and tRTW + tWTRS,
+       through a serial divider refreshed every 10 cycles, and are latched at
+       each mode switch.
+     - ``modes``
+   * - C5
+     - A short clk_mc reset can end on the clk_fab side before the cleared
+       ``cfg_valid`` has crossed, so the fabric port could accept on stale
+       settings.
+     - change
+     - ``fab_req_ready`` also waits five clk_fab cycles after a clk_mc reset
+       ends.
+     - ``reset_mc``

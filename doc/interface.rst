@@ -377,10 +377,11 @@ Fabric requests
 A request transfers at a rising edge of clk_fab at which ``fab_req_valid`` and
 ``fab_req_ready`` of its channel are both high.
 
-* ``fab_req_ready`` comes from a register and never depends on the inputs of
+* ``fab_req_ready`` comes from registers and never depends on the inputs of
   the same cycle. It is high when the channel has a free write-buffer entry and
-  a free read-buffer entry, its command FIFO has room, and the channel is out of
-  reset and out of the recovery steps described under each reset.
+  a free read-buffer entry, its command FIFO has room for three more commands,
+  and the channel is out of reset and out of the recovery steps described under
+  each reset.
 * The requester may change or withdraw a request that has not transferred.
 * ``fab_req_wdata`` is used for writes only. Its bit ``16*b + 8*l + k`` is
   bit k of byte lane l in beat b of the burst before DBI, and
@@ -478,6 +479,10 @@ cycles between the cycles that carry the two commands. In addition:
   open bank.
 * REF and SRE need tRP after the last PRE or PREA.
 * A timing setting (TIMING0 to TIMING3) of 0 acts as 1.
+* After an ACT or PRE, its bank takes no command in the next cycle, so tRCD and
+  tRP of 1 act as 2. After PREA, REF, SRE and the fall of ``dfi_cke_n``, no
+  command follows in the next cycle.
+* REF also needs tRC after the last ACT.
 
 Power-down and self-refresh
 ---------------------------
@@ -509,7 +514,8 @@ Data
   fourth cycle after the cycle of the failing ``dfi_wrcrc_valid``. When the
   channel is in write drain, no refresh or power sequence runs, and the
   replay's bank is open with all rules of its WR met in that fourth cycle,
-  the WR is on ``dfi_cmd`` in exactly that cycle.
+  and no earlier failed write still waits for its own replay, the WR is on
+  ``dfi_cmd`` in exactly that cycle.
 * A ``dfi_rddata_valid`` or ``dfi_wrcrc_valid`` with no command outstanding is
   ignored.
 
@@ -517,9 +523,13 @@ Initialization and refresh
 --------------------------
 
 A channel sends nothing but NOP, with ``dfi_cke_n`` 0, while its
-``dfi_init_complete`` is low. Each channel serves a refresh request at once,
-one REF per refresh interval (register REFRESH), so outside self-refresh and
-clk_mc reset no more than nine intervals pass between two REF commands.
+``dfi_init_complete`` is low. Each channel serves a refresh request at once
+and never postpones it, one REF per refresh interval (register REFRESH).
+Outside self-refresh, clk_mc reset and reset recovery, two REF commands are
+therefore never more than one interval plus the service time apart. The
+service time is given in the Aisne-MC specification, section Refresh, and
+REFRESH must be set well above it, or two refresh requests can merge into one
+REF.
 
 AHB-Lite
 ========
@@ -535,8 +545,9 @@ AHB-Lite
 * A write with ``ahb_hsize`` other than 2 is ignored. A read of any size
   returns the whole 32-bit word.
 * Each transfer completes with zero wait states and an OKAY response.
-  ``ahb_hreadyout`` is low only while the clk_fab domain is in reset, including
-  the two clk_fab cycles after ``rst_fab_n`` rises, and is high otherwise.
+  ``ahb_hreadyout`` is low only while the clk_fab domain is in reset and in its
+  first cycle after it, so it rises at the third clk_fab edge after
+  ``rst_fab_n`` rises, and is high otherwise.
 * A write takes effect at the end of its data phase, so a read in the next
   transfer returns the new value. Writes to read-only fields, and to unmapped
   addresses, are ignored. Unmapped addresses read 0, as do unused bits.
@@ -764,17 +775,18 @@ SCHED (0x18)
      - wm_high
      - 24
      - RW
-     - queued writes that start a drain, clamped to QUEUE_DEPTH
+     - pending writes that start a drain, clamped to QUEUE_DEPTH
    * - [13:8]
      - wm_low
      - 8
      - RW
-     - queued writes at which a drain ends, clamped to QUEUE_DEPTH
+     - pending writes at which a drain ends, clamped to QUEUE_DEPTH
    * - [23:16]
      - write_age
      - 64
      - RW
-     - oldest write's wait that starts a drain, in units of 4 cycles
+     - time in read mode with a write pending that starts a drain, in units
+       of 4 cycles
    * - [27:24]
      - turnaround_ratio
      - 4
@@ -782,8 +794,11 @@ SCHED (0x18)
      - inverse of the tolerated turnaround fraction, 0 turns the minimum
        batch off
 
-No relation between the watermarks is required. With wm_low at or above
-wm_high a drain ends as soon as its minimum batch is met.
+Pending writes are the queued writes free of address dependencies, and a write
+replay. The Aisne-MC specification, section Read and write modes, gives the
+rules. No relation between the watermarks is required. With wm_low at or above
+wm_high a drain ends as soon as its minimum batch is met and a read is
+pending.
 
 RETRY (0x1C)
 ------------
@@ -801,7 +816,8 @@ RETRY (0x1C)
      - hit_cap
      - 16
      - RW
-     - consecutive column commands to one bank while another bank waits, 0
+     - consecutive column commands to one bank while another request of the
+       mode waits, 0
        turns the cap off
    * - [10:8]
      - retry_limit
@@ -878,11 +894,12 @@ A COMMIT write marks the channels of its mask pending. When no transfer is
 running, the clk_fab side copies all settings registers into one transfer
 register and starts a transfer to all pending channels at once, so register
 writes during a transfer never disturb it. Pending bits set during a transfer
-start the next one. A channel whose clk_mc side is out of reset but holds no
-settings (after power-up or a clk_mc reset) is made pending without a COMMIT
-write. A pending bit of a channel whose clk_mc side is in reset is dropped,
-because that channel is sent the settings after its reset anyway. The busy bit
-of a channel clears when its acknowledge has returned to clk_fab.
+start the next one, with the register values at its start. A channel that
+holds no settings (after power-up or a clk_mc reset) is made pending without a
+COMMIT write. A transfer to a channel whose clk_mc side is in reset completes
+after that reset ends. The busy bit of a channel clears when its request and
+acknowledge handshake has closed. The loaded bits read 0 while the clk_mc side
+is in reset.
 
 STATUS (0x2C)
 -------------
@@ -967,6 +984,8 @@ ERROR_COUNT (0x40 + 4c)
 There is one register per channel, at 0x40 to 0x5C. A retry error that arrives
 in the cycle of a clearing write is counted after the clear, so the register
 reads 1. Requests lost to a clk_mc reset are not counted and set no interrupt.
+A request that ends by the retry limit after a ``rst_fab_n``, whose response is
+dropped, is still counted and sets its IRQ_STATUS bit.
 
 Where requests meet
 ===================
@@ -1001,7 +1020,8 @@ channel.
        checked data or ended.
    * - Read after read
      - Both reads return the same data when no write lies between them. They
-       reach the device in order, and their responses come in either order.
+       reach the device in either order, and their responses come in either
+       order.
 
 The responses of two requests to one address come in any order, like all
 responses.
@@ -1055,19 +1075,22 @@ Reset of clk_mc alone
 
 * From the cycle that the clk_fab side sees ``rst_mc_n`` low, ``fab_req_ready``
   of all channels is low.
-* Every request accepted before the clk_fab side sees the reset, and not yet
-  answered, is answered once with ``fab_rsp_error`` set. A response already on
-  ``fab_rsp`` at that moment completes unchanged. The clk_fab side sees the
-  reset two to three clk_fab cycles after ``rst_mc_n`` falls.
+* Every accepted request whose release has not reached the clk_fab side when
+  it sees the reset is answered once with ``fab_rsp_error`` set. Requests
+  already finished are answered as usual, and a response already on
+  ``fab_rsp`` completes unchanged. The clk_fab side sees the reset within
+  three clk_fab cycles after ``rst_mc_n`` falls.
 * Writes among them may or may not have reached the device, so their
   addresses are undefined. All other addresses keep their data.
 * DFI outputs show NOP, ``dfi_cke_n`` 0 and ``dfi_wrdata_en`` 0 from the first
-  clk_mc edge of the reset. The regional gates stay open.
+  clk_mc edge of the reset, or from the second for a channel whose regional
+  gate was closed. The regional gates stay open.
 * After the reset the block sends the current contents of the settings
   registers to each channel, runs reset recovery on DFI (a wait, PREA, REF)
   and ignores read data and write CRCs that arrive during it. The Aisne-MC
   specification, section Reset recovery, gives the counts.
-* ``fab_req_ready`` rises when the settings have been resent. AHB-Lite is
+* ``fab_req_ready`` rises when the settings have been resent, and at least five
+  clk_fab cycles after the clk_fab side sees the reset end. AHB-Lite is
   unaffected.
 
 Reset of clk_fab alone

@@ -33,8 +33,8 @@ Levels and names
      - ``mc_channel``, eight instances ``g_channel[c].u_channel``, with no
        parameter override at the top
    * - Sizing parameter
-     - ``QUEUE_DEPTH`` of ``mc_channel``, legal 24 to 48, planned 32 and set
-       as the module default
+     - ``QUEUE_DEPTH`` of ``mc_channel``, legal 24 to 48, planned 32, set to
+       24 as the module default (section Floorplan)
    * - Clocks (SDC names)
      - ``clk_mc`` 1.25 ns, ``clk_fab`` 1.0 ns, ``scan_clk`` 10 ns
    * - Modes
@@ -101,12 +101,21 @@ bank groups with the open row of each bank, and updates the row-hit bits of a
 bank's entries on each ACT, PRE and PREA.
 
 * A request enters from the partition's input register in the cycle after its
-  transfer. ``req_ready`` is low while the queue is full.
-* An entry leaves the queue in the cycle that its RD or WR is sent. From then on
-  the replay tracker holds it.
-* At entry, the dependency bits mark all older queued requests to the same
-  address (all 24 bits equal) and the commands in the replay tracker that
-  still blocks it under the same-address rules below.
+  transfer. A second register behind it catches a request that cannot enter at
+  once. ``req_ready`` is registered and is high only while at most
+  QUEUE_DEPTH - 4 slots are taken, the second register is empty and the
+  channel is in normal operation or a refresh (sections Power-down and
+  Self-refresh).
+* A request whose address (all 24 bits equal) matches a command in the replay
+  tracker, with a write on either side, waits in the input register until that
+  command is done. ``req_ready`` then falls, and later requests wait behind it.
+* At entry, the dependency bits mark the older queued requests to the same
+  address, with a write on either side. Two reads of one address are not
+  ordered.
+* An entry leaves the queue in the cycle after its RD or WR is sent, and the
+  replay tracker holds the command from then on. An entry that has a younger
+  dependent request keeps its slot until the tracker is done with it, so the
+  dependency stays in the queue. Such held slots count as taken.
 
 Bank timers
 -----------
@@ -115,6 +124,13 @@ Bank timers
 and the channel: tRCD, tRP, tRAS, tRC, tCCDL, tCCDS, tRRDL, tRRDS, tFAW, tWTRL,
 tWTRS, tRTW, tWR, tRTP, tRFC, tXP and tXS. The pick reads only
 registered timer outputs.
+
+The counters are loaded from the command register, one cycle after the pick,
+with the rule minus two. In the cycle between, the command on DFI masks the
+rules that it starts, so a rule of n cycles gives a gap of exactly n. Two
+consequences are visible on DFI. An ACT or PRE blocks its bank in the next
+cycle whatever the settings, so a tRCD or tRP of 1 acts as 2. REF waits for
+tRC after the last ACT as well as for tRP after the PREA.
 
 The one-cycle pick
 ------------------
@@ -131,47 +147,58 @@ A request's next command is an ACT when its bank is closed, a PRE when its bank
 holds another row, and its RD or WR when its row is open (a row hit). A
 candidate is eligible when its kind matches the current mode, it has no
 same-address dependency, the timing rules of its next command are met, and,
-for a column command, the replay tracker has a free slot. In each cycle the
-pick takes the first of the following that exists:
+for a column command, the replay tracker has room for its kind. In each cycle
+the pick takes the first of the following that exists:
 
-#. A step of the refresh, power-down or self-refresh sequence that is
-   running. No ACT, RD or WR is picked while refresh or self-refresh entry is
-   pending.
-#. The next command of the oldest replayed command of the current kind.
+#. The PREA, REF or SRE of a running reset-recovery, refresh or self-refresh
+   sequence. While such a sequence runs, nothing else is picked.
+#. The replayed command offered by the tracker, if it is of the current kind:
+   its RD or WR when its row is open, else its PRE or ACT.
 #. A PRE or ACT for the oldest request of the current kind whose bank holds no
-   older row hit. It goes ahead of row hits to other banks.
+   dependency-free row hit of that kind, and which is not the bank of a
+   waiting replay.
+   It goes ahead of row hits to other banks.
 #. The oldest row hit of the current kind, unless its bank has reached the hit
    cap.
-#. The oldest eligible command of the current kind.
 
-A replayed command counts as older than any queued request.
+A replayed command thus goes ahead of every queued request.
 
 Read and write modes
 --------------------
 
 Reads and writes are served in modes, so that the data bus turns around
 rarely. After reset the channel is in read mode. In the mode rules below a
-request counts, and is called eligible, when it is free of address
-dependencies, whatever its bank timers say. Replayed commands count as work of
-their kind. A request held only by its bank's timers is therefore still work of
-its mode.
+request is pending when it is queued and free of address dependencies,
+whatever its bank timers say, and a replay offered by the tracker is pending
+work of its kind. A request held only by its bank's timers is therefore still
+work of its mode. The counts are registered outside the pick loop.
 
-Write drain starts when any of the following holds:
+Read mode switches to write drain when a write is pending and either no read is
+pending, or the mode has started, its minimum batch is met and one of the
+following holds:
 
-* the queued writes reach the high watermark (``cfg_wm_high``)
-* a write is queued and no read is eligible
-* the oldest queued write has waited at least ``4 * cfg_write_age`` cycles
-  (with ``cfg_write_age`` 0, as soon as a write is queued)
+* the pending writes reach the high watermark (``cfg_wm_high``)
+* the write age reaches ``cfg_write_age``
 
-Write drain ends, and read mode resumes, when the queued writes fall to the
-low watermark (``cfg_wm_low``) or when no write is eligible. Both watermarks are
-clamped to QUEUE_DEPTH, and a setting above the depth acts as the depth.
+The write age counts, in units of 4 cycles, the time spent in read mode with a
+write pending. It restarts from 0 in write drain and whenever no write is
+pending. With ``cfg_write_age`` 0 a pending write drains as soon as the read
+batch is met.
 
-After a switch the new mode holds until one column command of its kind has
-been sent, or until it has no eligible work at all. Only then do the
-watermarks and the minimum batch below apply. Without this rule the turnaround
-timers (tRTW, tWTRL) would make the new mode look empty for several cycles and
-the channel could switch back before it had served anything.
+Write drain switches back to read mode when a read is pending and either no
+write is pending, or the mode has started, its minimum batch is met and the
+pending writes have fallen to the low watermark (``cfg_wm_low``). With no read
+pending the channel stays in write drain, which costs nothing. Both watermarks
+are clamped to QUEUE_DEPTH, and a setting above the depth acts as the depth.
+Reads have no age rule. A steady stream of writes that keeps the pending writes
+above the low watermark holds the reads back for as long as it lasts, and this
+wait has no bound yet.
+
+A mode has started when one column command of its kind has been sent since the
+switch. A mode with no pending work gives way at once, so the hold applies
+only while the mode has work. Without the hold the turnaround timers (tRTW,
+tWTRL) would make the new mode look empty for several cycles and the channel
+could switch back before it had served anything.
 
 Minimum batch
 -------------
@@ -184,108 +211,115 @@ their service times stand in the ratio of the read and write demand and the
 two turnarounds take at most a fraction mu of their sum. Solving those two
 conditions gives a minimum length for each mode.
 
-With one request source per channel, each kind forms one batch group,
-and the minimum lengths in clk_mc cycles are
+With one request source per channel, each kind forms one batch group. We take
+the service time of a kind as proportional to its count of pending requests,
+so the minimum lengths are
 
 .. math::
 
-   L_{read} = R \cdot T_{turn} \cdot \frac{S_{read}}{S_{read} + S_{write}},
+   L_{read} = \left\lfloor K \cdot \frac{N_{read}}{N_{read} + N_{write}}
+   \right\rfloor,
    \qquad
-   L_{write} = R \cdot T_{turn} \cdot \frac{S_{write}}{S_{read} + S_{write}}
+   L_{write} = K - L_{read},
+   \qquad
+   K = R \cdot (t_{RTW} + t_{WTRS})
 
 with the following terms:
 
 * ``R`` is ``cfg_turnaround_ratio``, the inverse of mu (reset value 4). With
   ``R`` 0 the minimum batch is off.
-* ``T_turn`` is ``cfg_t_rtw + cfg_t_wtrl``, the read-to-write plus the
-  write-to-read turnaround (22 cycles at reset).
-* ``S_read`` and ``S_write`` are the estimated service times of the counted
-  reads and writes.
+* ``t_RTW + t_WTRS`` is the read-to-write plus the write-to-read turnaround
+  (20 cycles at reset, so ``K`` is 80).
+* ``N_read`` and ``N_write`` are the pending reads and writes as counted for
+  the mode rules.
 
-We estimate a service time from the queue's row-hit bits as
-``S = H + M * (cfg_t_rp + cfg_t_rcd + 1)``, where ``H`` counts the requests of
-that kind whose row is open and ``M`` the others, with replayed commands
-counted as misses. A hit costs one data-bus slot and a miss costs a precharge,
-an activate and its slot. FIRM takes the largest per-bank sum. We take the sum
-over all banks, which is never smaller. The estimate thus errs toward longer
-modes and fewer turnarounds, and it needs no per-bank adders. ``H`` and ``M``
-are population counts over the queue, registered outside the pick loop.
-
-Both estimates are latched when the new mode sends its first column command,
-and the mode's cycle count starts there. The minimum is met when
-``count * (S_read + S_write) >= R * T_turn * S_mode``, compared by
-multiplication without a divider. The comparison is registered and acts one
-cycle late, which is harmless because it gates only the end of a mode. The
-minimum applies only while the mode has eligible work. With an empty mode the
-channel switches at once.
+The fraction is formed by a serial divider to eight bits, which refreshes both
+minimums every 10 cycles. Each minimum is latched when its mode begins, and the
+mode counts its column commands from there. The minimum is met when that count
+reaches the latched value. A column command takes at least one cycle, so a
+mode that meets its minimum has lasted at least as many cycles. The divider
+and the latch keep the division out of the pick loop, and a value up to 10
+cycles old only shifts the split between the modes.
 
 Row commands, row hits and the hit cap
 --------------------------------------
 
 Row hits are batched within a mode, oldest first. A PRE or ACT for the oldest
-request whose bank holds no older queued row hit goes ahead of row hits to
-other banks, so tRP and tRCD are hidden behind the stream. A PRE is never sent
-to a bank while a request older than the one it serves hits that bank's open
-row. Row hits younger than a waiting miss do not hold the row open, and a
-stream of hits cannot starve a request to another row of the same bank.
+request whose bank holds no dependency-free row hit of the mode goes ahead of
+row hits to other banks, so tRP and tRCD are hidden behind the stream. A PRE is
+never sent to a bank while a pending request of the mode hits its open row,
+unless the bank has reached the hit cap. A row hit that waits for an address
+dependency does not hold the row open, because the request that it waits for
+may belong to the other mode.
 
-``cfg_hit_cap`` limits consecutive column commands to one bank while another
-bank has a waiting request of the current mode. When the cap is reached, that
-bank's hits lose priority until a command to another bank has been sent. A
-value of 0 turns the cap off. A sequential stream changes bank group with each
-burst, and the cap does not affect it.
+``cfg_hit_cap`` limits consecutive column commands to one bank while any other
+request of the current mode waits (a miss in any bank, or a hit in another
+bank). When the cap is reached, that bank's hits are no longer eligible and
+the bank may be precharged for a waiting miss. The cap lifts when a column
+command goes to another bank, when the bank is precharged, or when nothing
+else waits. A value of 0 turns the cap off, and a stream of hits to one row can
+then hold a miss to another row of that bank for as long as the stream lasts.
+A sequential stream changes bank group with each burst, and the cap does not
+affect it.
 
 Refresh
 -------
 
 ``mc_gate_control`` in the top raises ``pwr_refresh_due`` at the end of every
 refresh interval (register REFRESH, 1,520 cycles at reset) and holds it until
-``pwr_refresh_done``. The partition serves it at once. From the cycle it sees
-the level, it sends no new ACT or column command. It leaves power-down if
-needed, sends PREA as soon as tRAS, tWR and tRTP allow for all open banks,
-waits tRP and sends REF with ``pwr_refresh_done`` in the same cycle. Traffic
-resumes after tRFC.
+``pwr_refresh_done``. The partition serves it at once and never postpones it.
+From the cycle it sees the level, it sends no new ACT or column command. It
+leaves power-down if needed, sends PREA as soon as tRAS, tWR and tRTP allow for
+all open banks, waits tRP and sends REF with ``pwr_refresh_done`` in the same
+cycle. Traffic resumes after tRFC.
 
-An interval that ends while ``pwr_refresh_due`` is still high adds one owed
-refresh, and the level stays high until all owed refreshes are done. The owed
-count saturates at 8. The device allows no more than nine intervals between
-two REF commands outside self-refresh. While ``pwr_self_refresh`` is high the
-timer stops and ``pwr_refresh_due`` stays low. When it falls the top raises
+No owed count is kept. The service takes at most tXP plus the largest of tRAS,
+tWR and tRTP, plus tRP and a few cycles, about 45 cycles at the reset values
+(an estimate), so every interval gets its REF as long as REFRESH is set well
+above that. An interval that ends while the level is still high merges with
+it. While ``pwr_self_refresh`` is high the timer stops and
+``pwr_refresh_due`` stays low. When it falls the top raises
 ``pwr_refresh_due`` at once.
 
 Write and read paths
 --------------------
 
 ``mc_write_path`` receives ``wr_issue`` and ``wr_issue_index`` in the cycle
-that a WR is on the DFI command outputs. It launches the write-buffer read
-``cfg_write_latency - 5`` cycles later. The data reach its input register two
-cycles after the strobe, then pass a DBI stage, a CRC stage and the output
-register, so the burst leaves on ``dfi_wrdata_en`` exactly
-``cfg_write_latency`` cycles after the WR. The strobe can leave one cycle after
-the WR at the earliest, which sets the lowest legal write latency at 6. The CRC
-of what was sent goes
-to the tracker as ``wr_crc_sent`` in the cycle of ``dfi_wrdata_en``.
+that a WR is on the DFI command outputs. The index waits
+``cfg_write_latency - 5`` cycles in a delay line and then loads the strobe
+register, so ``wbuf_rd_en`` is high ``cfg_write_latency - 4`` cycles after the
+WR. The data reach the fetch register two cycles after the strobe, then pass
+the DBI register and the output register, and the CRC is formed between those
+two. The path is thus 5 cycles deep, and the burst leaves on
+``dfi_wrdata_en`` exactly ``cfg_write_latency`` cycles after the WR for every
+legal latency (6 to 31). The CRC of what was sent goes to the tracker as
+``wr_crc_sent`` in the cycle of ``dfi_wrdata_en``.
 
 ``mc_read_path`` registers the DFI read inputs, computes the CRC per lane over
-data and DBI as received, compares it with ``dfi_rdcrc`` and removes DBI. It
-gives the tracker one ``rd_check_valid`` pulse per returned burst, in return
-order, and loads ``rret_data`` one cycle later, aligned with the tracker's
+data and DBI as received and compares it with ``dfi_rdcrc`` into the check
+register. DBI is then removed on the way into ``rret_data``. The path gives the
+tracker one ``rd_check_valid`` pulse per returned burst, in return order, and
+loads ``rret_data`` one cycle later, aligned with the tracker's
 ``rret_valid``.
 
 Each path gates its own data registers through ``mc_clock_gate``. The write
-path's gate is enabled while any write is in flight. The read path's gate is
-enabled while any read is in flight or read data arrive.
+path's gate passes one edge for each data stage that a burst has to load. The
+read path's gate is enabled by ``dfi_rddata_valid`` straight from the port and
+by the two stage valids after it, because the input register must catch a
+burst in its own cycle and no read issue is known there.
 
 Replay tracker
 --------------
 
 ``mc_replay_tracker`` lists the sent RD and WR commands in order until their
 CRC is checked. Write CRCs return in write order and read data in read order,
-so each kind is matched against its own oldest entry. The list has 32 slots.
-At the reset latencies a write stays listed for 22 cycles (8 to its data, 10
-to its CRC and 4 to decide), and 32 slots cover a column command in each cycle.
-With longer programmed latencies the scheduler holds column commands while the
-list is full.
+so it keeps one list of 24 entries for each kind and matches each return
+against the oldest unchecked entry of its kind. A write stays listed for
+``cfg_write_latency + cfg_wrcrc_latency + 3`` cycles (21 at reset) and a read
+for ``cfg_read_latency + 3`` (15). The scheduler holds column commands of a
+kind while more than 22 of that kind would be listed, so at the reset
+latencies a column command can still go in every cycle. With longer latencies
+the column rate of that kind drops.
 
 * A read whose CRC matches is finished. The tracker pulses ``rret_valid`` with
   ``rret_error`` 0, and the read path writes the data to the read-buffer entry
@@ -299,9 +333,12 @@ list is full.
   ``rret_error`` or ``wbuf_release_error`` set. With a limit of 0 the first
   failure ends it.
 
-A replayed command is offered to the scheduler directly, without a queue
-entry. It counts as pending work of its kind in the mode rules, may request its
-own PRE and ACT, and goes before any younger request to its address.
+A failed command is offered to the scheduler directly, without a queue
+entry, once it is the oldest entry of its list, one command at a time. The
+offer prefers the kind of the current mode. It counts as pending work of its
+kind in the mode rules, may request its own PRE and ACT, and goes before any
+younger request to its address, because those wait in the queue or at the
+input until the tracker is done with it.
 
 The write-CRC decision reaches the pick at most four clk_mc cycles after
 ``dfi_wrcrc_valid`` at the block's port. The top adds no register on DFI
@@ -323,35 +360,39 @@ signals. With the CRC on the port in cycle t, the count runs as follows.
      - the pick has used the decision, and the replayed WR (or the PRE or ACT
        it needs) is on ``dfi_cmd`` when its timing rules allow
 
+A replay of a write is offered within these four cycles when the failed write
+is the oldest listed write, which holds unless an earlier failed write still
+waits for its own replay.
+
 Same-address rules
 ------------------
 
-The queue keeps same-address order. A queued request is not eligible while any
-of the following exists for its address:
-
-* an older queued request
-* a write that awaits its CRC, or its replay
-* a read that was sent earlier and awaits its CRC, or its replay (this holds
-  a queued write only)
-
-A write therefore reaches the device only after all earlier reads of its
-address have returned checked data, and a read only after all earlier writes
-to its address have passed their CRC or ended. Two reads of one address are kept
-in order on DFI but do not wait for each other's CRC. A replay goes ahead of
-any younger queued request to its address. A younger read of that address may
-already have been sent, which is harmless because no write can come between
-the two reads.
+Same-address order is kept where a write is involved, in two places. A queued
+request is not eligible while an older request to its address, with a write on
+either side, is queued or holds its slot for it (section Request queue). A new
+request whose address matches a listed command, with a write on either side,
+waits at the partition input until that command is done. A write therefore
+reaches the device only after all earlier reads of its address have returned
+checked data, and a read only after all earlier writes to its address have
+passed their CRC or ended. Two reads of one address are not ordered and may
+reach the device in either order, which is harmless because no write can come
+between them. The same holds for a replayed read and a younger read of its
+address.
 
 Power-down
 ----------
 
-``mc_power_control`` enters power-down after ``cfg_pd_idle`` idle cycles when
-``cfg_pd_enable`` is set. A cycle is idle when the queue, the replay tracker
-and both data paths are empty, nothing is due, no self-refresh is requested
-and no command is sent. Entry is a NOP with ``dfi_cke_n`` rising and needs no
-precharge. Any work (a request at the input register, a due refresh, a
-self-refresh request) ends power-down with ``dfi_cke_n`` falling, and the next
-command follows after tXP.
+``mc_power_control`` counts idle cycles. A cycle is idle when the queue, the
+replay tracker, both data paths and the input registers are empty, no
+``req_valid`` was seen in the previous cycle, no refresh is due, no
+self-refresh is requested and no command is sent. After ``cfg_pd_idle`` idle
+cycles the channel enters power-down when ``cfg_pd_enable`` is set, and
+otherwise an idle state that only lowers ``req_ready``, so that its gate can
+still close. Power-down entry is a NOP with ``dfi_cke_n`` rising and needs no
+precharge. Any work (``req_valid`` seen, a request in the input registers, a
+due refresh, a self-refresh request, a listed command) ends either state.
+Power-down ends with ``dfi_cke_n`` falling, and the next command follows after
+tXP.
 
 Self-refresh
 ------------
@@ -372,23 +413,25 @@ Idle and the regional gate
 ``pwr_idle`` tells the top that the partition's clock may stop. It is high only
 when all of the following hold:
 
-* the queue, the replay tracker and both data paths are empty, and all write
-  CRCs have returned
-* ``req_ready`` has been low for three cycles with the input register empty
+* the channel is in power-down, the idle state or self-refresh, and no refresh
+  is due
+* the queue, the replay tracker, both data paths and the input registers are
+  empty, so all write CRCs have returned
+* ``req_ready`` has been low for three cycles with the input registers empty,
+  and no ``req_valid`` was seen in the previous cycle
 * the DFI outputs show no command
-* with ``cfg_pd_enable`` set, the channel is in power-down or self-refresh
 
-The partition lowers ``req_ready`` itself when it has been idle for a cycle,
-and raises it again, with ``pwr_idle`` falling, as soon as its input register
-sees ``req_valid``. The last condition keeps the gate from closing before the
-idle count of power-down has run out, because a stopped clock would never
-finish that count.
+The first condition keeps the gate from closing before the idle count has run
+out, because a stopped clock would never finish that count. The partition
+raises ``req_ready`` again, with ``pwr_idle`` falling, two cycles after its
+input register sees ``req_valid``.
 
 ``mc_gate_control`` opens the partition's gate on a pending request (command
 FIFO not empty or the top's request register valid), on ``pwr_refresh_due``,
-during a settings transfer, on ``scan_en``, during clk_mc reset and a few
-cycles after it, and whenever ``pwr_idle`` is low. It closes the gate only when
-``pwr_idle`` is high, ``CTRL.gate_enable`` is set and none of those holds.
+during a settings transfer, during clk_mc reset and 7 cycles after it, whenever
+``pwr_idle`` is low, and while ``CTRL.gate_enable`` is clear. ``scan_en`` opens
+it through the gate's test enable. The gate closes only when none of those
+holds.
 
 Top
 ===
@@ -396,26 +439,38 @@ Top
 Per channel, the top holds the following units:
 
 * ``mc_fabric_port`` (clk_fab) keeps free lists of 64 write-buffer and 64
-  read-buffer entries and accepts a request only with a free entry of its kind.
-  It stores the tag with the entry, writes write data into the write buffer and
-  pushes the write bit, address and index into ``mc_command_fifo``. Releases
-  come back through two release FIFOs into a done vector, and each finished
-  entry is answered once on ``fab_rsp_``. An entry returns to its free list only
-  when its response has been accepted.
-* ``mc_command_fifo`` is an asynchronous FIFO of eight entries with Gray
-  pointers from clk_fab to clk_mc. The same module, reversed, carries the write
-  and read releases from clk_mc to clk_fab. Either reset flushes both halves.
+  read-buffer entries. ``fab_req_ready`` is registered and needs a free entry of
+  both kinds and room for three more commands in the command FIFO. The port
+  writes ``fab_req_wdata`` straight into the write-buffer macros at the edge
+  that accepts the request, and pushes the write bit, address and index into
+  ``mc_command_fifo`` one edge later. It keeps the tag with the entry.
+  Releases come back through two release FIFOs into a done vector. Responses
+  are picked round robin over groups of eight entries, through a two-entry tag
+  table into the output register, and ``fab_rsp_rdata`` comes straight from the
+  read-buffer macro outputs. An entry returns to its free list only when its
+  response has been accepted.
+* ``mc_command_fifo`` is an asynchronous FIFO of 16 entries with Gray pointers
+  from clk_fab to clk_mc. The same module, 8 entries deep and reversed, carries
+  the write and read releases from clk_mc to clk_fab. Its reader is the faster
+  clock and at most 64 entries of a kind are handed out, so a release FIFO does
+  not fill. Either reset flushes both halves.
 * ``mc_write_buffer`` holds 64 entries of 256 bits in four ``mc_sram_64x64``,
   written on clk_fab and read on clk_mc through ``wbuf_rd_``. An entry is kept
   until its write's CRC passes or its retries end.
 * ``mc_read_buffer`` holds 64 entries of 256 bits in four macros, written on
   clk_mc at the entry that the request carries and read on clk_fab for the
   response. Because entries are taken at acceptance, the partition needs no
-  credits, and a stopped partition clock loses nothing.
+  credits, and a stopped partition clock loses nothing. A release from the
+  partition counts, and writes the read buffer, only after an edge that passed
+  its gate, because its outputs hold while the gate is closed.
+* ``mc_entry_tracker`` (ungated clk_mc) holds the top's request register in
+  front of the partition, the vectors of the entries that the channel holds,
+  the pushes into the release FIFOs and the walk that rebuilds the free lists
+  after a clk_fab reset.
 * ``mc_gate_control`` (ungated clk_mc) holds the refresh interval timer, the
-  regional gate with its enable register beside it, the clk_mc copy of the
-  settings that drives the partition's ``cfg_`` inputs, and the vector of the
-  entries that the channel holds.
+  regional gate with its enable register beside it, and the clk_mc copy of the
+  settings (162 bits) that drives the partition's ``cfg_`` inputs. The copy is
+  behind a clock gate of its own that opens only to load it.
 
 Once for the block, the top holds these:
 
@@ -434,7 +489,8 @@ model in the repository because the kit's model has other pins.
 Responses are answered in any order among finished entries. The plan answered
 them in completion order, which would have needed a completion queue of 128
 entries per channel. Since each response carries its tag, order adds nothing,
-and we dropped it.
+and we dropped it. The pick must still reach every finished entry under any
+pattern of traffic and back-pressure.
 
 GDDR6 timing set
 ================
@@ -597,11 +653,14 @@ the DRAM or the PHY. The table gives what happens to each piece of state.
      - ``rst_fab_n`` alone
    * - Fabric port
      - ``fab_req_ready`` low from the cycle that the clk_fab side sees the
-       reset until the automatic settings transfer after it is acknowledged.
+       reset until the automatic settings transfer after it has completed,
+       and for at least five clk_fab cycles after the clk_fab side sees the
+       reset end.
      - ``fab_req_ready`` low until the free lists are rebuilt.
-   * - Command FIFO
-     - Flushed. Requests in it are lost and answered with an error.
-     - Flushed. Requests in it are lost and their entries are reported free.
+   * - Command FIFO, request register
+     - Flushed. Requests in them are lost and answered with an error.
+     - Flushed. Requests in them are lost and their entries are reported
+       free.
    * - Request queue, tracker, data paths
      - Cleared. Reads and writes in flight are dropped. Read data and write
        CRCs that arrive later are discarded by reset recovery.
@@ -619,14 +678,15 @@ the DRAM or the PHY. The table gives what happens to each piece of state.
        the reset was seen, which completes as it is.
      - Reset. With the tags lost, responses of requests accepted before the
        reset are dropped and their entries freed.
-   * - Held-entry vector (clk_mc)
+   * - Held-entry vectors (clk_mc)
      - Cleared.
-     - Kept. After the reset it drives the rebuild of the free lists.
+     - Kept. After the reset they drive the rebuild of the free lists.
    * - Settings
      - The clk_mc copy returns to reset values with ``cfg_valid`` low. The
-       clk_fab side sends the current register contents to any channel whose
-       clk_mc side is out of reset and holds no settings, which also covers
-       power-up in either order of the two resets.
+       clk_fab side sends the current register contents to any channel that
+       holds no settings. A transfer to a channel still in reset completes
+       after the reset ends, which also covers power-up in either order of the
+       two resets.
      - Registers return to reset values and ``COMMIT.loaded`` reads 0. Each
        channel keeps the settings it holds until software commits new ones.
    * - Refresh
@@ -634,7 +694,7 @@ the DRAM or the PHY. The table gives what happens to each piece of state.
        recovery refreshes once.
      - Never stops.
    * - Regional gates
-     - Held open during the reset and a few cycles after it.
+     - Held open during the reset and 7 clk_mc cycles after it.
      - Unchanged (clk_mc logic).
    * - DRAM
      - Keeps its contents, except at addresses with a write in flight, which
@@ -650,11 +710,12 @@ After a clk_mc reset the partition waits for ``cfg_valid`` and for
 power-down or self-refresh in the device, and sends nothing for
 ``cfg_t_xs + 2 * (cfg_read_latency + cfg_write_latency + cfg_wrcrc_latency)``
 cycles while it discards each ``dfi_rddata_valid`` and ``dfi_wrcrc_valid``
-that arrives. It then sends PREA, waits tRP, sends REF, waits tRFC and only then
-raises ``req_ready``. The wait covers the slowest answer that the PHY can still
-return for a command sent before the reset. The clk_mc side of the top treats
-the command FIFO as empty until the settings transfer after its reset has
-completed. No request from before the reset reaches the partition.
+that arrives (the tracker is empty, so nothing matches them). It then sends
+PREA, waits tRP, sends REF, waits tRFC and only then raises ``req_ready``. The
+wait covers the slowest answer that the PHY can still return for a command sent
+before the reset. The command FIFO is flushed, and the fabric port accepts
+nothing until the settings have been resent, so no request from before the
+reset reaches the partition.
 
 The refresh timer does not run while ``rst_mc_n`` is held. A reset held longer
 than about eight refresh intervals (about 15 us at the reset interval) leaves
@@ -663,28 +724,34 @@ the device unrefreshed beyond its allowance, and its contents are then lost.
 Rebuild after a clk_fab reset
 -----------------------------
 
-An entry counts as held from the cycle that the clk_mc side takes its request
-from the command FIFO until its release. When the clk_mc side sees the clk_fab
-reset end, it takes a snapshot of its held-entry vector. It reports each entry
-that is not held in the snapshot as free, then sends an end marker, all through
-the release path. Entries held in the snapshot come back later by their normal
-release, which the clk_fab side frees without a response. While it sees the
-clk_fab reset, the clk_mc side clears held bits on release but pushes nothing.
-Each entry thus produces one message after the reset, and no entry is freed
-twice. ``fab_req_ready`` rises when the end marker has arrived.
+An entry counts as held from the cycle that its request transfers into the
+partition until its release. While the clk_fab reset is seen on the clk_mc side,
+releases clear held bits but push nothing, because the release FIFOs are held
+in reset. After the reset the clk_fab side raises a rebuild request. The clk_mc
+side then walks the 64 entries of each kind, reports each entry that is not
+held as free, and sends an end marker, all through the release path. Entries
+still held come back later by their normal release, which the clk_fab side
+frees without a response. A release during the walk can report an entry that
+the walk reports again. Both reports arrive before the marker, and the clk_fab
+side hands out no entry before both markers have arrived, so the second report
+only sets a free bit that is already set. ``fab_req_ready`` rises when both
+markers have arrived and the request and done handshake has closed.
 
 Derived sizes and margins
 =========================
 
-The figures in this section are estimates from the plan. Measured figures
-replace them in the runs record as each stage completes.
+The figures in this section are estimates, from the plan or counted from the
+RTL. Measured figures replace them in the runs record as each stage completes.
 
 Floorplan
 ---------
 
 The partition estimate is 24,000 cells at 0.16 um2 a cell, which is 3,840 um2
-of cells. At 58% utilization it needs 6,620 um2, about 54 x 122 um. The top is
-booked from its own content rather than from the partition's cell size:
+of cells. At 58% utilization it needs 6,620 um2, about 54 x 122 um.
+QUEUE_DEPTH is set to 24, the lowest legal depth, because it comes nearest
+that estimate. The queue's pair matrices and the pick grow with the square of
+the depth, and the planned 32 came out well above the estimate. The top is booked from
+its own content rather than from the partition's cell size:
 
 * 64 macros of 8.36 x 28 um, 14,980 um2
 * about 6,500 um2 of cells, mostly registers (scan flops of 0.36 um2), port
@@ -783,12 +850,15 @@ timing at SS and FF judges their hold.
 
 At least 85% of the clk_mc flops at both levels must sit behind a regional
 gate. All partition flops do. The top's clk_mc flops are ungated, so the top
-may hold at most 15/85 of the partitions' clk_mc flop count. Our count gives
-each partition about 6,600 flops (queue about 3,200, data paths about 2,000,
-timers, tracker and boundary registers about 1,400) and each channel's top
-clk_mc logic about 500 (settings copy, request register, release FIFO storage,
-held-entry vector, refresh timer). That is about 93% gated, and the trunk report
-gives the measured share.
+may hold at most 15/85 of the partitions' clk_mc flop count. Counted from the
+RTL at QUEUE_DEPTH 24, each partition has about 7,200 flops (queue about
+1,700, replay tracker about 2,700, data paths about 1,900, timers, scheduler,
+settings and boundary registers about 900). Each channel's top clk_mc logic has
+about 550 (settings copy 162, request register and held-entry vectors about
+170, release FIFO storage and pointers about 180, command FIFO read side,
+refresh timer and gate control). The settings copy has its own clock gate but
+sits beside the regional gate, so we count it as ungated. That is about 93%
+gated, and the trunk report gives the measured share.
 
 SLVT cells are limited to 32% of the cells at each level. Synthesis starts
 without SLVT and uses it only on paths that miss at SS. We expect them in the
@@ -847,15 +917,25 @@ stream walks bank groups fastest, then columns, then banks, and each run of
 four ACT), each of which takes a command slot, or 256 of 264 slots (97.0%).
 Refresh costs about 123 of each 1,520 cycles (the last read's tRTP, tRP, tRFC
 and the next tRCD make 119 cycles, plus the PREA, REF and ACT slots and the
-restart), or 91.9%. Together that is about 89% at QUEUE_DEPTH 32.
+restart), or 91.9%. Together that is about 89% if the row commands stay
+hidden.
 
-The depth sets whether the row commands stay hidden. The next rows' requests
-must be visible early enough for PRE, tRP, ACT and tRCD, about 22 cycles ahead
-of their first read. A queue of 32 sees 32 bursts ahead, and the legal minimum
-of 24 is the edge of that margin. The read buffer bounds the rest. An entry
-lives for the queue wait plus about 30 cycles of fixed latency (FIFO crossing,
-boundary registers, read latency, read path, release crossing, response), so at
-89% about 27 entries are outside the queue and 32 inside, 59 of 64.
+The depth sets whether they stay hidden. The next rows' requests must be
+visible early enough for PRE, tRP, ACT and tRCD, about 22 cycles ahead of
+their first read, and the fourth bank of a run opens 9 cycles after the first
+because of tRRDS. At QUEUE_DEPTH 24, ``req_ready`` admits requests while at
+most 20 slots are taken, so the queue holds about 20 to 22 requests of the
+stream. Those take 28 to 30 cycles to serve together with the 8 row-command
+slots, which covers the first banks of the next run but leaves the last one a
+few cycles short. Hits to the banks already open fill part of that gap. We
+therefore expect up to about 4 lost slots a run, 256 of 264 to 268 slots, and
+about 88% to 89% in all. This is an estimate with a small margin over the
+goal, and the workload run measures it.
+
+The read buffer bounds the rest. An entry lives for the queue wait plus about
+30 cycles of fixed latency (FIFO crossing, boundary registers, read latency,
+read path, release crossing, response), so at 88% about 27 entries are outside
+the queue and about 21 inside, 48 of 64.
 
 Verification
 ============
