@@ -90,7 +90,8 @@ module aisne_mc (
   // domain sees even a short reset pulse.
   logic mc_rst_n;          // rst_mc_n in clk_mc
   logic fab_rst_n;         // rst_fab_n in clk_fab
-  logic memory_up;         // rst_mc_n in clk_fab
+  logic memory_up;         // rst_mc_n in clk_fab, asynchronous assertion
+  logic memory_ready;      // memory_up, synchronized for clk_fab logic
   logic fabric_up;         // rst_fab_n in clk_mc
   logic command_write_rst_n;
   logic command_read_rst_n;
@@ -123,6 +124,16 @@ module aisne_mc (
     .rst_sync_n  (fabric_up)
   );
 
+  // The clk_fab logic must see rst_mc_n at one edge in all its flops, so it
+  // takes a synchronized copy. The crossing FIFOs keep the asynchronous one,
+  // because their clk_fab halves must flush as soon as the clk_mc halves do.
+  mc_sync u_memory_ready_sync (
+    .clk   (clk_fab_root),
+    .rst_n (fab_rst_n),
+    .d     (memory_up),
+    .q     (memory_ready)
+  );
+
   // Both halves of every crossing FIFO are flushed by either reset.
   assign command_write_rst_n = fab_rst_n & memory_up;
   assign command_read_rst_n = mc_rst_n & fabric_up;
@@ -149,7 +160,7 @@ module aisne_mc (
   mc_ahb_regs u_ahb_regs (
     .clk                   (clk_fab_root),
     .rst_n                 (fab_rst_n),
-    .memory_up             (memory_up),
+    .memory_up             (memory_ready),
     .ahb_hsel              (ahb_hsel),
     .ahb_haddr             (ahb_haddr),
     .ahb_htrans            (ahb_htrans),
@@ -263,7 +274,7 @@ module aisne_mc (
     ) u_fabric_port (
       .clk               (clk_fab_root),
       .rst_n             (fab_rst_n),
-      .memory_up         (memory_up),
+      .memory_up         (memory_ready),
       .settings_valid    (settings_valid[c]),
       .fab_req_valid     (fab_req_valid[c]),
       .fab_req_ready     (fab_req_ready[c]),

@@ -2,7 +2,7 @@
 module mc_ahb_regs (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         memory_up,               // clk_mc side out of reset
+  input  logic         memory_up,               // clk_mc side out of reset, synchronized
   input  logic         ahb_hsel,
   input  logic [31:0]  ahb_haddr,
   input  logic [1:0]   ahb_htrans,
@@ -175,7 +175,7 @@ module mc_ahb_regs (
     for (int c = 0; c < CHANNELS; c++) begin
       error_count_next[c] = error_count[c];
       if (write_strobe && data_addr == ADDR_ERROR_COUNT + 8'(4 * c)) begin
-        error_count_next[c] = 16'd0;
+        error_count_next[c] = retry_increment[c];
       end else if (error_count[c] + retry_increment[c] < error_count[c]) begin
         error_count_next[c] = 16'hFFFF;
       end else begin

@@ -5,7 +5,7 @@ module mc_fabric_port #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   memory_up,         // clk_mc side out of reset
+  input  logic                   memory_up,         // clk_mc side out of reset, synchronized
   input  logic                   settings_valid,    // channel holds settings
   input  logic                   fab_req_valid,
   output logic                   fab_req_ready,
@@ -230,16 +230,16 @@ module mc_fabric_port #(
   end
 
   // RELEASES
-  // Both release FIFOs are drained every cycle into a message register. The
-  // read half is flushed one edge after memory_up falls, so a message seen in
-  // that cycle is dropped here: the entry is answered with an error instead.
+  // Both release FIFOs are drained every cycle into a message register. A
+  // FIFO shows nothing while it is flushed, and a message taken before the
+  // flush completes its entry as usual, even after memory_up has fallen.
   assign release_pop = release_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_q_valid <= 2'b00;
     end else begin
-      release_q_valid <= release_valid & {KINDS{memory_up}};
+      release_q_valid <= release_valid;
     end
   end
 
@@ -369,6 +369,9 @@ module mc_fabric_port #(
   logic               select_valid;
   logic [3:0]         select_group;
   logic [GROUPS-1:0]  round_mask;     // groups after the last one chosen
+  logic [7:0]         select_above;   // entries after the last one picked in the chosen group
+  logic [2:0]         last_pick [GROUPS];
+  logic [2:0]         last_choice;
   logic               select_load;
   logic               pick_load;
   logic               pick_to_table;
@@ -414,6 +417,7 @@ module mc_fabric_port #(
 
   // RESPONSE PICK
   logic [7:0] group_bits;
+  logic [7:0] bits_above;
   logic       pick_found;
   logic [2:0] pick_bit;
   logic       picked_valid;
@@ -421,11 +425,36 @@ module mc_fabric_port #(
   logic [5:0] picked_index;
 
   assign group_bits = queued_flat[8*select_group +: 8];
+  assign bits_above = group_bits & select_above;
   assign pick_found = select_valid & (|group_bits);
-  assign pick_bit = lowest_set8(group_bits);
+  assign pick_bit = (|bits_above) ? lowest_set8(bits_above) : lowest_set8(group_bits);
   assign pick_valid = pick_found & pick_load;
   assign pick_kind = select_group[3];
   assign pick_index = {select_group[2:0], pick_bit};
+
+  // Within a group the pick also rotates, so an entry that is freed, handed
+  // out again and finished before its group's next visit cannot hold back the
+  // others. The rotation mask of the chosen group is loaded with the group, to
+  // keep the pointer multiplexer out of the pick.
+  assign last_choice = (pick_valid && group_choice == select_group) ? pick_bit : last_pick[group_choice];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_above <= 8'hFE;
+    end else if (select_load) begin
+      select_above <= 8'hFE << last_choice;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        last_pick[g] <= 3'd0;
+      end
+    end else if (pick_valid) begin
+      last_pick[select_group] <= pick_bit;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -244,14 +244,16 @@ module mc_request_queue
   assign read_sum = count_ones(read_ready_vector);
   assign write_sum = count_ones(write_ready_vector);
 
+  // A hit that waits on an older request to its address does not hold its
+  // row open, because that request may belong to the other mode.
   always_comb begin
     read_hit_sum = 16'd0;
     write_hit_sum = 16'd0;
     for (int i = 0; i < D; i++) begin
-      if (queued[i] & hit[i] & ~write[i]) begin
+      if (read_ready_vector[i] & hit[i]) begin
         read_hit_sum[{addr[i][9:8], addr[i][1:0]}] = 1'b1;
       end
-      if (queued[i] & hit[i] & write[i]) begin
+      if (write_ready_vector[i] & hit[i]) begin
         write_hit_sum[{addr[i][9:8], addr[i][1:0]}] = 1'b1;
       end
     end

@@ -281,8 +281,10 @@ module mc_scheduler
   logic       mode_started;      // a column of the mode's kind has issued
   logic [9:0] batch_count;
   logic [9:0] batch_target;
-  logic [1:0] age_prescale;
+  logic [1:0] write_prescale;
   logic [7:0] write_age;
+  logic [1:0] read_prescale;
+  logic [7:0] read_age;
   logic       mode_column;
   logic       batch_done;
   logic       to_write;
@@ -291,7 +293,7 @@ module mc_scheduler
   assign mode_column = (cmd == (write_mode ? CMD_WR : CMD_RD));
   assign batch_done = (batch_count >= batch_target);
   assign to_write = ~write_mode & (writes_pending != 7'd0) & ((reads_pending == 7'd0) | (mode_started & batch_done & ((writes_pending >= {1'b0, high_mark}) | (write_age >= cfg_write_age))));
-  assign to_read = write_mode & (reads_pending != 7'd0) & ((writes_pending == 7'd0) | (mode_started & batch_done & (writes_pending <= {1'b0, low_mark})));
+  assign to_read = write_mode & (reads_pending != 7'd0) & ((writes_pending == 7'd0) | (mode_started & batch_done & ((writes_pending <= {1'b0, low_mark}) | (read_age >= cfg_write_age))));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -299,8 +301,10 @@ module mc_scheduler
       mode_started <= 1'b0;
       batch_count <= 10'd0;
       batch_target <= 10'd0;
-      age_prescale <= 2'd0;
+      write_prescale <= 2'd0;
       write_age <= 8'd0;
+      read_prescale <= 2'd0;
+      read_age <= 8'd0;
     end else begin
       if (to_write | to_read) begin
         write_mode <= to_write;
@@ -313,13 +317,25 @@ module mc_scheduler
           batch_count <= batch_count + 10'd1;
         end
       end
+
       if (write_mode | (writes_pending == 7'd0)) begin
-        age_prescale <= 2'd0;
+        write_prescale <= 2'd0;
         write_age <= 8'd0;
       end else begin
-        age_prescale <= age_prescale + 2'd1;
-        if (age_prescale == 2'd3 && write_age != 8'hff) begin
+        write_prescale <= write_prescale + 2'd1;
+        if (write_prescale == 2'd3 && write_age != 8'hff) begin
           write_age <= write_age + 8'd1;
+        end
+      end
+
+      // Reads waiting in write drain age the same way and use the same limit.
+      if (~write_mode | (reads_pending == 7'd0)) begin
+        read_prescale <= 2'd0;
+        read_age <= 8'd0;
+      end else begin
+        read_prescale <= read_prescale + 2'd1;
+        if (read_prescale == 2'd3 && read_age != 8'hff) begin
+          read_age <= read_age + 8'd1;
         end
       end
     end
