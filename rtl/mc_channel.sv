@@ -2,7 +2,7 @@
 module mc_channel
   import mc_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 32
+  parameter int QUEUE_DEPTH = 24
 ) (
   input  logic         clk_mc,
   input  logic         rst_mc_n,

@@ -2,7 +2,7 @@
 module mc_replay_tracker
   import mc_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 32,
+  parameter int QUEUE_DEPTH = 24,
   parameter int TRACK_DEPTH = 24
 ) (
   input  logic                   clk,

@@ -2,7 +2,7 @@
 module mc_request_queue
   import mc_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 32
+  parameter int QUEUE_DEPTH = 24
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -2,7 +2,7 @@
 module mc_scheduler
   import mc_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 32
+  parameter int QUEUE_DEPTH = 24
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
