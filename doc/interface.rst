@@ -785,8 +785,8 @@ SCHED (0x18)
      - write_age
      - 64
      - RW
-     - time in read mode with a write pending that starts a drain, in units
-       of 4 cycles
+     - time in read mode with a write pending that starts a drain, and time
+       in write drain with a read pending that ends one, in units of 4 cycles
    * - [27:24]
      - turnaround_ratio
      - 4

@@ -190,9 +190,12 @@ write is pending, or the mode has started, its minimum batch is met and the
 pending writes have fallen to the low watermark (``cfg_wm_low``). With no read
 pending the channel stays in write drain, which costs nothing. Both watermarks
 are clamped to QUEUE_DEPTH, and a setting above the depth acts as the depth.
-Reads have no age rule. A steady stream of writes that keeps the pending writes
-above the low watermark holds the reads back for as long as it lasts, and this
-wait has no bound yet.
+A read age bounds the wait of reads in the same way. It counts, in units of 4
+cycles, the time spent in write drain with a read pending, and restarts in
+read mode and whenever no read is pending. Once the drain has started and its
+minimum batch is met, a read age at ``cfg_write_age`` ends it, so a steady
+stream of writes above the low watermark cannot hold reads back without bound.
+The two ages share the one setting.
 
 A mode has started when one column command of its kind has been sent since the
 switch. A mode with no pending work gives way at once, so the hold applies
@@ -445,7 +448,9 @@ Per channel, the top holds the following units:
   that accepts the request, and pushes the write bit, address and index into
   ``mc_command_fifo`` one edge later. It keeps the tag with the entry.
   Releases come back through two release FIFOs into a done vector. Responses
-  are picked round robin over groups of eight entries, through a two-entry tag
+  are picked round robin over groups of eight entries, and round robin within
+  the chosen group, so a finished entry waits at most 128 responses. The pick
+  goes through a two-entry tag
   table into the output register, and ``fab_rsp_rdata`` comes straight from the
   read-buffer macro outputs. An entry returns to its free list only when its
   response has been accepted.
