@@ -21,3 +21,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after the first global placement"
+
+# PORT BUDGETS
+# The DFI budget is the specification's. The ports toward the top are
+# registered on the partition's side, which keeps 350 ps of the cycle and
+# leaves 900 ps to the top's macros and wires. The reset keeps 550 ps for
+# its own buffer tree.
+[[timing.port]]
+name = "dfi_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_mc_n"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Shift runs at 10 ns, and every port gets 4 ns outside.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
