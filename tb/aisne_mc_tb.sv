@@ -329,6 +329,7 @@ module aisne_mc_tb;
   longint device_ref_count [CHANNELS];
   longint device_pd_cycles [CHANNELS];
   bit     device_in_self_refresh [CHANNELS];
+  int     device_open_banks [CHANNELS];
   int     device_rd_errors_left [CHANNELS];
   int     device_wr_errors_left [CHANNELS];
 
@@ -338,12 +339,18 @@ module aisne_mc_tb;
   bit    run_finished = 1'b0;
   string test_name = "";
 
+  int fail_print_limit = 30;             // +fail_limit=N prints more failures
+
+  initial begin
+    void'($value$plusargs("fail_limit=%d", fail_print_limit));
+  end
+
   function automatic void fail(string message);
     failures++;
     if (failures == 1) begin
       first_failure = message;
     end
-    if (failures <= 30) begin
+    if (failures <= fail_print_limit) begin
       $display("FAIL %0.1f ns: %s", $realtime, message);
     end
   endfunction
@@ -366,6 +373,7 @@ module aisne_mc_tb;
     bit           write;
     logic [23:0]  address;
     logic [255:0] data;
+    bit           expect_error;             // must end by the retry limit
   } request_t;
 
   typedef struct {
@@ -376,6 +384,8 @@ module aisne_mc_tb;
     longint      latency_limit;
     bit          error_allowed;
     bit          error_required;
+    longint      accept_responses;          // responses of its channel before it was accepted
+    longint      response_limit;            // responses of its channel until its own, 0 for none
   } outstanding_t;
 
   typedef struct {
@@ -400,12 +410,19 @@ module aisne_mc_tb;
   longint            error_responses [CHANNELS];
   longint            last_response_cycle [CHANNELS];
   longint            max_latency [CHANNELS];
+  longint            responses_taken [CHANNELS];
+  longint            max_response_gap [CHANNELS];
+  longint            last_accept_cycle [CHANNELS];
+  longint            max_read_latency [CHANNELS];
 
   // Traffic shaping and expectations, per channel.
   int     valid_gap_percent [CHANNELS];
   int     ready_percent [CHANNELS];
+  int     ready_period [CHANNELS];      // fab_rsp_ready in one cycle of N, 0 uses ready_percent
   bit     error_mode [CHANNELS];        // requests accepted now must end in error
   longint latency_limit = 0;            // clk_fab cycles from acceptance to response, 0 for none
+  longint read_latency_limit = 0;       // the same for reads only, when set
+  longint response_bound [CHANNELS];   // responses of the channel from acceptance to response, 0 for none
 
   // A request unanswered after 6,000 clk_fab cycles (more than three refresh
   // intervals) counts as starved, in every run.
@@ -443,8 +460,14 @@ module aisne_mc_tb;
       error_responses[c] = 0;
       last_response_cycle[c] = 0;
       max_latency[c] = 0;
+      responses_taken[c] = 0;
+      max_response_gap[c] = 0;
+      last_accept_cycle[c] = 0;
+      max_read_latency[c] = 0;
       valid_gap_percent[c] = 0;
       ready_percent[c] = 100;
+      ready_period[c] = 0;
+      response_bound[c] = 0;
       error_mode[c] = 1'b0;
       for (int t = 0; t < TAGS; t++) begin
         tag_busy[c][t] = 1'b0;
@@ -485,9 +508,12 @@ module aisne_mc_tb;
     entry.write = request.write;
     entry.address = request.address;
     entry.accept_cycle = fab_cycle;
-    entry.latency_limit = latency_limit;
-    entry.error_allowed = error_mode[c] || mc_reset_window;
-    entry.error_required = error_mode[c];
+    entry.latency_limit = (!request.write && read_latency_limit > 0) ? read_latency_limit : latency_limit;
+    entry.error_allowed = error_mode[c] || mc_reset_window || request.expect_error;
+    entry.error_required = error_mode[c] || request.expect_error;
+    entry.accept_responses = responses_taken[c];
+    entry.response_limit = response_bound[c];
+    last_accept_cycle[c] = fab_cycle;
     if (request.write) begin
       entry.model_id = model[c].accept_write(request.address, request.data);
       accepted_writes[c]++;
@@ -543,7 +569,7 @@ module aisne_mc_tb;
 
     initial begin
       request_valid[c] = 1'b0;
-      request_current[c] = '{write: 1'b0, address: '0, data: '0};
+      request_current[c] = '{write: 1'b0, address: '0, data: '0, expect_error: 1'b0};
       request_tag[c] = '0;
       response_ready[c] = 1'b0;
       read_bursts_seen[c] = 0;
@@ -634,9 +660,21 @@ module aisne_mc_tb;
       outstanding[c].delete(tag);
       tag_busy[c][tag] = 1'b0;
       last_response_cycle[c] = fab_cycle;
+      responses_taken[c]++;
+      if (responses_taken[c] - entry.accept_responses > max_response_gap[c]) begin
+        max_response_gap[c] = responses_taken[c] - entry.accept_responses;
+      end
+      if (entry.response_limit > 0 && responses_taken[c] - entry.accept_responses > entry.response_limit) begin
+        fail($sformatf("channel %0d tag %0d (%s %06h) answered as response %0d after its acceptance, bound %0d",
+                       c, tag, kind_name(entry.write), entry.address, responses_taken[c] - entry.accept_responses,
+                       entry.response_limit));
+      end
       latency = fab_cycle - entry.accept_cycle;
       if (latency > max_latency[c]) begin
         max_latency[c] = latency;
+      end
+      if (!entry.write && latency > max_read_latency[c]) begin
+        max_read_latency[c] = latency;
       end
       if (entry.latency_limit > 0 && latency > entry.latency_limit) begin
         fail($sformatf("channel %0d tag %0d (%s %06h) answered after %0d clk_fab cycles, limit %0d",
@@ -703,7 +741,11 @@ module aisne_mc_tb;
       held_tag <= fab_rsp_tag[8*c +: 8];
       held_error <= fab_rsp_error[c];
       held_rdata <= fab_rsp_rdata[256*c +: 256];
-      response_ready[c] <= $urandom_range(99) < ready_percent[c];
+      if (ready_period[c] > 0) begin
+        response_ready[c] <= (fab_cycle % ready_period[c]) == 0;
+      end else begin
+        response_ready[c] <= $urandom_range(99) < ready_percent[c];
+      end
       if (dfi_cke_n[c] === 1'b1 && previous_cke_n !== 1'b1) begin
         cke_rise_cycle[c] = fab_cycle;
       end
@@ -769,6 +811,7 @@ module aisne_mc_tb;
     assign device_ref_count[c] = u_device[c].ref_count;
     assign device_pd_cycles[c] = u_device[c].pd_cycles;
     assign device_in_self_refresh[c] = u_device[c].in_self_refresh;
+    assign device_open_banks[c] = u_device[c].open_banks;
     assign device_rd_errors_left[c] = u_device[c].rd_crc_error_count;
     assign device_wr_errors_left[c] = u_device[c].wr_crc_error_count;
 
@@ -810,6 +853,18 @@ module aisne_mc_tb;
         violations_reported[c] = device_violations[c];
       end
     end
+  end
+
+  // Cycle of the latest rise of fab_irq, sampled as the bench sees it: the
+  // register behind it loaded one edge earlier.
+  longint irq_rise_cycle = -1;
+  logic   irq_previous = 1'b0;
+
+  always @(posedge clk_fab) begin
+    if (fab_irq === 1'b1 && irq_previous !== 1'b1) begin
+      irq_rise_cycle = fab_cycle;
+    end
+    irq_previous = fab_irq;
   end
 
   // AHB CHECKS
@@ -1138,6 +1193,16 @@ module aisne_mc_tb;
     request.write = write;
     request.address = address;
     request.data = write ? random_data() : '0;
+    request.expect_error = 1'b0;
+    request_queue[c].push_back(request);
+  endfunction
+
+  function automatic void push_failing_write(int c, logic [23:0] address);
+    request_t request;
+    request.write = 1'b1;
+    request.address = address;
+    request.data = random_data();
+    request.expect_error = 1'b1;
     request_queue[c].push_back(request);
   endfunction
 
@@ -1642,6 +1707,43 @@ module aisne_mc_tb;
         fail($sformatf("channel %0d replayed %0d writes for %0d write CRC errors", c, extra_writes, injected_writes[c]));
       end
     end
+
+    // Same-address order with tCCDL and tCCDS at 1, and the turnarounds at 1,
+    // so no bank timer separates two commands to one address. The first write
+    // of each pair fails its CRC once, so its replay would overwrite a later
+    // write, or a read, that went out before its CRC was checked.
+    begin
+      settings_t s;
+      s = default_settings();
+      s.t_ccdl = 1;
+      s.t_ccds = 1;
+      s.t_wtrl = 1;
+      s.t_wtrs = 1;
+      s.t_rtw = 1;
+      program_settings(s);
+      set_shaping(8'hFF, 0, 100);
+      for (int round = 0; round < 4; round++) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          inject_errors(c, 0, 1);
+          push_request(c, 1'b1, make_address(30, round, 2 * c, c % 4));
+          push_request(c, 1'b1, make_address(30, round, 2 * c, c % 4));
+          push_request(c, 1'b0, make_address(30, round, 2 * c, c % 4));
+        end
+        wait_drained(8'hFF, 3000, "back-to-back writes and a read of one address at tCCDL 1");
+        for (int c = 0; c < CHANNELS; c++) begin
+          inject_errors(c, 0, 1);
+          push_request(c, 1'b1, make_address(31, round, 2 * c + 1, c % 4));
+          push_request(c, 1'b0, make_address(31, round, 2 * c + 1, c % 4));
+        end
+        wait_drained(8'hFF, 3000, "a write then a read of one address at tCCDL 1");
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (device_wr_errors_left[c] != 0) begin
+          fail($sformatf("channel %0d: write CRC errors injected at tCCDL 1 not consumed", c));
+        end
+      end
+      program_settings(default_settings());
+    end
   endtask
 
   // TEST: RETRY LIMIT
@@ -1754,6 +1856,124 @@ module aisne_mc_tb;
       push_request(STUCK, 1'b0, failed_addresses[index]);
     end
     wait_drained(8'hFF, 20000, "recovery after the stuck lane");
+
+    // A write that ends by the retry limit leaves its burst undefined, and a
+    // read of its address behind it passes its own CRC and returns without an
+    // error. At a limit of 1 the write fails twice and the read never fails.
+    begin
+      settings_t s;
+      longint    rd_before [CHANNELS];
+      longint    wr_before [CHANNELS];
+      s = default_settings();
+      s.retry_limit = 1;
+      program_settings(s);
+      for (int c = 0; c < CHANNELS; c++) begin
+        rd_before[c] = device_rd_count[c];
+        wr_before[c] = device_wr_count[c];
+        inject_errors(c, 0, 2);
+        push_failing_write(c, make_address(7, 2, 11 + c, c % 4));
+        push_request(c, 1'b0, make_address(7, 2, 11 + c, c % 4));
+      end
+      wait_drained(8'hFF, 4000, "read behind a write ended by the retry limit");
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (device_wr_count[c] - wr_before[c] != 2 || device_rd_count[c] - rd_before[c] != 1) begin
+          fail($sformatf("channel %0d: %0d WR and %0d RD for a write failing twice at limit 1 and one read, expected 2 and 1",
+                         c, device_wr_count[c] - wr_before[c], device_rd_count[c] - rd_before[c]));
+        end
+      end
+      wait_fab(10);
+      ahb_write(REG_IRQ_STATUS, 32'hFF);
+      for (int c = 0; c < CHANNELS; c++) begin
+        ahb_write(REG_ERROR_COUNT + 8'(4 * c), 32'h0);
+      end
+    end
+
+    // ERROR_COUNT cleared in the clk_fab cycle of a retry-limit increment must
+    // read 1. The increment edge E is found from fab_irq, which rises one edge
+    // after IRQ_STATUS and the count load together, so the bench sees it at
+    // E + 2. Each trial aims the clearing write's last data-phase edge at E as
+    // the previous trial measured it from acceptance, plus an offset swept over
+    // -2 to 2, then classifies the trial by its own measured E.
+    begin
+      settings_t   s;
+      longint      target;
+      longint      increment;
+      longint      accepted;
+      int          offset;
+      int          aligned;
+      int          last_delay;
+      int          delay_count;
+      logic [31:0] count;
+      s = default_settings();
+      s.retry_limit = 0;
+      s.pd_enable = 1'b0;
+      program_settings(s);
+      ahb_write(REG_IRQ_ENABLE, 32'(1 << STUCK));
+      set_stuck_lane(STUCK, 1'b1);
+      aligned = 0;
+      last_delay = 0;
+      delay_count = 0;
+      for (int trial = 0; trial < 30; trial++) begin
+        ahb_write(REG_IRQ_STATUS, 32'hFF);
+        ahb_write(REG_ERROR_COUNT + 8'(4 * STUCK), 32'h0);
+        wait_fab(4);
+        irq_rise_cycle = -1;
+        accepted = accepted_writes[STUCK];
+        push_failing_write(STUCK, make_address(8, trial % 4, trial, trial % 4));
+        while (accepted_writes[STUCK] == accepted) begin
+          @(posedge clk_fab);
+        end
+        accepted = last_accept_cycle[STUCK];
+        offset = (trial % 5) - 2;
+        if (delay_count > 0) begin
+          target = accepted + last_delay + offset;
+          // Address phase after edge target - 2, data phase ends at edge target.
+          while (fab_cycle < target - 1) begin
+            @(posedge clk_fab);
+            #DRIVE_SKEW;
+          end
+          ahb_drive(1'b1, REG_ERROR_COUNT + 8'(4 * STUCK), 2'b10, 1'b1, 3'd2);
+          @(posedge clk_fab);
+          #DRIVE_SKEW;
+          ahb_drive(1'b0, REG_ERROR_COUNT + 8'(4 * STUCK), 2'b00, 1'b0, 3'd2);
+          ahb_hwdata = 32'h0;
+          @(posedge clk_fab);
+        end
+        while (irq_rise_cycle < 0) begin
+          @(posedge clk_fab);
+          if (fab_cycle > accepted + 2000) begin
+            fail("fab_irq never rose for a write ended by the retry limit");
+            break;
+          end
+        end
+        wait_drained(8'hFF, 2000, "write ended by the retry limit");
+        increment = irq_rise_cycle - 2;
+        last_delay = int'(increment - accepted);
+        delay_count++;
+        if (trial == 0) begin
+          continue;
+        end
+        ahb_read(REG_ERROR_COUNT + 8'(4 * STUCK), count);
+        if (target == increment) begin
+          aligned++;
+        end
+        note($sformatf("ERROR_COUNT trial %0d: clear %0d clk_fab cycles from the increment, %0d after acceptance, reads %0d",
+                       trial, target - increment, increment - accepted, count));
+        if (count !== ((target <= increment) ? 32'd1 : 32'd0)) begin
+          fail($sformatf("ERROR_COUNT reads %0d after a clear %0d clk_fab cycles from the increment, expected %0d",
+                         count, target - increment, (target <= increment) ? 1 : 0));
+        end
+      end
+      note($sformatf("ERROR_COUNT clear: %0d of 29 trials met the increment in its own cycle", aligned));
+      if (aligned == 0) begin
+        fail("no clearing write met a retry-limit increment in the same clk_fab cycle");
+      end
+      set_stuck_lane(STUCK, 1'b0);
+      ahb_write(REG_IRQ_STATUS, 32'hFF);
+      ahb_write(REG_IRQ_ENABLE, 32'h0);
+      ahb_write(REG_ERROR_COUNT + 8'(4 * STUCK), 32'h0);
+      program_settings(default_settings());
+    end
   endtask
 
   // TEST: RESPONSE BACK-PRESSURE
@@ -1819,6 +2039,45 @@ module aisne_mc_tb;
     end
     set_shaping(8'hF0, 0, 50);
     wait_drained(8'hF0, 20000, "reads after a full read buffer");
+
+    // Response pick reaches every finished entry. fab_rsp_ready is high in one
+    // cycle of 8 (channels 0 to 2), 4 (3 to 5) or 2 (6 and 7) under sustained
+    // mixed traffic, so all 128 entries stay in use. Round robin over 16 groups
+    // of eight, rotating inside a group, answers a finished entry within
+    // 16 * 8 = 128 responses, plus 4 for the pick register, the two-entry tag
+    // table and the output register. The traffic is a sequential stream of
+    // reads and writes, mostly row hits, with a write age of 4 units, so a
+    // request finishes in the channel within about 480 clk_mc cycles: the
+    // write age 16, the batch limit of 80 column commands at up to 2 cycles,
+    // a refresh service of about 141, and about 160 of latencies and queue
+    // wait. That is 600 clk_fab cycles, or 600 / N responses.
+    begin
+      settings_t s;
+      int        periods [CHANNELS];
+      int        requests;
+      s = default_settings();
+      s.write_age = 4;
+      program_settings(s);
+      periods = '{8, 8, 8, 4, 4, 4, 2, 2};
+      for (int c = 0; c < CHANNELS; c++) begin
+        ready_period[c] = periods[c];
+        valid_gap_percent[c] = 0;
+        max_response_gap[c] = 0;
+        response_bound[c] = 128 + 4 + (600 + periods[c] - 1) / periods[c];
+        requests = 4000 / periods[c];
+        for (int index = 0; index < requests; index++) begin
+          push_request(c, $urandom_range(99) < 50, 24'((48 << 10) + index));
+        end
+      end
+      wait_drained(8'hFF, 12000, "traffic with fab_rsp_ready in one cycle of 2, 4 or 8");
+      for (int c = 0; c < CHANNELS; c++) begin
+        note($sformatf("channel %0d: fab_rsp_ready one cycle in %0d, at most %0d responses from acceptance to response, bound %0d",
+                       c, periods[c], max_response_gap[c], response_bound[c]));
+        response_bound[c] = 0;
+        ready_period[c] = 0;
+      end
+      program_settings(default_settings());
+    end
   endtask
 
   // TEST: POWER-DOWN AND SELF-REFRESH
@@ -1934,12 +2193,28 @@ module aisne_mc_tb;
     no_command_check = 1'b1;
     hold_cycles = 2 * s.refresh_interval + 400;
     stayed = 1'b1;
-    for (int cycle = 0; cycle < hold_cycles; cycle++) begin
-      @(posedge clk_mc);
-      for (int c = 0; c < CHANNELS; c++) begin
-        stayed &= device_in_self_refresh[c];
+    // STATUS is read throughout: pwr_idle of every channel must stay set, so
+    // its regional gate stays closed and no refresh becomes due.
+    fork
+      begin
+        longint hold_end;
+        hold_end = mc_cycle + hold_cycles;
+        while (mc_cycle < hold_end) begin
+          ahb_read(REG_STATUS, data);
+          if (data[7:0] != 8'hFF || data[15:8] != 8'hFF) begin
+            fail($sformatf("STATUS %08h in self-refresh, expected pwr_idle and pwr_self_refresh set", data));
+            break;
+          end
+          wait_fab(20);
+        end
       end
-    end
+      for (int cycle = 0; cycle < hold_cycles; cycle++) begin
+        @(posedge clk_mc);
+        for (int c = 0; c < CHANNELS; c++) begin
+          stayed &= device_in_self_refresh[c];
+        end
+      end
+    join
     no_command_check = 1'b0;
     if (!stayed) begin
       fail("a channel left self-refresh while it was requested");
@@ -1986,6 +2261,7 @@ module aisne_mc_tb;
     settings_t   s;
     logic [31:0] data;
     int          error_before [CHANNELS];
+    int          open_at_reset;
 
     watchdog_ns = $realtime + 80000.0;
     s = default_settings();
@@ -2019,11 +2295,20 @@ module aisne_mc_tb;
       end
       @(posedge clk_fab);
     end
+    open_at_reset = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       error_before[c] = error_responses[c];
       if (c < 7 && (outstanding_reads[c] == 0 || request_queue[c].size() == 0)) begin
         fail($sformatf("channel %0d has no read in flight or no request waiting at the reset", c));
       end
+      if (c < 7 && device_open_banks[c] > 0) begin
+        open_at_reset++;
+      end
+    end
+    // Reset recovery must close rows that the device still has open, so the
+    // case needs them open.
+    if (open_at_reset < 4) begin
+      fail($sformatf("only %0d busy channels had a row open at the clk_mc reset", open_at_reset));
     end
 
     // First cycle after the reset: fabric requests held valid from inside the
@@ -2176,6 +2461,22 @@ module aisne_mc_tb;
     watchdog_ns = $realtime + 80000.0;
     set_shaping(8'hFF, 0, 100);
 
+    // A lone write whose CRC fails, with no read after it: the drain ends when
+    // the write issues, and the replay must still bring the channel back to
+    // write drain although no read ever starts read mode.
+    latency_limit = 500;
+    for (int c = 0; c < CHANNELS; c++) begin
+      inject_errors(c, 0, 1);
+      push_request(c, 1'b1, make_address(14, 2, 5, c % 4));
+    end
+    wait_drained(8'hFF, 2000, "lone write with a failed CRC and no read");
+    latency_limit = liveness_limit;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (device_wr_errors_left[c] != 0) begin
+        fail($sformatf("channel %0d: the lone write's injected CRC error was not consumed", c));
+      end
+    end
+
     // R1: a lone write then a read of its address, and the reverse. The age
     // limit is at its maximum so that only the no-eligible-read rule can
     // start the drain in time.
@@ -2235,6 +2536,78 @@ module aisne_mc_tb;
     end
     wait_drained(8'hFF, 30000, "read stream with queued writes");
     wait (background_threads == 0);
+
+    // The same with twelve row-hit writes against a high watermark of 8 and the
+    // write age at its maximum, so only the watermark can start the drain while
+    // the reads stream and hold the mode under the turnaround timers. The low
+    // watermark of 0 lets the drain serve all twelve.
+    s = default_settings();
+    s.wm_high = 8;
+    s.wm_low = 0;
+    s.write_age = 255;
+    program_settings(s);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int index = 0; index < 1200; index++) begin
+        if (index >= 200 && index < 212) begin
+          push_request(c, 1'b1, make_address(41, 3, index - 200, c % 4));
+        end else begin
+          push_request(c, 1'b0, 24'((22 << 10) + index));
+        end
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      automatic int channel = c;
+      fork
+        begin
+          longint writes_target;
+          writes_target = accepted_writes[channel] + 12;
+          while (accepted_writes[channel] != writes_target || outstanding_writes[channel] != 0) begin
+            @(posedge clk_fab);
+          end
+          if (request_queue[channel].size() < 300) begin
+            fail($sformatf("channel %0d: twelve writes at the high watermark finished only with %0d reads left in the stream",
+                           channel, request_queue[channel].size()));
+          end
+          background_threads--;
+        end
+      join_none
+      background_threads++;
+    end
+    wait_drained(8'hFF, 30000, "read stream with writes at the high watermark");
+    wait (background_threads == 0);
+
+    // A read behind a steady stream of writes. The drain ends once the read
+    // has waited write_age units of 4 cycles and the write batch minimum is
+    // met. The bound in clk_mc cycles adds: 4 * (write_age + 1) = 132, twice
+    // the largest batch K = 4 * (8 + 12) = 80 column commands (160), tWTRL 14,
+    // a row miss for the read (tRAS 23, tRP 10, tRCD 10), the read latency 12
+    // and one refresh service (about 45 + tRFC 96), 505 cycles or 632 clk_fab
+    // cycles. The command FIFO, the queue ahead of the read and the return add
+    // 170 clk_fab cycles, so 800 in all.
+    s = default_settings();
+    s.wm_high = 16;
+    s.wm_low = 4;
+    s.write_age = 32;
+    program_settings(s);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int index = 0; index < 40; index++) begin
+        push_request(c, 1'b1, 24'((44 << 10) + index));
+      end
+      push_request(c, 1'b0, make_address(60, 1, 9, (c + 1) % 4));
+      for (int index = 40; index < 1800; index++) begin
+        push_request(c, 1'b1, 24'((44 << 10) + index));
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      max_read_latency[c] = 0;
+    end
+    read_latency_limit = 800;
+    wait_drained(8'hFF, 30000, "a read behind a steady write stream");
+    read_latency_limit = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      note($sformatf("channel %0d: read behind the write stream answered after %0d clk_fab cycles, bound 800", c, max_read_latency[c]));
+    end
+    program_settings(default_settings());
 
     // A write with a failed CRC, then enough reads of its address to fill the queue
     latency_limit = 4000;
