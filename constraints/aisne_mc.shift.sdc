@@ -1,0 +1,49 @@
+# CLOCK
+# Shift selects scan_clk at both clock roots, so one clock runs every flop.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 40 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# MODE
+# The clock multiplexers pass scan_clk, and the scan enable shifts every
+# chain and opens every clock gate. The functional clocks are idle.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 0 [get_ports {clk_mc clk_fab}]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+# The register files have a typical view only, so their arcs take 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+
+# SCAN CHAINS
+set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# OTHER PORTS
+set other_inputs [get_ports -filter "direction == input" {dfi_* fab_* ahb_* ring_in* scan_en}]
+set other_outputs [get_ports -filter "direction == output" {dfi_* fab_* ahb_* ring_out*}]
+set_input_delay {*}$outside -max 4000 $other_inputs
+set_input_delay {*}$outside -min 0 $other_inputs
+set_output_delay {*}$outside -max 4000 $other_outputs
+set_output_delay {*}$outside -min 0 $other_outputs
+
+# RESETS
+# Both resets are asynchronous at the top; scan_mode holds the synchronized
+# resets off, but the reset synchronizers still see the ports. Their arrival
+# is bounded and, as no clock launches them, they have no hold check.
+set_input_delay {*}$outside 0 [get_ports {rst_mc_n rst_fab_n}]
+set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_mc_n rst_fab_n}]
+set_false_path -hold -from [get_ports {rst_mc_n rst_fab_n}]
