@@ -1,0 +1,128 @@
+THREADS ?= 8
+BUILD   := build
+DESIGNS := mc_channel aisne_mc
+STAGES  := synth floorplan pdn scan place abstract picture early
+
+export THREADS
+
+.PHONY: all clean-% $(DESIGNS) $(foreach design,$(DESIGNS),$(addprefix $(design)-,$(STAGES)))
+.DEFAULT_GOAL := all
+
+all: mc_channel
+
+# LAYOUT FLOW
+# make DESIGN runs a design through placement and its abstract, and
+# make DESIGN-STAGE one stage and those it needs. Each design builds in a
+# make of its own, which reads that design's settings.
+$(DESIGNS): %:
+	$(MAKE) --no-print-directory DESIGN=$* layout
+
+$(foreach design,$(DESIGNS),$(addprefix $(design)-,$(STAGES))):
+	$(MAKE) --no-print-directory DESIGN=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
+
+# The top reads the partition's abstract.
+aisne_mc $(addprefix aisne_mc-,$(STAGES)): mc_channel-abstract
+
+clean-%:
+	rm -rf $(BUILD)/$*
+
+# MODEL CHECKING
+# The Murphi models of the replay and ordering rules, outside CI.
+.PHONY: model
+model:
+	$(MAKE) --no-print-directory -C model/murphi model
+
+include ci.mk
+
+ifdef DESIGN
+include flow/kit.mk
+include tools/flow.mk
+include flow/$(DESIGN)/settings.mk
+
+RESULTS_DIR := $(BUILD)/$(DESIGN)
+REPORTS_DIR := $(RESULTS_DIR)/reports
+LOGS        := $(RESULTS_DIR)/logs
+STAMPS      := $(RESULTS_DIR)/stamps
+DESIGN_DIR  := flow/$(DESIGN)
+SDC_FILE    := constraints/$(DESIGN).func.sdc
+ABSTRACT_SDC := $(RESULTS_DIR)/abstract.sdc
+ABSTRACT_SOURCE ?= 5_place.odb
+
+export DESIGN RESULTS_DIR REPORTS_DIR DESIGN_DIR SDC_FILE RTL_FILES BLACKBOXES PARTITION_CELLS EXTRA_LIBS
+export EXTRA_LEFS EXTRA_LIBS_SLOW EXTRA_LIBS_FAST EXTRA_LIBS_TYPICAL RESET_INPUTS
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export PIN_LAYERS_HORIZONTAL PIN_LAYERS_VERTICAL PIN_LAYER_CLOCK
+export SCAN_CHAINS SCAN_PORT_OFFSET SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_CLOCK_PORT SCAN_NEVER_LAST SCAN_BUFFER SCAN_ENABLE_FANOUT
+export PARTITION_CHANNEL SOUTH_STRIP NORTH_GAP MACRO_CORRIDOR NORTH_EDGE_STRIP MACRO_PIN_CHANNEL MACRO_EDGE_GAP
+export MACRO_HALO CONTROL_PIN_HALF_WIDTH RING_PIN_HALF_HEIGHT
+export PLACE_DENSITY PORT_BUFFER ABSTRACT_SDC ABSTRACT_SOURCE PICTURE_GROUPS
+
+# STAGE INPUTS
+# Every stage hashes its scripts, settings and the stamp of the stage before.
+COMMON_INPUTS    := flow/kit.mk flow/common.tcl $(TOOL_FILES) $(DESIGN_DIR)/settings.mk $(SDC_FILE)
+synth_inputs     := flow/kit.mk $(TOOL_FILES) $(DESIGN_DIR)/settings.mk $(SDC_FILE) $(RTL_FILES) $(EXTRA_LIBS)
+floorplan_inputs := $(COMMON_INPUTS) flow/floorplan.tcl $(wildcard $(DESIGN_DIR)/*.tcl) $(EXTRA_LEFS) $(STAMPS)/synth.sha
+pdn_inputs       := $(COMMON_INPUTS) flow/pdn.tcl $(DESIGN_DIR)/pdn.tcl $(STAMPS)/floorplan.sha
+scan_inputs      := $(COMMON_INPUTS) flow/scan.tcl $(STAMPS)/pdn.sha
+place_inputs     := $(COMMON_INPUTS) flow/place.tcl $(STAMPS)/scan.sha
+abstract_inputs  := $(COMMON_INPUTS) flow/abstract.tcl $(STAMPS)/place.sha
+
+.PHONY: layout synth floorplan pdn scan place abstract picture early FORCE
+
+layout: place abstract picture
+synth: $(RESULTS_DIR)/1_synth.v
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+pdn: $(RESULTS_DIR)/3_pdn.odb
+scan: $(RESULTS_DIR)/4_scan.odb
+place: $(RESULTS_DIR)/5_place.odb
+abstract: $(RESULTS_DIR)/abstract/$(DESIGN).lef
+PICTURE_STAGE ?= 5_place
+picture: $(RESULTS_DIR)/$(PICTURE_STAGE).png
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its inputs changes, so its date
+# moves with content alone and make's date rule does the rest.
+$(STAMPS)/synth.sha: FORCE
+$(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
+$(STAMPS)/pdn.sha: $(STAMPS)/floorplan.sha FORCE
+$(STAMPS)/scan.sha: $(STAMPS)/pdn.sha FORCE
+$(STAMPS)/place.sha: $(STAMPS)/scan.sha FORCE
+$(STAMPS)/abstract.sha: $(STAMPS)/place.sha FORCE
+$(STAMPS)/%.sha:
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $($*_inputs)); echo '$(TOOL_VERSIONS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(DESIGN) $*: inputs changed"; fi
+
+# STAGES
+$(RESULTS_DIR)/1_synth.v: $(STAMPS)/synth.sha
+	@mkdir -p $(LOGS) $(REPORTS_DIR)
+	$(SYNTHESIS) > $(LOGS)/1_synth.log 2>&1
+
+$(RESULTS_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sha | $(RESULTS_DIR)/1_synth.v
+	$(LAYOUT) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1
+
+$(RESULTS_DIR)/3_pdn.odb: $(STAMPS)/pdn.sha | $(RESULTS_DIR)/2_floorplan.odb
+	$(LAYOUT) flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1
+
+$(RESULTS_DIR)/4_scan.odb: $(STAMPS)/scan.sha | $(RESULTS_DIR)/3_pdn.odb
+	$(LAYOUT) flow/scan.tcl > $(LOGS)/4_scan.log 2>&1
+
+$(RESULTS_DIR)/5_place.odb: $(STAMPS)/place.sha | $(RESULTS_DIR)/4_scan.odb
+	$(LAYOUT) flow/place.tcl > $(LOGS)/5_place.log 2>&1
+
+# One session for each corner's timing view
+$(RESULTS_DIR)/abstract/$(DESIGN).lef: $(STAMPS)/abstract.sha | $(RESULTS_DIR)/5_place.odb
+	grep -v set_driving_cell $(SDC_FILE) > $(ABSTRACT_SDC)
+	for corner in fast typical slow; do \
+	  ABSTRACT_CORNER=$$corner $(LAYOUT) flow/abstract.tcl > $(LOGS)/6_abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
+$(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.odb scripts/picture.tcl scripts/picture_view.tcl
+	PICTURE_DEF=$(RESULTS_DIR)/$*.def PICTURE_FILE=$@ $(PICTURE) scripts/picture.tcl > $(LOGS)/$*_picture.log 2>&1
+
+# EARLY SIGN-OFF
+early: $(RESULTS_DIR)/5_place.odb
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(RESULTS_DIR)/5_place.def --out $(BUILD)/signoff/early_$(DESIGN)
+
+FORCE:
+endif

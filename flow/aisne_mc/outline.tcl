@@ -1,0 +1,29 @@
+# OUTLINE
+# The die is drawn from its contents: the partitions in one row above the
+# south strip, and each channel's macros in two rows above its partition,
+# with the corridor for the ring between the rows.
+set partition [$db findMaster mc_channel]
+set macro [$db findMaster fakeregfile_64x64]
+set partition_width [expr {double([$partition getWidth]) / $dbu}]
+set partition_height [expr {double([$partition getHeight]) / $dbu}]
+set macro_width [expr {double([$macro getWidth]) / $dbu}]
+set macro_height [expr {double([$macro getHeight]) / $dbu}]
+set channels 8
+set gap [setting PARTITION_CHANNEL]
+set margin [setting CORE_MARGIN]
+
+set core_width [expr {$channels * $partition_width + ($channels - 1) * $gap}]
+set strip_bottom [expr {[setting SOUTH_STRIP] + $partition_height + [setting NORTH_GAP]}]
+set core_height [expr {$strip_bottom + 2 * $macro_height + [setting MACRO_CORRIDOR] + [setting NORTH_EDGE_STRIP]}]
+
+# The top's own utilization counts its cells and macros over the core less
+# the partitions. Where that needs more room than the stack above, the north
+# strip grows, under the fabric pins where the channel's fabric logic sits.
+set needed [expr {$cell_area + $block_area - $partition_area}]
+set least_height [expr {($needed / ([setting CORE_UTILIZATION] / 100.0) + $partition_area) / $core_width}]
+if {$least_height > $core_height} { set core_height $least_height }
+
+# Core edges are snapped to whole sites and rows.
+set sites [expr {int(ceil($core_width / $site_width))}]
+set rows [expr {int(ceil($core_height / $row_height))}]
+initialize_floorplan -site [setting PLACE_SITE] -rows $rows -sites $sites -core_space $margin

@@ -1,0 +1,54 @@
+# SYNTHESIS
+# The partition is a black box timed by its own abstract; its RTL only
+# declares the ports here.
+TOP          := aisne_mc
+RTL_FILES    := $(addprefix rtl/,mc_pkg.sv mc_clock_gate.sv mc_sync.sv mc_reset_sync.sv mc_clock_mux.sv \
+  mc_sram_64x64.sv mc_fabric_port.sv mc_command_fifo.sv mc_entry_tracker.sv mc_write_buffer.sv \
+  mc_read_buffer.sv mc_ahb_regs.sv mc_gate_control.sv mc_ring_stage.sv mc_channel.sv aisne_mc.sv)
+BLACKBOXES   := mc_channel
+PARTITION_CELLS := mc_channel
+RESET_INPUTS :=
+PARTITION_DIR      := $(BUILD)/mc_channel/abstract
+EXTRA_LIBS         := $(PARTITION_DIR)/mc_channel_slow.lib $(KIT_LIB_DIR)/fakeregfile_64x64.lib
+EXTRA_LIBS_SLOW    := $(PARTITION_DIR)/mc_channel_slow.lib $(KIT_LIB_DIR)/fakeregfile_64x64.lib
+EXTRA_LIBS_FAST    := $(PARTITION_DIR)/mc_channel_fast.lib $(KIT_LIB_DIR)/fakeregfile_64x64.lib
+EXTRA_LIBS_TYPICAL := $(PARTITION_DIR)/mc_channel_typical.lib $(KIT_LIB_DIR)/fakeregfile_64x64.lib
+EXTRA_LEFS         := $(PARTITION_DIR)/mc_channel.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
+
+# FLOORPLAN
+CORE_UTILIZATION      := 52
+CORE_MARGIN           := 2.16
+TAP_DISTANCE          := 24
+MIN_ROUTING_LAYER     := M2
+MAX_ROUTING_LAYER     := M7
+PIN_LAYERS_HORIZONTAL := M4 M6
+PIN_LAYERS_VERTICAL   := M5 M7
+PIN_LAYER_CLOCK       := M5
+PARTITION_CHANNEL     := 7
+SOUTH_STRIP           := 8
+NORTH_GAP             := 8
+MACRO_CORRIDOR        := 8
+NORTH_EDGE_STRIP      := 4
+MACRO_PIN_CHANNEL     := 6
+MACRO_EDGE_GAP        := 1
+MACRO_HALO            := 1
+CONTROL_PIN_HALF_WIDTH := 12
+RING_PIN_HALF_HEIGHT  := 20
+
+# SCAN
+SCAN_CHAINS      := clk_fab clk_fab clk_mc clk_mc
+SCAN_PORT_OFFSET := 32
+SCAN_ENABLE      := scan_en
+SCAN_IN          := scan_in
+SCAN_OUT         := scan_out
+SCAN_CLOCK_PORT  := scan_clk
+SCAN_NEVER_LAST  := *sync_stage1*
+SCAN_BUFFER      := BUFx4_ASAP7_75t_R
+SCAN_ENABLE_FANOUT := 24
+
+# PLACEMENT
+PLACE_DENSITY := 0.60
+PORT_BUFFER   := BUFx2_ASAP7_75t_R
+
+# PICTURES
+PICTURE_GROUPS := *u_fabric_port* *u_command_fifo* *u_entry_tracker* *u_gate_control* u_ahb_regs* u_ring_stage*

@@ -1,0 +1,80 @@
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && [string trim $::env($name)] ne ""} { return [string trim $::env($name)] }
+  return $default
+}
+
+proc stage_file {name} {
+  return [file join [setting RESULTS_DIR] $name]
+}
+
+proc report_file {name} {
+  file mkdir [setting REPORTS_DIR]
+  return [file join [setting REPORTS_DIR] $name]
+}
+
+# LIBRARIES AND VIEWS
+# Setup is judged at the slow corner and hold at the fast one, each with its
+# own Liberty, so both are loaded unless one corner is asked for.
+proc read_views {{corners {slow fast}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set libs [setting LIB_[string toupper $corner]]
+    foreach lib [concat $libs [setting EXTRA_LIBS_[string toupper $corner]]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_lef [setting TECH_LEF]
+  foreach lef [concat [setting CELL_LEF] [setting EXTRA_LEFS]] { read_lef $lef }
+}
+
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} { set sdc [setting SDC_FILE] }
+  read_sdc $sdc
+  source [setting RC_TCL]
+}
+
+# One stage's checkpoint, with views, constraints and wire values
+proc load_stage {name {corners {slow fast}}} {
+  read_views $corners
+  read_db [stage_file $name]
+  read_constraints
+}
+
+# Each checkpoint also goes out as DEF, which pictures and sign-off read.
+proc save_stage {name} {
+  write_db [stage_file $name]
+  write_def [stage_file [file rootname $name].def]
+}
+
+# TIMING SUMMARY
+proc report_timing_summary {tag} {
+  set out [report_file $tag.timing.txt]
+  report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out
+  report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $out
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out
+  set summary [report_file $tag.summary.txt]
+  set channel [open $summary w]
+  foreach {label delay corner} {setup max slow hold min fast} {
+    puts $channel [format "%-6s %-5s worst %9.1f ps  tns %12.1f ps" $label $corner \
+      [worst_slack -$delay -corner $corner] [total_negative_slack -$delay -corner $corner]]
+  }
+  foreach margin {0 50 100} {
+    with_output_to_variable ends {report_checks -path_delay max -corner slow -slack_max $margin -group_path_count 100000 -format end}
+    puts $channel [format "setup ends under %3d ps: %d" $margin [regexp -all -line {^\S.*\s-?[0-9.]+ \((MET|VIOLATED)\)$} $ends]]
+  }
+  set counts [dict create]
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] getType] ne "CORE"} { continue }
+    if {![regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavour]} { continue }
+    dict incr counts $flavour
+    incr total
+  }
+  dict for {flavour count} $counts {
+    puts $channel [format "cells %-3s %6d  %5.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
+  }
+  close $channel
+  report_design_area >> $summary
+  puts [exec cat $summary]
+}

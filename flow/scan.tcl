@@ -1,0 +1,256 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 3_pdn.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc iterm_of {inst pin} {
+  return [$inst findITerm $pin]
+}
+
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} { error "no port $name" }
+  return [$bterm getNet]
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  if {$net eq "NULL"} { error "net $name exists" }
+  return $net
+}
+
+# The net that an output pin drives, made if the pin drives nothing yet
+proc output_net {inst pin} {
+  set iterm [iterm_of $inst $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [new_net "[$inst getName]_[string tolower $pin]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# SCAN FLOPS
+# Each flop with a scan twin is made again as that twin on the same nets and
+# in the same placement group, because the two masters' pins differ and odb
+# swaps only alike masters.
+set scan_enable_net [port_net [setting SCAN_ENABLE]]
+set twin [dict create]
+foreach pair [setting SCAN_MAP] {
+  lassign [split $pair :] plain scan
+  dict set twin $plain $scan
+}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^([^_]+)_(.*)$} [$master getName] -> base suffix]} { continue }
+  if {![dict exists $twin $base]} { continue }
+  set scan_master [$db findMaster [dict get $twin $base]_$suffix]
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} { lappend nets $pin [[iterm_of $inst $pin] getNet] }
+  set group [$inst getGroup]
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $scan_master $name]
+  if {$group ne "NULL"} { $group addInst $flop }
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} { [iterm_of $flop $pin] connect $net }
+  }
+  [iterm_of $flop SE] connect $scan_enable_net
+  lappend scan_flops $flop
+}
+global_connect
+puts "scan flops: [llength $scan_flops]"
+
+# FIRST PLACEMENT
+# Chains are stitched by location, so the cells need rough places first.
+global_placement -density [setting PLACE_DENSITY]
+
+# CLOCK DOMAINS
+# A flop belongs to the port that clocks it, traced back through buffers,
+# inverters and clock gates; at a clock multiplexer the input from a port
+# that has planned chains wins over the scan clock and the select.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inputs {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs $iterm }
+    }
+    set clock_pins {}
+    foreach iterm $inputs {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { lappend clock_pins $iterm }
+    }
+    if {[llength $clock_pins] == 1} {
+      set net [[lindex $clock_pins 0] getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      foreach iterm $inputs {
+        set root [clock_root [$iterm getNet]]
+        if {$root in [setting SCAN_CHAINS]} { return $root }
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+set domains [dict create]
+foreach flop $scan_flops {
+  set root [clock_root [[iterm_of $flop CLK] getNet]]
+  dict lappend domains $root $flop
+}
+dict for {root flops} $domains { puts "clock domain $root: [llength $flops] flops" }
+
+# CHAINS
+# A domain's flops are cut into as many vertical strips of equal count as it
+# has chains. Each chain runs down the west half of its strip and back up the
+# east half, so that it starts and ends near the north edge, where the scan
+# ports are.
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc order_strip {flops} {
+  set located [lmap flop $flops { concat [location $flop] [list $flop] }]
+  set by_x [lsort -integer -index 0 $located]
+  set half [expr {[llength $by_x] / 2}]
+  set west [lsort -integer -decreasing -index 1 [lrange $by_x 0 [expr {$half - 1}]]]
+  set east [lsort -integer -index 1 [lrange $by_x $half end]]
+  return [lmap item [concat $west $east] { lindex $item 2 }]
+}
+
+set chain_domains [setting SCAN_CHAINS]
+set chains [dict create]
+dict for {root flops} $domains {
+  set indexes [lsearch -all -exact $chain_domains $root]
+  if {![llength $indexes]} { error "no scan chain is planned for the clock domain '$root' ([llength $flops] flops)" }
+  set located [lsort -integer -index 0 [lmap flop $flops { concat [location $flop] [list $flop] }]]
+  set count [llength $indexes]
+  for {set strip 0} {$strip < $count} {incr strip} {
+    set first [expr {$strip * [llength $located] / $count}]
+    set last [expr {($strip + 1) * [llength $located] / $count - 1}]
+    set members [lmap item [lrange $located $first $last] { lindex $item 2 }]
+    dict set chains [lindex $indexes $strip] [order_strip $members]
+  }
+}
+
+# A chain must not end on the first stage of a synchronizer, whose input is
+# asynchronous in function: the last such flop moves ahead of a plain one.
+proc avoid_last {order} {
+  set pattern [setting SCAN_NEVER_LAST]
+  if {$pattern eq ""} { return $order }
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match $pattern [[lindex $order $index] getName]]} { break }
+  }
+  if {$index < 0} { error "every flop of a chain matches $pattern" }
+  set plain [lindex $order $index]
+  return [concat [lreplace $order $index $index] [list $plain]]
+}
+
+# STITCH
+set scan_buffer [setting SCAN_BUFFER]
+set buffer_master [$db findMaster $scan_buffer]
+set report [open [report_file scan_chains.txt] w]
+for {set chain 0} {$chain < [llength $chain_domains]} {incr chain} {
+  if {![dict exists $chains $chain]} { error "scan chain $chain has no flops" }
+  set order [avoid_last [dict get $chains $chain]]
+  set port_index [expr {$chain + [setting SCAN_PORT_OFFSET 0]}]
+  set previous [port_net "[setting SCAN_IN]\[$port_index\]"]
+  foreach flop $order {
+    [iterm_of $flop SI] connect $previous
+    set previous [output_net $flop QN]
+  }
+
+  # The port loses its tie cell and gets a buffer from the last flop.
+  set out_net [port_net "[setting SCAN_OUT]\[$port_index\]"]
+  foreach iterm [$out_net getITerms] {
+    set tie [$iterm getInst]
+    $iterm disconnect
+    if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [iterm_of $buffer A] connect $previous
+  [iterm_of $buffer Y] connect $out_net
+  $buffer setDoNotTouch 1
+  lassign [location [lindex $order end]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
+  puts $report "chain $chain domain [lindex $chain_domains $chain] length [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
+  foreach flop $order { puts $report "  [$flop getName]" }
+}
+close $report
+global_connect
+
+# SCAN ENABLE TREE
+# Loads are split by place into clusters of at most SCAN_ENABLE_FANOUT, each
+# behind a buffer at its centre, level by level up to the port.
+proc split_cluster {items limit} {
+  if {[llength $items] <= $limit} { return [list $items] }
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_cluster [lrange $sorted $half end] $limit]]
+}
+
+set limit [setting SCAN_ENABLE_FANOUT]
+set dbu [$block getDefUnits]
+set tree {}
+set level 0
+while {1} {
+  set loads {}
+  foreach iterm [$scan_enable_net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    lassign [$iterm getAvgXY] -> x y
+    lappend loads [list $x $y $iterm]
+  }
+  if {[llength $loads] <= $limit} { break }
+  set clusters [split_cluster $loads $limit]
+  set index 0
+  foreach cluster $clusters {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 0 }]] / [llength $cluster] / double($dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 1 }]] / [llength $cluster] / double($dbu)}]
+    set pins [lmap item $cluster { sta::db_to_sta_pin [lindex $item 2] }]
+    set buffer [insert_buffer -buffer_cell $scan_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name scan_enable_buffer_${level}_$index -net_name scan_enable_${level}_$index]
+    lappend tree $buffer
+    incr index
+  }
+  puts "scan enable level $level: [llength $clusters] buffers"
+  incr level
+}
+
+# One root buffer beside the port drives the last level.
+set port [$block findBTerm [setting SCAN_ENABLE]]
+set box [$port getBBox]
+set x0 [$box xMin]
+set y0 [$box yMin]
+set x1 [$box xMax]
+set y1 [$box yMax]
+set pins {}
+foreach iterm [$scan_enable_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend pins [sta::db_to_sta_pin $iterm] }
+}
+lappend tree [insert_buffer -buffer_cell $scan_buffer -load_pins $pins \
+  -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+  -buffer_name scan_enable_root -net_name scan_enable_root]
+
+# Later placement and repair would take the tree apart as inner buffers.
+set_dont_touch $tree
+
+save_stage 4_scan.odb
