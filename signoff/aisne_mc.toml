@@ -63,3 +63,49 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_mc_n"]
+to = ["u_reset_sync_mc.sync_stage1_q", "u_reset_sync_mc.sync_stage2_q", "u_reset_sync_mc_in_fab.sync_stage1_q", "u_reset_sync_mc_in_fab.sync_stage2_q"]
+reason = "outside pin; asserted at once and released through two flops in each domain that it resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n"]
+to = ["u_reset_sync_fab.sync_stage1_q", "u_reset_sync_fab.sync_stage2_q", "u_reset_sync_fab_in_mc.sync_stage1_q", "u_reset_sync_fab_in_mc.sync_stage2_q"]
+reason = "outside pin; asserted at once and released through two flops in each domain that it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_channel[*].u_command_fifo.write_pointer_gray", "g_channel[*].u_command_fifo.read_pointer_gray", "g_channel[*].g_release[*].u_release_fifo.write_pointer_gray", "g_channel[*].g_release[*].u_release_fifo.read_pointer_gray"]
+reason = "Gray-coded FIFO pointers: one bit changes per push or pop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.settings_request", "g_channel[*].u_gate_control.settings_ack", "g_channel[*].u_fabric_port.rebuild_request", "g_channel[*].u_entry_tracker.rebuild_done"]
+reason = "four-phase request and acknowledge levels of the settings transfer and of the free-list rebuild"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_channel[*].u_channel.pwr_idle", "g_channel[*].u_channel.pwr_self_refresh", "g_channel[*].u_gate_control.cfg_valid", "g_channel[*].u_gate_control.channel_ready"]
+reason = "status levels read by the register port; each bit is sampled on its own and may lag by the synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_channel[*].u_command_fifo.storage"]
+to = ["g_channel[*].u_entry_tracker.req_addr", "g_channel[*].u_entry_tracker.req_index", "g_channel[*].u_entry_tracker.req_write"]
+reason = "FIFO words, written before the write pointer that makes them visible passes its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_channel[*].g_release[*].u_release_fifo.storage"]
+to = ["g_channel[*].u_fabric_port.release_q_data"]
+reason = "FIFO words, written before the write pointer that makes them visible passes its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.settings", "u_ahb_regs.settings_self_refresh"]
+to = ["g_channel[*].u_gate_control.settings_copy", "g_channel[*].u_gate_control.cfg_self_refresh"]
+reason = "settings held stable from the request until the acknowledge; the copy's clock gate opens on the synchronized request"
