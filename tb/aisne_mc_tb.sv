@@ -855,6 +855,37 @@ module aisne_mc_tb;
     end
   end
 
+  // SELF-REFRESH EXIT
+  // Cycle of each channel's latest self-refresh exit (dfi_cke_n falling, as
+  // the device model sees it) and of its first REF after that, -1 until seen.
+  longint sr_exit_cycle [CHANNELS];
+  longint sr_exit_ref_cycle [CHANNELS];
+  bit     sr_previous [CHANNELS];
+  longint ref_previous [CHANNELS];
+
+  initial begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      sr_exit_cycle[c] = -1;
+      sr_exit_ref_cycle[c] = -1;
+      sr_previous[c] = 1'b0;
+      ref_previous[c] = 0;
+    end
+  end
+
+  always @(posedge clk_mc) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (sr_previous[c] && !device_in_self_refresh[c]) begin
+        sr_exit_cycle[c] = mc_cycle;
+        sr_exit_ref_cycle[c] = -1;
+      end
+      if (device_ref_count[c] != ref_previous[c] && sr_exit_cycle[c] >= 0 && sr_exit_ref_cycle[c] < 0) begin
+        sr_exit_ref_cycle[c] = mc_cycle;
+      end
+      sr_previous[c] = device_in_self_refresh[c];
+      ref_previous[c] = device_ref_count[c];
+    end
+  end
+
   // Cycle of the latest rise of fab_irq, sampled as the bench sees it: the
   // register behind it loaded one edge earlier.
   longint irq_rise_cycle = -1;
@@ -1883,8 +1914,13 @@ module aisne_mc_tb;
       end
       wait_fab(10);
       ahb_write(REG_IRQ_STATUS, 32'hFF);
+
+      // Each channel counted its failed write, the stuck channel on top of its
+      // two from the limit of 1. A write clears each count.
       for (int c = 0; c < CHANNELS; c++) begin
+        ahb_expect(REG_ERROR_COUNT + 8'(4 * c), (c == STUCK) ? 32'd3 : 32'd1, 32'hFFFF_FFFF, "ERROR_COUNT before clearing");
         ahb_write(REG_ERROR_COUNT + 8'(4 * c), 32'h0);
+        ahb_expect(REG_ERROR_COUNT + 8'(4 * c), 32'h0, 32'hFFFF_FFFF, "ERROR_COUNT after clearing");
       end
     end
 
@@ -2250,6 +2286,23 @@ module aisne_mc_tb;
         fail($sformatf("channel %0d issued no REF within tXS + 400 cycles of the commit that ended self-refresh", c));
       end
     end
+
+    // The refresh request is raised as soon as pwr_self_refresh falls, tXS
+    // after the exit, so the REF follows within a few cycles of tXS and well
+    // before the refresh interval (300) could run out.
+    wait_mc(2);
+    for (int c = 0; c < CHANNELS; c++) begin
+      longint delay;
+      delay = sr_exit_ref_cycle[c] - sr_exit_cycle[c];
+      if (sr_exit_cycle[c] < 0 || sr_exit_ref_cycle[c] < 0) begin
+        fail($sformatf("channel %0d: no REF seen after its self-refresh exit", c));
+      end else if (delay > s.t_xs + 40) begin
+        fail($sformatf("channel %0d: REF %0d cycles after the self-refresh exit, expected at most tXS + 40 = %0d",
+                       c, delay, s.t_xs + 40));
+      end else begin
+        note($sformatf("channel %0d: REF %0d cycles after the self-refresh exit", c, delay));
+      end
+    end
     wait_status(8, 8'hFF, 8'h00, 200, "self-refresh exit");
     set_shaping(8'hFF, 20, 80);
     random_traffic(8'hFF, 80, 50, 30);
@@ -2329,10 +2382,30 @@ module aisne_mc_tb;
         end
       end
       begin
+        realtime released_at;
+        int      status_reads;
         @(posedge rst_mc_n);
+        released_at = $realtime;
         ahb_transfer(1'b0, REG_TIMING0, 32'h0, data, 3'd2, 1'b1);
         if (data !== register_value(s, REG_TIMING0)) begin
           fail($sformatf("TIMING0 reads %08h in the first cycle after clk_mc reset, expected %08h", data, register_value(s, REG_TIMING0)));
+        end
+
+        // Reset recovery alone takes t_xs + 2 * (14 + 10 + 12) + t_rp + t_rfc
+        // = 126 + 72 + 11 + 104 = 313 clk_mc cycles (391 ns) after the
+        // settings arrive, so STATUS ready must read 0 for the first 250 ns.
+        status_reads = 0;
+        while ($realtime < released_at + 250.0) begin
+          ahb_read(REG_STATUS, data);
+          status_reads++;
+          if (data[23:16] !== 8'h00) begin
+            fail($sformatf("STATUS %08h %0.1f ns after clk_mc reset: channel ready during reset recovery",
+                           data, $realtime - released_at));
+            break;
+          end
+        end
+        if (status_reads < 20) begin
+          fail($sformatf("bench: only %0d STATUS reads during reset recovery", status_reads));
         end
       end
     join
@@ -2358,6 +2431,32 @@ module aisne_mc_tb;
   endtask
 
   // TEST: CLK_FAB RESET ALONE
+  // Asserts rst_fab_n between clk_fab edges. Unanswered requests lose their
+  // responses, and their tags stay unused for the rest of the run.
+  task automatic assert_fab_reset();
+    @(posedge clk_fab);
+    #0.27;
+    rst_fab_n = 1'b0;
+    #0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      int write_ids [$];
+      int read_ids [$];
+      foreach (outstanding[c][tag]) begin
+        if (outstanding[c][tag].write) begin
+          write_ids.push_back(outstanding[c][tag].model_id);
+          outstanding_writes[c]--;
+        end else begin
+          read_ids.push_back(outstanding[c][tag].model_id);
+          outstanding_reads[c]--;
+        end
+        tag_dead[c][tag] = 1'b1;
+        tag_busy[c][tag] = 1'b0;
+      end
+      outstanding[c].delete();
+      model[c].drop_outstanding(write_ids, read_ids);
+    end
+  endtask
+
   task automatic test_reset_fab();
     settings_t   s;
     logic [31:0] data;
@@ -2380,26 +2479,8 @@ module aisne_mc_tb;
     wait_mc(600);
 
     // Reset: unanswered requests lose their responses.
-    @(posedge clk_fab);
-    #0.27;
-    rst_fab_n = 1'b0;
-    #0;
+    assert_fab_reset();
     for (int c = 0; c < CHANNELS; c++) begin
-      int write_ids [$];
-      int read_ids [$];
-      foreach (outstanding[c][tag]) begin
-        if (outstanding[c][tag].write) begin
-          write_ids.push_back(outstanding[c][tag].model_id);
-          outstanding_writes[c]--;
-        end else begin
-          read_ids.push_back(outstanding[c][tag].model_id);
-          outstanding_reads[c]--;
-        end
-        tag_dead[c][tag] = 1'b1;
-        tag_busy[c][tag] = 1'b0;
-      end
-      outstanding[c].delete();
-      model[c].drop_outstanding(write_ids, read_ids);
       ref_start[c] = device_ref_count[c];
     end
     // Longer than eight postponed intervals, so the device model also checks
@@ -2435,6 +2516,55 @@ module aisne_mc_tb;
     ahb_expect(REG_COMMIT, 32'h0000_FF00, 32'hFFFF_FFFF, "COMMIT after a new commit");
     random_traffic(8'hFF, 60, 50, 50);
     wait_drained(8'hFF, 20000, "traffic after the new commit");
+
+    // A short reset while the channels hold many entries. Reads to new rows
+    // of one bank at tRC 127 keep the queue full for thousands of cycles, so
+    // most of the entries handed out before the reset are still held when the
+    // free lists are rebuilt. All 64 entries of each kind are then requested
+    // again at once. An entry reported free while still held would answer a
+    // new read with the data of the old one, or answer a request twice.
+    begin
+      settings_t slow;
+      // Requests dropped by the first reset have long finished in the
+      // channels, so their tags may serve again.
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int t = 0; t < TAGS; t++) begin
+          tag_dead[c][t] = 1'b0;
+        end
+      end
+      slow = default_settings();
+      slow.t_ras = 120;
+      slow.t_rc = 127;
+      program_settings(slow);
+      set_shaping(8'hFF, 0, 100);
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int index = 0; index < 16; index++) begin
+          push_request(c, 1'b0, make_address(200 + index, 2, index, 1));
+          push_request(c, 1'b1, make_address(300 + index, 2, index, 1));
+        end
+      end
+      wait_mc(300);
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (outstanding_reads[c] < 8 || request_queue[c].size() != 0) begin
+          fail($sformatf("bench: channel %0d holds only %0d reads before the short clk_fab reset", c, outstanding_reads[c]));
+        end
+      end
+      assert_fab_reset();
+      wait_fab(6);
+      #0.41;
+      rst_fab_n = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int index = 0; index < ENTRIES; index++) begin
+          push_request(c, 1'b0, make_address(400, (index / 4) % 4, index, index % 4));
+          push_request(c, 1'b1, make_address(401, (index / 4) % 4, index, index % 4));
+        end
+        for (int index = 0; index < ENTRIES; index++) begin
+          push_request(c, 1'b0, make_address(401, (index / 4) % 4, index, index % 4));
+        end
+      end
+      wait_drained(8'hFF, 40000, "all entries requested after a short clk_fab reset");
+      program_settings(default_settings());
+    end
   endtask
 
   // TEST: SCHEDULER MODES
@@ -2624,6 +2754,61 @@ module aisne_mc_tb;
       if (device_wr_errors_left[c] != 0) begin
         fail($sformatf("channel %0d: injected write CRC error not consumed", c));
       end
+    end
+
+    // A read enters the queue behind a write to its address while the write
+    // can't issue in read mode, and the read takes a lower queue slot than
+    // the write. Slow row timing fixes the order of events. A read opens row P
+    // of bank 0, whose tRAS then holds back reads R0 to R13 to row Q of that
+    // bank. Read S to bank 1 sits among them and leaves after tRCD, and write
+    // W to address A follows them. The read of A that comes once S has been
+    // answered takes the slot of S, below W, while R0 to R3 still wait. It
+    // must return the data of W, though it is ready in read mode long before W.
+    begin
+      settings_t slow;
+      slow = default_settings();
+      slow.t_rcd = 63;
+      slow.t_rp = 63;
+      slow.t_ras = 127;
+      slow.t_rc = 127;
+      program_settings(slow);
+      set_shaping(8'hFF, 0, 100);
+      for (int round = 0; round < 3; round++) begin
+        int row;
+        row = 600 + 8 * round;
+        for (int c = 0; c < CHANNELS; c++) begin
+          push_request(c, 1'b0, make_address(row, 0, 0, 0));
+        end
+        wait_drained(8'hFF, 2000, "read that opens row P");
+        for (int c = 0; c < CHANNELS; c++) begin
+          for (int index = 0; index < 14; index++) begin
+            if (index == 4) begin
+              push_request(c, 1'b0, make_address(row + 2, 0, 0, 1));
+            end else begin
+              push_request(c, 1'b0, make_address(row + 1, 0, index, 0));
+            end
+          end
+          push_request(c, 1'b1, make_address(row + 3, 1, round, 2));
+        end
+        for (int c = 0; c < CHANNELS; c++) begin
+          automatic int channel = c;
+          automatic int address_row = row + 3;
+          automatic int column = round;
+          fork
+            begin
+              while (request_queue[channel].size() != 0 || presenting[channel] || outstanding_reads[channel] > 13) begin
+                @(posedge clk_fab);
+              end
+              push_request(channel, 1'b0, make_address(address_row, 1, column, 2));
+              background_threads--;
+            end
+          join_none
+          background_threads++;
+        end
+        wait (background_threads == 0);
+        wait_drained(8'hFF, 6000, "read of a write's address in a lower queue slot");
+      end
+      program_settings(default_settings());
     end
   endtask
 
