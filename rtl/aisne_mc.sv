@@ -86,57 +86,35 @@ module aisne_mc (
   );
 
   // RESET SYNCHRONIZERS
-  // Each reset enters both domains. Assertion is asynchronous, so the other
-  // domain sees even a short reset pulse.
-  logic mc_rst_n;          // rst_mc_n in clk_mc
-  logic fab_rst_n;         // rst_fab_n in clk_fab
-  logic memory_up;         // rst_mc_n in clk_fab, asynchronous assertion
-  logic memory_ready;      // memory_up, synchronized for clk_fab logic
-  logic fabric_up;         // rst_fab_n in clk_mc
-  logic command_write_rst_n;
-  logic command_read_rst_n;
-
-  mc_reset_sync u_reset_sync_mc (
-    .clk         (clk_mc_root),
-    .rst_async_n (rst_mc_n),
-    .scan_mode   (scan_mode),
-    .rst_sync_n  (mc_rst_n)
-  );
+  // The AHB-Lite registers take these. Each channel has copies of its own
+  // below. Assertion is asynchronous, so the other domain sees even a short
+  // reset pulse.
+  logic regs_rst_n;          // rst_fab_n in clk_fab
+  logic regs_memory_up;      // rst_mc_n in clk_fab, asynchronous assertion
+  logic regs_memory_ready;   // regs_memory_up, synchronized
 
   mc_reset_sync u_reset_sync_fab (
     .clk         (clk_fab_root),
     .rst_async_n (rst_fab_n),
     .scan_mode   (scan_mode),
-    .rst_sync_n  (fab_rst_n)
+    .rst_sync_n  (regs_rst_n)
   );
 
   mc_reset_sync u_reset_sync_mc_in_fab (
     .clk         (clk_fab_root),
     .rst_async_n (rst_mc_n),
     .scan_mode   (scan_mode),
-    .rst_sync_n  (memory_up)
-  );
-
-  mc_reset_sync u_reset_sync_fab_in_mc (
-    .clk         (clk_mc_root),
-    .rst_async_n (rst_fab_n),
-    .scan_mode   (scan_mode),
-    .rst_sync_n  (fabric_up)
+    .rst_sync_n  (regs_memory_up)
   );
 
   // The clk_fab logic must see rst_mc_n at one edge in all its flops, so it
-  // takes a synchronized copy. The crossing FIFOs keep the asynchronous one,
-  // because their clk_fab halves must flush as soon as the clk_mc halves do.
+  // takes a synchronized copy.
   mc_sync u_memory_ready_sync (
     .clk   (clk_fab_root),
-    .rst_n (fab_rst_n),
-    .d     (memory_up),
-    .q     (memory_ready)
+    .rst_n (regs_rst_n),
+    .d     (regs_memory_up),
+    .q     (regs_memory_ready)
   );
-
-  // Both halves of every crossing FIFO are flushed by either reset.
-  assign command_write_rst_n = fab_rst_n & memory_up;
-  assign command_read_rst_n = mc_rst_n & fabric_up;
 
   // RING STAGE
   mc_ring_stage u_ring_stage (
@@ -146,7 +124,8 @@ module aisne_mc (
   );
 
   // REGISTERS
-  logic [160:0] settings;
+  logic [160:0] settings_west;
+  logic [160:0] settings_east;
   logic [7:0]   settings_self_refresh;
   logic [7:0]   settings_request;
   logic [7:0]   settings_valid;
@@ -159,8 +138,8 @@ module aisne_mc (
 
   mc_ahb_regs u_ahb_regs (
     .clk                   (clk_fab_root),
-    .rst_n                 (fab_rst_n),
-    .memory_up             (memory_ready),
+    .rst_n                 (regs_rst_n),
+    .memory_up             (regs_memory_ready),
     .ahb_hsel              (ahb_hsel),
     .ahb_haddr             (ahb_haddr),
     .ahb_htrans            (ahb_htrans),
@@ -174,7 +153,8 @@ module aisne_mc (
     .ahb_hresp             (ahb_hresp),
     .ahb_hrdata            (ahb_hrdata),
     .fab_irq               (fab_irq),
-    .settings              (settings),
+    .settings_west         (settings_west),
+    .settings_east         (settings_east),
     .settings_self_refresh (settings_self_refresh),
     .settings_request      (settings_request),
     .settings_valid        (settings_valid),
@@ -192,6 +172,13 @@ module aisne_mc (
 
   // CHANNELS
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    logic                                 mc_rst_n;             // rst_mc_n in clk_mc
+    logic                                 fab_rst_n;            // rst_fab_n in clk_fab
+    logic                                 memory_up;            // rst_mc_n in clk_fab, asynchronous assertion
+    logic                                 memory_ready;         // memory_up, synchronized for clk_fab logic
+    logic                                 fabric_up;            // rst_fab_n in clk_mc
+    logic                                 command_write_rst_n;
+    logic                                 command_read_rst_n;
     logic                                 channel_clk;
     logic                                 channel_enable;
     logic                                 channel_ticked;
@@ -267,6 +254,50 @@ module aisne_mc (
     logic [7:0]                           cfg_pd_idle;
     logic                                 cfg_self_refresh;
     logic                                 cfg_dbi_enable;
+
+    // CHANNEL RESETS
+    // Each channel synchronizes both resets for itself, so that they reach
+    // its units from within its column rather than from across the die.
+    // The crossing FIFOs keep the asynchronous rst_mc_n in clk_fab, because
+    // their clk_fab halves must flush as soon as the clk_mc halves do.
+    mc_reset_sync u_reset_sync_mc (
+      .clk         (clk_mc_root),
+      .rst_async_n (rst_mc_n),
+      .scan_mode   (scan_mode),
+      .rst_sync_n  (mc_rst_n)
+    );
+
+    mc_reset_sync u_reset_sync_fab (
+      .clk         (clk_fab_root),
+      .rst_async_n (rst_fab_n),
+      .scan_mode   (scan_mode),
+      .rst_sync_n  (fab_rst_n)
+    );
+
+    mc_reset_sync u_reset_sync_mc_in_fab (
+      .clk         (clk_fab_root),
+      .rst_async_n (rst_mc_n),
+      .scan_mode   (scan_mode),
+      .rst_sync_n  (memory_up)
+    );
+
+    mc_reset_sync u_reset_sync_fab_in_mc (
+      .clk         (clk_mc_root),
+      .rst_async_n (rst_fab_n),
+      .scan_mode   (scan_mode),
+      .rst_sync_n  (fabric_up)
+    );
+
+    mc_sync u_memory_ready_sync (
+      .clk   (clk_fab_root),
+      .rst_n (fab_rst_n),
+      .d     (memory_up),
+      .q     (memory_ready)
+    );
+
+    // Both halves of every crossing FIFO are flushed by either reset.
+    assign command_write_rst_n = fab_rst_n & memory_up;
+    assign command_read_rst_n = mc_rst_n & fabric_up;
 
     // FABRIC PORT
     mc_fabric_port #(
@@ -381,7 +412,7 @@ module aisne_mc (
       .pwr_refresh_done      (pwr_refresh_done),
       .pwr_refresh_due       (pwr_refresh_due),
       .settings_request      (settings_request[c]),
-      .settings              (settings),
+      .settings              (c < CHANNELS / 2 ? settings_west : settings_east),
       .settings_self_refresh (settings_self_refresh[c]),
       .settings_ack          (settings_ack[c]),
       .channel_ready         (channel_ready[c]),

@@ -16,7 +16,8 @@ module mc_ahb_regs (
   output logic         ahb_hresp,
   output logic [31:0]  ahb_hrdata,
   output logic         fab_irq,
-  output logic [160:0] settings,                // held while any channel loads it
+  output logic [160:0] settings_west,           // copy of the settings word for channels 0 to 3
+  output logic [160:0] settings_east,           // copy for channels 4 to 7
   output logic [7:0]   settings_self_refresh,
   output logic [7:0]   settings_request,
   output logic [7:0]   settings_valid,          // synchronized cfg_valid
@@ -137,8 +138,20 @@ module mc_ahb_regs (
   logic [15:0]                         error_count [CHANNELS];
   logic [15:0]                         error_count_next [CHANNELS];
   logic [7:0]                          commit_write;
+  logic [15:0]                         retry_event;
   logic [7:0]                          retry_any;
   logic [15:0]                         retry_increment [CHANNELS];
+
+  // The retry events come from every channel's column, so they are taken
+  // into a register here before the counters add them. Each still counts
+  // before its response can reach the fabric port.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_event <= 16'd0;
+    end else begin
+      retry_event <= retry_error;
+    end
+  end
 
   always_comb begin
     settings_register_next = settings_register;
@@ -167,8 +180,8 @@ module mc_ahb_regs (
       end
     end
     for (int c = 0; c < CHANNELS; c++) begin
-      retry_any[c] = |retry_error[2*c +: 2];
-      retry_increment[c] = {15'd0, retry_error[2*c]} + {15'd0, retry_error[2*c+1]};
+      retry_any[c] = |retry_event[2*c +: 2];
+      retry_increment[c] = {15'd0, retry_event[2*c]} + {15'd0, retry_event[2*c+1]};
     end
     irq_status_next = irq_status_next | retry_any;
 
@@ -266,6 +279,9 @@ module mc_ahb_regs (
   end
 
   // SETTINGS WORD
+  // Held from the start of a round until every channel in it has
+  // acknowledged.
+  logic [160:0]                        settings;
   logic [SETTINGS_REGISTERS-1:0][31:0] word;
 
   assign word = settings_register;
@@ -283,6 +299,15 @@ module mc_ahb_regs (
                    word[8][10:0]};
       settings_self_refresh <= self_refresh_register;
     end
+  end
+
+  // The word reaches the columns through one copy for each half of the die,
+  // which stands half-way out. A copy follows the word a cycle later, in the
+  // cycle in which the requests rise, and a channel takes it only after its
+  // request has passed the synchronizer, so the copies hold as the word does.
+  always_ff @(posedge clk) begin
+    settings_west <= settings;
+    settings_east <= settings;
   end
 
   // READ DATA

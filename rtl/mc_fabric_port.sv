@@ -119,7 +119,15 @@ module mc_fabric_port #(
     end
   end
 
-  assign rebuild_request = (rebuild_state == REBUILD);
+  // The request crosses into clk_mc, so it comes straight from a register of
+  // its own: a decode of the state could glitch on the LOWER to RUNNING step.
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      rebuild_request <= 1'b1;
+    end else if (rebuild_state == REBUILD && (&marker_seen) && rebuild_done_synced) begin
+      rebuild_request <= 1'b0;
+    end
+  end
 
   // ACCEPT
   logic       ready_q;

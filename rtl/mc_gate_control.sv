@@ -176,10 +176,12 @@ module mc_gate_control (
 
   // REGIONAL GATE
   // Open through a clk_mc reset and a few cycles after it, so the partition's
-  // synchronous reset takes effect. The enable register sits beside the gate
-  // and drives it directly.
+  // synchronous reset takes effect. The gate's own enable register sits
+  // beside it in the south strip and drives it alone. channel_enable holds
+  // the same value for the logic north of the partition.
   logic [2:0] reset_hold;
   logic       enable_next;
+  logic       regional_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -195,9 +197,11 @@ module mc_gate_control (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      regional_enable <= 1'b1;
       channel_enable <= 1'b1;
       channel_ticked <= 1'b1;
     end else begin
+      regional_enable <= enable_next;
       channel_enable <= enable_next;
       channel_ticked <= channel_enable;
     end
@@ -205,7 +209,7 @@ module mc_gate_control (
 
   mc_clock_gate u_regional_gate (
     .clk         (clk),
-    .enable      (channel_enable),
+    .enable      (regional_enable),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
