@@ -32,8 +32,8 @@ module aisne_mc_tb;
   logic   scan_clk = 1'b0;
   logic   scan_mode = 1'b0;
   logic   scan_en = 1'b0;
-  logic   rst_mc_n = 1'b0;
-  logic   rst_fab_n = 1'b0;
+  logic   rst_mc_n = 1'b1;
+  logic   rst_fab_n = 1'b1;
   longint mc_cycle = 0;
   longint fab_cycle = 0;
 
@@ -1384,7 +1384,10 @@ module aisne_mc_tb;
   end
 
   // POWER-UP
+  // The resets fall just after time zero, ahead of the first clock edge, so
+  // that the reset synchronizers see a falling edge even from a random start.
   task automatic power_up();
+    #0.1;
     rst_mc_n = 1'b0;
     rst_fab_n = 1'b0;
     wait_mc(8);

@@ -513,7 +513,9 @@ module gddr6_channel_model #(
   // clear of the controller's rising edge, so neither side depends on delta
   // ordering through clock gates or gate-level flops. A value driven here is
   // captured by the controller at the next rising edge, as from a register.
-  always @(negedge clk) begin
+  // A falling edge at time zero comes from the clock net's start value, not
+  // from the clock, so the model starts at the first real edge.
+  always @(negedge clk) if ($realtime > 0.0) begin
     logic        initialized;
     logic        command_known;
     logic [3:0]  command;
