@@ -22,6 +22,22 @@ set_keep_registers
 set_design_rules -same_polarity -keep_tap_names
 set_tie_cells -per_port -high [list [setting TIE_HIGH_CELL] H] -low [list [setting TIE_LOW_CELL] L]
 
+# KEPT UNITS
+# At the top each channel's units are built apart and written flat with their
+# path in every cell name, so that the floorplan can hold each unit in its
+# channel's column. The partition is built flat as before.
+set kept_units {}
+if {$top eq "aisne_mc"} {
+  set kept_units {mc_fabric_port mc_command_fifo mc_entry_tracker mc_gate_control}
+  set_keep_hierarchy {*}$kept_units
+
+  # Enabled words of eight bits or more take a clock gate in place of a hold
+  # multiplexer on every bit; gatesyn gates the tag entries and leaves the
+  # FIFO entries, whose paths carry exceptions. The test enables come out
+  # tied low and are moved to the scan enable in the floorplan.
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+}
+
 # SOURCES
 if {[setting RESET_INPUTS] ne ""} { set_reset_inputs [setting RESET_INPUTS] }
 set options [list -top $top -ignore_assertions]
@@ -46,4 +62,8 @@ report_estimate > $reports/synth_estimate.txt
 report_design_area > $reports/synth_area.txt
 report_checks -path_count 20 > $reports/synth_paths.txt
 write_register_record $reports/synth_registers.tsv
-write_netlist $results/1_synth.v
+if {[llength $kept_units]} {
+  write_netlist -flat -paths $results/1_synth.v
+} else {
+  write_netlist $results/1_synth.v
+}
