@@ -104,8 +104,18 @@ set_false_path -hold -from [get_clocks clk_mc] -to $fabric_synchronizers
 # FIFO entries are read on the other clock only after the write pointer that
 # covers them has passed both synchronizer stages, so they are at least two
 # reader cycles old and still.
-set command_entries [get_cells -hierarchical *u_command_fifo.storage*]
-set release_entries [get_cells -hierarchical *u_release_fifo.storage*]
+# Synthesis builds each FIFO apart, where an entry is named unit/storage,
+# and the flat netlist names it unit.storage.
+proc unit_registers {unit register} {
+  set names {}
+  foreach cell [all_registers] {
+    set name [get_full_name $cell]
+    if {[string match "*$unit\[./\]$register*" $name]} { lappend names $name }
+  }
+  return [get_cells $names]
+}
+set command_entries [unit_registers u_command_fifo storage]
+set release_entries [unit_registers u_release_fifo storage]
 set_max_delay -ignore_clock_latency 1000 -from $command_entries -to [get_clocks clk_mc]
 set_max_delay -ignore_clock_latency 1000 -from $release_entries -to [get_clocks clk_fab]
 set_false_path -hold -from $command_entries -to [get_clocks clk_mc]

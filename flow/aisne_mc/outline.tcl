@@ -23,6 +23,21 @@ set needed [expr {$cell_area + $block_area - $partition_area}]
 set least_height [expr {($needed / ([setting CORE_UTILIZATION] / 100.0) + $partition_area) / $core_width}]
 if {$least_height > $core_height} { set core_height $least_height }
 
+# Each channel's logic stays in its own column: in the band above its
+# partition, between its two macro pairs, and in the north strip under the
+# band of port buffers. The north strip grows until that room holds one
+# channel's share of the cells, port buffers excepted, at the channel
+# density, which leaves space for the buffers that placement adds.
+set halo [setting MACRO_HALO]
+set pair_width [expr {2 * $macro_width + [setting MACRO_PIN_CHANNEL]}]
+set between_width [expr {$partition_width - 2 * ([setting MACRO_EDGE_GAP] + $pair_width + $halo)}]
+set port_buffer_area [expr {$ports * double([$port_buffer getWidth]) * [$port_buffer getHeight] / $dbu / $dbu}]
+set channel_cells [expr {($cell_area - $port_buffer_area) / $channels}]
+set below_rows [expr {$partition_width * [setting NORTH_GAP] + 2 * $macro_height * $between_width}]
+set north_strip [expr {($channel_cells / [setting CHANNEL_DENSITY] - $below_rows) / $partition_width + [setting PORT_BUFFER_BAND]}]
+set least_height [expr {$strip_bottom + 2 * $macro_height + [setting MACRO_CORRIDOR] + $north_strip}]
+if {$least_height > $core_height} { set core_height $least_height }
+
 # Core edges are snapped to whole sites and rows.
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($core_height / $row_height))}]
