@@ -1,7 +1,7 @@
 THREADS ?= 8
 BUILD   := build
 DESIGNS := mc_channel aisne_mc
-STAGES  := synth floorplan pdn scan place abstract picture early
+STAGES  := synth floorplan pdn scan place cts route final gds eco abstract picture early
 
 export THREADS
 
@@ -11,7 +11,8 @@ export THREADS
 all: mc_channel
 
 # LAYOUT FLOW
-# make DESIGN runs a design through placement and its abstract, and
+# make DESIGN runs a design through routing and its abstract,
+# make DESIGN-gds on to the routed GDS, and
 # make DESIGN-STAGE one stage and those it needs. Each design builds in a
 # make of its own, which reads that design's settings.
 $(DESIGNS): %:
@@ -38,6 +39,7 @@ ifdef DESIGN
 include flow/kit.mk
 include tools/flow.mk
 include flow/$(DESIGN)/settings.mk
+-include flow/$(DESIGN)/route.mk
 
 RESULTS_DIR := $(BUILD)/$(DESIGN)
 REPORTS_DIR := $(RESULTS_DIR)/reports
@@ -46,7 +48,7 @@ STAMPS      := $(RESULTS_DIR)/stamps
 DESIGN_DIR  := flow/$(DESIGN)
 SDC_FILE    := constraints/$(DESIGN).func.sdc
 ABSTRACT_SDC := $(RESULTS_DIR)/abstract.sdc
-ABSTRACT_SOURCE ?= 5_place.odb
+ABSTRACT_SOURCE ?= 8_final.odb
 
 export DESIGN RESULTS_DIR REPORTS_DIR DESIGN_DIR SDC_FILE RTL_FILES BLACKBOXES PARTITION_CELLS EXTRA_LIBS
 export EXTRA_LEFS EXTRA_LIBS_SLOW EXTRA_LIBS_FAST EXTRA_LIBS_TYPICAL RESET_INPUTS
@@ -56,6 +58,8 @@ export SCAN_CHAINS SCAN_PORT_OFFSET SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_CLOCK_PORT
 export PARTITION_CHANNEL SOUTH_STRIP NORTH_GAP MACRO_CORRIDOR NORTH_EDGE_STRIP MACRO_PIN_CHANNEL MACRO_EDGE_GAP
 export MACRO_HALO CONTROL_PIN_HALF_WIDTH RING_PIN_HALF_HEIGHT
 export PLACE_DENSITY PORT_BUFFER ABSTRACT_SDC ABSTRACT_SOURCE PICTURE_GROUPS
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_WIRE_LAYER HOLD_MARGIN
+export CLOCK_ROUTING_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_FLOOR ROUTE_HOLD_FLOOR FILL_CELLS
 
 # STAGE INPUTS
 # Every stage hashes its scripts, settings and the stamp of the stage before.
@@ -65,9 +69,22 @@ floorplan_inputs := $(COMMON_INPUTS) flow/floorplan.tcl $(wildcard $(DESIGN_DIR)
 pdn_inputs       := $(COMMON_INPUTS) flow/pdn.tcl $(DESIGN_DIR)/pdn.tcl $(STAMPS)/floorplan.sha
 scan_inputs      := $(COMMON_INPUTS) flow/scan.tcl $(STAMPS)/pdn.sha
 place_inputs     := $(COMMON_INPUTS) flow/place.tcl $(STAMPS)/scan.sha
-abstract_inputs  := $(COMMON_INPUTS) flow/abstract.tcl $(STAMPS)/place.sha
+# The abstract follows the stage whose checkpoint it reads (final: 8_final.odb).
+abstract_after   := $(word 2,$(subst _, ,$(basename $(ABSTRACT_SOURCE))))
+cts_inputs       := $(COMMON_INPUTS) flow/cts.tcl $(STAMPS)/place.sha
+route_inputs     := $(COMMON_INPUTS) flow/route.tcl flow/extract.tcl $(STAMPS)/cts.sha
+final_inputs     := $(COMMON_INPUTS) flow/final.tcl flow/extract.tcl $(STAMPS)/route.sha
+eco_inputs       := $(COMMON_INPUTS) flow/eco.tcl flow/extract.tcl $(STAMPS)/final.sha
+abstract_inputs  := $(COMMON_INPUTS) flow/abstract.tcl flow/extract.tcl $(STAMPS)/$(abstract_after).sha
 
-.PHONY: layout synth floorplan pdn scan place abstract picture early FORCE
+# Each later stage also hashes the values of its own settings, so that a
+# change reruns that stage and those after it, and no earlier one.
+cts_values   = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_WIRE_LAYER) $(HOLD_MARGIN)
+route_values = $(CLOCK_ROUTING_LAYERS) $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_SETUP_FLOOR) $(ROUTE_HOLD_FLOOR)
+final_values = $(FILL_CELLS)
+eco_values   = $(HOLD_MARGIN)
+
+.PHONY: layout synth floorplan pdn scan place cts route final gds eco abstract picture early FORCE
 
 layout: place abstract picture
 synth: $(RESULTS_DIR)/1_synth.v
@@ -75,6 +92,11 @@ floorplan: $(RESULTS_DIR)/2_floorplan.odb
 pdn: $(RESULTS_DIR)/3_pdn.odb
 scan: $(RESULTS_DIR)/4_scan.odb
 place: $(RESULTS_DIR)/5_place.odb
+cts: $(RESULTS_DIR)/6_cts.odb
+route: $(RESULTS_DIR)/7_route.odb
+final: $(RESULTS_DIR)/8_final.odb
+gds: $(RESULTS_DIR)/8_final.gds
+eco: $(RESULTS_DIR)/9_eco.odb
 abstract: $(RESULTS_DIR)/abstract/$(DESIGN).lef
 PICTURE_STAGE ?= 5_place
 picture: $(RESULTS_DIR)/$(PICTURE_STAGE).png
@@ -87,10 +109,14 @@ $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
 $(STAMPS)/pdn.sha: $(STAMPS)/floorplan.sha FORCE
 $(STAMPS)/scan.sha: $(STAMPS)/pdn.sha FORCE
 $(STAMPS)/place.sha: $(STAMPS)/scan.sha FORCE
-$(STAMPS)/abstract.sha: $(STAMPS)/place.sha FORCE
+$(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
+$(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
+$(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
+$(STAMPS)/eco.sha: $(STAMPS)/final.sha FORCE
+$(STAMPS)/abstract.sha: $(STAMPS)/$(abstract_after).sha FORCE
 $(STAMPS)/%.sha:
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $($*_inputs)); echo '$(TOOL_VERSIONS)'; } > $@.new
+	@{ sha256sum $(sort $($*_inputs)); echo '$(TOOL_VERSIONS)'; $(if $(strip $($*_values)),echo '$(strip $($*_values))';) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(DESIGN) $*: inputs changed"; fi
 
 # STAGES
@@ -110,11 +136,37 @@ $(RESULTS_DIR)/4_scan.odb: $(STAMPS)/scan.sha | $(RESULTS_DIR)/3_pdn.odb
 $(RESULTS_DIR)/5_place.odb: $(STAMPS)/place.sha | $(RESULTS_DIR)/4_scan.odb
 	$(LAYOUT) flow/place.tcl > $(LOGS)/5_place.log 2>&1
 
+$(RESULTS_DIR)/6_cts.odb: $(STAMPS)/cts.sha | $(RESULTS_DIR)/5_place.odb
+	$(LAYOUT) flow/cts.tcl > $(LOGS)/6_cts.log 2>&1
+
+$(RESULTS_DIR)/7_route.odb: $(STAMPS)/route.sha | $(RESULTS_DIR)/6_cts.odb
+	$(LAYOUT) flow/route.tcl > $(LOGS)/7_route.log 2>&1
+
+$(RESULTS_DIR)/8_final.odb: $(STAMPS)/final.sha | $(RESULTS_DIR)/7_route.odb
+	$(LAYOUT) flow/final.tcl > $(LOGS)/8_final.log 2>&1
+
+# GDS
+# The routed DEF is streamed with the kit's layer map (pins on datatype 251,
+# labels on 2), and the kit's cell layouts are merged in by name.
+KIT_GDS      := $(foreach vt,$(KIT_VTS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(KIT_DIR)/KLayout/asap7.lyt
+GDS_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+
+$(RESULTS_DIR)/%.gds: $(RESULTS_DIR)/%.odb scripts/def_to_gds.py
+	$(GDS_PYTHON) scripts/def_to_gds.py --def $(RESULTS_DIR)/$*.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(EXTRA_LEFS) --gds $(KIT_GDS) $(EXTRA_GDS) \
+	  --allow-empty $(GDS_ALLOW_EMPTY) --out $@ > $(LOGS)/$*_gds.log 2>&1
+
+# ECO
+# Repairs what sign-off still finds on the routed database, in place.
+$(RESULTS_DIR)/9_eco.odb: $(STAMPS)/eco.sha | $(RESULTS_DIR)/8_final.odb
+	$(LAYOUT) flow/eco.tcl > $(LOGS)/9_eco.log 2>&1
+
 # One session for each corner's timing view
-$(RESULTS_DIR)/abstract/$(DESIGN).lef: $(STAMPS)/abstract.sha | $(RESULTS_DIR)/5_place.odb
+$(RESULTS_DIR)/abstract/$(DESIGN).lef: $(STAMPS)/abstract.sha | $(RESULTS_DIR)/$(ABSTRACT_SOURCE)
 	grep -v set_driving_cell $(SDC_FILE) > $(ABSTRACT_SDC)
 	for corner in fast typical slow; do \
-	  ABSTRACT_CORNER=$$corner $(LAYOUT) flow/abstract.tcl > $(LOGS)/6_abstract_$$corner.log 2>&1 || exit 1; \
+	  ABSTRACT_CORNER=$$corner $(LAYOUT) flow/abstract.tcl > $(LOGS)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 
 $(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.odb scripts/picture.tcl scripts/picture_view.tcl
