@@ -178,3 +178,8 @@ early: $(RESULTS_DIR)/5_place.odb
 
 FORCE:
 endif
+
+# README PICTURE
+# The README's picture is the top's placement picture, reduced to 800 pixels.
+doc/aisne_mc_place.png: build/aisne_mc/5_place.png
+	convert $< -resize 800x $@

@@ -1,5 +1,5 @@
-aisne_mc 01: first placement of the top
-=======================================
+top 00: first placement of the top
+====================================
 
 The top was synthesized with the partition as a black box from its placed
 abstract, floorplanned from the partition outline and the macro pairs, and

@@ -1,0 +1,152 @@
+Runs
+====
+
+One row for each run that decided something; its record, in this folder,
+gives the cause, the fix and the report lines. Setup is at SS and hold at FF.
+Before the clock tree the figures use ideal clocks; the figure in brackets is
+the same on global-route wires. Area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+   * - mc_channel-01, QUEUE_DEPTH 32
+     - placement
+     - +23.2 ps
+     - 0
+     - -1.4 ps
+     - none
+     - not routed
+     - 6,311 um2
+   * - mc_channel-01, QUEUE_DEPTH 24
+     - placement
+     - +41.1 (+34.9) ps
+     - 0
+     - -0.9 ps
+     - none
+     - not routed
+     - 5,571 um2
+   * - mc_channel-02
+     - clock tree
+     - +38.1 ps
+     - 0
+     - +5.4 ps
+     -
+     - not routed
+     - 5,719 um2
+   * - mc_channel-03
+     - detailed route
+     - +30.4 ps
+     - 0
+     - +3.8 ps
+     - none
+     - 0 router violations
+     - 5,809 um2
+   * - mc_channel-04
+     - fill and GDS
+     - +30.4 ps
+     - 0
+     - +3.8 ps
+     - none
+     - 0 router violations
+     - 5,809 um2
+   * - mc_channel-signoff-1
+     - whole sign-off (FAIL: gatesim, record)
+     - +37.4 ps
+     - 0
+     - +8.1 ps
+     - none
+     - 0
+     - 5,762 um2
+   * - top-00
+     - placement
+     - -740.7 (-1266) ps
+     - -273.6 (-951.7) ns
+     - -32.6 ps
+     - 45% of the die
+     - not routed
+     - 16,752 um2
+   * - top-01
+     - placement
+     - -213.1 (-471.5) ps
+     - -6.0 (-98.9) ns
+     - -32.1 ps
+     - 39%
+     - not routed
+     -
+   * - top-02
+     - placement
+     - -219.9 (-471.8) ps
+     - -11.7 (-127.3) ns
+     - -32.2 ps
+     - 40%
+     - not routed
+     -
+   * - top-03
+     - placement
+     - -533.4 (-1060.3) ps
+     - -33.4 (-285.4) ns
+     - -32.0 ps
+     -
+     - not routed
+     -
+   * - top-04
+     - detailed placement stopped
+     -
+     -
+     -
+     -
+     - not routed
+     -
+   * - top-05
+     - placement
+     - -784.9 (-1333.6) ps
+     - -10.7 (-171.1) ns
+     - -32.7 ps
+     - 34%
+     - not routed
+     - 15,711 um2
+   * - top-06
+     - placement
+     - -173.9 (-564.4) ps
+     - -3.9 (-121.4) ns
+     - -32.5 ps
+     - 36%
+     - not routed
+     -
+   * - top-07
+     - placement
+     - -49.1 (-418.2) ps
+     - -0.3 (-49.1) ns
+     - -30.9 ps
+     - 27%
+     - not routed
+     -
+   * - top-08
+     - placement
+     - -32.2 (-259.9) ps
+     - -0.08 (-46.1) ns
+     - -30.3 ps
+     - 28%
+     - not routed
+     - 15,839 um2
+   * - top-09
+     - placement
+     - -18.5 (-271.4) ps
+     - -0.03 (-26.9) ns
+     - -30.1 ps
+     - 28%
+     - not routed
+     - 15,835 um2
+
+The top's hold misses are the register files' write pins, left to hold repair
+after the clock tree, which the top does not have yet. Run top-09 was the
+better of two placements that differ only in the partition's views (the
+other gave -228.6 ps), so its setup figure is not margin.
