@@ -18,8 +18,9 @@ logic fenced between them, and the register block at the centre.*
 
 **State: not signed off.** The partition is routed to GDS and its first whole
 sign-off run passed every layout, timing and deck check but failed gate-level
-simulation and the record. The top is placed only. Figures below are from
-commit `FIGURES_COMMIT` and the runs it names.
+simulation and the record; gate-level simulation has passed since (22 of 22)
+and the record waits for the next whole run. The top is placed only. Figures
+below come from the design and flow of commit 7c13863 and the runs they name.
 
 ## Targets and results
 
@@ -28,7 +29,7 @@ commit `FIGURES_COMMIT` and the runs it names.
 | sustained row-hit read stream | at least 85% of peak | 89% | bench run `workload` (`bench_read_stream_pct`) |
 | QUEUE_DEPTH | 24 to 48, planned 32 | 24, nearest the planned 24,000 cells | runs/mc_channel-01-queue-depth.rst |
 | partition cells | about 24,000 (bound 48,000 with 1.5 times allowed) | 32,873 at synthesis, 38,001 placed with tree and fill | runs/mc_channel-01, mc_channel-signoff-1 |
-| top cells | about 16,000 (bound 32,000 with 1.5 times allowed) | 85,160 at synthesis | runs/top-09-rebuilt-partition.rst |
+| top cells | about 16,000 (bound 32,000 with 1.5 times allowed) | 85,160 at synthesis, 24,826 registers | runs/top-09-rebuilt-partition.rst |
 | partition setup and hold, routed and extracted | no negative slack | +37.4 ps at SS, +8.1 ps hold at FF | runs/mc_channel-signoff-1.rst |
 | top setup at SS, placed | within about 5% of each period | -18.5 ps (placement wires), -271 ps (global-route wires) | runs/top-09-rebuilt-partition.rst |
 | partition utilization | 58% | 58.0% at the floorplan, 63.1% routed with tree and repair | runs/mc_channel-signoff-1.rst |
@@ -41,7 +42,7 @@ commit `FIGURES_COMMIT` and the runs it names.
 | clk_fab insertion and skew | 350 ps, 80 ps | not built yet | |
 | static IR drop | 0.3% partition, 1.7% top | 0.10% partition; top not measured | runs/mc_channel-signoff-1.rst |
 | partition DRC and LVS | clean | 0 violations, LVS pass | runs/mc_channel-signoff-1.rst |
-| bench runs | all pass | 11 of 11, also from zeros, ones and two random starts | `signoff run --only design,bench` |
+| bench runs | all pass | 11 of 11; gate-level 22 of 22 on the partition's netlists | `signoff run --only design,bench` and `--only gatesim` |
 | coverage | 90% of lines and branches | 99.2% and 98.1% | runs/mc_channel-signoff-1.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85% | `signoff run --only mutants` |
 | equivalence, placed partition against RTL | proved | proved | `make ci-equivalence` |
@@ -56,10 +57,10 @@ levels with scan stitched, and the partition through routing, fill and GDS.
 
 Open, each listed in `signoff/pending`:
 
-- The partition's gate-level simulation failed in its first whole run. The
-  bench now starts its resets with a falling edge and passes from every start
-  state in RTL simulation, but sign-off has not rerun it; the record is not
-  written yet.
+- The partition has no whole sign-off run that passes yet. Its first failed
+  gate-level simulation, which passes since the bench starts its resets with a
+  falling edge (`signoff run --only gatesim`, 22 of 22), and the record, which
+  the next whole run writes with `--record`.
 - The top is about five times its planned cell count: the tags, entry state
   and FIFO storage that the plan puts in the top are about 24,000 registers.
 - The top's cross-die wires (the ring and the resets) meet on placement wires
