@@ -104,15 +104,18 @@ Plan review
      - The top is booked from its registers, port buffers and hold buffers
        (about 6,500 um2), and boundary signals are registered on the
        partition's side only. The die grows to about 486 x 194 um.
-     - cell and area count at first synthesis (run planned), floorplan check
-       script at RTL freeze (run planned)
+     - cell and area count at first synthesis (runs mc_channel-01 and
+       top-00: the top came out at 16,752 um2 of cells, so R8 still holds
+       and the die is derived from measured areas), floorplan check script
+       (53.5% placed in run top-09); RTL freeze not declared yet
    * - R9
      - The ring was planned on M4 and M6 across the macro rows, which block
        M1 to M4 over their outline and leave about 83 M4 tracks.
      - serious
      - The ring runs on M2 and M4 in a corridor between the macro rows and on
        M6 over the macros.
-     - global route congestion map of the first top placement (run planned)
+     - global route congestion maps of the top's placements (runs top-06 to
+       top-09: overflow falls from 45% to 28% of the die; not closed)
    * - R10
      - The macros put about 3.4 W/mm2 in the north strip (96 mW in about
        486 x 60 um), which reads about 2.7% drop at a 50 um bump pitch, over
@@ -121,8 +124,8 @@ Plan review
      - The limit is split as 1.7% at the top and 0.3% in a partition. Bump
        pitch (about 37 um a rail or closer) and M8 and M9 strap width are set
        from the first floorplan's drop.
-     - sign-off ir at each level (run planned), early drop estimate on the
-       first top floorplan (run planned)
+     - sign-off ir of the partition (0.10% in run mc_channel-signoff-1);
+       the top's drop with bumps (run planned)
    * - R11
      - The write-CRC decision was counted from the partition's input
        register, one cycle after the pins, which allowed five cycles.
@@ -244,8 +247,9 @@ reviewed failing case.
      - change
      - QUEUE_DEPTH is 24, the lowest legal depth. The throughput estimate
        drops from about 89% to 88% to 89%.
-     - ``workload`` (``FIGURE read_stream_pct``), cell count at first
-       synthesis (run planned)
+     - ``workload`` (``FIGURE read_stream_pct`` 89), cell count at first
+       synthesis (run mc_channel-01: 32,873 cells at 24 against 37,463 at
+       32)
    * - C2
      - An issued command leaves the queue, so a younger request to its
        address that arrives later has no queue entry to wait for.
