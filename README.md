@@ -69,6 +69,27 @@ Open, each listed in `signoff/pending`:
   routing and GDS, the power grid with bumps and IR drop at the top, the flat
   timing across the hierarchy, and the top's whole sign-off run.
 
+## Known weaknesses
+
+- The top's cross-die wires (the ring outputs and the asynchronous resets)
+  moved by up to 400 ps between two placements that differed only in the
+  partition's views; their placed slack is not margin.
+- The top's netlist with inferred clock gates on the tag registers has not
+  been through sign-off's equivalence checks.
+- Four mutants survive with reasons: a tracker address bit stuck at 1
+  (equivalent under legal stimulus), lost resets of the tFAW counters and of
+  the tracker's empty flag (no port shows them), and the rebuild walk's
+  handled flag (a repeated report is allowed by the interface).
+- The data of an error response is undefined at the port, so no test sees
+  whether the read buffer was written for it.
+- At settings other than the reset values, a clk_mc reset that ends sooner
+  after the last ACT or WR than tRC, tRAS or tWR could break a DRAM timing
+  rule during reset recovery; this is not tested.
+- The bench cannot override QUEUE_DEPTH, so the watermark extremes of review
+  row R1 run only at the chosen depth of 24.
+- CI takes about an hour, over its 20-minute aim: the mutants take about 18
+  minutes and the top's early sign-off about 15.
+
 ## Using the repository
 
 The sign-off command `signoff` (version 1.6 or later) must be installed: it is
