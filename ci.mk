@@ -31,14 +31,15 @@ ci: ci-function ci-place ci-equivalence ci-early ci-floorplan
 # FUNCTION
 ci-function:
 	@mkdir -p $(CI_REPORTS)
-	signoff run signoff/$(CI_TOP).toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/ci_function > $(CI_REPORTS)/function.log 2>&1; \
+	signoff run signoff/$(CI_TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/ci_function > $(CI_REPORTS)/function.log 2>&1; \
 	  status=$$?; tail -n 15 $(CI_REPORTS)/function.log; exit $$status
 
 # PLACEMENT
 # The partition through placement, then its database is held to complete
 # constraints, legal placement and connected supplies.
-ci-place: ci-place-bad-input
+ci-place:
 	$(MAKE) --no-print-directory $(CI_PARTITION)-place
+	$(MAKE) --no-print-directory ci-place-bad-input
 	@mkdir -p $(CI_REPORTS)
 	@if grep -E '$(SYNTH_SDC_WARNINGS)' build/$(CI_PARTITION)/logs/1_synth.log; then \
 	  echo "CHECK synthesis_sdc FAIL synthesis did not apply every constraint"; exit 1; fi
@@ -50,7 +51,7 @@ ci-place: ci-place-bad-input
 	  echo "CHECK sdc_matches PASS every constraint matched"; exit $$status
 
 # The place check must fail on an SDC that leaves every port unconstrained
-# and names a port that does not exist.
+# and names a port that does not exist. It reads the placed database.
 ci-place-bad-input:
 	@mkdir -p $(CI_REPORTS)
 	@if $(call ci_layout,$(CI_PARTITION),tests/cases/place_unconstrained/clock_only.sdc) scripts/check_place.tcl \
