@@ -71,9 +71,11 @@ set_input_delay {*}$memory_side -min 0 [get_ports scan_en]
 # RESETS
 # Both resets are asynchronous at the top and assert the reset synchronizers
 # directly. Their arrival is bounded to one clk_fab period, and a hold check
-# has no meaning for a pin that no clock launches.
-set_input_delay {*}$memory_side 0 [get_ports rst_mc_n]
-set_input_delay {*}$fabric_side 0 [get_ports rst_fab_n]
+# has no meaning for a pin that no clock launches. They have no port budget,
+# so their delay is not counted from the clock's arrival at the registers,
+# which would take the tree's latency out of the bound.
+set_input_delay -clock clk_mc 0 [get_ports rst_mc_n]
+set_input_delay -clock clk_fab 0 [get_ports rst_fab_n]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_mc_n rst_fab_n}]
 set_false_path -hold -from [get_ports {rst_mc_n rst_fab_n}]
 

@@ -44,6 +44,6 @@ set_output_delay {*}$outside -min 0 $other_outputs
 # Both resets are asynchronous at the top; scan_mode holds the synchronized
 # resets off, but the reset synchronizers still see the ports. Their arrival
 # is bounded and, as no clock launches them, they have no hold check.
-set_input_delay {*}$outside 0 [get_ports {rst_mc_n rst_fab_n}]
+set_input_delay -clock scan_clk 0 [get_ports {rst_mc_n rst_fab_n}]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_mc_n rst_fab_n}]
 set_false_path -hold -from [get_ports {rst_mc_n rst_fab_n}]

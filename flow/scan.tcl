@@ -115,7 +115,10 @@ dict for {root flops} $domains { puts "clock domain $root: [llength $flops] flop
 # A domain's flops are cut into as many vertical strips of equal count as it
 # has chains. Each chain runs down the west half of its strip and back up the
 # east half, so that it starts and ends near the north edge, where the scan
-# ports are.
+# ports are. A strip wider than SCAN_LANE_WIDTH is walked in lanes of that
+# width instead, down one and up the next, so that no link crosses the strip
+# sideways: at the top a strip spans four columns of register files, over
+# which little room is left for wires that run east and west.
 proc location {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -124,6 +127,21 @@ proc location {inst} {
 proc order_strip {flops} {
   set located [lmap flop $flops { concat [location $flop] [list $flop] }]
   set by_x [lsort -integer -index 0 $located]
+  set lane_width [setting SCAN_LANE_WIDTH]
+  if {$lane_width ne ""} {
+    set lane_width [expr {round($lane_width * [[ord::get_db_block] getDefUnits])}]
+    set west_x [lindex $by_x 0 0]
+    set lanes [dict create]
+    foreach item $by_x { dict lappend lanes [expr {([lindex $item 0] - $west_x) / $lane_width}] $item }
+    set order {}
+    set down 1
+    foreach lane [lsort -integer [dict keys $lanes]] {
+      set members [dict get $lanes $lane]
+      set order [concat $order [expr {$down ? [lsort -integer -decreasing -index 1 $members] : [lsort -integer -index 1 $members]}]]
+      set down [expr {!$down}]
+    }
+    return [lmap item $order { lindex $item 2 }]
+  }
   set half [expr {[llength $by_x] / 2}]
   set west [lsort -integer -decreasing -index 1 [lrange $by_x 0 [expr {$half - 1}]]]
   set east [lsort -integer -index 1 [lrange $by_x $half end]]
@@ -208,47 +226,55 @@ proc split_cluster {items limit} {
                  [split_cluster [lrange $sorted $half end] $limit]]
 }
 
-set limit [setting SCAN_ENABLE_FANOUT]
-set dbu [$block getDefUnits]
-set tree {}
-set level 0
-while {1} {
-  set loads {}
-  foreach iterm [$scan_enable_net getITerms] {
-    if {![$iterm isInputSignal]} { continue }
-    lassign [$iterm getAvgXY] -> x y
-    lappend loads [list $x $y $iterm]
+# Builds the tree of one port's net, naming its buffers and nets after tag.
+proc port_tree {port limit tag} {
+  set net [port_net $port]
+  set buffer_cell [setting SCAN_BUFFER]
+  set dbu [$::block getDefUnits]
+  set tree {}
+  set level 0
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      lassign [$iterm getAvgXY] -> x y
+      lappend loads [list $x $y $iterm]
+    }
+    if {[llength $loads] <= $limit} { break }
+    set clusters [split_cluster $loads $limit]
+    set index 0
+    foreach cluster $clusters {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 0 }]] / [llength $cluster] / double($dbu)}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 1 }]] / [llength $cluster] / double($dbu)}]
+      set pins [lmap item $cluster { sta::db_to_sta_pin [lindex $item 2] }]
+      lappend tree [insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
+        -buffer_name ${tag}_buffer_${level}_$index -net_name ${tag}_${level}_$index]
+      incr index
+    }
+    puts "$tag level $level: [llength $clusters] buffers"
+    incr level
   }
-  if {[llength $loads] <= $limit} { break }
-  set clusters [split_cluster $loads $limit]
-  set index 0
-  foreach cluster $clusters {
-    set x [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 0 }]] / [llength $cluster] / double($dbu)}]
-    set y [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 1 }]] / [llength $cluster] / double($dbu)}]
-    set pins [lmap item $cluster { sta::db_to_sta_pin [lindex $item 2] }]
-    set buffer [insert_buffer -buffer_cell $scan_buffer -load_pins $pins -location [list $x $y] \
-      -buffer_name scan_enable_buffer_${level}_$index -net_name scan_enable_${level}_$index]
-    lappend tree $buffer
-    incr index
+
+  # One root buffer beside the port drives the last level.
+  set box [[$::block findBTerm $port] getBBox]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend pins [sta::db_to_sta_pin $iterm] }
   }
-  puts "scan enable level $level: [llength $clusters] buffers"
-  incr level
+  lappend tree [insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name ${tag}_root -net_name ${tag}_root]
+  return $tree
 }
 
-# One root buffer beside the port drives the last level.
-set port [$block findBTerm [setting SCAN_ENABLE]]
-set box [$port getBBox]
-set x0 [$box xMin]
-set y0 [$box yMin]
-set x1 [$box xMax]
-set y1 [$box yMax]
-set pins {}
-foreach iterm [$scan_enable_net getITerms] {
-  if {[$iterm isInputSignal]} { lappend pins [sta::db_to_sta_pin $iterm] }
+set tree [port_tree [setting SCAN_ENABLE] [setting SCAN_ENABLE_FANOUT] scan_enable]
+
+# RESET TREES
+# An asynchronous reset that crosses the die gets a tree of its own as well,
+# since repair strings its loads on one chain of buffers.
+foreach port [setting RESET_TREE_PORTS] {
+  set tree [concat $tree [port_tree $port [setting RESET_TREE_FANOUT] [string map {_n ""} $port]]]
 }
-lappend tree [insert_buffer -buffer_cell $scan_buffer -load_pins $pins \
-  -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
-  -buffer_name scan_enable_root -net_name scan_enable_root]
 
 # Later placement and repair would take the tree apart as inner buffers.
 set_dont_touch $tree
