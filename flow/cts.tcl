@@ -14,8 +14,14 @@ estimate_parasitics -placement
 # TREE
 # The skew bound keeps the builder from spending skew on timing. It leaves
 # room for routing inside the partition's skew budget.
-clock_tree_synthesis -buf_list [setting CTS_BUFFERS] -root_buf [setting CTS_ROOT_BUFFER] \
-  -max_skew [setting CTS_MAX_SKEW]
+# A design with a planned trunk builds its clocks by its own script.
+set clock_script [file join [setting DESIGN_DIR] clock.tcl]
+if {[file exists $clock_script]} {
+  source $clock_script
+} else {
+  clock_tree_synthesis -buf_list [setting CTS_BUFFERS] -root_buf [setting CTS_ROOT_BUFFER] \
+    -max_skew [setting CTS_MAX_SKEW]
+}
 
 # CONSTRAINTS BEHIND THE TREE
 # The port budgets count from the mean clock arrival at the registers, which

@@ -1,0 +1,280 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+
+proc um {value} { expr {round($value * $::dbu)} }
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  error "net [$net getName] has no driver"
+}
+
+proc new_cell {name master x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setOrient R0
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A buffer at (x, y) driven by net from, returning the net that it drives
+proc trunk_buffer {name master from x y} {
+  set inst [new_cell $name $master $x $y]
+  [$inst findITerm A] connect $from
+  set out [new_net $name]
+  [$inst findITerm Y] connect $out
+  $inst setDoNotTouch 1
+  lappend ::trunk_all $out
+  return $out
+}
+
+set trunk_all {}
+
+# The root of a clock: the output of its scan selector, which takes the port
+proc clock_root {port} {
+  set pin_net [[$::block findBTerm $port] getNet]
+  foreach iterm [$pin_net getITerms] {
+    set inst [$iterm getInst]
+    set out [driver_of_inst $inst]
+    if {$out ne ""} { return [list $inst [$out getNet]] }
+  }
+  error "no clock selector on $port"
+}
+
+proc driver_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
+  }
+  return ""
+}
+
+# COLUMNS
+set partition [$db findMaster mc_channel]
+set partition_width [expr {double([$partition getWidth]) / $dbu}]
+set pitch [expr {$partition_width + [setting PARTITION_CHANNEL]}]
+set middle_x [expr {$core_x + (8 * $partition_width + 7 * [setting PARTITION_CHANNEL]) / 2.0}]
+proc column_centre {channel} { expr {$::core_x + $channel * $::pitch + $::partition_width / 2.0} }
+
+# The trunk runs along the middle of the south strip, below the regional
+# gates' boxes' centres.
+set trunk_y [expr {$core_y + [setting SOUTH_STRIP] / 2.0}]
+set trunk_master [setting TRUNK_BUFFER]
+
+# CLK_MC ROOT
+# The scan selector sits at the clk_mc pin, and its net feeds two buffers:
+# the trunk's root and the branch to the top's own registers.
+lassign [clock_root clk_mc] selector root_net
+$selector setLocation [um [expr {$middle_x - 1.0}]] [um [expr {$core_y + 0.3}]]
+$selector setPlacementStatus PLACED
+
+set gates {}
+set others {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} { continue }
+  set inst [$iterm getInst]
+  if {[regexp {\.u_regional_gate\.u_icg$} [$inst getName]]} {
+    regexp {g_channel\\?\[(\d+)\\?\]} [$inst getName] -> channel
+    dict set gates $channel $iterm
+  } else {
+    lappend others $iterm
+  }
+}
+if {[dict size $gates] != 8} { error "found [dict size $gates] regional gates on [$root_net getName]" }
+
+# The regional gate drives the partition's clock pin, and the smallest gate
+# of the wrapper took 77 ps there at SS, so it is sized up.
+dict for {channel iterm} $gates {
+  [$iterm getInst] swapMaster [$db findMaster [setting REGIONAL_GATE_CELL]]
+}
+foreach iterm [concat [dict values $gates] $others] { $iterm disconnect }
+
+# TRUNK
+# A balanced binary tree from the middle of the strip: the root, one buffer
+# at each quarter, one between each pair of columns, and the regional gate at
+# each column's centre, so that every tap sees the same wire length and load.
+set trunk_root [trunk_buffer clk_mc_trunk_root $trunk_master $root_net $middle_x $trunk_y]
+set trunk_nets [list $trunk_root]
+foreach half {0 1} {
+  set half_x [expr {$middle_x + ($half ? 2 : -2) * $pitch}]
+  set half_net [trunk_buffer clk_mc_trunk_$half $trunk_master $trunk_root $half_x $trunk_y]
+  lappend trunk_nets $half_net
+  foreach quarter {0 1} {
+    set pair [expr {4 * $half + 2 * $quarter}]
+    set pair_x [expr {($half_x + ($quarter ? 1 : -1) * $pitch)}]
+    set pair_net [trunk_buffer clk_mc_trunk_$half$quarter $trunk_master $half_net $pair_x $trunk_y]
+    lappend trunk_nets $pair_net
+    foreach channel [list $pair [expr {$pair + 1}]] {
+      [dict get $gates $channel] connect $pair_net
+    }
+  }
+}
+
+# BRANCH
+# The top's own clk_mc registers, the enable registers beside the gates and
+# the register files' clk_mc pins hang from a branch that leaves the root and
+# rises through the middle channel to the north strip, where the tree
+# builder takes it. The builder gives the register files a tree of their
+# own, which reaches them ahead of the registers: their data pins need 50 ps
+# of hold, and much of their data comes from registers on the same clock.
+set branch_start [trunk_buffer clk_mc_branch_0 $trunk_master $root_net [expr {$middle_x + 1.0}] $trunk_y]
+set partition_top [expr {$core_y + [setting SOUTH_STRIP] + double([$partition getHeight]) / $dbu}]
+set branch_net [trunk_buffer clk_mc_branch_1 $trunk_master $branch_start $middle_x [expr {$partition_top + 1.0}]]
+foreach iterm $others { $iterm connect $branch_net }
+lappend trunk_nets $branch_start
+
+# CLK_FAB ROOT
+# The clk_fab selector sits at its pin in the middle of the north edge.
+set core_top [expr {double([$core yMax]) / $dbu}]
+lassign [clock_root clk_fab] fab_selector fab_root
+$fab_selector setLocation [um [expr {$middle_x - 1.0}]] [um [expr {$core_top - 1.0}]]
+$fab_selector setPlacementStatus PLACED
+
+# NON-DEFAULT RULE
+# The trunk runs at double width and spacing, as the plan asks.
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
+
+puts [format "clk_mc trunk: root at %.1f um, taps at %s um, %d sinks on the branch" \
+  $middle_x [join [lmap channel {0 1 2 3 4 5 6 7} {format %.1f [column_centre $channel]}] ", "] [llength $others]]
+
+# TREES
+# The builder takes the branch and clk_fab with every net behind their clock
+# gates, and leaves the trunk and the regional gates' outputs alone.
+# A gate with few registers drives them without a tree, so that they see the
+# clock one gate's delay after the others. A larger gate gets a tree, and its
+# clock pin is hung higher up the tree afterwards, so that the tree below it
+# is not all added to the insertion delay. Hanging the many small gates
+# higher as well loaded the upper levels and made every register later.
+set tree_roots [list $branch_net $fab_root]
+set tree_nets $tree_roots
+set raised_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+  if {[[$inst findITerm CLK] getNet] ni $tree_roots} { continue }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {[llength [$gated getITerms]] - 1 > [setting GATE_TREE_MIN_SINKS]} {
+    lappend tree_nets $gated
+    lappend raised_gates [list $inst [setting GATE_LEVELS_UP]]
+  } else {
+    lappend raised_gates [list $inst [setting SMALL_GATE_LEVELS_UP]]
+  }
+}
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -buf_list [setting CTS_BUFFERS] \
+  -root_buf [setting CTS_ROOT_BUFFER] -max_skew [setting CTS_MAX_SKEW] {*}[setting CTS_OPTIONS]
+
+# Every net below a root, through buffers and clock gates
+proc tree_nets_below {net} {
+  set found [list $net]
+  set index 0
+  while {$index < [llength $found]} {
+    set current [lindex $found $index]
+    incr index
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|CLKBUF|HB|ICG|INV)} $master]} { continue }
+      set out [driver_of_inst $inst]
+      if {$out ne "" && [$out getNet] ni $found} { lappend found [$out getNet] }
+    }
+  }
+  return $found
+}
+
+# Nets that clock at least one register
+proc leaf_nets {root} {
+  set leaves {}
+  foreach net [tree_nets_below $root] {
+    set sequential 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF|ASYNC)} [[[$iterm getInst] getMaster] getName]]} {
+        set sequential 1
+        break
+      }
+    }
+    if {$sequential} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+# The input net of the buffer that drives a net
+proc parent_net {net} {
+  set driver [[driver_of $net] getInst]
+  set input [$driver findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} { return $net }
+  return [$input getNet]
+}
+
+foreach gate $raised_gates {
+  lassign $gate inst levels
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  for {set level 0} {$level < $levels} {incr level} {
+    set up [parent_net $net]
+    if {$up eq $net || [$up isDoNotTouch]} { break }
+    set net $up
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+}
+puts "clock gates hung higher: [llength $raised_gates]"
+
+# BRANCH DELAY
+# The top's clk_mc registers should see the clock when the partitions'
+# registers do: at the regional gate's output plus the partition's own
+# latency. Buffers go into the branch at its north end, until the two agree
+# within one buffer's delay.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == mc_channel" *] -filter "name == clk_mc"]
+set top_pins {}
+foreach net [leaf_nets $branch_net] {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {^(SDF|DFF|ASYNC)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend top_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+set partition_latency [setting PARTITION_LATENCY]
+set delay_master [setting BRANCH_DELAY_BUFFER]
+set inserted 0
+while 1 {
+  set target [expr {[mean_arrival $partition_pins] + $partition_latency}]
+  set top [mean_arrival $top_pins]
+  puts [format "branch delay: %d buffers, top registers at %.1f ps, partition registers at %.1f ps" $inserted $top $target]
+  if {$target - $top < [setting BRANCH_DELAY_STEP] || $inserted >= 40} { break }
+  set branch_end [$block findInst clk_mc_branch_1]
+  set input [$branch_end findITerm A]
+  set from [$input getNet]
+  lassign [$branch_end getLocation] x y
+  $branch_end setDoNotTouch 0
+  $input disconnect
+  set net [trunk_buffer clk_mc_branch_delay_$inserted $delay_master $from \
+    [expr {double($x) / $dbu - 1.0 - $inserted}] [expr {double($y) / $dbu}]]
+  $input connect $net
+  $branch_end setDoNotTouch 1
+  incr inserted
+  estimate_parasitics -placement
+}
+
+# Repair must leave the trunk and the branch as built.
+foreach net $trunk_all { $net setDoNotTouch 1 }

@@ -1,0 +1,38 @@
+# CLOCK TREES
+# The clk_mc trunk is built by flow/aisne_mc/clock.tcl; the builder makes the
+# branch to the top's own registers and the clk_fab tree. The partition's
+# registers see the clock 185 ps after its pin (the middle of 164 to 207 ps
+# at SS in its routed layout), and the branch is delayed to match.
+TRUNK_BUFFER        := BUFx12f_ASAP7_75t_L
+REGIONAL_GATE_CELL  := ICGx4_ASAP7_75t_L
+GATE_TREE_MIN_SINKS := 16
+GATE_LEVELS_UP      := 2
+SMALL_GATE_LEVELS_UP := 0
+BRANCH_DELAY_BUFFER := BUFx2_ASAP7_75t_L
+BRANCH_DELAY_STEP   := 15
+PARTITION_LATENCY   := 185
+CTS_BUFFERS         := BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+CTS_ROOT_BUFFER     := BUFx16f_ASAP7_75t_SL
+CTS_MAX_SKEW        := 40
+CTS_WIRE_LAYER      := M5
+HOLD_MARGIN         := 5
+export TRUNK_BUFFER BRANCH_DELAY_BUFFER BRANCH_DELAY_STEP PARTITION_LATENCY REGIONAL_GATE_CELL GATE_TREE_MIN_SINKS \
+  GATE_LEVELS_UP SMALL_GATE_LEVELS_UP
+
+# ROUTING
+# Detailed routing starts within about 4% of the clk_fab period; what is
+# left goes to the ECO stage on the routed database.
+CLOCK_ROUTING_LAYERS   := M4-M7
+ROUTE_LAYER_ADJUSTMENT := 0.25
+ROUTE_SETUP_FLOOR      := -40
+ROUTE_HOLD_FLOOR       := -10
+
+# FINISH
+FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# GDS
+# The partitions come from their own GDS. The register files have no layout
+# in the kit, so their cells stay empty, as in the abstract they stand for.
+EXTRA_GDS       := $(BUILD)/mc_channel/8_final.gds
+GDS_ALLOW_EMPTY := fakeregfile_64x64
