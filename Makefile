@@ -1,7 +1,7 @@
 THREADS ?= 8
 BUILD   := build
 DESIGNS := mc_channel aisne_mc
-STAGES  := synth floorplan pdn scan place cts route final gds eco abstract picture early
+STAGES  := synth floorplan pdn scan place cts route final gds eco abstract picture early targets flat
 
 export THREADS
 
@@ -21,11 +21,56 @@ $(DESIGNS): %:
 $(foreach design,$(DESIGNS),$(addprefix $(design)-,$(STAGES))):
 	$(MAKE) --no-print-directory DESIGN=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
 
-# The top reads the partition's abstract.
-aisne_mc $(addprefix aisne_mc-,$(STAGES)): mc_channel-abstract
+# The top reads the partition's abstract. The target check and flat timing
+# build nothing, so they read whatever layouts are there.
+aisne_mc $(addprefix aisne_mc-,$(filter-out targets flat,$(STAGES))): mc_channel-abstract
 
 clean-%:
 	rm -rf $(BUILD)/$*
+
+# SIGN-OFF
+# Every level from its RTL to GDS, then the sign-off command on each level
+# and the project's own checks of what the command does not measure. Every
+# step runs even when one before it failed; the last line counts them.
+SIGNOFF_STEPS := mc_channel-layout mc_channel-signoff aisne_mc-layout aisne_mc-signoff \
+  targets-mc_channel targets-aisne_mc scan-shift four-state flat trunk
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(BUILD)/signoff
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory signoff-$$step > $(BUILD)/signoff/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "=== $$step: pass"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step: FAIL (see $(BUILD)/signoff/$$step.log)"; \
+	  fi; \
+	  tail -n 3 $(BUILD)/signoff/$$step.log; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+.PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
+signoff-mc_channel-layout:
+	$(MAKE) --no-print-directory mc_channel-gds mc_channel-abstract
+signoff-mc_channel-signoff:
+	signoff run signoff/mc_channel.toml -j 4 --out $(BUILD)/signoff/mc_channel
+signoff-aisne_mc-layout:
+	$(MAKE) --no-print-directory aisne_mc-gds
+signoff-aisne_mc-signoff:
+	signoff run signoff/aisne_mc.toml -j 4 --out $(BUILD)/signoff/aisne_mc
+signoff-targets-mc_channel:
+	$(MAKE) --no-print-directory mc_channel-targets
+signoff-targets-aisne_mc:
+	$(MAKE) --no-print-directory aisne_mc-targets
+signoff-scan-shift:
+	$(MAKE) --no-print-directory -f tools/scan_shift.mk scan-shift scan-shift-bad-input
+signoff-four-state:
+	$(MAKE) --no-print-directory -f tools/four_state.mk four-state four-state-bad
+signoff-flat:
+	$(MAKE) --no-print-directory aisne_mc-flat
+signoff-trunk:
+	$(MAKE) --no-print-directory aisne_mc-trunk
 
 # MODEL CHECKING
 # The Murphi models of the replay and ordering rules, outside CI.
@@ -65,26 +110,28 @@ export CLOCK_ROUTING_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_FLOOR ROUTE_HOLD_
 # Every stage hashes its scripts, settings and the stamp of the stage before.
 COMMON_INPUTS    := flow/kit.mk flow/common.tcl $(TOOL_FILES) $(DESIGN_DIR)/settings.mk $(SDC_FILE)
 synth_inputs     := flow/kit.mk $(TOOL_FILES) $(DESIGN_DIR)/settings.mk $(SDC_FILE) $(RTL_FILES) $(EXTRA_LIBS)
-floorplan_inputs := $(COMMON_INPUTS) flow/floorplan.tcl $(wildcard $(DESIGN_DIR)/*.tcl) $(EXTRA_LEFS) $(STAMPS)/synth.sha
+floorplan_inputs := $(COMMON_INPUTS) flow/floorplan.tcl $(filter-out $(DESIGN_DIR)/clock.tcl,$(wildcard $(DESIGN_DIR)/*.tcl)) $(EXTRA_LEFS) $(STAMPS)/synth.sha
 pdn_inputs       := $(COMMON_INPUTS) flow/pdn.tcl $(DESIGN_DIR)/pdn.tcl $(STAMPS)/floorplan.sha
 scan_inputs      := $(COMMON_INPUTS) flow/scan.tcl $(STAMPS)/pdn.sha
 place_inputs     := $(COMMON_INPUTS) flow/place.tcl $(STAMPS)/scan.sha
 # The abstract follows the stage whose checkpoint it reads (final: 8_final.odb).
 abstract_after   := $(word 2,$(subst _, ,$(basename $(ABSTRACT_SOURCE))))
-cts_inputs       := $(COMMON_INPUTS) flow/cts.tcl $(STAMPS)/place.sha
+cts_inputs       := $(COMMON_INPUTS) flow/cts.tcl $(wildcard $(DESIGN_DIR)/clock.tcl) $(STAMPS)/place.sha
 route_inputs     := $(COMMON_INPUTS) flow/route.tcl flow/extract.tcl $(STAMPS)/cts.sha
 final_inputs     := $(COMMON_INPUTS) flow/final.tcl flow/extract.tcl $(STAMPS)/route.sha
-eco_inputs       := $(COMMON_INPUTS) flow/eco.tcl flow/extract.tcl $(STAMPS)/final.sha
+eco_inputs       := $(COMMON_INPUTS) flow/eco.tcl flow/extract.tcl constraints/$(DESIGN).shift.sdc $(STAMPS)/final.sha
 abstract_inputs  := $(COMMON_INPUTS) flow/abstract.tcl flow/extract.tcl $(STAMPS)/$(abstract_after).sha
 
 # Each later stage also hashes the values of its own settings, so that a
 # change reruns that stage and those after it, and no earlier one.
-cts_values   = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_WIRE_LAYER) $(HOLD_MARGIN)
+cts_values   = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_WIRE_LAYER) $(HOLD_MARGIN) \
+  $(TRUNK_BUFFER) $(BRANCH_DELAY_BUFFER) $(BRANCH_DELAY_STEP) $(PARTITION_LATENCY) \
+  $(REGIONAL_GATE_CELL) $(GATE_TREE_MIN_SINKS) $(GATE_LEVELS_UP) $(SMALL_GATE_LEVELS_UP) $(CTS_OPTIONS)
 route_values = $(CLOCK_ROUTING_LAYERS) $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_SETUP_FLOOR) $(ROUTE_HOLD_FLOOR)
 final_values = $(FILL_CELLS)
 eco_values   = $(HOLD_MARGIN)
 
-.PHONY: layout synth floorplan pdn scan place cts route final gds eco abstract picture early FORCE
+.PHONY: layout synth floorplan pdn scan place cts route final gds eco abstract picture early targets flat FORCE
 
 layout: place abstract picture
 synth: $(RESULTS_DIR)/1_synth.v
@@ -159,8 +206,12 @@ $(RESULTS_DIR)/%.gds: $(RESULTS_DIR)/%.odb scripts/def_to_gds.py
 
 # ECO
 # Repairs what sign-off still finds on the routed database, in place.
+# A round in func, then a round of hold repair in shift, whose chains and
+# scan inputs the flow's func constraints do not time.
 $(RESULTS_DIR)/9_eco.odb: $(STAMPS)/eco.sha | $(RESULTS_DIR)/8_final.odb
-	$(LAYOUT) flow/eco.tcl > $(LOGS)/9_eco.log 2>&1
+	ECO_OUTPUT=9_eco_func.odb $(LAYOUT) flow/eco.tcl > $(LOGS)/9_eco_func.log 2>&1
+	ECO_INPUT=9_eco_func.odb ECO_SDC=constraints/$(DESIGN).shift.sdc ECO_HOLD_ONLY=1 $(LAYOUT) flow/eco.tcl \
+	  > $(LOGS)/9_eco.log 2>&1
 
 # One session for each corner's timing view
 $(RESULTS_DIR)/abstract/$(DESIGN).lef: $(STAMPS)/abstract.sha | $(RESULTS_DIR)/$(ABSTRACT_SOURCE)
@@ -172,9 +223,70 @@ $(RESULTS_DIR)/abstract/$(DESIGN).lef: $(STAMPS)/abstract.sha | $(RESULTS_DIR)/$
 $(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.odb scripts/picture.tcl scripts/picture_view.tcl
 	PICTURE_DEF=$(RESULTS_DIR)/$*.def PICTURE_FILE=$@ $(PICTURE) scripts/picture.tcl > $(LOGS)/$*_picture.log 2>&1
 
+# Any script in the design's setting, for reports and checks of one's own:
+#   make DESIGN=aisne_mc script SCRIPT=scripts/NAME.tcl
+script:
+	$(LAYOUT) $(SCRIPT)
+
 # EARLY SIGN-OFF
 early: $(RESULTS_DIR)/5_place.odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(RESULTS_DIR)/5_place.def --out $(BUILD)/signoff/early_$(DESIGN)
+
+# TARGETS
+# The specification's targets that sign-off does not measure, on the finished
+# layout and the scan-stage netlist. TARGETS_DEF and TARGETS_SCAN_DEF point
+# the check at other DEFs.
+TARGETS_DEF      ?= $(RESULTS_DIR)/8_final.def
+TARGETS_SCAN_DEF ?= $(RESULTS_DIR)/4_scan.def
+
+targets:
+	@mkdir -p $(REPORTS_DIR)
+	@TARGETS_DEF=$(TARGETS_DEF) TARGETS_SCAN_DEF=$(TARGETS_SCAN_DEF) $(LAYOUT) scripts/check_targets.tcl \
+	  > $(REPORTS_DIR)/targets.log 2>&1; \
+	  status=$$?; grep -E '^(CHECK|INFO) |^[0-9]+ passed' $(REPORTS_DIR)/targets.log; \
+	  if [ $$status -eq 0 ] && ! grep -qE '^[0-9]+ passed, 0 failed$$' $(REPORTS_DIR)/targets.log; then \
+	    echo "CHECK targets FAIL the check ended without its summary, see $(REPORTS_DIR)/targets.log"; exit 1; fi; \
+	  exit $$status
+
+# FLAT TIMING
+# The routed netlists of the top and of its partition, linked as one design,
+# each partition instance with the partition's SPEF. One session for each
+# mode and corner, then a verdict over all of them. FLAT_ESTIMATE names an
+# unrouted checkpoint of the top (5_place, 6_cts) whose wires are estimated
+# from placement instead, and every figure is then marked as an estimate.
+FLAT_PARTITION ?= $(firstword $(PARTITION_CELLS))
+FLAT_MODES     ?= func shift
+FLAT_SDC_DIR   ?= constraints
+FLAT_DIR       ?= $(RESULTS_DIR)/flat
+FLAT_REPORTS   ?= $(REPORTS_DIR)
+ifdef FLAT_ESTIMATE
+FLAT_ESTIMATE_ODB  ?= $(RESULTS_DIR)/$(FLAT_ESTIMATE).odb
+FLAT_TOP_NETLIST   ?= $(FLAT_DIR)/$(DESIGN).$(FLAT_ESTIMATE).v
+FLAT_TOP_SPEF      ?= $(FLAT_DIR)/$(DESIGN).$(FLAT_ESTIMATE).spef
+FLAT_TOP_ESTIMATED := 1
+endif
+FLAT_TOP_NETLIST       ?= $(RESULTS_DIR)/8_final.v
+FLAT_TOP_SPEF          ?= $(RESULTS_DIR)/8_final.spef
+FLAT_PARTITION_NETLIST ?= $(BUILD)/$(FLAT_PARTITION)/8_final.v
+FLAT_PARTITION_SPEF    ?= $(BUILD)/$(FLAT_PARTITION)/8_final.spef
+export FLAT_PARTITION FLAT_MODES FLAT_DIR FLAT_REPORTS FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TOP_ESTIMATED
+export FLAT_PARTITION_NETLIST FLAT_PARTITION_SPEF
+
+flat:
+	@mkdir -p $(FLAT_DIR) $(FLAT_REPORTS)
+	@rm -f $(FLAT_REPORTS)/flat_*.summary.txt $(FLAT_REPORTS)/flat_summary.txt
+ifdef FLAT_ESTIMATE
+	FLAT_ESTIMATE_ODB=$(FLAT_ESTIMATE_ODB) $(LAYOUT) scripts/flat_top_estimate.tcl \
+	  > $(FLAT_DIR)/estimate.log 2>&1
+endif
+	@for mode in $(FLAT_MODES); do for corner in slow fast; do \
+	  echo "flat timing: $$mode $$corner"; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_SDC_DIR)/$(DESIGN).$$mode.sdc \
+	    $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$${mode}_$$corner.log 2>&1; \
+	  grep '^FLAT' $(FLAT_DIR)/flat_$${mode}_$$corner.log; \
+	done; done
+	@FLAT_STEP=verdict $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_DIR)/flat_verdict.log 2>&1; \
+	  status=$$?; grep '^FLAT' $(FLAT_DIR)/flat_verdict.log | tail -n 1; exit $$status
 
 FORCE:
 endif

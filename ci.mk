@@ -93,3 +93,78 @@ ci-floorplan-bad-input:
 	@grep -q '^CHECK pin_sides FAIL .*req_valid on south, planned north' build/tests/pin_wrong_edge/check.log
 	@grep -qx '6 passed, 1 failed' build/tests/pin_wrong_edge/check.log
 	@echo "floorplan check: bad input rejected as expected"
+
+# TARGETS
+# Each bad input must turn its own check to FAIL with the detail that its
+# edit causes, and leave every other check as it is on the unedited layout.
+# The top's finished layout is TARGETS_TOP_DEF, and its DEF names the
+# partition's abstract and the macro.
+TARGETS_TESTS    := build/targets
+TARGETS_TOP_DEF  ?= build/$(CI_TOP)/8_final.def
+TARGETS_TOP_LEFS := build/$(CI_PARTITION)/abstract/$(CI_PARTITION).lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
+
+# $(call targets_edit,CASE,SCRIPT,SOURCE,EXTRA_LEFS)
+define targets_edit
+	@rm -rf $(TARGETS_TESTS)/$(1)
+	@mkdir -p $(TARGETS_TESTS)/$(1)
+	@SOURCE_DEF=$(3) BAD_DEF=$(TARGETS_TESTS)/$(1)/bad.def EXTRA_LEFS="$(4)" $(LAYOUT) tests/cases/$(1)/$(2) \
+	  > $(TARGETS_TESTS)/$(1)/edit.log 2>&1
+endef
+
+# $(call targets_case,CASE,DESIGN,CHECK,DETAIL,OVERRIDES)
+define targets_case
+	@if $(MAKE) --no-print-directory $(2)-targets REPORTS_DIR=$(TARGETS_TESTS)/$(1) $(5) \
+	  > $(TARGETS_TESTS)/$(1)/make.log 2>&1; then echo "the targets check passed the bad input $(1)"; exit 1; fi
+	@grep -qE '^CHECK $(3) FAIL .*$(4)' $(TARGETS_TESTS)/$(1)/targets.log || \
+	  { echo "$(1): no line 'CHECK $(3) FAIL' with '$(4)'"; exit 1; }
+	@grep '^CHECK' $(TARGETS_TESTS)/$(2)/targets.log | grep -v '^CHECK $(3) ' | cut -d' ' -f1-3 > $(TARGETS_TESTS)/$(1)/others.expected
+	@grep '^CHECK' $(TARGETS_TESTS)/$(1)/targets.log | grep -v '^CHECK $(3) ' | cut -d' ' -f1-3 > $(TARGETS_TESTS)/$(1)/others.seen
+	@diff $(TARGETS_TESTS)/$(1)/others.expected $(TARGETS_TESTS)/$(1)/others.seen || \
+	  { echo "$(1): other checks changed"; exit 1; }
+	@echo "$(1): $$(grep '^CHECK $(3) FAIL' $(TARGETS_TESTS)/$(1)/targets.log)"
+endef
+
+# $(call targets_baseline,DESIGN,OVERRIDES)
+define targets_baseline
+	@$(MAKE) --no-print-directory $(1)-targets REPORTS_DIR=$(TARGETS_TESTS)/$(1) $(2) > $(TARGETS_TESTS)/$(1).make.log 2>&1 || true
+	@grep -qE '^[0-9]+ passed, [0-9]+ failed$$' $(TARGETS_TESTS)/$(1)/targets.log || \
+	  { echo "the targets check did not run on $(1)"; exit 1; }
+endef
+
+.PHONY: targets-bad-input
+targets-bad-input:
+	@mkdir -p $(TARGETS_TESTS)
+	$(call targets_baseline,$(CI_PARTITION))
+	$(call targets_baseline,$(CI_TOP),TARGETS_DEF=$(TARGETS_TOP_DEF))
+	$(call targets_edit,sparse_netlist,drop_cells.tcl,build/$(CI_PARTITION)/4_scan.def)
+	$(call targets_case,sparse_netlist,$(CI_PARTITION),utilization,below the band,TARGETS_SCAN_DEF=$(TARGETS_TESTS)/sparse_netlist/bad.def)
+	$(call targets_edit,wide_die,widen_die.tcl,$(TARGETS_TOP_DEF),$(TARGETS_TOP_LEFS))
+	$(call targets_case,wide_die,$(CI_TOP),outline,width to height 3\.00:1,TARGETS_DEF=$(TARGETS_TESTS)/wide_die/bad.def)
+	$(call targets_edit,wide_channel,move_partition.tcl,$(TARGETS_TOP_DEF),$(TARGETS_TOP_LEFS))
+	$(call targets_case,wide_channel,$(CI_TOP),channels,widest 15\.00 um,TARGETS_DEF=$(TARGETS_TESTS)/wide_channel/bad.def)
+	$(call targets_edit,slvt_heavy,swap_threshold.tcl,build/$(CI_PARTITION)/8_final.def)
+	$(call targets_case,slvt_heavy,$(CI_PARTITION),slvt_share,[4-9][0-9]\.[0-9]%: ,TARGETS_DEF=$(TARGETS_TESTS)/slvt_heavy/bad.def)
+	@echo "targets check: every bad input rejected as expected"
+
+# FLAT TIMING
+# Outside the ci list, as it needs the routed top, or another layout that
+# FLAT_BAD_INPUT_ARGS names (FLAT_ESTIMATE=6_cts). Flat timing must stop on
+# a missing SPEF, and must fail when a tightened clock makes the boundary
+# paths miss setup.
+FLAT_BAD_INPUT_DIR  := build/tests/flat_timing
+FLAT_BAD_INPUT_ARGS ?=
+flat_bad_input = $(MAKE) --no-print-directory DESIGN=$(CI_TOP) flat $(FLAT_BAD_INPUT_ARGS) FLAT_MODES=func \
+  FLAT_DIR=$(FLAT_BAD_INPUT_DIR)/$(1) FLAT_REPORTS=$(FLAT_BAD_INPUT_DIR)/$(1)
+
+.PHONY: flat-bad-input
+flat-bad-input:
+	@rm -rf $(FLAT_BAD_INPUT_DIR)
+	@mkdir -p $(FLAT_BAD_INPUT_DIR)
+	@if $(call flat_bad_input,missing_spef) FLAT_PARTITION_SPEF=$(FLAT_BAD_INPUT_DIR)/none.spef \
+	  > $(FLAT_BAD_INPUT_DIR)/missing_spef.log 2>&1; then echo "flat timing passed without a SPEF"; exit 1; fi
+	@grep -q '^FLAT func slow ERROR FLAT_PARTITION_SPEF: no such file' $(FLAT_BAD_INPUT_DIR)/missing_spef.log
+	@if $(call flat_bad_input,tight_clock) FLAT_SDC_DIR=tests/cases/flat_timing \
+	  > $(FLAT_BAD_INPUT_DIR)/tight_clock.log 2>&1; then echo "flat timing passed a clock of 600 ps"; exit 1; fi
+	@grep -qE '^FLAT func slow setup worst -[0-9.]+ ps boundary worst -[0-9.]+ ps' $(FLAT_BAD_INPUT_DIR)/tight_clock.log
+	@grep -q '^FLAT VERDICT FAIL' $(FLAT_BAD_INPUT_DIR)/tight_clock.log
+	@echo "flat timing: bad inputs rejected as expected"
