@@ -47,3 +47,20 @@ set_output_delay {*}$outside -min 0 $other_outputs
 set_input_delay -clock scan_clk 0 [get_ports {rst_mc_n rst_fab_n}]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_mc_n rst_fab_n}]
 set_false_path -hold -from [get_ports {rst_mc_n rst_fab_n}]
+
+# FUNCTIONAL DATA
+# With scan_en high every scan flop takes its scan input, so what reaches a
+# scan flop's D pin is never captured in shift. Those paths, among them the
+# clk_fab to clk_mc crossings that func bounds by set_max_delay, have no
+# check here. Every chain stays within one clock domain and is timed on its
+# scan inputs. The scan shift simulation shifts every chain with the
+# functional inputs unknown and sees no unknown at scan_out.
+set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == D"]
+
+# The partitions' registers are scan flops as well, and every input of a
+# partition but its clock and scan pins ends at their D pins. The partition's
+# own shift analysis times its scan inputs.
+set partition_data [get_pins -of_objects [get_cells -filter "ref_name == mc_channel" *] \
+  -filter "direction == input && name != clk_mc && name != scan_en && name !~ scan_in*"]
+set_false_path -to $partition_data
+

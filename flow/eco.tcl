@@ -1,15 +1,23 @@
 source [file join [file dirname [info script]] common.tcl]
 
+# Each round reads one checkpoint in one mode's constraints and writes the
+# next. A round in shift repairs hold alone, since shift's setup has most of
+# its 10 ns to spare.
 set ::clock_tree_built 1
-load_stage 8_final.odb
+set input [setting ECO_INPUT 8_final.odb]
+set output [setting ECO_OUTPUT 9_eco.odb]
+set tag [file rootname $output]
+read_views
+read_db [stage_file $input]
+read_constraints [setting ECO_SDC]
 set_dont_use [setting DONT_USE]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # TIMING ON THE ROUTED WIRES
-set extract_name 9_eco_before
+set extract_name ${tag}_before
 source [file join [file dirname [info script]] extract.tcl]
-report_timing_summary eco_before
+report_timing_summary ${tag}_before
 
 # PLACES BEFORE THE REPAIR
 # Unchanged cells are locked through the legalization, so that only new and
@@ -23,7 +31,11 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 global_route -start_incremental
-repair_timing -setup_margin 0 -hold_margin [setting HOLD_MARGIN]
+if {[setting ECO_HOLD_ONLY 0]} {
+  repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+} else {
+  repair_timing -setup_margin 0 -hold_margin [setting HOLD_MARGIN]
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
@@ -51,14 +63,15 @@ global_route -end_incremental
 
 # ROUTE AND FILL
 detailed_route -bottom_routing_layer [setting MIN_ROUTING_LAYER] -top_routing_layer [setting MAX_ROUTING_LAYER] \
-  -output_drc [report_file eco.drc.rpt] -verbose 1
+  -output_drc [report_file $tag.drc.rpt] -verbose 1
 filler_placement [setting FILL_CELLS]
 global_connect
 check_placement
-check_antennas -report_file [report_file eco.antenna.txt]
+check_antennas -report_file [report_file $tag.antenna.txt]
 
-save_stage 9_eco.odb
+save_stage $output
+write_verilog [stage_file $tag.v]
 
-set extract_name 9_eco
+set extract_name $tag
 source [file join [file dirname [info script]] extract.tcl]
-report_timing_summary eco
+report_timing_summary $tag

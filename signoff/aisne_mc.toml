@@ -24,6 +24,7 @@ model = ["rtl/sim/fakeregfile_64x64.sv"]
 name = "mc_channel"
 lef = "build/mc_channel/abstract/mc_channel.lef"
 gds = "build/mc_channel/8_final.gds"
+report = "build/signoff/mc_channel/report.json"
 lib = { slow = "build/mc_channel/abstract/mc_channel_slow.lib", typical = "build/mc_channel/abstract/mc_channel_typical.lib", fast = "build/mc_channel/abstract/mc_channel_fast.lib" }
 
 # SCAN
