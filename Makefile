@@ -1,7 +1,7 @@
 THREADS ?= 8
 BUILD   := build
 DESIGNS := mc_channel aisne_mc
-STAGES  := synth floorplan pdn scan place cts route final gds eco abstract picture early targets flat
+STAGES  := synth floorplan pdn scan place cts route final gds eco abstract picture early targets flat trunk
 
 export THREADS
 
@@ -21,9 +21,9 @@ $(DESIGNS): %:
 $(foreach design,$(DESIGNS),$(addprefix $(design)-,$(STAGES))):
 	$(MAKE) --no-print-directory DESIGN=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
 
-# The top reads the partition's abstract. The target check and flat timing
-# build nothing, so they read whatever layouts are there.
-aisne_mc $(addprefix aisne_mc-,$(filter-out targets flat,$(STAGES))): mc_channel-abstract
+# The top reads the partition's abstract. The target check, flat timing and
+# the trunk report build nothing, so they read whatever layouts are there.
+aisne_mc $(addprefix aisne_mc-,$(filter-out targets flat trunk,$(STAGES))): mc_channel-abstract
 
 clean-%:
 	rm -rf $(BUILD)/$*
@@ -131,7 +131,7 @@ route_values = $(CLOCK_ROUTING_LAYERS) $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_SETUP_F
 final_values = $(FILL_CELLS)
 eco_values   = $(HOLD_MARGIN)
 
-.PHONY: layout synth floorplan pdn scan place cts route final gds eco abstract picture early targets flat FORCE
+.PHONY: layout synth floorplan pdn scan place cts route final gds eco abstract picture early targets flat trunk FORCE
 
 layout: place abstract picture
 synth: $(RESULTS_DIR)/1_synth.v
@@ -288,8 +288,44 @@ endif
 	@FLAT_STEP=verdict $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_DIR)/flat_verdict.log 2>&1; \
 	  status=$$?; grep '^FLAT' $(FLAT_DIR)/flat_verdict.log | tail -n 1; exit $$status
 
+# TRUNK REPORT
+# Tap latencies, insertion delay, skew, the gated share and gate enable setup
+# on the flat design of flat timing in func. The fast corner's session runs
+# first and leaves its tables for the slow corner's report. FLAT_ESTIMATE
+# works as for flat timing, with the estimated top kept in TRUNK_DIR.
+TRUNK_DIR     ?= $(RESULTS_DIR)/trunk
+TRUNK_REPORTS ?= $(REPORTS_DIR)
+export TRUNK_DIR TRUNK_REPORTS
+ifdef FLAT_ESTIMATE
+trunk: FLAT_DIR = $(TRUNK_DIR)
+endif
+
+trunk:
+	@mkdir -p $(TRUNK_DIR) $(TRUNK_REPORTS)
+	@rm -f $(addprefix $(TRUNK_REPORTS)/,trunk.txt trunk_summary.txt trunk_fast.txt)
+ifdef FLAT_ESTIMATE
+	FLAT_ESTIMATE_ODB=$(FLAT_ESTIMATE_ODB) $(LAYOUT) scripts/flat_top_estimate.tcl \
+	  > $(TRUNK_DIR)/estimate.log 2>&1
+endif
+	@for corner in fast slow; do \
+	  FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_SDC_DIR)/$(DESIGN).func.sdc \
+	    $(LAYOUT) scripts/trunk_report.tcl > $(TRUNK_DIR)/trunk_$$corner.log 2>&1; \
+	  status=$$?; grep '^TRUNK' $(TRUNK_DIR)/trunk_$$corner.log; \
+	  if [ $$status -ne 0 ] && ! grep -qE "^TRUNK (VERDICT FAIL|$$corner ERROR)" $(TRUNK_DIR)/trunk_$$corner.log; then \
+	    echo "TRUNK $$corner ERROR the session stopped without a verdict, see $(TRUNK_DIR)/trunk_$$corner.log"; exit 2; fi; \
+	  if [ $$status -ne 0 ]; then exit $$status; fi; \
+	done
+	@grep -q '^TRUNK VERDICT PASS' $(TRUNK_REPORTS)/trunk_summary.txt || \
+	  { echo "TRUNK ERROR no verdict in $(TRUNK_REPORTS)/trunk_summary.txt"; exit 2; }
+
 FORCE:
 endif
+
+# BUMPS
+# The top's bump feed points for sign-off's IR drop, from its power grid
+signoff/aisne_mc.power.toml: build/aisne_mc/3_pdn.odb scripts/power_sources.tcl
+	$(MAKE) --no-print-directory DESIGN=aisne_mc script SCRIPT=scripts/power_sources.tcl \
+	  POWER_SOURCES=$@ > build/aisne_mc/logs/power_sources.log 2>&1
 
 # README PICTURE
 # The README's picture is the top's placement picture, reduced to 800 pixels.

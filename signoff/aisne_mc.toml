@@ -1,4 +1,4 @@
-include = "signoff/aisne_mc.limits.toml"
+include = ["signoff/aisne_mc.limits.toml", "signoff/aisne_mc.power.toml"]
 design = "design.json"
 
 [files]
