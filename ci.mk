@@ -168,3 +168,25 @@ flat-bad-input:
 	@grep -qE '^FLAT func slow setup worst -[0-9.]+ ps boundary worst -[0-9.]+ ps' $(FLAT_BAD_INPUT_DIR)/tight_clock.log
 	@grep -q '^FLAT VERDICT FAIL' $(FLAT_BAD_INPUT_DIR)/tight_clock.log
 	@echo "flat timing: bad inputs rejected as expected"
+
+# TRUNK REPORT
+# Outside the ci list, as it needs the top's clock tree. A copy of the
+# checkpoint TRUNK_BAD_INPUT_ODB with the trunk buffer of channels 0 and 1
+# swapped for a weak one must fail the tap spread, and nothing may keep the
+# report from its verdict.
+TRUNK_BAD_INPUT_DIR := build/tests/trunk_skewed
+TRUNK_BAD_INPUT_ODB ?= build/$(CI_TOP)/6_cts.odb
+
+.PHONY: trunk-bad-input
+trunk-bad-input:
+	@rm -rf $(TRUNK_BAD_INPUT_DIR)
+	@mkdir -p $(TRUNK_BAD_INPUT_DIR)
+	@SOURCE_ODB=$(TRUNK_BAD_INPUT_ODB) BAD_ODB=$(TRUNK_BAD_INPUT_DIR)/bad.odb $(LAYOUT) \
+	  tests/cases/trunk_skewed/weak_trunk_buffer.tcl > $(TRUNK_BAD_INPUT_DIR)/edit.log 2>&1
+	@if $(MAKE) --no-print-directory DESIGN=$(CI_TOP) trunk FLAT_ESTIMATE=bad FLAT_ESTIMATE_ODB=$(TRUNK_BAD_INPUT_DIR)/bad.odb \
+	  TRUNK_DIR=$(TRUNK_BAD_INPUT_DIR) TRUNK_REPORTS=$(TRUNK_BAD_INPUT_DIR) > $(TRUNK_BAD_INPUT_DIR)/trunk.log 2>&1; \
+	  then echo "the trunk report passed a weak trunk buffer"; exit 1; fi
+	@grep -qE '^TRUNK tap_spread FAIL [0-9.]+ ps, latest channel [01] ' $(TRUNK_BAD_INPUT_DIR)/trunk.log || \
+	  { echo "trunk report: no tap spread failure at channel 0 or 1, see $(TRUNK_BAD_INPUT_DIR)/trunk.log"; exit 1; }
+	@grep -q '^TRUNK VERDICT FAIL' $(TRUNK_BAD_INPUT_DIR)/trunk.log
+	@echo "trunk report: $$(grep '^TRUNK tap_spread' $(TRUNK_BAD_INPUT_DIR)/trunk.log)"

@@ -1,0 +1,109 @@
+# A run that cannot finish is never a pass: it exits 2. The caller names its
+# report lines by tag and session.
+proc give_up {message} {
+  puts "$::tag $::session ERROR $message"
+  exit 2
+}
+
+proc checked_input {name} {
+  set path [setting $name]
+  if {$path eq "" || ![file isfile $path] || [file size $path] == 0} { give_up "$name: no such file or empty: '$path'" }
+  return $path
+}
+
+proc read_text {path} {
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc write_text {path text} {
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+# A verdict step gathers reports and loads no design.
+if {$session eq "verdict"} { return }
+
+# INPUTS
+set top_netlist [checked_input FLAT_TOP_NETLIST]
+set top_spef [checked_input FLAT_TOP_SPEF]
+set partition_netlist [checked_input FLAT_PARTITION_NETLIST]
+set partition_spef [checked_input FLAT_PARTITION_SPEF]
+set sdc [checked_input FLAT_SDC]
+if {$partition eq ""} { give_up "no partition cell named" }
+
+# LIBRARIES
+# One corner a session, as sign-off times them. The partitions come from
+# their routed netlists, so their own abstracts stay out.
+set views [string toupper $corner]
+define_corners $corner
+foreach lib [concat [setting LIB_$views] [setting EXTRA_LIBS_$views]] {
+  if {[string match "${partition}_*" [file tail $lib]]} { continue }
+  read_liberty -corner $corner $lib
+}
+read_lef [setting TECH_LEF]
+foreach lef [concat [setting CELL_LEF] [setting EXTRA_LEFS]] {
+  if {[file tail $lef] eq "$partition.lef"} { continue }
+  read_lef $lef
+}
+
+# PARTITION INSTANCE NAMES
+# read_spef -path finds no instance whose name holds brackets, as the
+# generate loop gives them (g_channel[0].u_channel). The top's netlist and
+# SPEF are therefore read from copies in which the brackets of each
+# partition instance's name become underscores (g_channel_0_.u_channel), and
+# the reports carry these names.
+set netlist_text [read_text $top_netlist]
+set spef_text [read_text $top_spef]
+set instances [regexp -all -inline -line "^\\s*$partition\\s+(\\\\\\S+|\\S+)\\s*\\(" $netlist_text]
+set instances [lmap {line name} $instances { string trimleft $name \\ }]
+if {![llength $instances]} { give_up "$top_netlist instantiates no $partition" }
+set renamed {}
+foreach name $instances {
+  set new [string map {[ _ ] _} $name]
+  lappend renamed $new
+  if {$new eq $name} { continue }
+  set netlist_text [string map [list "\\$name " "\\$new "] $netlist_text]
+  set spef_old [regsub -all {[^A-Za-z0-9_]} $name {\\&}]
+  set spef_new [regsub -all {[^A-Za-z0-9_]} $new {\\&}]
+  set pattern "(\\s)[regsub -all {[^A-Za-z0-9_]} $spef_old {\\&}](?=\[:/\\s\])"
+  set count [regsub -all $pattern $spef_text "\\1[string map {\\ \\\\ & \\&} $spef_new]" spef_text]
+  if {$count == 0} { give_up "$top_spef never names $name" }
+}
+set renamed_netlist [file join $work $design.$mode.$corner.v]
+set renamed_spef [file join $work $design.$mode.$corner.spef]
+write_text $renamed_netlist $netlist_text
+write_text $renamed_spef $spef_text
+unset netlist_text spef_text
+
+# FLAT NETLIST
+read_verilog $renamed_netlist
+read_verilog $partition_netlist
+link_design -hier $design
+set partitions [get_cells $renamed]
+if {[llength $partitions] != [llength $instances]} { give_up "found [llength $partitions] of [llength $instances] partition instances" }
+
+# PARASITICS
+# A net that crosses a partition's pin is one net here, and the router joins
+# the top's part and the partition's part at the pin. Read in this order,
+# every load is joined to its driver; with the top's file first, a few loads
+# were left apart.
+foreach instance $renamed {
+  read_spef -corner $corner -path $instance $partition_spef
+}
+read_spef -corner $corner $renamed_spef
+file delete $renamed_netlist $renamed_spef
+report_parasitic_annotation -report_unannotated > $parasitics_report
+with_output_to_variable annotation { report_parasitic_annotation }
+
+# CONSTRAINTS
+# The SDC carries sign-off's derates (5% early and late on cells and wires,
+# 10% on the typical-only register files). Clocks are propagated as in
+# sign-off, and the port budgets count from the mean arrival at the
+# registers.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
