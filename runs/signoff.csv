@@ -1,0 +1,19 @@
+name,figure,value
+mc_channel,bench_idle_end_ns,10661
+mc_channel,bench_idle_power_down_pct,95
+mc_channel,bench_idle_start_ns,9161
+mc_channel,bench_read_stream_pct,89
+mc_channel,bench_stream_end_ns,6662
+mc_channel,bench_stream_start_ns,962
+mc_channel,cell_area_um2,5762.02
+mc_channel,core_area_um2,9202.72
+mc_channel,die_area_um2,9428.54
+mc_channel,excepted_endpoints,0
+mc_channel,exceptions,2
+mc_channel,hold_slack_ns,0.008085
+mc_channel,period_ns,1.25
+mc_channel,power_mw,8.99727
+mc_channel,setup_slack_ns,0.037362
+mc_channel,synth_cells,32873
+mc_channel,timed_endpoints,30068
+mc_channel,wire_length_um,271781
