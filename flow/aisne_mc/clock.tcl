@@ -60,11 +60,18 @@ proc driver_of_inst {inst} {
 }
 
 # COLUMNS
+# Each tap lies under the centre of its partition, found where it is placed.
 set partition [$db findMaster mc_channel]
-set partition_width [expr {double([$partition getWidth]) / $dbu}]
-set pitch [expr {$partition_width + [setting PARTITION_CHANNEL]}]
-set middle_x [expr {$core_x + (8 * $partition_width + 7 * [setting PARTITION_CHANNEL]) / 2.0}]
-proc column_centre {channel} { expr {$::core_x + $channel * $::pitch + $::partition_width / 2.0} }
+set column_centres [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $partition} { continue }
+  regexp {g_channel\\?\[(\d+)\\?\]} [$inst getName] -> channel
+  set box [$inst getBBox]
+  dict set column_centres $channel [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+proc column_centre {channel} { dict get $::column_centres $channel }
+set pitch [expr {[column_centre 1] - [column_centre 0]}]
+set middle_x [expr {([column_centre 3] + [column_centre 4]) / 2.0}]
 
 # The trunk runs along the middle of the south strip, below the regional
 # gates' boxes' centres.
@@ -139,6 +146,23 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 lassign [clock_root clk_fab] fab_selector fab_root
 $fab_selector setLocation [um [expr {$middle_x - 1.0}]] [um [expr {$core_top - 1.0}]]
 $fab_selector setPlacementStatus PLACED
+
+# SCAN CLOCK
+# scan_clk comes in at the middle of the north edge and reaches both
+# selectors. Each gets a buffer beside it, so that the wire across the die
+# drives one input, not the selector's two pins.
+set scan_net [[$block findBTerm scan_clk] getNet]
+foreach {tag inst} [list clk_mc $selector clk_fab $fab_selector] {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $scan_net} { lappend pins [sta::db_to_sta_pin $iterm] }
+  }
+  lassign [$inst getLocation] x y
+  set buffer [insert_buffer -buffer_cell [setting TRUNK_BUFFER] -load_pins $pins \
+    -location [list [expr {double($x) / $dbu - 2.0}] [expr {double($y) / $dbu}]] \
+    -buffer_name scan_clk_buffer_$tag -net_name scan_clk_$tag]
+  set_dont_touch $buffer
+}
 
 # NON-DEFAULT RULE
 # The trunk runs at double width and spacing, as the plan asks.

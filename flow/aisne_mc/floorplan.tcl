@@ -15,7 +15,10 @@ set partition_height [expr {double([$partition getHeight]) / $dbu}]
 set macro_width [expr {double([$macro getWidth]) / $dbu}]
 set macro_height [expr {double([$macro getHeight]) / $dbu}]
 set gap [setting PARTITION_CHANNEL]
-set pitch [expr {$partition_width + $gap}]
+proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
+proc snap_near {value grid} { expr {round($value / $grid) * $grid} }
+set pitch [snap_up [expr {$partition_width + $gap}] [setting BLOCK_GRID]]
+set gap [expr {$pitch - $partition_width}]
 
 proc column_x {channel} { expr {$::core_x + $channel * $::pitch} }
 
@@ -36,7 +39,8 @@ foreach inst [$block getInsts] {
 # across a pin channel (the west one mirrored), which holds their data
 # registers; the write buffer then feeds wbuf_rd_data at the west of the
 # partition's north edge and the read buffer takes rret_data at the east.
-set row_y [list [expr {$partition_y + $partition_height + [setting NORTH_GAP]}]]
+# Rows start on the grid of sites and M4 tracks, where the macros' pins are.
+set row_y [list [snap_up [expr {$partition_y + $partition_height + [setting NORTH_GAP]}] [setting MACRO_ROW_GRID]]]
 lappend row_y [expr {[lindex $row_y 0] + $macro_height + [setting MACRO_CORRIDOR]}]
 set pin_channel [setting MACRO_PIN_CHANNEL]
 
@@ -64,6 +68,15 @@ foreach inst [$block getInsts] {
   }
   set x [expr {$pair_x + $member * ($macro_width + $pin_channel)}]
   set orientation [expr {$member == 0 ? "MY" : "R0"}]
+
+  # The pins' M4 squares, 24 nm wide at the west edge, must take a via on an
+  # M5 track, so a turned macro has its east edge half a pin off the grid.
+  set grid [setting BLOCK_GRID]
+  if {$orientation eq "MY"} {
+    set x [expr {[snap_near [expr {$x + $macro_width}] $grid] + 0.024 - $macro_width}]
+  } else {
+    set x [snap_near $x $grid]
+  }
   place_macro -macro_name $name -location [list $x [lindex $row_y $row]] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }

@@ -12,8 +12,15 @@ set channels 8
 set gap [setting PARTITION_CHANNEL]
 set margin [setting CORE_MARGIN]
 
-set core_width [expr {$channels * $partition_width + ($channels - 1) * $gap}]
-set strip_bottom [expr {[setting SOUTH_STRIP] + $partition_height + [setting NORTH_GAP]}]
+# Blocks stand on a grid common to the sites and to the tracks of their pin
+# layers, so that every pin of a partition and of a register file lies on a
+# track; the router found no way into pins that did not. The channels and
+# the strip under the macros grow to the next step of that grid.
+proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
+set pitch [snap_up [expr {$partition_width + $gap}] [setting BLOCK_GRID]]
+set core_width [expr {($channels - 1) * $pitch + $partition_width}]
+set strip_bottom [expr {[snap_up [expr {$margin + [setting SOUTH_STRIP] + $partition_height + [setting NORTH_GAP]}] \
+  [setting MACRO_ROW_GRID]] - $margin}]
 set core_height [expr {$strip_bottom + 2 * $macro_height + [setting MACRO_CORRIDOR] + [setting NORTH_EDGE_STRIP]}]
 
 # The top's own utilization counts its cells and macros over the core less
