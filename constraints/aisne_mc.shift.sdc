@@ -54,8 +54,12 @@ set_false_path -hold -from [get_ports {rst_mc_n rst_fab_n}]
 # clk_fab to clk_mc crossings that func bounds by set_max_delay, have no
 # check here. Every chain stays within one clock domain and is timed on its
 # scan inputs. The scan shift simulation shifts every chain with the
-# functional inputs unknown and sees no unknown at scan_out.
-set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == D"]
+# functional inputs unknown and sees no unknown at scan_out. A netlist from
+# synthesis has no scan flops yet, and then nothing to leave out.
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
+if {[llength $scan_flops]} {
+  set_false_path -to [get_pins -of_objects $scan_flops -filter "name == D"]
+}
 
 # The partitions' registers are scan flops as well, and every input of a
 # partition but its clock and scan pins ends at their D pins. The partition's
