@@ -64,7 +64,8 @@ signoff-targets-mc_channel:
 signoff-targets-aisne_mc:
 	$(MAKE) --no-print-directory aisne_mc-targets
 signoff-scan-shift:
-	$(MAKE) --no-print-directory -f tools/scan_shift.mk scan-shift scan-shift-bad-input
+	$(MAKE) --no-print-directory -f tools/scan_shift.mk scan-shift scan-shift-bad-input \
+	  SCAN_SHIFT_TOP_NETLIST=$(BUILD)/aisne_mc/9_eco.v
 signoff-four-state:
 	$(MAKE) --no-print-directory -f tools/four_state.mk four-state four-state-bad
 signoff-flat:
@@ -86,6 +87,9 @@ include tools/flow.mk
 include flow/$(DESIGN)/settings.mk
 -include flow/$(DESIGN)/route.mk
 
+# The last stage of the layout: the ECO's where a design has one
+FINAL_STAGE ?= 8_final
+
 RESULTS_DIR := $(BUILD)/$(DESIGN)
 REPORTS_DIR := $(RESULTS_DIR)/reports
 LOGS        := $(RESULTS_DIR)/logs
@@ -104,7 +108,7 @@ export PARTITION_CHANNEL SOUTH_STRIP NORTH_GAP MACRO_CORRIDOR NORTH_EDGE_STRIP M
 export MACRO_HALO CONTROL_PIN_HALF_WIDTH RING_PIN_HALF_HEIGHT
 export PLACE_DENSITY PORT_BUFFER ABSTRACT_SDC ABSTRACT_SOURCE PICTURE_GROUPS
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_WIRE_LAYER HOLD_MARGIN
-export CLOCK_ROUTING_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_FLOOR ROUTE_HOLD_FLOOR FILL_CELLS
+export CLOCK_ROUTING_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_FLOOR ROUTE_HOLD_FLOOR ROUTE_TIME_LIMIT FILL_CELLS
 
 # STAGE INPUTS
 # Every stage hashes its scripts, settings and the stamp of the stage before.
@@ -117,9 +121,9 @@ place_inputs     := $(COMMON_INPUTS) flow/place.tcl $(STAMPS)/scan.sha
 # The abstract follows the stage whose checkpoint it reads (final: 8_final.odb).
 abstract_after   := $(word 2,$(subst _, ,$(basename $(ABSTRACT_SOURCE))))
 cts_inputs       := $(COMMON_INPUTS) flow/cts.tcl $(wildcard $(DESIGN_DIR)/clock.tcl) $(STAMPS)/place.sha
-route_inputs     := $(COMMON_INPUTS) flow/route.tcl flow/extract.tcl $(STAMPS)/cts.sha
+route_inputs     := $(COMMON_INPUTS) flow/route.tcl flow/route_faults.tcl flow/extract.tcl $(STAMPS)/cts.sha
 final_inputs     := $(COMMON_INPUTS) flow/final.tcl flow/extract.tcl $(STAMPS)/route.sha
-eco_inputs       := $(COMMON_INPUTS) flow/eco.tcl flow/extract.tcl constraints/$(DESIGN).shift.sdc $(STAMPS)/final.sha
+eco_inputs       := $(COMMON_INPUTS) flow/eco.tcl flow/route_faults.tcl flow/extract.tcl constraints/$(DESIGN).shift.sdc $(STAMPS)/final.sha
 abstract_inputs  := $(COMMON_INPUTS) flow/abstract.tcl flow/extract.tcl $(STAMPS)/$(abstract_after).sha
 
 # Each later stage also hashes the values of its own settings, so that a
@@ -127,7 +131,7 @@ abstract_inputs  := $(COMMON_INPUTS) flow/abstract.tcl flow/extract.tcl $(STAMPS
 cts_values   = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_WIRE_LAYER) $(HOLD_MARGIN) \
   $(TRUNK_BUFFER) $(BRANCH_DELAY_BUFFER) $(BRANCH_DELAY_STEP) $(PARTITION_LATENCY) \
   $(REGIONAL_GATE_CELL) $(GATE_TREE_MIN_SINKS) $(GATE_LEVELS_UP) $(SMALL_GATE_LEVELS_UP) $(CTS_OPTIONS)
-route_values = $(CLOCK_ROUTING_LAYERS) $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_SETUP_FLOOR) $(ROUTE_HOLD_FLOOR)
+route_values = $(CLOCK_ROUTING_LAYERS) $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_SETUP_FLOOR) $(ROUTE_HOLD_FLOOR) $(ROUTE_TIME_LIMIT)
 final_values = $(FILL_CELLS)
 eco_values   = $(HOLD_MARGIN)
 
@@ -142,7 +146,7 @@ place: $(RESULTS_DIR)/5_place.odb
 cts: $(RESULTS_DIR)/6_cts.odb
 route: $(RESULTS_DIR)/7_route.odb
 final: $(RESULTS_DIR)/8_final.odb
-gds: $(RESULTS_DIR)/8_final.gds
+gds: $(RESULTS_DIR)/$(FINAL_STAGE).gds
 eco: $(RESULTS_DIR)/9_eco.odb
 abstract: $(RESULTS_DIR)/abstract/$(DESIGN).lef
 PICTURE_STAGE ?= 5_place
@@ -236,7 +240,7 @@ early: $(RESULTS_DIR)/5_place.odb
 # The specification's targets that sign-off does not measure, on the finished
 # layout and the scan-stage netlist. TARGETS_DEF and TARGETS_SCAN_DEF point
 # the check at other DEFs.
-TARGETS_DEF      ?= $(RESULTS_DIR)/8_final.def
+TARGETS_DEF      ?= $(RESULTS_DIR)/$(FINAL_STAGE).def
 TARGETS_SCAN_DEF ?= $(RESULTS_DIR)/4_scan.def
 
 targets:
@@ -265,8 +269,8 @@ FLAT_TOP_NETLIST   ?= $(FLAT_DIR)/$(DESIGN).$(FLAT_ESTIMATE).v
 FLAT_TOP_SPEF      ?= $(FLAT_DIR)/$(DESIGN).$(FLAT_ESTIMATE).spef
 FLAT_TOP_ESTIMATED := 1
 endif
-FLAT_TOP_NETLIST       ?= $(RESULTS_DIR)/8_final.v
-FLAT_TOP_SPEF          ?= $(RESULTS_DIR)/8_final.spef
+FLAT_TOP_NETLIST       ?= $(RESULTS_DIR)/$(FINAL_STAGE).v
+FLAT_TOP_SPEF          ?= $(RESULTS_DIR)/$(FINAL_STAGE).spef
 FLAT_PARTITION_NETLIST ?= $(BUILD)/$(FLAT_PARTITION)/8_final.v
 FLAT_PARTITION_SPEF    ?= $(BUILD)/$(FLAT_PARTITION)/8_final.spef
 export FLAT_PARTITION FLAT_MODES FLAT_DIR FLAT_REPORTS FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TOP_ESTIMATED

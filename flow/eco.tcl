@@ -64,6 +64,8 @@ global_route -end_incremental
 # ROUTE AND FILL
 detailed_route -bottom_routing_layer [setting MIN_ROUTING_LAYER] -top_routing_layer [setting MAX_ROUTING_LAYER] \
   -output_drc [report_file $tag.drc.rpt] -verbose 1
+set fault_report $tag.drc.rpt
+source [file join [file dirname [info script]] route_faults.tcl]
 filler_placement [setting FILL_CELLS]
 global_connect
 check_placement

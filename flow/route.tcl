@@ -48,8 +48,13 @@ if {$setup < [setting ROUTE_SETUP_FLOOR] || $hold < [setting ROUTE_HOLD_FLOOR]} 
 check_antennas -report_file [report_file route.antenna_global.txt]
 
 # DETAILED ROUTE
+# A time limit, where set, ends the route with what violations are left,
+# for the pass over the last faults below.
+set limit {}
+if {[setting ROUTE_TIME_LIMIT] ne ""} { set limit [list -droute_time_limit [setting ROUTE_TIME_LIMIT]] }
 detailed_route -bottom_routing_layer $lowest -top_routing_layer $highest \
-  -output_drc [report_file route.drc.rpt] -verbose 1
+  -output_drc [report_file route.drc.rpt] -verbose 1 {*}$limit
+source [file join [file dirname [info script]] route_faults.tcl]
 check_antennas -report_file [report_file route.antenna.txt]
 
 # The checkpoint goes out before extraction, which drops the router's patches.

@@ -31,6 +31,10 @@ ROUTE_HOLD_FLOOR       := -10
 FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
+# LAST STAGE
+# The ECO's rounds in func and shift give the top's final layout.
+FINAL_STAGE := 9_eco
+
 # GDS
 # The partitions come from their own GDS. The register files have no layout
 # in the kit, so their cells stay empty, as in the abstract they stand for.
