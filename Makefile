@@ -65,7 +65,7 @@ signoff-targets-aisne_mc:
 	$(MAKE) --no-print-directory aisne_mc-targets
 signoff-scan-shift:
 	$(MAKE) --no-print-directory -f tools/scan_shift.mk scan-shift scan-shift-bad-input \
-	  SCAN_SHIFT_TOP_NETLIST=$(BUILD)/aisne_mc/9_eco.v
+	  SCAN_SHIFT_TOP_NETLIST=$(BUILD)/aisne_mc/8_final.v
 signoff-four-state:
 	$(MAKE) --no-print-directory -f tools/four_state.mk four-state four-state-bad
 signoff-flat:

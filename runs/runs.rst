@@ -145,8 +145,58 @@ the same on global-route wires. Area is standard-cell area.
      - 28%
      - not routed
      - 15,835 um2
+   * - mc_channel-signoff-2 (record)
+     - whole sign-off (FAIL: record's stale pending row)
+     - +37.4 ps
+     - 0
+     - +8.1 ps
+     - none
+     - 0
+     - 5,762 um2
+   * - mc_channel-signoff-2 (final)
+     - whole sign-off, PASS
+     - +37.4 ps
+     - 0
+     - +8.1 ps
+     - none
+     - 0
+     - 5,762 um2
+   * - top-10, lanes
+     - placement
+     - +12.6 (-45.5) ps
+     - 0 (-1.7) ns
+     - -31.2 ps
+     - none
+     - not routed
+     - 15,835 um2
+   * - top-10, lanes and reset trees
+     - placement
+     - +39.3 (-39.9) ps
+     - 0 (-0.13) ns
+     - -30.9 ps
+     - none
+     - not routed
+     - 15,835 um2
+   * - top-11
+     - clock trees
+     - +10.6 ps
+     - 0
+     - +4.9 ps
+     -
+     - not routed
+     - 112,292 um2 with macros
+   * - top-12
+     - detailed route and fault pass
+     - +19.2 ps
+     - 0
+     - +3.0 ps
+     - none
+     - 0 router violations
+     - 112,499 um2 with macros
 
-The top's hold misses are the register files' write pins, left to hold repair
-after the clock tree, which the top does not have yet. Run top-09 was the
-better of two placements that differ only in the partition's views (the
-other gave -228.6 ps), so its setup figure is not margin.
+The top's hold misses before top-11 are the register files' write pins, left
+to hold repair after the clock tree. Run top-09 was the better of two
+placements that differ only in the partition's views (the other gave
+-228.6 ps), so its setup figure is not margin. From top-11 on, the area
+column counts the macros and the partitions' outlines as the router's
+report does.

@@ -58,6 +58,13 @@ if {$step eq "verdict"} {
 set sources [concat [all_registers] [get_cells -filter "is_memory == 1 || is_macro == 1" *]]
 set sinks [concat $sources [get_cells -filter "is_clock_gate == 1" *]]
 
+# In shift the only inputs of a partition that are timed are its scan
+# inputs, which the top's scan ports drive, so there the ports count too.
+if {$mode in [setting FLAT_PORT_MODES shift]} {
+  set sources [concat $sources [all_inputs]]
+  set sinks [concat $sinks [all_outputs]]
+}
+
 proc inside {pin} {
   set name [get_full_name $pin]
   foreach instance $::renamed { if {[string match "$instance/*" $name]} { return $instance } }

@@ -32,8 +32,10 @@ FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # LAST STAGE
-# The ECO's rounds in func and shift give the top's final layout.
-FINAL_STAGE := 9_eco
+# The ECO's rounds in func and shift are to give the top's final layout, but
+# the shift round's detailed route did not close in its first run, so the
+# routed and filled layout is the one signed off.
+FINAL_STAGE := 8_final
 
 # GDS
 # The partitions come from their own GDS. The register files have no layout
