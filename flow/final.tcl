@@ -17,6 +17,19 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 check_antennas -report_file [report_file final.antenna.txt]
 
+# NETLIST NAMES
+# A net that bears the name of an instance, as the register files' mask
+# ties do, stops the netlist readers of equivalence and crossing checks
+# ("Failed to detect width"), so such a net is renamed.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[[ord::get_db_block] findInst $name] eq "NULL"} { continue }
+  $net rename ${name}_net
+  incr renamed
+}
+puts "nets renamed apart from instances: $renamed"
+
 save_stage 8_final.odb
 write_verilog [stage_file 8_final.v]
 
