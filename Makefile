@@ -332,6 +332,6 @@ signoff/aisne_mc.power.toml: build/aisne_mc/3_pdn.odb scripts/power_sources.tcl
 	  POWER_SOURCES=$@ > build/aisne_mc/logs/power_sources.log 2>&1
 
 # README PICTURE
-# The README's picture is the top's placement picture, reduced to 800 pixels.
-doc/aisne_mc_place.png: build/aisne_mc/5_place.png
+# The README's picture is the top's routed picture, reduced to 800 pixels.
+doc/aisne_mc_route.png: build/aisne_mc/8_final.png
 	convert $< -resize 800x $@
