@@ -69,13 +69,13 @@ load_ff = 4
 [[crossing]]
 scheme = "reset"
 from = ["rst_mc_n"]
-to = ["g_channel[*].u_reset_sync_mc.sync_stage1_q", "g_channel[*].u_reset_sync_mc.sync_stage2_q", "g_channel[*].u_reset_sync_mc_in_fab.sync_stage1_q", "g_channel[*].u_reset_sync_mc_in_fab.sync_stage2_q"]
+to = ["g_channel[*].u_reset_sync_mc.sync_stage1_q", "g_channel[*].u_reset_sync_mc.sync_stage2_q", "g_channel[*].u_reset_sync_mc_in_fab.sync_stage1_q", "g_channel[*].u_reset_sync_mc_in_fab.sync_stage2_q", "u_reset_sync_mc_in_fab.sync_stage1_q", "u_reset_sync_mc_in_fab.sync_stage2_q"]
 reason = "outside pin; asserted at once and released through two flops in each domain that it resets"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_fab_n"]
-to = ["g_channel[*].u_reset_sync_fab.sync_stage1_q", "g_channel[*].u_reset_sync_fab.sync_stage2_q", "g_channel[*].u_reset_sync_fab_in_mc.sync_stage1_q", "g_channel[*].u_reset_sync_fab_in_mc.sync_stage2_q"]
+to = ["g_channel[*].u_reset_sync_fab.sync_stage1_q", "g_channel[*].u_reset_sync_fab.sync_stage2_q", "g_channel[*].u_reset_sync_fab_in_mc.sync_stage1_q", "g_channel[*].u_reset_sync_fab_in_mc.sync_stage2_q", "u_reset_sync_fab.sync_stage1_q", "u_reset_sync_fab.sync_stage2_q"]
 reason = "outside pin; asserted at once and released through two flops in each domain that it resets"
 
 [[crossing]]
@@ -107,6 +107,6 @@ reason = "FIFO words, written before the write pointer that makes them visible p
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.settings_east", "u_ahb_regs.settings_west"]
-to = ["g_channel[*].u_gate_control.settings_copy"]
+from = ["u_ahb_regs.settings_east", "u_ahb_regs.settings_west", "u_ahb_regs.settings_self_refresh"]
+to = ["g_channel[*].u_gate_control.settings_copy", "g_channel[*].u_gate_control.cfg_self_refresh"]
 reason = "settings copies held stable from the request until the acknowledge; the copy's clock gate opens on the synchronized request"
