@@ -193,6 +193,14 @@ the same on global-route wires. Area is standard-cell area.
      - none
      - 0 router violations
      - 112,499 um2 with macros
+   * - top-signoff-1
+     - whole sign-off of top-12 (FAIL; routing, DRC and others still running)
+     - +24.2 ps
+     - 0
+     - +1.4 ps func, -35.2 ps shift
+     - none
+     - LVS pass
+     - 112,499 um2 with macros
 
 The top's hold misses before top-11 are the register files' write pins, left
 to hold repair after the clock tree. Run top-09 was the better of two

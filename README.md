@@ -20,14 +20,16 @@ port (green) in the north strip over its own column, its command FIFO
 (yellow) between its register files, and the AHB-Lite registers (orange) at
 the middle.*
 
-**State: not signed off.** The partition is signed off: SIGNOFF PASS
-in a whole run (runs/mc_channel-signoff-2.rst). The top is routed to GDS with
-its eight partitions, and its first whole sign-off run (top-signoff-1, on
-the layout of run top-12) was still running when this README was written:
-lock, design, RTL, equivalence, placement, grid and LVS had passed, and size
-and structure had failed. runs/top-signoff-1.rst will hold its report's
-lines. The figures below come from the design and flow of commit 3f574e6 and
-the runs that each row names.
+**State: not signed off.** The partition is signed off: SIGNOFF PASS in a
+whole run (runs/mc_channel-signoff-2.rst). The top is routed to GDS with its
+eight partitions, and its first whole sign-off run (runs/top-signoff-1.rst)
+passes lock, design, RTL, equivalence, placement, grid, LVS, macros, power,
+bench, coverage, parasitics and corners, and fails size, structure,
+crossings, IR drop, electrical and shift hold; its last checks (routing,
+DRC, gate-level simulation, mutants, clocks and the SDC checks) were still
+running when this README was written. Every miss is in `signoff/pending`.
+The figures below come from the design and flow of commit 3f574e6 and the
+runs that each row names.
 
 ## Targets and results
 
@@ -38,7 +40,7 @@ the runs that each row names.
 | partition cells | about 24,000 (bound 48,000) | 32,873 at synthesis | mc_channel-signoff-2 |
 | top cells | about 16,000 (bound 48,000) | 85,045 counted by sign-off, 85,160 at synthesis (miss) | top-signoff-1 |
 | partition setup and hold, extracted, SS and FF | no negative slack | +37.4 ps, +8.1 ps | mc_channel-signoff-2 |
-| top setup and hold, extracted, func | no negative slack | +19.2 ps at SS, +3.0 ps at FF on the flow's extraction; sign-off's figure is pending | top-signoff-1 |
+| top setup and hold, extracted | no negative slack | func +24.2 ps at SS, +1.4 ps at FF; shift hold -35.2 ps at FF (miss) | top-signoff-1 |
 | flat timing across the hierarchy, func | no negative slack | setup +25.0 ps at SS, hold -0.5 ps at FF (boundary paths +321.6 and +26.2 ps) | top-12, `make aisne_mc-flat` |
 | flat timing, shift | no negative slack | hold -72.8 ps at FF on the top's scan paths (boundary +25.9 ps) | top-12 |
 | partition utilization | 58% | 58.6% at the scan stage | `make mc_channel-targets` |
@@ -52,12 +54,12 @@ the runs that each row names.
 | clk_fab insertion and skew | 350 ps, 80 ps | 353.5 ps (miss), 59.3 ps | `make aisne_mc-trunk` |
 | clk_mc flops behind a regional gate | at least 85% | 93.0% (57,720 of 62,080) | `make aisne_mc-trunk` |
 | regional gate enables | meet setup | +425.8 ps; other gates +269.6 ps | `make aisne_mc-trunk` |
-| static IR drop | 0.3% partition, 1.7% top | 0.10% partition; top pending | mc_channel-signoff-2, top-signoff-1 |
-| DRC and LVS | clean | partition clean; top LVS pass; DRC pending | mc_channel-signoff-2, top-signoff-1 |
-| bench runs on RTL and netlists | all pass | 11 of 11 on RTL; gate level 22 of 22 on the partition, pending at the top | mc_channel-signoff-2, top-signoff-1 |
+| static IR drop | 0.3% partition, 1.7% top | 0.10% partition; 5.41% top (miss) | mc_channel-signoff-2, top-signoff-1 |
+| DRC and LVS | clean | partition clean; top LVS pass, DRC still running | mc_channel-signoff-2, top-signoff-1 |
+| bench runs on RTL and netlists | all pass | 11 of 11 on RTL; gate level 22 of 22 on the partition, still running at the top | mc_channel-signoff-2, top-signoff-1 |
 | coverage | 90% of lines and branches | 99.2% and 98.1% | mc_channel-signoff-2, and CI |
 | mutants caught | 85% of all, 70% in control | 86.7% and 80% | mc_channel-signoff-2 |
-| equivalence, routed netlists against RTL | proved | partition proved; top proved (6 of 6) | mc_channel-signoff-2, top-signoff-1 |
+| equivalence, routed netlists against RTL | proved | partition 5 of 5, top 6 of 6 | mc_channel-signoff-2, top-signoff-1 |
 | scan shift through every chain | all chains | 4 of 4 (partition), 36 of 36 (routed top) | `make -f tools/scan_shift.mk scan-shift` |
 | no unknown control output after reset | none | none, from all-X and two random starts | `make -f tools/four_state.mk four-state` |
 
@@ -110,12 +112,16 @@ Open, each in `signoff/pending` with its figure:
   state and crossing FIFOs that the plan puts at the top are about 24,800
   registers; from it follow the top's utilization of 44.6% against 52% and
   its outline of 2.22:1 against 2.5:1 (runs/rtl-freeze.rst).
-- The top's sign-off run top-signoff-1, in progress; so far structure fails
-  on 35 AHB-Lite inputs that the register port does not decode and on the
-  constant ahb_hresp, which need [[allow]] entries with their reasons.
-- Shift hold on the top's scan paths, -72.8 ps at FF in flat timing, for the
-  ECO's shift round, whose detailed route did not close in its first run;
-  and func hold of -0.5 ps at FF from the fabric ports, in flat timing only.
+- The top's sign-off items: structure (35 AHB-Lite inputs that the
+  register port does not decode and the constant ahb_hresp need [[allow]]
+  entries with their reasons), crossings (entries added since the run, not
+  rerun), static IR drop of 5.41% against 1.7% at the east column's register
+  files, slew up to 1.84 ns on the inverted scan_mode net and no port buffer
+  at the two clock pins, and the checks still running at this commit.
+- Shift hold on the top's scan paths: -35.2 ps at FF in sign-off (scan ports
+  into the partitions' chains) and -72.8 ps in flat timing, for the ECO's
+  shift round, whose detailed route did not close in its first run; and
+  func hold of -0.5 ps at FF from the fabric ports, in flat timing only.
 - clk_mc skew across the block, 136.2 ps against 100 ps, and clk_fab
   insertion, 353.5 ps against 350 ps (runs/top-12-first-route.rst).
 
