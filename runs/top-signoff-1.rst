@@ -43,6 +43,7 @@ running.
   FAIL  slack        39 of 42 items passed
         fail hold/shift/FF: -0.035171 ns, scan_in[14] to g_channel[3].u_channel/scan_in[2]; 23 of 30856 endpoints miss
   PASS  corners      11 of 11 items passed
+  PASS  gatesim      22 of 22 items passed
 
 The worst slack in each of sign-off's timing reports: func setup +24.2 ps
 at SS, func hold +1.4 ps at FF; shift setup +222.6 ps, shift hold -35.2 ps

@@ -24,10 +24,10 @@ the middle.*
 whole run (runs/mc_channel-signoff-2.rst). The top is routed to GDS with its
 eight partitions, and its first whole sign-off run (runs/top-signoff-1.rst)
 passes lock, design, RTL, equivalence, placement, grid, LVS, macros, power,
-bench, coverage, parasitics and corners, and fails size, structure,
-crossings, IR drop, electrical and shift hold; its last checks (routing,
-DRC, gate-level simulation, mutants, clocks and the SDC checks) were still
-running when this README was written. Every miss is in `signoff/pending`.
+bench, coverage, parasitics, corners and gate-level simulation, and fails
+size, structure, crossings, IR drop, electrical and shift hold; its last
+checks (routing, DRC, mutants, clocks and the SDC checks) were still running
+when this README was written. Every miss is in `signoff/pending`.
 The figures below come from the design and flow of commit 3f574e6 and the
 runs that each row names.
 
@@ -56,7 +56,7 @@ runs that each row names.
 | regional gate enables | meet setup | +425.8 ps; other gates +269.6 ps | `make aisne_mc-trunk` |
 | static IR drop | 0.3% partition, 1.7% top | 0.10% partition; 5.41% top (miss) | mc_channel-signoff-2, top-signoff-1 |
 | DRC and LVS | clean | partition clean; top LVS pass, DRC still running | mc_channel-signoff-2, top-signoff-1 |
-| bench runs on RTL and netlists | all pass | 11 of 11 on RTL; gate level 22 of 22 on the partition, still running at the top | mc_channel-signoff-2, top-signoff-1 |
+| bench runs on RTL and netlists | all pass | 11 of 11 on RTL; gate level 22 of 22 on the partition and 22 of 22 at the top | mc_channel-signoff-2, top-signoff-1 |
 | coverage | 90% of lines and branches | 99.2% and 98.1% | mc_channel-signoff-2, and CI |
 | mutants caught | 85% of all, 70% in control | 86.7% and 80% | mc_channel-signoff-2 |
 | equivalence, routed netlists against RTL | proved | partition 5 of 5, top 6 of 6 | mc_channel-signoff-2, top-signoff-1 |
