@@ -65,6 +65,23 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# UNUSED INTERFACE SIGNALS
+# The register port is a 64-word block of 32-bit registers: it decodes
+# address bits 7:2 only, accepts every transfer as a single one (hburst and
+# the address-phase NONSEQ/SEQ distinction in htrans[0] carry nothing that
+# it needs), ignores protection (hprot), and never answers with an error.
+# No settings register has bit 31, so hwdata[31] is read by none.
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]",
+         "ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hwdata[31]"]
+reason = "AHB-Lite register port of 64 word registers: address bits outside 7:2, the burst kind, the SEQ/NONSEQ bit and protection select nothing in it, and no register holds data bit 31"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the register port answers every transfer with OKAY: unmapped addresses read zero and writes to them are dropped"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
