@@ -1,6 +1,8 @@
 THREADS ?= 8
 BUILD   := build
 DESIGNS := mc_channel aisne_mc
+# The top's last layout stage, which sign-off and the pictures read
+TOP_FINAL_STAGE := 9_eco
 STAGES  := synth floorplan pdn scan place cts route final gds eco abstract picture early targets flat trunk
 
 export THREADS
@@ -65,7 +67,7 @@ signoff-targets-aisne_mc:
 	$(MAKE) --no-print-directory aisne_mc-targets
 signoff-scan-shift:
 	$(MAKE) --no-print-directory -f tools/scan_shift.mk scan-shift scan-shift-bad-input \
-	  SCAN_SHIFT_TOP_NETLIST=$(BUILD)/aisne_mc/8_final.v
+	  SCAN_SHIFT_TOP_NETLIST=$(BUILD)/aisne_mc/$(TOP_FINAL_STAGE).v
 signoff-four-state:
 	$(MAKE) --no-print-directory -f tools/four_state.mk four-state four-state-bad
 signoff-flat:
@@ -108,6 +110,7 @@ export PARTITION_CHANNEL SOUTH_STRIP NORTH_GAP MACRO_CORRIDOR NORTH_EDGE_STRIP M
 export MACRO_HALO CONTROL_PIN_HALF_WIDTH RING_PIN_HALF_HEIGHT
 export PLACE_DENSITY PORT_BUFFER ABSTRACT_SDC ABSTRACT_SOURCE PICTURE_GROUPS
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_WIRE_LAYER HOLD_MARGIN
+export ECO_TREE_PORTS ECO_TREE_FANOUT ECO_TREE_BUFFER ECO_PORT_BUFFERS ECO_PORT_BUFFER_CELL ECO_HOLD_BUFFER ECO_HOLD_LIMIT
 export CLOCK_ROUTING_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_FLOOR ROUTE_HOLD_FLOOR ROUTE_TIME_LIMIT FILL_CELLS
 
 # STAGE INPUTS
@@ -133,7 +136,8 @@ cts_values   = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_WIRE_LAYE
   $(REGIONAL_GATE_CELL) $(GATE_TREE_MIN_SINKS) $(GATE_LEVELS_UP) $(SMALL_GATE_LEVELS_UP) $(CTS_OPTIONS)
 route_values = $(CLOCK_ROUTING_LAYERS) $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_SETUP_FLOOR) $(ROUTE_HOLD_FLOOR) $(ROUTE_TIME_LIMIT)
 final_values = $(FILL_CELLS)
-eco_values   = $(HOLD_MARGIN)
+eco_values   = $(HOLD_MARGIN) $(ECO_TREE_PORTS) $(ECO_TREE_FANOUT) $(ECO_TREE_BUFFER) $(ECO_PORT_BUFFERS) \
+  $(ECO_PORT_BUFFER_CELL) $(ECO_HOLD_BUFFER) $(ECO_HOLD_LIMIT)
 
 .PHONY: layout synth floorplan pdn scan place cts route final gds eco abstract picture early targets flat trunk FORCE
 
@@ -209,13 +213,12 @@ $(RESULTS_DIR)/%.gds: $(RESULTS_DIR)/%.odb scripts/def_to_gds.py
 	  --allow-empty $(GDS_ALLOW_EMPTY) --out $@ > $(LOGS)/$*_gds.log 2>&1
 
 # ECO
-# Repairs what sign-off still finds on the routed database, in place.
-# A round in func, then a round of hold repair in shift, whose chains and
-# scan inputs the flow's func constraints do not time.
+# Targeted edits on the routed database, in the shift constraints, whose
+# chains and scan inputs the flow's func constraints do not time: buffer
+# trees, clock port buffers and delay buffers at hold endpoints
+# (flow/eco.tcl). Only the nets that they touch are routed again.
 $(RESULTS_DIR)/9_eco.odb: $(STAMPS)/eco.sha | $(RESULTS_DIR)/8_final.odb
-	ECO_OUTPUT=9_eco_func.odb $(LAYOUT) flow/eco.tcl > $(LOGS)/9_eco_func.log 2>&1
-	ECO_INPUT=9_eco_func.odb ECO_SDC=constraints/$(DESIGN).shift.sdc ECO_HOLD_ONLY=1 $(LAYOUT) flow/eco.tcl \
-	  > $(LOGS)/9_eco.log 2>&1
+	ECO_SDC=constraints/$(DESIGN).shift.sdc $(LAYOUT) flow/eco.tcl > $(LOGS)/9_eco.log 2>&1
 
 # One session for each corner's timing view
 $(RESULTS_DIR)/abstract/$(DESIGN).lef: $(STAMPS)/abstract.sha | $(RESULTS_DIR)/$(ABSTRACT_SOURCE)
@@ -333,5 +336,5 @@ signoff/aisne_mc.power.toml: build/aisne_mc/3_pdn.odb scripts/power_sources.tcl
 
 # README PICTURE
 # The README's picture is the top's routed picture, reduced to 800 pixels.
-doc/aisne_mc_route.png: build/aisne_mc/8_final.png
+doc/aisne_mc_route.png: build/aisne_mc/$(TOP_FINAL_STAGE).png
 	convert $< -resize 800x $@

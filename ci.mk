@@ -100,7 +100,7 @@ ci-floorplan-bad-input:
 # The top's finished layout is TARGETS_TOP_DEF, and its DEF names the
 # partition's abstract and the macro.
 TARGETS_TESTS    := build/targets
-TARGETS_TOP_DEF  ?= build/$(CI_TOP)/8_final.def
+TARGETS_TOP_DEF  ?= build/$(CI_TOP)/$(TOP_FINAL_STAGE).def
 TARGETS_TOP_LEFS := build/$(CI_PARTITION)/abstract/$(CI_PARTITION).lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
 
 # $(call targets_edit,CASE,SCRIPT,SOURCE,EXTRA_LEFS)

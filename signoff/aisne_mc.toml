@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/aisne_mc/1_synth.v"
-def = "build/aisne_mc/8_final.def"
-gds = "build/aisne_mc/8_final.gds"
+def = "build/aisne_mc/9_eco.def"
+gds = "build/aisne_mc/9_eco.gds"
 
 # MODES
 [[mode]]

@@ -31,11 +31,22 @@ ROUTE_HOLD_FLOOR       := -10
 FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
+# ECO
+# The routed and filled top gets a scan_mode tree (its inverted net crosses
+# the die to 31 loads and the clock selectors), a buffer at each clock pin
+# ahead of the selectors, and delay buffers at the shift-mode hold endpoints
+# (the scan inputs into the partitions), which the flow's func repair does
+# not see.
+ECO_TREE_PORTS       := scan_mode
+ECO_TREE_FANOUT      := 8
+ECO_TREE_BUFFER      := BUFx4_ASAP7_75t_R
+ECO_PORT_BUFFERS     := clk_mc clk_fab
+ECO_PORT_BUFFER_CELL := BUFx4_ASAP7_75t_SL
+ECO_HOLD_BUFFER      := BUFx2_ASAP7_75t_L
+ECO_HOLD_LIMIT       := 400
+
 # LAST STAGE
-# The ECO's rounds in func and shift are to give the top's final layout, but
-# the shift round's detailed route did not close in its first run, so the
-# routed and filled layout is the one signed off.
-FINAL_STAGE := 8_final
+FINAL_STAGE := $(TOP_FINAL_STAGE)
 
 # GDS
 # The partitions come from their own GDS. The register files have no layout
