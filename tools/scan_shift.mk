@@ -12,7 +12,7 @@ SCAN_SHIFT_DIR               ?= $(BUILD)/scan_shift
 SCAN_SHIFT_BAD_DIR           ?= $(SCAN_SHIFT_DIR)/bad_input
 SCAN_SHIFT_BENCH             ?= tests/cases/scan_shift_tb.sv
 SCAN_SHIFT_PARTITION_NETLIST ?= $(BUILD)/mc_channel/8_final.v
-SCAN_SHIFT_TOP_NETLIST       ?= $(BUILD)/aisne_mc/8_final.v
+SCAN_SHIFT_TOP_NETLIST       ?= $(BUILD)/aisne_mc/9_eco.v
 SCAN_SHIFT_THREADS           ?= 4
 
 ifndef KIT_DIR
