@@ -204,8 +204,8 @@ if {$corner ne "slow"} { give_up "no trunk report at corner $corner" }
 if {![file isfile $fast_section]} { give_up "no fast corner figures ($fast_section)" }
 
 # STRUCTURAL TRACE
-# Every net below the clk_mc pin, through the scan selector at the pin,
-# buffers, inverters and clock gates, carrying the regional gate passed on
+# Every net below the clk_mc pin, through the pin's buffer and the scan
+# selector behind it, buffers, inverters and clock gates, carrying the regional gate passed on
 # the way and the root's buffer that it left by. The flat database holds a
 # net that crosses a partition's pin as one net, so the trace runs on into
 # the partitions.
@@ -218,12 +218,14 @@ set traced [dict create]
 set stray {}
 set clock_nets {}
 set tap_nets [dict create]
+set pin_nets [dict create [[$port getNet] getName] 1]
 while {[llength $queue]} {
   set queue [lassign $queue item]
   lassign $item net gate via
   if {[dict exists $seen [$net getName]]} { continue }
   dict set seen [$net getName] 1
   lappend clock_nets $net
+  set on_pin [dict exists $pin_nets [$net getName]]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { continue }
     set inst [$iterm getInst]
@@ -242,14 +244,16 @@ while {[llength $queue]} {
         set below $name
         dict set tap_nets $channel [$net getName]
       }
-    } elseif {![regexp {^(BUF|CLKBUF|HB|INV|CKINV)} $master] && $net ne [$port getNet]} {
+    } elseif {![regexp {^(BUF|CLKBUF|HB|INV|CKINV)} $master] && !$on_pin} {
       lappend stray $name/$port_name
       continue
     }
     set next $via
-    if {$via eq "" && $net ne [$port getNet]} { set next $name }
+    if {$via eq "" && !$on_pin} { set next $name }
     foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [list [$output getNet] $below $next] }
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} { continue }
+      if {$on_pin && [regexp {^BUF} $master]} { dict set pin_nets [[$output getNet] getName] 1 }
+      lappend queue [list [$output getNet] $below $next]
     }
   }
 }
