@@ -110,7 +110,8 @@ export PARTITION_CHANNEL SOUTH_STRIP NORTH_GAP MACRO_CORRIDOR NORTH_EDGE_STRIP M
 export MACRO_HALO CONTROL_PIN_HALF_WIDTH RING_PIN_HALF_HEIGHT
 export PLACE_DENSITY PORT_BUFFER ABSTRACT_SDC ABSTRACT_SOURCE PICTURE_GROUPS
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_WIRE_LAYER HOLD_MARGIN
-export ECO_TREE_PORTS ECO_TREE_FANOUT ECO_TREE_BUFFER ECO_PORT_BUFFERS ECO_PORT_BUFFER_CELL ECO_HOLD_BUFFER ECO_HOLD_LIMIT
+export ECO_TREE_PORTS ECO_TREE_FANOUT ECO_TREE_BUFFER ECO_PORT_BUFFERS ECO_PORT_BUFFER_CELL ECO_HOLD_BUFFER ECO_HOLD_LIMIT ECO_SLEW_TARGET \
+  ECO_REPEAT_PORTS ECO_REPEAT_DISTANCE ECO_REPEAT_BUFFER
 export CLOCK_ROUTING_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_FLOOR ROUTE_HOLD_FLOOR ROUTE_TIME_LIMIT FILL_CELLS
 
 # STAGE INPUTS
@@ -137,7 +138,8 @@ cts_values   = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_WIRE_LAYE
 route_values = $(CLOCK_ROUTING_LAYERS) $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_SETUP_FLOOR) $(ROUTE_HOLD_FLOOR) $(ROUTE_TIME_LIMIT)
 final_values = $(FILL_CELLS)
 eco_values   = $(HOLD_MARGIN) $(ECO_TREE_PORTS) $(ECO_TREE_FANOUT) $(ECO_TREE_BUFFER) $(ECO_PORT_BUFFERS) \
-  $(ECO_PORT_BUFFER_CELL) $(ECO_HOLD_BUFFER) $(ECO_HOLD_LIMIT)
+  $(ECO_PORT_BUFFER_CELL) $(ECO_HOLD_BUFFER) $(ECO_HOLD_LIMIT) $(ECO_SLEW_TARGET) $(ECO_DRIVE_PORTS) $(ECO_DRIVE_CELL) \
+  $(ECO_REPEAT_PORTS) $(ECO_REPEAT_DISTANCE) $(ECO_REPEAT_BUFFER)
 
 .PHONY: layout synth floorplan pdn scan place cts route final gds eco abstract picture early targets flat trunk FORCE
 
@@ -214,11 +216,22 @@ $(RESULTS_DIR)/%.gds: $(RESULTS_DIR)/%.odb scripts/def_to_gds.py
 
 # ECO
 # Targeted edits on the routed database, in the shift constraints, whose
-# chains and scan inputs the flow's func constraints do not time: buffer
-# trees, clock port buffers and delay buffers at hold endpoints
-# (flow/eco.tcl). Only the nets that they touch are routed again.
+# chains and scan inputs the flow's func constraints do not time
+# (flow/eco.tcl). Only the nets that they touch are routed again. The first
+# round builds the scan_mode tree, buffers the clock pins and adds delay
+# buffers at hold endpoints. The second sizes drivers for slew on the first
+# round's extracted wires, buffers the scan_mode pin and puts repeaters on
+# the long wires below it. The pin's net did not route when this was done in
+# one round with the rest. The third sizes again for the slews that the
+# second's larger inputs cause upstream.
 $(RESULTS_DIR)/9_eco.odb: $(STAMPS)/eco.sha | $(RESULTS_DIR)/8_final.odb
-	ECO_SDC=constraints/$(DESIGN).shift.sdc $(LAYOUT) flow/eco.tcl > $(LOGS)/9_eco.log 2>&1
+	ECO_SDC=constraints/$(DESIGN).shift.sdc ECO_OUTPUT=9_eco_edits.odb ECO_SLEW_TARGET= ECO_REPEAT_DISTANCE= \
+	  $(LAYOUT) flow/eco.tcl > $(LOGS)/9_eco_edits.log 2>&1
+	ECO_SDC=constraints/$(DESIGN).shift.sdc ECO_INPUT=9_eco_edits.odb ECO_OUTPUT=9_eco_drive.odb ECO_TREE_PORTS= \
+	  ECO_PORT_BUFFERS="$(ECO_DRIVE_PORTS)" ECO_PORT_BUFFER_CELL=$(ECO_DRIVE_CELL) \
+	  $(LAYOUT) flow/eco.tcl > $(LOGS)/9_eco_drive.log 2>&1
+	ECO_SDC=constraints/$(DESIGN).shift.sdc ECO_INPUT=9_eco_drive.odb ECO_TREE_PORTS= ECO_PORT_BUFFERS= \
+	  ECO_REPEAT_DISTANCE= $(LAYOUT) flow/eco.tcl > $(LOGS)/9_eco.log 2>&1
 
 # One session for each corner's timing view
 $(RESULTS_DIR)/abstract/$(DESIGN).lef: $(STAMPS)/abstract.sha | $(RESULTS_DIR)/$(ABSTRACT_SOURCE)

@@ -35,6 +35,36 @@ if {[dict size $extracted] > [setting ECO_HOLD_LIMIT 200]} {
   error "[dict size $extracted] hold endpoints: more than an ECO should take"
 }
 
+# SLEW ON THE ROUTED WIRES
+# Buffer trees are kept from repair, so a tree buffer or inverter whose
+# loads see more than the limit is sized up here, by as much as its worst
+# load's slew asks for. Only the extracted wires show these slews: estimates
+# see none of them.
+set slew_drivers [dict create]
+set slew_target [setting ECO_SLEW_TARGET]
+if {$slew_target ne ""} {
+  # Sign-off's own extraction reads these slews up to half again as high,
+  # so the target sits below its limit.
+  set_max_transition $slew_target [current_design]
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  foreach {-> name limit slew} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { continue }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$net getSigType] eq "CLOCK"} { continue }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      set driver [[$iterm getInst] getName]
+      set ratio [expr {$slew / $limit}]
+      if {![dict exists $slew_drivers $driver] || [dict get $slew_drivers $driver] < $ratio} {
+        dict set slew_drivers $driver $ratio
+      }
+    }
+  }
+  set_max_transition [setting ECO_SLEW_LIMIT 320] [current_design]
+  puts "eco: [dict size $slew_drivers] drivers of loads over $slew_target ps"
+}
+
 # PLACES BEFORE THE EDITS
 # Unchanged cells are locked through the legalization, so that only new
 # cells move and the rest of the routing stays.
@@ -128,9 +158,9 @@ foreach port [setting ECO_TREE_PORTS] {
   }
 }
 
-# CLOCK PORT BUFFERS
-# Each listed clock port meets one buffer beside its pin, which drives what
-# the port drove.
+# PORT BUFFERS
+# Each listed port meets one buffer beside its pin, which drives what the
+# port drove.
 foreach port [setting ECO_PORT_BUFFERS] {
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL"} { error "no port $port" }
@@ -141,6 +171,98 @@ foreach port [setting ECO_PORT_BUFFERS] {
   lappend added [insert_buffer -buffer_cell [setting ECO_PORT_BUFFER_CELL] -load_pins $pins -location [list $x $y] \
     -buffer_name ${port}_port_buffer -net_name ${port}_port]
   puts "eco: port buffer on $port before [llength $pins] pins"
+}
+
+# REPEATERS
+# Below each listed port, on its net and on the nets of the buffers and
+# inverters that it drives, a load farther than ECO_REPEAT_DISTANCE from its
+# driver gets a buffer of its own halfway, since a wider driver does not
+# sharpen the far end of so long a wire.
+proc driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] -> x y; return [list $x $y] }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return ""
+}
+
+# A wire to the clk_mc selector at the south pin crosses the partitions, so
+# its halfway point lies over one, and the legalizer would take a repeater
+# there into the crowded channel between them.
+proc over_block {x y} {
+  set x [expr {round($x * $::dbu)}]
+  set y [expr {round($y * $::dbu)}]
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+  }
+  return 0
+}
+
+set repeat_distance [setting ECO_REPEAT_DISTANCE]
+set repeat_count 0
+foreach port [expr {$repeat_distance eq "" ? {} : [setting ECO_REPEAT_PORTS]}] {
+  set nets [list [[$block findBTerm $port] getNet]]
+  for {set index 0} {$index < [llength $nets] && $index < 8} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { continue }
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+      }
+    }
+  }
+  foreach net $nets {
+    lassign [driver_xy $net] driver_x driver_y
+    foreach item [input_loads $net] {
+      lassign $item x y iterm
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      if {$distance <= $repeat_distance} { continue }
+      set middle [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+      if {[over_block {*}$middle]} {
+        puts [format "eco: no repeater before %s/%s, whose halfway point lies over a block" \
+          [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        continue
+      }
+      lappend added [insert_buffer -buffer_cell [setting ECO_REPEAT_BUFFER] -load_pins [list [sta::db_to_sta_pin $iterm]] \
+        -location $middle -buffer_name eco_repeat_$repeat_count -net_name eco_repeat_$repeat_count]
+      puts [format "eco: repeater on %s before %s/%s, %.0f um from its driver" [$net getName] \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $distance]
+      incr repeat_count
+    }
+  }
+}
+
+# SIZING FOR SLEW
+proc sized_up {master ratio} {
+  if {![regexp {^(BUF|INV)x([0-9]+)(f?)_(.*)$} [$master getName] -> kind size fast suffix]} { return "" }
+  set ladder [dict get {BUF {2 3 4 5 8 10 12f 16f 24} INV {1 2 3 4 5 6 8 11 13}} $kind]
+  set wanted [expr {$size * $ratio * 1.5}]
+  foreach step $ladder {
+    if {[string trimright $step f] < $wanted} { continue }
+    set next [[ord::get_db] findMaster ${kind}x${step}_$suffix]
+    if {$next ne "NULL"} { return $next }
+  }
+  return [[ord::get_db] findMaster ${kind}x[lindex $ladder end]_$suffix]
+}
+
+dict for {name ratio} $slew_drivers {
+  set inst [$block findInst $name]
+  set next [sized_up [$inst getMaster] $ratio]
+  if {$next eq "" || $next eq "NULL"} {
+    puts "eco: slew left behind $name ([[$inst getMaster] getName])"
+    continue
+  }
+  puts [format "eco: %s %s to %s for a slew %.2f times the limit" $name [[$inst getMaster] getName] [$next getName] $ratio]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell [get_cells [get_full_name [sta::db_to_sta_inst $inst]]] [get_lib_cells */[$next getName]]
+  set inst [$block findInst $name]
+  $inst setDoNotTouch $kept
+  $inst setPlacementStatus PLACED
 }
 
 # HOLD
