@@ -201,6 +201,30 @@ the same on global-route wires. Area is standard-cell area.
      - none
      - LVS pass
      - 112,499 um2 with macros
+   * - top-13
+     - ECO in three rounds on the routed top, routed again and filled
+     - +15.5 ps
+     - 0
+     - +5.1 ps func, +5.1 ps shift
+     - none
+     - 0 router violations
+     - 112,600 um2 with macros
+   * - top-14
+     - study of the top's static drop (no layout change)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-signoff-2
+     - whole sign-off of top-13 (FAIL: SDC audit stopped; open: size, IR, slew)
+     - +25.2 ps
+     - 0
+     - +3.5 ps func, +4.8 ps shift
+     - none
+     - DRC, LVS and routing pass
+     - 112,600 um2 with macros
 
 The top's hold misses before top-11 are the register files' write pins, left
 to hold repair after the clock tree. Run top-09 was the better of two
