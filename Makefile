@@ -60,7 +60,7 @@ signoff-mc_channel-signoff:
 signoff-aisne_mc-layout:
 	$(MAKE) --no-print-directory aisne_mc-gds
 signoff-aisne_mc-signoff:
-	signoff run signoff/aisne_mc.toml -j 4 --out $(BUILD)/signoff/aisne_mc
+	signoff run signoff/aisne_mc.toml -j 8 --out $(BUILD)/signoff/aisne_mc
 signoff-targets-mc_channel:
 	$(MAKE) --no-print-directory mc_channel-targets
 signoff-targets-aisne_mc:
