@@ -91,7 +91,9 @@ through its buffer::
   TRUNK VERDICT FAIL 2 of 10 items
 
 The clock pin buffers add 20 ps to every insertion delay, which takes
-clk_fab further over its 350 ps.
+clk_fab further over its 350 ps. The regional gate enables' worst slack went
+from +425.8 ps to +258.1 ps (channel 3) over the sizing rounds, which sized
+up an inverter of channel 4's gate control; it is still met by far.
 
 Flat timing (`make aisne_mc-flat`)::
 
