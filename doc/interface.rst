@@ -1086,9 +1086,12 @@ Reset of clk_mc alone
   clk_mc edge of the reset, or from the second for a channel whose regional
   gate was closed. The regional gates stay open.
 * After the reset the block sends the current contents of the settings
-  registers to each channel, runs reset recovery on DFI (a wait, PREA, REF)
-  and ignores read data and write CRCs that arrive during it. The Aisne-MC
-  specification, section Reset recovery, gives the counts.
+  registers to each channel and runs reset recovery on DFI. It waits until
+  every timing rule that a command sent before the reset can impose on the
+  commands after it has run out, and the PHY's read and write-CRC latencies
+  too, then sends PREA and REF. Read data and write CRCs that arrive during
+  recovery are ignored. The Aisne-MC specification, section Reset recovery,
+  gives the rules and the counts.
 * ``fab_req_ready`` rises when the settings have been resent, and at least five
   clk_fab cycles after the clk_fab side sees the reset end. AHB-Lite is
   unaffected.

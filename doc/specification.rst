@@ -711,14 +711,65 @@ Reset recovery
 --------------
 
 After a clk_mc reset the partition waits for ``cfg_valid`` and for
-``dfi_init_complete``. It then holds ``dfi_cke_n`` low, which ends any
-power-down or self-refresh in the device, and sends nothing for
-``cfg_t_xs + 2 * (cfg_read_latency + cfg_write_latency + cfg_wrcrc_latency)``
-cycles while it discards each ``dfi_rddata_valid`` and ``dfi_wrcrc_valid``
-that arrives (the tracker is empty, so nothing matches them). It then sends
-PREA, waits tRP, sends REF, waits tRFC and only then raises ``req_ready``. The
-wait covers the slowest answer that the PHY can still return for a command sent
-before the reset. The command FIFO is flushed, and the fabric port accepts
+``dfi_init_complete``. It holds ``dfi_cke_n`` low from the first edge of the
+reset, which ends any power-down or self-refresh in the device. The bank timers
+restart from zero with the reset, but the device still holds the timing of the
+commands sent before it. The partition therefore sends nothing until the
+longest of the settings below has passed, while it discards each
+``dfi_rddata_valid`` and ``dfi_wrcrc_valid`` that arrives (the tracker is empty,
+so nothing matches them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Setting
+     - What it covers
+   * - tRAS
+     - PREA after an ACT
+   * - tRC
+     - REF after an ACT
+   * - tRTP
+     - PREA after a RD
+   * - tWR
+     - PREA after a WR
+   * - tRFC
+     - PREA after a REF
+   * - tXS
+     - PREA after the self-refresh exit at the reset
+   * - tXP
+     - PREA after the power-down exit at the reset
+   * - tFAW
+     - ACTs after the reset, against the last four ACTs before it
+   * - tWTRL, tWTRS
+     - the first RD after a WR
+   * - tRTW
+     - the first WR after a RD
+   * - Read latency
+     - the last read data that the PHY returns
+   * - Write-CRC latency
+     - the last write CRC that the PHY returns
+
+No command, write burst or read leaves the partition after the first edge of
+the reset, so every rule counted from the start of the wait is also met from
+the last command before the reset. tWR then also holds after the last write
+burst, and the two latencies bound the last returns. REF follows PREA by at
+least tRP, so waiting tRC before PREA gives REF tRP more than it needs and
+saves a subtraction. tRRD and tCCD need no place in the table, because the
+first ACT comes at least 22 cycles after the last command before the reset.
+
+The wait takes one setting a cycle in the order of the table, and each one
+restarts it when it is longer than what remains. With r0 to r12 the settings
+in that order, PREA goes out ``5 + max(12, r0, r1 + 1, ..., r12 + 12)`` cycles
+after the first cycle in which the partition's ``cfg_valid`` and
+``dfi_init_complete`` inputs are both high, which is at most 17 cycles more
+than the largest setting. The partition then waits tRP, sends REF, waits tRFC
+and only then raises ``req_ready``.
+
+The wait reads the settings sent after the reset, which are the contents of
+the registers at that time. Timing registers that were changed without a
+COMMIT before the reset must therefore not be shorter than the settings that
+the channel ran with. The command FIFO is flushed, and the fabric port accepts
 nothing until the settings have been resent, so no request from before the
 reset reaches the partition.
 

@@ -9,9 +9,18 @@ module mc_power_control
   input  logic       cfg_pd_enable,
   input  logic [7:0] cfg_pd_idle,
   input  logic       cfg_self_refresh,
+  input  logic [6:0] cfg_t_ras,
+  input  logic [6:0] cfg_t_rc,
+  input  logic [3:0] cfg_t_rtp,
+  input  logic [5:0] cfg_t_wr,
+  input  logic [7:0] cfg_t_rfc,
   input  logic [7:0] cfg_t_xs,
+  input  logic [4:0] cfg_t_xp,
+  input  logic [5:0] cfg_t_faw,
+  input  logic [4:0] cfg_t_wtrl,
+  input  logic [4:0] cfg_t_wtrs,
+  input  logic [4:0] cfg_t_rtw,
   input  logic [4:0] cfg_read_latency,
-  input  logic [4:0] cfg_write_latency,
   input  logic [4:0] cfg_wrcrc_latency,
   input  logic       refresh_due,
   input  logic       queue_empty,
@@ -54,7 +63,7 @@ module mc_power_control
 
   state_t     state;
   state_t     state_next;
-  logic [9:0] wait_count;
+  logic [7:0] wait_count;
   logic [7:0] idle_count;
   logic [1:0] ready_low_count;
   logic       idle_now;
@@ -71,6 +80,34 @@ module mc_power_control
   assign idle_now = all_empty & ~request_seen & ~refresh_wanted & ~cfg_self_refresh & (cmd == CMD_NOP);
   assign wake = request_seen | ~input_empty | refresh_wanted | cfg_self_refresh | ~tracker_empty;
 
+  // RECOVERY RULES
+  // The bank timers lose the commands sent before a reset, but the device
+  // keeps their timing. The recovery wait therefore outlasts every rule that
+  // such a command, or the power-down or self-refresh exit at the reset, can
+  // impose after it, and the PHY's latencies for its last returns. tRRD and
+  // tCCD are shorter than the recovery itself.
+  logic [3:0] recover_step;
+  logic [7:0] recover_rule;
+
+  always_comb begin
+    case (recover_step)
+      4'd0: recover_rule = {1'b0, cfg_t_ras};
+      4'd1: recover_rule = {1'b0, cfg_t_rc};
+      4'd2: recover_rule = {4'd0, cfg_t_rtp};
+      4'd3: recover_rule = {2'd0, cfg_t_wr};
+      4'd4: recover_rule = cfg_t_rfc;
+      4'd5: recover_rule = cfg_t_xs;
+      4'd6: recover_rule = {3'd0, cfg_t_xp};
+      4'd7: recover_rule = {2'd0, cfg_t_faw};
+      4'd8: recover_rule = {3'd0, cfg_t_wtrl};
+      4'd9: recover_rule = {3'd0, cfg_t_wtrs};
+      4'd10: recover_rule = {3'd0, cfg_t_rtw};
+      4'd11: recover_rule = {3'd0, cfg_read_latency};
+      4'd12: recover_rule = {3'd0, cfg_wrcrc_latency};
+      default: recover_rule = 8'd0;
+    endcase
+  end
+
   // NEXT STATE
   always_comb begin
     state_next = state;
@@ -81,7 +118,7 @@ module mc_power_control
         end
       end
       RECOVER_WAIT: begin
-        if (wait_count == 10'd0) begin
+        if (recover_step == 4'd13 && wait_count == 8'd0) begin
           state_next = RECOVER_PREA;
         end
       end
@@ -169,7 +206,8 @@ module mc_power_control
     if (!rst_n) begin
       state <= WAIT_CONFIG;
       refresh_served <= 1'b0;
-      wait_count <= 10'd0;
+      recover_step <= 4'd0;
+      wait_count <= 8'd0;
       idle_count <= 8'd0;
     end else begin
       state <= state_next;
@@ -178,11 +216,17 @@ module mc_power_control
       end else if (!refresh_due) begin
         refresh_served <= 1'b0;
       end
-      if (state == WAIT_CONFIG) begin
-        wait_count <= {2'd0, cfg_t_xs} + {3'd0, cfg_read_latency, 1'b0} + {3'd0, cfg_write_latency, 1'b0} + {3'd0, cfg_wrcrc_latency, 1'b0};
-      end else if (wait_count != 10'd0) begin
-        wait_count <= wait_count - 10'd1;
+
+      // One rule a cycle, each restarting the wait if longer than what remains
+      if (state == RECOVER_WAIT && recover_step != 4'd13) begin
+        recover_step <= recover_step + 4'd1;
       end
+      if (state == RECOVER_WAIT && recover_rule >= wait_count) begin
+        wait_count <= recover_rule;
+      end else if (wait_count != 8'd0) begin
+        wait_count <= wait_count - 8'd1;
+      end
+
       if (state == RUN && idle_now) begin
         if (idle_count != 8'hff) begin
           idle_count <= idle_count + 8'd1;

@@ -3,9 +3,11 @@ RTL freeze
 
 We freeze the RTL at the commit that adds this record. The first pass
 through routing and sign-off at both levels called for no RTL change: every
-change it needed was in the layout scripts and the constraints. From here on
-a change to rtl/ is an ECO, made as a patch in eco/ on a copy, with its own
-sign-off configuration.
+change it needed was in the layout scripts and the constraints. Until the
+design is signed off, a change that has a reason in a failing test, a report
+or a review still goes into rtl/ itself, with a record in this folder. eco/
+is only for changes asked for as an ECO on the signed-off design, made as a
+patch on a copy with their own sign-off configuration.
 
 Measured areas
 --------------
