@@ -225,6 +225,14 @@ the same on global-route wires. Area is standard-cell area.
      - none
      - DRC, LVS and routing pass
      - 112,600 um2 with macros
+   * - flat-timing-shift
+     - flat timing of top-13 with port budgets counted from the top's own registers (no layout change)
+     - +18.0 ps
+     - 0
+     - +0.3 ps func, +5.1 ps shift
+     - 
+     - 
+     - 
 
 The top's hold misses before top-11 are the register files' write pins, left
 to hold repair after the clock tree. Run top-09 was the better of two

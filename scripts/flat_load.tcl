@@ -99,11 +99,55 @@ file delete $renamed_netlist $renamed_spef
 report_parasitic_annotation -report_unannotated > $parasitics_report
 with_output_to_variable annotation { report_parasitic_annotation }
 
+# PORT BUDGET REFERENCE
+# Sign-off times the top with each partition as a block, so the port budgets
+# count from the mean clock arrival at the top's own registers, macros and
+# clock gates aside. Read flat, the constraints' helper would take that mean
+# over the partitions' registers and the register files' clock pins too,
+# which in shift see scan_clk 70 to 120 ps after the top's registers. Every
+# source of the helper is therefore followed by these two replacements.
+proc top_clock_reference {clock} {
+  set name [get_name [lindex [get_clocks $clock] 0]]
+  set_propagated_clock [all_clocks]
+  set times [dict create]
+  foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
+    set pin_name [get_full_name $pin]
+    set partition_pin 0
+    foreach instance $::renamed { if {[string match "$instance/*" $pin_name]} { set partition_pin 1 } }
+    if {$partition_pin} { continue }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_memory] || [get_property $cell is_macro] || [get_property $cell is_clock_gate]} { continue }
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} { continue }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e20} {
+      give_up "no $name arrival at $pin_name"
+    }
+    dict set times $pin [expr {($early + $late) / 2.0}]
+  }
+  if {![dict size $times]} { give_up "$name reaches no register of the top's own, so its port budgets have no reference" }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+  set ranked [lmap {pin time} $times { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset label pin
+  dict set ::port_references $name [list $label [dict size $times] $mean]
+  return [list $pin $mean]
+}
+
+proc use_top_reference {args} {
+  proc ::at_mean_arrival {clock} {
+    lassign [top_clock_reference $clock] pin
+    return [list -clock [get_name [lindex [get_clocks $clock] 0]] -reference_pin $pin]
+  }
+  proc ::mean_clock_arrival {clock {corner ""}} { lindex [top_clock_reference $clock] 1 }
+}
+
 # CONSTRAINTS
 # The SDC carries sign-off's derates (5% early and late on cells and wires,
 # 10% on the typical-only register files). Clocks are propagated as in
-# sign-off, and the port budgets count from the mean arrival at the
-# registers.
+# sign-off.
 set ::clock_tree_built 1
+set ::port_references [dict create]
+trace add execution source leave use_top_reference
 read_sdc $sdc
+trace remove execution source leave use_top_reference
 set_propagated_clock [all_clocks]

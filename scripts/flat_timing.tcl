@@ -101,6 +101,11 @@ puts $channel "Flat timing of $design, mode $mode, corner $corner$note"
 puts $channel "netlists $top_netlist $partition_netlist"
 puts $channel "parasitics $top_spef, $partition_spef under [join $renamed {, }]"
 puts $channel "constraints $sdc"
+dict for {clock reference} $port_references {
+  lassign $reference pin count mean
+  puts $channel [format "port budgets on %s count from %s, nearest the mean arrival at the top's %d own registers (%.1f ps)" \
+    $clock $pin $count $mean]
+}
 puts $channel [string trim $annotation]
 close $channel
 

@@ -1,11 +1,6 @@
 include = ["signoff/aisne_mc.limits.toml", "signoff/aisne_mc.power.toml"]
 design = "design.json"
 
-# The SDC audit searches from each of the 10,915 port bits in turn, at about
-# 37 bits a minute on one core (run top-signoff-2), or about five hours; its
-# time-out of 60 minutes is raised to eight hours.
-patience = 8
-
 [files]
 synth = "build/aisne_mc/1_synth.v"
 def = "build/aisne_mc/9_eco.def"
