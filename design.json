@@ -78,7 +78,8 @@
       "+test=reset_mc",
       "+test=reset_fab",
       "+test=regs",
-      "+test=modes"
+      "+test=modes",
+      "+test=recovery_timing"
     ]
   },
   "spec": "doc/specification.rst",

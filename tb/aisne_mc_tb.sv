@@ -25,6 +25,13 @@ module aisne_mc_tb;
   localparam logic [7:0] REG_IRQ_ENABLE = 8'h34;
   localparam logic [7:0] REG_ERROR_COUNT = 8'h40;
 
+  // DFI COMMAND CODES
+  localparam int DFI_ACT = 1;
+  localparam int DFI_RD = 2;
+  localparam int DFI_WR = 3;
+  localparam int DFI_PRE = 4;
+  localparam int DFI_REF = 6;
+
   // CLOCKS AND RESETS
   real    mc_period_ns = 1.25;
   logic   clk_mc = 1'b0;
@@ -318,6 +325,7 @@ module aisne_mc_tb;
   int   inject_read [CHANNELS];
   int   inject_write [CHANNELS];
   bit   stuck_lane [CHANNELS];
+  int   stray_spacing = 0;              // unsolicited write CRCs, about one in N cycles, 0 for none
   bit   controller_in_reset = 1'b0;
   event device_control_update;
 
@@ -329,6 +337,8 @@ module aisne_mc_tb;
   longint device_ref_count [CHANNELS];
   longint device_pd_cycles [CHANNELS];
   bit     device_in_self_refresh [CHANNELS];
+  bit     device_in_power_down [CHANNELS];
+  longint device_stray_crcs [CHANNELS];
   int     device_open_banks [CHANNELS];
   int     device_rd_errors_left [CHANNELS];
   int     device_wr_errors_left [CHANNELS];
@@ -801,6 +811,7 @@ module aisne_mc_tb;
       inject_read[c] = 0;
       inject_write[c] = 0;
       u_device[c].stuck_lane_error = stuck_lane[c];
+      u_device[c].stray_spacing = stray_spacing;
       u_device[c].controller_reset = controller_in_reset;
     end
 
@@ -811,6 +822,8 @@ module aisne_mc_tb;
     assign device_ref_count[c] = u_device[c].ref_count;
     assign device_pd_cycles[c] = u_device[c].pd_cycles;
     assign device_in_self_refresh[c] = u_device[c].in_self_refresh;
+    assign device_in_power_down[c] = u_device[c].in_power_down;
+    assign device_stray_crcs[c] = u_device[c].stray_crcs;
     assign device_open_banks[c] = u_device[c].open_banks;
     assign device_rd_errors_left[c] = u_device[c].rd_crc_error_count;
     assign device_wr_errors_left[c] = u_device[c].wr_crc_error_count;
@@ -1205,6 +1218,20 @@ module aisne_mc_tb;
     -> device_control_update;
     #0;
   endtask
+
+  task automatic set_stray_crcs(int spacing);
+    stray_spacing = spacing;
+    -> device_control_update;
+    #0;
+  endtask
+
+  function automatic void expect_strays(string what);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (device_stray_crcs[c] == 0) begin
+        fail($sformatf("bench: channel %0d saw no unsolicited write CRC during %s", c, what));
+      end
+    end
+  endfunction
 
   // TRAFFIC
   function automatic logic [255:0] random_data();
@@ -1686,13 +1713,16 @@ module aisne_mc_tb;
     end
     random_traffic(8'hFF, requests, 45, 40);
 
-    // Sparse single CRC errors
+    // Sparse single CRC errors, and write CRCs that answer no write
+    set_stray_crcs(150);
     injection_spacing = 300;
     injection_doubles = 1'b0;
     injection_active = 1'b1;
     wait_drained(8'hFF, 40000, "random traffic");
     stop_injection();
     wait_drained(8'hFF, 10000, "random traffic after the last injection");
+    set_stray_crcs(0);
+    expect_strays("random traffic");
     latency_limit = liveness_limit;
   endtask
 
@@ -1715,13 +1745,17 @@ module aisne_mc_tb;
     set_shaping(8'hFF, 10, 90);
     random_traffic(8'hFF, 300, 50, 85);
 
-    // Errors on every channel, single and double, read and write
+    // Errors on every channel, single and double, read and write, and write
+    // CRCs that answer no write
+    set_stray_crcs(100);
     injection_spacing = 80;
     injection_doubles = 1'b1;
     injection_active = 1'b1;
     wait_drained(8'hFF, 40000, "traffic with CRC errors");
     stop_injection();
     wait_drained(8'hFF, 10000, "traffic after the last injection");
+    set_stray_crcs(0);
+    expect_strays("traffic with CRC errors");
     latency_limit = liveness_limit;
     wait_mc(100);
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1774,6 +1808,35 @@ module aisne_mc_tb;
       for (int c = 0; c < CHANNELS; c++) begin
         if (device_wr_errors_left[c] != 0) begin
           fail($sformatf("channel %0d: write CRC errors injected at tCCDL 1 not consumed", c));
+        end
+      end
+      program_settings(default_settings());
+    end
+
+    // A replay whose bank another row has taken. The write CRC comes late, so
+    // a second write to another row of the same bank has opened its row by
+    // the time the first write fails, and the replay must precharge the bank
+    // itself. Each round uses another bank, and the responses are bounded
+    // well below a refresh interval, which would close the bank anyway.
+    begin
+      settings_t s;
+      s = default_settings();
+      s.wrcrc_latency = 31;
+      program_settings(s);
+      set_shaping(8'hFF, 0, 100);
+      latency_limit = 400;
+      for (int round = 0; round < 16; round++) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          inject_errors(c, 0, 1);
+          push_request(c, 1'b1, make_address(34, round / 4, 2 * c, round % 4));
+          push_request(c, 1'b1, make_address(35, round / 4, 2 * c, round % 4));
+        end
+        wait_drained(8'hFF, 3000, "replay to a bank that another row has taken");
+      end
+      latency_limit = liveness_limit;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (device_wr_errors_left[c] != 0) begin
+          fail($sformatf("channel %0d: write CRC errors injected for the replays across rows not consumed", c));
         end
       end
       program_settings(default_settings());
@@ -2310,6 +2373,179 @@ module aisne_mc_tb;
     set_shaping(8'hFF, 20, 80);
     random_traffic(8'hFF, 80, 50, 30);
     wait_drained(8'hFF, 20000, "traffic after self-refresh");
+
+    // REF waits for tRC after every bank's last ACT, here 30 cycles longer
+    // than tRAS and tRP together. Row misses go to one bank at a time, in
+    // bank order, under a short refresh interval, so refreshes fall soon
+    // after ACTs.
+    s = default_settings();
+    s.t_ras = 20;
+    s.t_rp = 10;
+    s.t_rc = 60;
+    s.t_rfc = 20;
+    s.refresh_interval = 150;
+    s.pd_enable = 1'b0;
+    program_settings(s);
+    set_shaping(8'hFF, 0, 100);
+    for (int bank_index = 0; bank_index < 16; bank_index++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int row = 0; row < 4; row++) begin
+          push_request(c, 1'b0, make_address(80 + row, bank_index / 4, c, bank_index % 4));
+        end
+      end
+      wait_drained(8'hFF, 3000, "row misses to one bank under frequent refresh");
+    end
+
+    // Self-refresh from power-down, and the hit cap after it. The request for
+    // self-refresh must end power-down at once, so it comes just after a
+    // refresh at the longest interval, when no due refresh can wake the
+    // channel. Three reads to bank 9 before it leave a streak that the PREA of
+    // the entry clears, so after the exit at least hit_cap hits to bank 9 go
+    // before the PRE for a miss queued behind them. tRCD is long so that all
+    // of them are queued before the first RD.
+    s = default_settings();
+    s.refresh_interval = 2047;
+    s.pd_idle = 16;
+    s.hit_cap = 4;
+    s.t_rcd = 40;
+    program_settings(s);
+    for (int c = 0; c < CHANNELS; c++) begin
+      ref_start[c] = device_ref_count[c];
+    end
+    for (int cycle = 0; cycle < 2500; cycle++) begin
+      entered = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        entered &= device_ref_count[c] != ref_start[c];
+      end
+      if (entered) begin
+        break;
+      end
+      @(posedge clk_mc);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      push_request(c, 1'b0, make_address(90, 2, 0, 1));
+      push_request(c, 1'b0, make_address(90, 2, 1, 1));
+      push_request(c, 1'b0, make_address(90, 2, 2, 1));
+    end
+    wait_drained(8'hFF, 2000, "three reads to bank 9");
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      entered = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        entered &= device_in_power_down[c];
+      end
+      if (entered) begin
+        break;
+      end
+      @(posedge clk_mc);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!device_in_power_down[c]) begin
+        fail($sformatf("channel %0d not in power-down before the self-refresh request", c));
+      end
+    end
+    ahb_write(REG_SELF_REFRESH, 32'hFF);
+    ahb_write(REG_COMMIT, 32'hFF);
+    begin
+      longint request_cycle;
+      longint entry_cycle [CHANNELS];
+      request_cycle = mc_cycle;
+      for (int c = 0; c < CHANNELS; c++) begin
+        entry_cycle[c] = -1;
+      end
+      for (int cycle = 0; cycle < 1000; cycle++) begin
+        entered = 1'b1;
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (device_in_self_refresh[c] && entry_cycle[c] < 0) begin
+            entry_cycle[c] = mc_cycle;
+          end
+          entered &= entry_cycle[c] >= 0;
+        end
+        if (entered) begin
+          break;
+        end
+        @(posedge clk_mc);
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (entry_cycle[c] < 0 || entry_cycle[c] - request_cycle > 300) begin
+          fail($sformatf("channel %0d: self-refresh from power-down entered %0d clk_mc cycles after the COMMIT, bound 300",
+                         c, entry_cycle[c] < 0 ? -1 : entry_cycle[c] - request_cycle));
+        end
+      end
+      note($sformatf("self-refresh from power-down entered %0d clk_mc cycles after the COMMIT on channel 0",
+                     entry_cycle[0] - request_cycle));
+    end
+    wait_commit(8'hFF);
+    wait_mc(100);
+    for (int c = 0; c < CHANNELS; c++) begin
+      ref_start[c] = device_ref_count[c];
+    end
+    ahb_write(REG_SELF_REFRESH, 32'h00);
+    ahb_write(REG_COMMIT, 32'hFF);
+    wait_commit(8'hFF);
+    wait_status(8, 8'hFF, 8'h00, 200, "self-refresh exit before the hit cap");
+    for (int cycle = 0; cycle < 1000; cycle++) begin
+      entered = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        entered &= device_ref_count[c] != ref_start[c];
+      end
+      if (entered) begin
+        break;
+      end
+      @(posedge clk_mc);
+    end
+    wait_mc(s.t_rfc + 20);
+    begin
+      int hits [CHANNELS];
+      for (int c = 0; c < CHANNELS; c++) begin
+        automatic int channel = c;
+        hits[c] = -1;
+        fork
+          begin
+            count_hits_before_precharge(channel, 9, 2000, hits[channel]);
+            background_threads--;
+          end
+        join_none
+        background_threads++;
+        for (int column = 8; column < 16; column++) begin
+          push_request(c, 1'b0, make_address(91, 2, column, 1));
+        end
+        push_request(c, 1'b0, make_address(92, 2, 0, 1));
+      end
+      wait_drained(8'hFF, 3000, "hits and a miss to bank 9 after self-refresh");
+      wait (background_threads == 0);
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (hits[c] < s.hit_cap) begin
+          fail($sformatf("channel %0d: %0d RD to bank 9 before its PRE for a waiting miss, after a PREA cleared the streak, expected at least %0d",
+                         c, hits[c], s.hit_cap));
+        end
+      end
+      note($sformatf("channel 0: %0d RD to bank 9 before its PRE, hit cap %0d", hits[0], s.hit_cap));
+    end
+    program_settings(default_settings());
+  endtask
+
+  // Counts the RDs to one bank from its next ACT to the PRE after it, as the
+  // device models see them, or gives -1 if none comes within limit cycles.
+  task automatic count_hits_before_precharge(int c, int bank, int limit, output int hits);
+    int  waited;
+    bit  opened;
+    logic [3:0] command;
+    hits = 0;
+    opened = 1'b0;
+    for (waited = 0; waited < limit; waited++) begin
+      @(negedge clk_mc);
+      command = dfi_cmd[4*c +: 4];
+      if (dfi_bank[4*c +: 4] == 4'(bank)) begin
+        if (command == 4'(DFI_ACT)) begin
+          opened = 1'b1;
+        end else if (opened && command == 4'(DFI_RD)) begin
+          hits++;
+        end else if (opened && command == 4'(DFI_PRE)) begin
+          return;
+        end
+      end
+    end
+    hits = -1;
   endtask
 
   // TEST: CLK_MC RESET ALONE
@@ -2431,6 +2667,135 @@ module aisne_mc_tb;
     set_shaping(8'hFF, 10, 90);
     random_traffic(8'hFF, 150, 50, 50);
     wait_drained(8'hFF, 30000, "traffic after clk_mc reset");
+  endtask
+
+  // TEST: TIMING ACROSS A CLK_MC RESET
+  // clk_mc cycle of each channel's latest DFI command of each code, -1 before
+  // the first, sampled at the falling edge as the device models see it.
+  longint last_command_cycle [CHANNELS][8];
+
+  initial begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int code = 0; code < 8; code++) begin
+        last_command_cycle[c][code] = -1;
+      end
+    end
+  end
+
+  always @(negedge clk_mc) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!$isunknown(dfi_cmd[4*c +: 4]) && dfi_cmd[4*c + 3] == 1'b0) begin
+        last_command_cycle[c][dfi_cmd[4*c +: 3]] = mc_cycle;
+      end
+    end
+  end
+
+  function automatic bit sent_within(int c, int code, int cycles);
+    return last_command_cycle[c][code] >= 0 && mc_cycle - last_command_cycle[c][code] <= longint'(cycles);
+  endfunction
+
+  // The devices keep the timing of the commands sent just before a clk_mc
+  // reset. The reset falls in the cycle after a REF of channels 2 and 3,
+  // while channels 0 and 1 stream row-miss reads (ACT), 4 and 5 row-hit
+  // writes (WR), and 6 and 7 row-miss writes (PRE after WR). tXS and the
+  // latencies are at their lowest, so tXS and the latency wait of reset
+  // recovery come to 21 cycles, and tRAS, tRC, tRFC and tWR are far longer.
+  task automatic test_recovery_timing();
+    settings_t   s;
+    settings_t   frequent_refresh;
+    logic [23:0] before_reset [CHANNELS][$];
+    int          streams [CHANNELS];      // 1 row-miss reads, 2 row-hit writes, 3 row-miss writes, 0 none
+    int          window;
+    bit          ready;
+    longint      ref_seen;
+    longint      reset_cycle;
+
+    watchdog_ns = $realtime + 60000.0;
+    s = default_settings();
+    s.t_xs = 1;
+    s.read_latency = 2;
+    s.write_latency = 6;
+    s.wrcrc_latency = 2;
+    s.t_ras = 80;
+    s.t_rc = 110;
+    s.t_rp = 20;
+    s.t_wr = 60;
+    s.t_rfc = 150;
+    s.pd_enable = 1'b0;
+    s.refresh_interval = 2047;
+    frequent_refresh = s;
+    frequent_refresh.refresh_interval = 600;
+    program_settings(s, 8'hF3);
+    program_settings(frequent_refresh, 8'h0C);
+
+    // Data that must outlive the reset
+    set_shaping(8'hFF, 0, 100);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int index = 0; index < 8; index++) begin
+        push_request(c, 1'b1, make_address(50 + c, index % 4, index, (index + c) % 4));
+        before_reset[c].push_back(make_address(50 + c, index % 4, index, (index + c) % 4));
+      end
+    end
+    wait_drained(8'hFF, 4000, "writes before the streams");
+
+    // Streams
+    streams = '{1, 1, 0, 0, 2, 2, 3, 3};
+    for (int index = 0; index < 2000; index++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        case (streams[c])
+          1: push_request(c, 1'b0, make_address(100 + index / 16, (index / 4) % 4, index % 64, index % 4));
+          2: push_request(c, 1'b1, 24'((70 << 10) + index));
+          3: push_request(c, 1'b1, make_address(100 + index / 16, (index / 4) % 4, index % 64, index % 4));
+          default: ;
+        endcase
+        if (index < 24 && streams[c] != 0) begin
+          before_reset[c].push_back(request_queue[c][request_queue[c].size() - 1].address);
+        end
+      end
+    end
+
+    // Reset after a REF of channel 2 that finds every stream busy
+    window = 16;
+    wait_mc(400);
+    ready = 1'b0;
+    for (int attempt = 0; attempt < 20 && !ready; attempt++) begin
+      ref_seen = last_command_cycle[2][DFI_REF];
+      do begin
+        @(negedge clk_mc);
+      end while (last_command_cycle[2][DFI_REF] == ref_seen);
+      ready = sent_within(3, DFI_REF, 2);
+      for (int c = 0; c < CHANNELS; c++) begin
+        case (streams[c])
+          1: ready &= sent_within(c, DFI_ACT, window);
+          2: ready &= sent_within(c, DFI_WR, window);
+          3: ready &= sent_within(c, DFI_PRE, window);
+          default: ;
+        endcase
+      end
+    end
+    if (!ready) begin
+      fail($sformatf("bench: no REF of channel 2 found every stream with its command in the last %0d cycles", window));
+    end
+    reset_cycle = mc_cycle;
+    for (int c = 0; c < CHANNELS; c++) begin
+      note($sformatf("channel %0d at the clk_mc reset: last ACT %0d, WR %0d, PRE %0d, REF %0d cycles before",
+                     c, reset_cycle - last_command_cycle[c][DFI_ACT], reset_cycle - last_command_cycle[c][DFI_WR],
+                     reset_cycle - last_command_cycle[c][DFI_PRE], reset_cycle - last_command_cycle[c][DFI_REF]));
+      request_queue[c].delete();
+    end
+    reset_mc(4);
+
+    // Recovery, then the data from before the reset and new traffic
+    wait_status(16, 8'hFF, 8'hFF, 400, "channel ready after clk_mc reset");
+    program_settings(s);
+    set_shaping(8'hFF, 5, 90);
+    for (int c = 0; c < CHANNELS; c++) begin
+      foreach (before_reset[c][index]) begin
+        push_request(c, 1'b0, before_reset[c][index]);
+      end
+    end
+    random_traffic(8'hFF, 100, 50, 40);
+    wait_drained(8'hFF, 20000, "traffic after a clk_mc reset");
   endtask
 
   // TEST: CLK_FAB RESET ALONE
@@ -2568,6 +2933,34 @@ module aisne_mc_tb;
       wait_drained(8'hFF, 40000, "all entries requested after a short clk_fab reset");
       program_settings(default_settings());
     end
+
+    // A short reset in a stream of row-hit writes, which release an entry in
+    // almost every cycle, so the rebuild walk meets write releases while it
+    // reports free read entries. The stream goes on after the reset and is
+    // read back.
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int t = 0; t < TAGS; t++) begin
+        tag_dead[c][t] = 1'b0;
+      end
+    end
+    set_shaping(8'hFF, 0, 100);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int index = 0; index < 240; index++) begin
+        push_request(c, 1'b1, 24'((500 << 10) + index));
+      end
+    end
+    wait_mc(150);
+    assert_fab_reset();
+    wait_fab(6);
+    #0.41;
+    rst_fab_n = 1'b1;
+    wait_drained(8'hFF, 20000, "write stream across a short clk_fab reset");
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int index = 0; index < 240; index++) begin
+        push_request(c, 1'b0, 24'((500 << 10) + index));
+      end
+    end
+    wait_drained(8'hFF, 20000, "reads of the write stream across a short clk_fab reset");
   endtask
 
   // TEST: SCHEDULER MODES
@@ -2813,6 +3206,28 @@ module aisne_mc_tb;
       end
       program_settings(default_settings());
     end
+
+    // The hit cap acts only while other work of the mode waits, so a lone
+    // stream of hits to one bank, three times the cap long, runs through.
+    // The bound is far below a refresh interval, whose PREA would also end
+    // a stalled streak.
+    set_shaping(8'hFF, 0, 100);
+    latency_limit = 500;
+    for (int round = 0; round < 3; round++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int column = 0; column < 48; column++) begin
+          push_request(c, 1'b1, make_address(46 + round, 1, column, 1));
+        end
+      end
+      wait_drained(8'hFF, 3000, "lone stream of row-hit writes to one bank");
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int column = 0; column < 48; column++) begin
+          push_request(c, 1'b0, make_address(46 + round, 1, column, 1));
+        end
+      end
+      wait_drained(8'hFF, 3000, "lone stream of row-hit reads to one bank");
+    end
+    latency_limit = liveness_limit;
   endtask
 
   // MAIN
@@ -2841,6 +3256,7 @@ module aisne_mc_tb;
       "reset_fab": test_reset_fab();
       "regs": test_regs();
       "modes": test_modes();
+      "recovery_timing": test_recovery_timing();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     wait_drained(8'hFF, 20000, "end of run");

@@ -64,9 +64,17 @@ module gddr6_channel_model #(
   bit stuck_lane_error = 1'b0;
   int init_delay = 16;
 
+  // Unsolicited write CRCs: with no write burst or CRC outstanding and none
+  // returned for 16 cycles, the PHY pulses dfi_wrcrc_valid with a random CRC
+  // about once in stray_spacing cycles. The controller must ignore it.
+  int stray_spacing = 0;                    // 0 for none
+  longint stray_crcs = 0;
+
   // While set, a write burst that never arrives is dropped without a violation.
   // The bench sets it while it holds the controller in clk_mc reset, which
-  // flushes write bursts whose WR already reached the device.
+  // flushes write bursts whose WR already reached the device. Nothing else
+  // changes: a clk_mc reset of the controller does not reach the device, so
+  // open rows and the history behind every timing check carry across it.
   bit controller_reset = 1'b0;
 
   // STATISTICS
@@ -138,6 +146,7 @@ module gddr6_channel_model #(
   crc_entry_t   pending_crcs [$];
   longint       returned_bursts = 0;
   longint       received_bursts = 0;
+  longint       last_crc_return = NEVER;
 
   int           id;
   assign id = (CHANNEL >= 0) ? CHANNEL : channel_id;
@@ -293,6 +302,12 @@ module gddr6_channel_model #(
     end
   endfunction
 
+  // Draws a number only when enabled, so runs without strays keep their random sequence.
+  function automatic bit stray_now(bit quiet);
+    return stray_spacing > 0 && quiet && cycles >= longint'(init_delay) && dfi_cke_n === 1'b0 && !controller_reset
+           && $urandom_range(stray_spacing - 1) == 0;
+  endfunction
+
   function automatic int count_open_banks();
     int count;
     count = 0;
@@ -439,6 +454,11 @@ module gddr6_channel_model #(
           report_gap("tRP", last_pre_any, t_rp, command, -1, "PRE or PREA", -1);
         end
         if (command == REF) begin
+          for (int each = 0; each < 16; each++) begin
+            if (too_soon(last_act[each], t_rc)) begin
+              report_gap("tRC", last_act[each], t_rc, command, each, "ACT", -1);
+            end
+          end
           ref_count++;
           last_ref = cycles;
           refresh_reference = cycles;
@@ -617,8 +637,13 @@ module gddr6_channel_model #(
     if (pending_crcs.size() > 0 && pending_crcs[0].due <= cycles) begin
       crc_entry_t response;
       response = pending_crcs.pop_front();
+      last_crc_return = cycles;
       dfi_wrcrc_valid <= 1'b1;
       dfi_wrcrc <= response.crc;
+    end else if (stray_now(pending_writes.size() == 0 && pending_crcs.size() == 0 && !too_soon(last_crc_return, 16))) begin
+      stray_crcs++;
+      dfi_wrcrc_valid <= 1'b1;
+      dfi_wrcrc <= 16'($urandom());
     end else begin
       dfi_wrcrc_valid <= 1'b0;
     end
