@@ -281,3 +281,96 @@ reviewed failing case.
      - ``fab_req_ready`` also waits five clk_fab cycles after a clk_mc reset
        ends.
      - ``reset_mc``
+
+Floorplan review at 52%
+=======================
+
+The top's floorplan was drawn again for a die of at most 138,700 um2 at
+about 2.5:1. Before its first placement, the Floorplan section of the
+specification was reviewed against the requirements alone, with the kit's
+layer, cell and register-file data, by working cases in numbers. Rows F1 to
+F8 are its faults, as they stood in the first draft (rows at 157.68 um, a
+2.26 um gap, 6 um pin channels, the ring stage in the gaps between columns,
+column regions reaching down the channels). The cases that passed included
+the outline and utilization, the channel width, pins on track, the fabric
+and partition pin counts, the DFI buffers in the south strip, the clk_mc
+trunk's reach (about 400 ps of 600) and M7 over the partition row, which
+neither the trunk nor the ring uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A ring register in a western gap cannot meet its output budget of
+       470 ps (1,000 - 500 - 30): from gap 0 its 516 um output wire takes
+       about 256 ps, which leaves 118 ps for clock insertion against about
+       163 ps for the shortest clk_fab path there. Only the gaps east of the
+       middle and the east strip work, and they held less than the region
+       gave.
+     - serious
+     - The ring runs west to east and its register stage sits on the output
+       side, in the east edge strip beside partition 7 and the rows
+       (900 um2 for about 200 um2 of flops).
+     - run planned: pass-through paths in the timing report after the clock
+       tree, with the ring registers' insertion delay
+   * - F2
+     - The 6 um pin channels were full. Above the upper write pair's data
+       pins 272 to 288 nets cross northward, against 166 M3 and 125 M5
+       tracks, 93 to 99% before any cell, and M6 over the rows, the only way
+       around, is mostly the ring's.
+     - serious
+     - Pin channels of 10 um, taken from the span between the pairs
+       (17.47 to 9.47 um): 485 vertical tracks, 59% for 288 nets.
+     - run planned: global-route congestion of the first placement, by
+       layer, in the pin channels; the router's pin access at the 64
+       register files
+   * - F3
+     - The 2.26 um gap above the partitions could not carry the east-west
+       wires of logic placed in the channels beside the partitions: 110 nets
+       to half of the 221 control pins against 82 M4 and M6 tracks (134%),
+       beside the jogs to the data pins.
+     - serious
+     - The channels hold only buffers and clock trees. The gap is 7.02 um
+       (146 M4 and 109 M6 tracks), taken from a south strip of 5.4 um and
+       the north strip.
+     - run planned: global-route congestion in the gap
+   * - F4
+     - The area figures did not add up: eight columns of 1,800 um2 and a
+       ring region of 2,530 um2 exceed the 15,835 um2 given for all cells.
+     - minor
+     - The section gives the cells by unit after the scan swap and states
+       the ring region and its content apart.
+     - floorplan report, region areas in the floorplan log
+   * - F5
+     - The AHB-Lite box in the north strip appeared to overlap the regions of
+       columns 3 and 4.
+     - minor
+     - The text states that columns 3 and 4 end at the box; the script
+       cuts their regions there.
+     - region areas in the floorplan log (3,210 um2 in columns 3 and 4)
+   * - F6
+     - clk_fab registers placed at the foot of a channel reach about 347 ps
+       of insertion, at the limit of 350 ps.
+     - minor
+     - No column logic in the channels beside the partitions (F3).
+     - run planned: trunk report, clk_fab insertion and its latest sink
+   * - F7
+     - Utilization stands over the targets before the clock tree and repair
+       buffers (58.6% and 52.4% against 58% and 52%).
+     - minor
+     - None: the die-area goal needs at least 52.0% at the top, and the
+       targets are read within 2 points at the scan stage, as the target
+       check does.
+     - target check
+   * - F8
+     - The block holds about 348,000 cells against the 208,000 of the
+       requirements, at the smallest queue depth.
+     - minor
+     - The Floorplan section states the size and its causes.
+     - synthesis cell counts (runs/rtl-freeze.rst)

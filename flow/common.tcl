@@ -78,3 +78,73 @@ proc report_timing_summary {tag} {
   report_design_area >> $summary
   puts [exec cat $summary]
 }
+
+# Repair and timing buffers join no placement group, and the legalizer then
+# takes them out of every region, to whatever room is free, which can be far
+# from their nets. Before each legalization a buffer, inverter or tie cell
+# that placement put inside a region joins that region's group, so that it
+# is legalized where it stands. Port buffers, clock nets and untouchable
+# trees stay out.
+proc group_at {inst groups} {
+  lassign [$inst getLocation] x y
+  foreach group $groups {
+    foreach box [[$group getRegion] getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { return $group }
+    }
+  }
+  return ""
+}
+
+proc join_groups {} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach group [$block getGroups] {
+    if {[$group getRegion] ne "NULL"} { lappend groups $group }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isDoNotTouch]} { continue }
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^(BUF|INV|HB|TIE)} [$master getName]]} { continue }
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} { continue }
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock 1 }
+    }
+    if {$clock} { continue }
+    set group [group_at $inst $groups]
+    if {$group eq ""} { continue }
+    $group addInst $inst
+    incr joined
+  }
+  puts "cells joined to placement groups: $joined"
+}
+
+# Fill of each placement group's region: its members' area over the row area
+# inside the region, before legalization.
+proc report_group_fill {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set rows [lmap row [$block getRows] { $row getBBox }]
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} { continue }
+    set room 0.0
+    foreach box [$region getBoundaries] {
+      foreach row $rows {
+        set dx [expr {min([$row xMax], [$box xMax]) - max([$row xMin], [$box xMin])}]
+        set dy [expr {min([$row yMax], [$box yMax]) - max([$row yMin], [$box yMin])}]
+        if {$dx > 0 && $dy > 0} { set room [expr {$room + double($dx) * $dy}] }
+      }
+    }
+    set used 0.0
+    foreach inst [$group getInsts] {
+      set master [$inst getMaster]
+      set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    }
+    if {$room > 0} {
+      puts [format "group %-16s %6d cells, %7.1f of %7.1f um2 of rows, %5.1f%%" [$group getName] \
+        [llength [$group getInsts]] [expr {$used / $dbu / $dbu}] [expr {$room / $dbu / $dbu}] [expr {100.0 * $used / $room}]]
+    }
+  }
+}

@@ -41,6 +41,8 @@ repair_design
 repair_timing -setup_margin 0 -hold_margin [setting HOLD_MARGIN]
 
 # DETAILED PLACEMENT
+join_groups
+report_group_fill
 detailed_placement
 check_placement
 

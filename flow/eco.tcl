@@ -339,6 +339,7 @@ foreach item $low {
 }
 
 # LEGAL PLACES FOR THE NEW CELLS
+join_groups
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }

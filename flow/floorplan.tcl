@@ -84,4 +84,26 @@ source [file join [setting DESIGN_DIR] floorplan.tcl]
 tapcell -distance [setting TAP_DISTANCE] -tapcell_master [setting TAP_CELL] -endcap_master [setting TAP_CELL] \
   -halo_width_x [setting MACRO_HALO 0] -halo_width_y [setting MACRO_HALO 0]
 
+# Taps and end caps that reach under a hard placement blockage go again,
+# since no cell is placed beside them there.
+set blocked {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} { lappend blocked [[$blockage getBBox] getBox] }
+}
+if {[llength $blocked]} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne [setting TAP_CELL]} { continue }
+    set box [$inst getBBox]
+    foreach area $blocked {
+      if {[$box xMax] > [$area xMin] && [$box xMin] < [$area xMax] && [$box yMax] > [$area yMin] && [$box yMin] < [$area yMax]} {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  puts "taps and end caps under placement blockages removed: $removed"
+}
+
 save_stage 2_floorplan.odb

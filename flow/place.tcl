@@ -4,7 +4,7 @@ load_stage 4_scan.odb
 set_dont_use [setting DONT_USE]
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -skip_initial_place -density [setting PLACE_DENSITY]
+global_placement -timing_driven -skip_initial_place -density [setting PLACE_DENSITY] {*}[setting PLACE_OPTIONS]
 
 # PORT BUFFERS
 # Every switching port gets its own buffer next to the pin, so the top sees
@@ -17,6 +17,8 @@ estimate_parasitics -placement
 repair_design
 
 # DETAILED PLACEMENT
+join_groups
+report_group_fill
 detailed_placement
 improve_placement
 check_placement

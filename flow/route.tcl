@@ -26,6 +26,8 @@ report_timing_summary global_route_first
 global_route -start_incremental
 repair_design
 repair_timing -setup_margin 0 -hold_margin [setting HOLD_MARGIN]
+join_groups
+report_group_fill
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file route.congestion_repair.rpt]
 check_placement

@@ -226,21 +226,28 @@ proc split_cluster {items limit} {
                  [split_cluster [lrange $sorted $half end] $limit]]
 }
 
-# Builds the tree of one port's net, naming its buffers and nets after tag.
-proc port_tree {port limit tag} {
-  set net [port_net $port]
-  set buffer_cell [setting SCAN_BUFFER]
+# Loads of a net's inputs, with their places
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    lassign [$iterm getAvgXY] -> x y
+    lappend loads [list $x $y $iterm]
+  }
+  return $loads
+}
+
+# Builds the tree below one net, naming its buffers and nets after tag. The
+# first level drives the loads; the levels above it drive longer wires and
+# take SCAN_TREE_UPPER_BUFFER where one is set.
+proc net_tree {net limit tag} {
   set dbu [$::block getDefUnits]
   set tree {}
   set level 0
   while {1} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} { continue }
-      lassign [$iterm getAvgXY] -> x y
-      lappend loads [list $x $y $iterm]
-    }
+    set loads [input_loads $net]
     if {[llength $loads] <= $limit} { break }
+    set buffer_cell [expr {$level == 0 ? [setting SCAN_BUFFER] : [setting SCAN_TREE_UPPER_BUFFER [setting SCAN_BUFFER]]}]
     set clusters [split_cluster $loads $limit]
     set index 0
     foreach cluster $clusters {
@@ -254,20 +261,94 @@ proc port_tree {port limit tag} {
     puts "$tag level $level: [llength $clusters] buffers"
     incr level
   }
+  return $tree
+}
 
-  # One root buffer beside the port drives the last level.
+# One root buffer beside the port drives the tree's last level.
+proc port_root {port cell tag} {
+  set net [port_net $port]
+  set dbu [$::block getDefUnits]
   set box [[$::block findBTerm $port] getBBox]
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend pins [sta::db_to_sta_pin $iterm] }
-  }
-  lappend tree [insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
+  set pins [lmap item [input_loads $net] { sta::db_to_sta_pin [lindex $item 2] }]
+  return [insert_buffer -buffer_cell $cell -load_pins $pins \
     -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
     -buffer_name ${tag}_root -net_name ${tag}_root]
+}
+
+proc port_tree {port limit tag} {
+  set tree [net_tree [port_net $port] $limit $tag]
+  lappend tree [port_root $port [setting SCAN_BUFFER] $tag]
   return $tree
 }
 
 set tree [port_tree [setting SCAN_ENABLE] [setting SCAN_ENABLE_FANOUT] scan_enable]
+
+# TEST MODE TREES
+# A listed test port (scan_mode) reaches its loads through an inverter or a
+# buffer at the port; the net behind it gets a tree, and the port a strong
+# buffer of its own, since its wires cross the die to the clock selectors.
+foreach port [setting SCAN_MODE_TREE_PORTS] {
+  foreach iterm [[port_net $port] getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(INV|BUF)} [[[$iterm getInst] getMaster] getName]]} { continue }
+    foreach out [[$iterm getInst] getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} { continue }
+      set tree [concat $tree [net_tree [$out getNet] [setting SCAN_MODE_TREE_FANOUT] ${port}_tree]]
+    }
+  }
+  lappend tree [port_root $port [setting SCAN_MODE_PORT_BUFFER [setting SCAN_BUFFER]] $port]
+}
+
+# REPEATERS
+# On every net of these trees, a load farther than SCAN_REPEAT_DISTANCE from
+# its driver gets a buffer of its own halfway, since a wider driver does not
+# sharpen the far end of so long a wire. A halfway point over a block is
+# moved to the block's nearer side edge, into the channel beside it.
+proc driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] -> x y; return [list $x $y] }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  error "net [$net getName] has no driver"
+}
+
+proc off_blocks {x y} {
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} { continue }
+    set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 1000 : [$box xMax] + 1000}]
+  }
+  return [list $x $y]
+}
+
+set repeat_distance [setting SCAN_REPEAT_DISTANCE]
+if {$repeat_distance ne ""} {
+  set dbu [$block getDefUnits]
+  set repeats 0
+  set tree_nets {}
+  foreach buffer $tree {
+    set inst [$block findInst [get_full_name $buffer]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend tree_nets [$iterm getNet] }
+    }
+  }
+  foreach net $tree_nets {
+    lassign [driver_xy $net] driver_x driver_y
+    foreach item [input_loads $net] {
+      lassign $item x y iterm
+      if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) <= $repeat_distance} { continue }
+      lassign [off_blocks [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] middle_x middle_y
+      lappend tree [insert_buffer -buffer_cell [setting SCAN_REPEAT_BUFFER [setting SCAN_BUFFER]] \
+        -load_pins [list [sta::db_to_sta_pin $iterm]] -location [list [expr {$middle_x / double($dbu)}] [expr {$middle_y / double($dbu)}]] \
+        -buffer_name scan_repeat_$repeats -net_name scan_repeat_$repeats]
+      incr repeats
+    }
+  }
+  puts "scan tree repeaters: $repeats"
+}
 
 # RESET TREES
 # An asynchronous reset that crosses the die gets a tree of its own as well,

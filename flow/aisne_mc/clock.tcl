@@ -147,6 +147,22 @@ lassign [clock_root clk_fab] fab_selector fab_root
 $fab_selector setLocation [um [expr {$middle_x - 1.0}]] [um [expr {$core_top - 1.0}]]
 $fab_selector setPlacementStatus PLACED
 
+# PORT BUFFERS
+# Each clock pin meets one buffer beside it, ahead of its selector, so the
+# pin sees the same load as every other port.
+foreach {port selector_inst} [list clk_mc $selector clk_fab $fab_selector] {
+  set bterm [$block findBTerm $port]
+  set pins {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend pins [sta::db_to_sta_pin $iterm] }
+  }
+  lassign [$selector_inst getLocation] x y
+  set buffer [insert_buffer -buffer_cell [setting CLOCK_PORT_BUFFER] -load_pins $pins \
+    -location [list [expr {double($x) / $dbu - 2.0}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_port]
+  set_dont_touch $buffer
+}
+
 # SCAN CLOCK
 # scan_clk comes in at the middle of the north edge and reaches both
 # selectors. Each gets a buffer beside it, so that the wire across the die
