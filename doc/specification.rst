@@ -802,123 +802,81 @@ RTL. Measured figures replace them in the runs record as each stage completes.
 Floorplan
 ---------
 
-The outline is derived from the sizes measured at RTL freeze. The partition
-has 32,873 cells at QUEUE_DEPTH 24 and fills 64.908 x 145.260 um at 58.6%.
-The top has 85,160 cells, 24,826 of them registers (8,192 tag bits). At the
-floorplan they take 15,835 um2, counting every flop at the size of its scan
-twin and one buffer at every port, beside 64 register files of 8.36 x 28 um
-(14,981 um2). After the scan swap, each channel's own logic is about
-1,800 um2, the AHB-Lite registers about 450 um2, the settings copies 60 um2
-each and the ring stage about 200 um2. The plan first booked 16,000 cells and
-6,500 um2 at the top because it left out the tags, the entry state and the
-crossing FIFOs. The block holds about 348,000 cells in all, eight partitions
-and the top, against the 208,000 first estimated.
+The partition estimate is 24,000 cells at 0.16 um2 a cell, which is 3,840 um2
+of cells. At 58% utilization it needs 6,620 um2, about 54 x 122 um.
+QUEUE_DEPTH is set to 24, the lowest legal depth, because it comes nearest
+that estimate. The queue's pair matrices and the pick grow with the square of
+the depth, and the planned 32 came out well above the estimate. The top is booked from
+its own content rather than from the partition's cell size:
 
-The top's utilization counts its cells and macros over the core less the
-eight partitions, so 52% with this content needs a core of about
-135,200 um2. The die-area goal of 138,700 um2 then allows at most 52.0%
-before rows are snapped, so the outline is drawn at 52.5% and comes out at
-52.5%. The partition row fixes the width, and the height follows.
+* 64 macros of 8.36 x 28 um, 14,980 um2
+* about 6,500 um2 of cells, mostly registers (scan flops of 0.36 um2), port
+  buffers and the macros' hold buffers
+
+The eight partitions sit in one row along the south edge, above an 8 um south
+strip, with 7 um channels between them (the limit is 12 um). That row is
+8 x 54 + 7 x 7 = 481 um wide. The north strip above it is about 64 um high and
+holds two rows of 28 um macros with a corridor of about 8 um between them. The
+die is then about 486 x 194 um, 2.5:1. The top's area outside the partitions is
+about 94,300 - 52,700 = 41,600 um2, so its 21,480 um2 of content reach 52%.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 70
 
    * - Item
-     - Size
+     - Estimate
+   * - Partition
+     - 24,000 cells, 3,840 um2 of cells, 6,620 um2 at 58%, about 54 x 122 um
+   * - Top content
+     - 64 macros (14,980 um2) and about 6,500 um2 of cells
    * - Die
-     - 568.188 x 242.19 um, 137,610 um2, 2.35:1
-   * - Core
-     - 563.868 x 237.87 um, 2.16 um margin, 52.5% at the floorplan
-   * - Column pitch
-     - 70.416 um: one partition, a 5.508 um channel
-   * - Edge strips
-     - 3.024 um west of partition 0 and east of partition 7
-   * - South strip
-     - 5.4 um, clk_mc trunk, regional gates, DFI port buffers
+     - about 486 x 194 um (2.5:1), 52% at the top
    * - Partition row
-     - 145.26 um
-   * - Gap above the partitions
-     - 7.02 um
-   * - Macro rows
-     - two rows of 28 um that abut (0.08 um apart)
+     - eight partitions above an 8 um south strip, 7 um channels
    * - North strip
-     - 24.11 um, with a 3 um band of port buffers under the north edge
+     - about 64 um, two macro rows and a corridor of about 8 um
 
-The grids fix the small figures. Partitions stand on a 0.432 um grid (sites
-and the M3 and M5 tracks) and macro rows on a 2.16 um grid (rows and M4
-tracks), so that every block pin lies on a track, and the channels and the
-gap above the partitions round up to them.
+Each channel's eight macros sit in the north strip directly above its
+partition, in two rows of four, turned so that pairs face each other across a
+pin channel that holds their data registers. The fabric-side logic of the
+channel sits beside them, under its fabric pins. Read and write data thus run
+straight north to south through each channel's column, about 61 um wide.
 
-Each column holds its channel's eight register files in two rows of four,
-directly above its partition: the write buffer in the west half and the read
-buffer in the east half, two banks a row. The macros of a pair face each
-other across a 10 um pin channel (the west one mirrored). Across a column
-that is 1 um, a 26.72 um pair, 9.47 um between the pairs, a pair and 1 um.
-Write data therefore runs straight down from the fabric pins through the
-write buffer to ``wbuf_rd_data`` at the west of the partition's north edge,
-and read data up from ``rret_data`` at the east through the read buffer to
-the fabric pins. A pin channel carries up to about 290 nets north and south
-past the macros' pins (the upper pair's write data, the lower pair's write
-data, address and enables), on 485 M3 and M5 tracks.
-
-Each channel's top logic (fabric port, crossing FIFOs, entry tracker, data
-registers) is kept in its own column by a placement region as wide as the
-partition: the gap above the partition, the span from the column's west pin
-channel to its east pin channel in the macro rows, and the north strip under
-the band of port buffers. That is about 3,040 um2 of rows a column (2,700
-um2 in columns 3 and 4, which give the middle of the north strip to the
-AHB-Lite registers), for about 1,800 um2 of cells at the scan stage, or 60%
-to 67%. The placer keeps every other cell out of the regions, so the strips
-between the columns, 5.5 um wide from the partitions' top to the north
-edge, hold the cells of no region: port and scan-tree buffers, and the
-buffers of wires between regions. A repair or timing buffer that placement
-puts inside a region joins it before each legalization, so that it is
-legalized where it stands and not moved to far free room.
-
-The channels beside the partitions take no placement. Over the partition
-row the top has only M7, which runs north to south, so a cell in a channel
-reaches the rest of its logic through that channel alone. Hard blockages
-cover the channels and the west edge strip, and the channels are as narrow
-as the grid allows around 5.5 um. The width that they give back makes the
-die taller, which the north strip receives. The south strip is 5.4 um, which
-holds the trunk, the regional gates and the DFI port buffers.
-
-The gap above the partitions is 7.02 um, one grid step more than the least.
-It carries the short east-west jogs from the pin channels to the partition's
-data pins (about 55 a side of each pin channel) and the wires from the logic
-in the middle span to the 221 control pins, on about 146 M4 and 109 M6
-tracks.
-
-The ring segment crosses the block over the macro rows from west to east.
-Its 560 pins sit on the west and east edges within 24 um of the rows'
-middle, on M4 and M6. Over the rows only M6 runs east to west (the macros
-block M1 to M4), which gives 876 tracks over the two rows, and the ring's
-wires take 560 of them. Its register stage sits on the output side of the
-middle, in the strips between the columns of the east half of the rows and
-in the east edge strip (1,630 um2 of rows for about 200 um2 of flops). The
-budget of an output is 1,000 - 500 - 30 = 470 ps for the clock's insertion
-delay, clock to output and the wire, which a register at the west end would
-spend on its 500 um wire alone. The input side, with its long wire, has the
-capture clock's insertion delay in hand.
-
-The AHB-Lite registers take the middle strip between columns 3 and 4 above
-the partitions and 40 um of the north strip above it, under their pins at
-the middle of the north edge. The two copies of the settings word each feed
-four partitions' ``cfg_`` pins, so they sit half-way out, in the top 40 um
-of the channels west of columns 2 and 6 and the strips above them.
-
-The partition has 733 signal pins on its 64.9 um north edge on M3 and M5,
-with write data at the west, the control ports in the middle and read return
-at the east, so each pin group lies under the part of the column that uses
-it. The south edge holds the channel's 641 DFI pins and the clock.
+The partition has 733 signal pins on its 54 um north edge. Of its 446 inputs,
+256 carry write-buffer data, and of its 287 outputs, 264 carry the read return.
+Over that edge M5 gives about 1,120 tracks at its 48 nm pitch and M3 about
+1,500 at 36 nm, so the pins take less than a third of the vertical tracks. The
+south edge holds the channel's 641 DFI pins and the clock.
 
 Partitions route M1 to M6 and have their supply pins on M6. The top routes
 signals up to M7 and carries power on M8 and M9. M7 is vertical in ASAP7, so
 over the partition row it carries only north-south wires, and nothing of the
-top runs east-west over a partition. The trunk and the ring never share M7
-over the partition row: the trunk runs east-west in the south strip on M6
-with double width and double spacing, and the ring runs over the macro rows.
+top runs east-west over a partition. The macros block M1 to M4 over their
+outline, so the ring segment runs in the corridor on M2 and M4 and over the
+macros on M6. Its pins are on the west and east edges at the corridor's
+height, and its register stage sits at the centre of the strip. The clk_mc
+trunk runs east-west in the south strip on M6 with double width and double
+spacing.
+
+Outline at 52%
+~~~~~~~~~~~~~~
+
+The outline above gives the top 44.6% and 2.22:1, against 52% and about
+2.5:1. At RTL freeze the top was measured at 85,160 cells and 15,835 um2 with
+every flop at its scan twin and a buffer at every port, which at 52% needs a
+die of at most 138,700 um2. We drew that die, 568.188 x 242.19 um (2.35:1),
+with abutting macro rows, 10 um pin channels, the ring over the rows,
+channels of 5.5 um closed to placement and column regions as wide as the
+partitions, after a review of its own (rows F1 to F8 of the design review).
+Seven placements of three arrangements did not meet timing: the best read
+-742 ps after placement and -1,365 ps setup and -260 ps hold, with 10,600
+hold ends, after the clock tree, because the regions of channel logic fill
+about two thirds of their rows, and the buffers of the wires between them
+and the cells of no region have only the narrow strips between the columns.
+Run top-15 (runs/top-15-floorplan.rst) gives each arrangement's figures and
+cause. The layout keeps the outline above, and the utilization, the outline
+and the die-area goal stay open.
 
 Clocks
 ------
@@ -1018,12 +976,27 @@ Power
 -----
 
 The static drop limit is 2% of 0.63 V per rail, 12.6 mV. The drops of the two
-levels add, so we split the limit as 1.7% (10.7 mV) at the top and 0.3%
-(1.9 mV) inside a partition, with each SRAM macro counted at 1.5 mW. The 64
-macros draw 96 mW in a strip of about 486 x 60 um, about 3.4 W/mm2, and that
-strip sets the grid. Bump pitch and the width of the M8 and M9 straps are set
-from the first floorplan's drop, with each rail's bumps about 37 um apart or
-closer. Flip-chip bumps feed M9 in a staggered array of VDD and VSS.
+levels add, so we split the limit as 1.8% (11.3 mV) at the top and 0.2%
+(1.3 mV) inside a partition, which measured 0.10%. The specification counts
+each SRAM macro at 1.5 mW. Sign-off counts each register file at its Liberty
+power, about 5.0 mW on the workload, which is stricter, so the top's grid is
+sized at 5.0 mW and the project's grid study gives the figure at 1.5 mW.
+
+Flip-chip bumps feed M9 in a checkerboard of VDD and VSS on a 24.48 x
+28.08 um grid with 16 um pads, so each rail's nearest bumps stand 37.2 um
+apart. The register files draw about 13.9 A/mm2 at 5.0 mW in their rows.
+With the drop that the grid study measures per ampere above M8, and 5.2 mV
+left for the grid below it, a bump may carry at most 25 mA, or serve at most
+1,800 um2; this grid gives each 1,375 um2 and 19.1 mA.
+
+The grid follows the floorplan. M8 and M9 carry power only, in 2 um straps
+about 6 um apart. Over each register file three M5 pairs tap every M4
+supply pin, with an M7 pair over the outer two; each gap between register
+files, pin channels included, has its own M5 pair and M7 pair, so the rails
+there reach the grid over their own via stacks. M6 has three pairs a macro
+row, which leaves nine tenths of its tracks over the rows to the ring, and
+six M7 pairs over each partition tap its M6 supply pins. runs/top-15-grid.rst
+gives the study's figures.
 
 Throughput
 ----------

@@ -84,7 +84,7 @@ proc report_timing_summary {tag} {
 # from their nets. Before each legalization a buffer, inverter or tie cell
 # that placement put inside a region joins that region's group, so that it
 # is legalized where it stands. Port buffers, clock nets and untouchable
-# trees stay out.
+# trees stay out. A design asks for this with JOIN_REPAIR_BUFFERS.
 proc group_at {inst groups} {
   lassign [$inst getLocation] x y
   foreach group $groups {
@@ -96,6 +96,7 @@ proc group_at {inst groups} {
 }
 
 proc join_groups {} {
+  if {![setting JOIN_REPAIR_BUFFERS 0]} { return }
   set block [ord::get_db_block]
   set groups {}
   foreach group [$block getGroups] {

@@ -20,13 +20,11 @@ proc snap_near {value grid} { expr {round($value / $grid) * $grid} }
 set pitch [snap_up [expr {$partition_width + $gap}] [setting BLOCK_GRID]]
 set gap [expr {$pitch - $partition_width}]
 
-set edge [snap_up [expr {$gap / 2.0}] [setting BLOCK_GRID]]
-proc column_x {channel} { expr {$::core_x + $::edge + $channel * $::pitch} }
+proc column_x {channel} { expr {$::core_x + $channel * $::pitch} }
 
 # PARTITIONS
 # Channel c sits in column c, counted from the west, above the south strip
-# that holds the clk_mc trunk. Half a channel lies between the outer
-# partitions and the core's edges.
+# that holds the clk_mc trunk.
 set partition_y [expr {$core_y + [setting SOUTH_STRIP]}]
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $partition} { continue }
@@ -37,16 +35,22 @@ foreach inst [$block getInsts] {
 
 # MACROS
 # Each column holds its write buffer in the west half and its read buffer in
-# the east half, two banks a row, and the two rows abut. The two macros of a
-# pair face each other across a pin channel (the west one mirrored), which
-# holds their data registers; the write buffer then feeds wbuf_rd_data at the
-# west of the partition's north edge and the read buffer takes rret_data at
-# the east. The ring crosses over the rows on M6, so no corridor parts them.
+# the east half, two banks a row. The two macros of a pair face each other
+# across a pin channel (the west one mirrored), which holds their data
+# registers; the write buffer then feeds wbuf_rd_data at the west of the
+# partition's north edge and the read buffer takes rret_data at the east.
 # Rows start on the grid of sites and M4 tracks, where the macros' pins are.
 set row_y [list [snap_up [expr {$partition_y + $partition_height + [setting NORTH_GAP]}] [setting MACRO_ROW_GRID]]]
-lappend row_y [snap_up [expr {[lindex $row_y 0] + $macro_height + [setting MACRO_ROW_GAP]}] [setting MACRO_ROW_GRID]]
-set rows_top [expr {[lindex $row_y 1] + $macro_height}]
+lappend row_y [expr {[lindex $row_y 0] + $macro_height + [setting MACRO_CORRIDOR]}]
 set pin_channel [setting MACRO_PIN_CHANNEL]
+
+# The ring pins sit on the die's west and east edges beside the macro rows,
+# so the outer pairs of columns 0 and 7 stand further in and leave a strip
+# for the ring's port buffers.
+proc edge_gap {channel side} {
+  if {($channel == 0 && $side eq "west") || ($channel == 7 && $side eq "east")} { return [setting RING_BUFFER_STRIP] }
+  return [setting MACRO_EDGE_GAP]
+}
 
 set pair_width [expr {2 * $macro_width + $pin_channel}]
 foreach inst [$block getInsts] {
@@ -58,9 +62,9 @@ foreach inst [$block getInsts] {
   set row [expr {$bank / 2}]
   set member [expr {$bank % 2}]
   if {$kind eq "write"} {
-    set pair_x [expr {[column_x $channel] + [setting MACRO_EDGE_GAP]}]
+    set pair_x [expr {[column_x $channel] + [edge_gap $channel west]}]
   } else {
-    set pair_x [expr {[column_x $channel] + $partition_width - [setting MACRO_EDGE_GAP] - $pair_width}]
+    set pair_x [expr {[column_x $channel] + $partition_width - [edge_gap $channel east] - $pair_width}]
   }
   set x [expr {$pair_x + $member * ($macro_width + $pin_channel)}]
   set orientation [expr {$member == 0 ? "MY" : "R0"}]
@@ -117,10 +121,10 @@ for {set channel 0} {$channel < 8} {incr channel} {
 set_io_pin_constraint -pin_names [dict get $north control] \
   -region [format "top:%.2f-%.2f" [expr {$middle - $half_control}] [expr {$middle + $half_control}]]
 
-# The ring crosses over the macro rows, west in and east out.
-set ring_y [expr {([lindex $row_y 0] + $rows_top) / 2.0}]
+# The ring crosses at the corridor's height, west in and east out.
+set corridor_y [expr {[lindex $row_y 0] + $macro_height + [setting MACRO_CORRIDOR] / 2.0}]
 set half_ring [setting RING_PIN_HALF_HEIGHT]
-set ring_region [format "%.2f-%.2f" [expr {$ring_y - $half_ring}] [expr {$ring_y + $half_ring}]]
+set ring_region [format "%.2f-%.2f" [expr {$corridor_y - $half_ring}] [expr {$corridor_y + $half_ring}]]
 set_io_pin_constraint -pin_names [lmap port [get_ports ring_in*] {get_full_name $port}] -region left:$ring_region
 set_io_pin_constraint -pin_names [lmap port [get_ports ring_out*] {get_full_name $port}] -region right:$ring_region
 
@@ -129,26 +133,6 @@ place_pin -pin_name clk_mc -layer [setting PIN_LAYER_CLOCK] -location [list $mid
 place_pin -pin_name clk_fab -layer [setting PIN_LAYER_CLOCK] -location [list $middle $die_height] -force_to_die_boundary
 
 place_pins -hor_layers [setting PIN_LAYERS_HORIZONTAL] -ver_layers [setting PIN_LAYERS_VERTICAL] -corner_avoidance 2
-
-# CHANNEL BLOCKAGES
-# Over the partition row only M7 runs, and north to south, so a cell in a
-# channel beside a partition reaches the rest of its logic through that
-# channel alone: the first placement put unplaced glue and repair buffers
-# there and overflowed its global route, and a second, with soft blockages,
-# had the legalizer put 20,000 repair buffers there. The channels and the
-# west edge strip take no placement, except the boxes of the settings copies
-# at their top and the ring stage in the east edge strip.
-set partition_top [expr {$partition_y + $partition_height}]
-proc blockage {x1 y1 x2 y2} {
-  set dbu $::dbu
-  odb::dbBlockage_create $::block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
-}
-blockage $core_x $partition_y [column_x 0] $partition_top
-for {set channel 1} {$channel < 8} {incr channel} {
-  set top [expr {$channel in {2 6} ? $partition_top - [setting SETTINGS_COPY_DEPTH] : $partition_top}]
-  blockage [expr {[column_x [expr {$channel - 1}]] + $partition_width}] $partition_y [column_x $channel] $top
-}
 
 # WRITE MASKS
 # Every macro writes whole words, so its mask is tied high. Synthesis gives
@@ -214,23 +198,22 @@ foreach inst [$block getInsts] {
 puts "clock gate test enables moved to [setting SCAN_ENABLE]: $moved"
 
 # CHANNEL REGIONS
-# Each channel's units stay in its own column, so that its fabric port,
-# crossing FIFOs, entry tracker and data registers lie between its fabric
-# pins, its macros and the partition's north edge. A column's region takes
-# the gap above its partition and the north strip under the band of port
-# buffers, each as wide as the partition, and in the macro rows the span
-# from its west pin channel to its east pin channel. The placer keeps every
-# other cell out of the regions, so the strips between the columns, from the
-# partitions' top to the north edge, are left to the ring's repeaters and to
-# the buffers that placement, repair and the clock trees add; repair buffers
-# that placement puts inside a region join it (join_groups). The regional
-# gate and its enable register sit in the south strip under the partition's
-# clock pin.
-set core_right [expr {double([$core xMax]) / $dbu}]
+# Each channel's units stay in its own column, north of its partition, so
+# that its fabric port, crossing FIFOs, entry tracker and settings copy lie
+# between its fabric pins, its macros and the partition's north edge. In the
+# macro rows a column takes only the space between its two macro pairs: the
+# pin channels beside the macros are left to the macros' own wires, their
+# tie cells and buffers, since over a macro only M6 runs east to west. The
+# boxes also leave out the channels between columns, the ring corridor and a
+# band under the north edge, which hold the ring stage, the port buffers and
+# the buffers of the wires between macros, partitions and ports, and the
+# AHB-Lite registers at the middle. The regional gate and its enable
+# register sit in the south strip under the partition's clock pin.
+set partition_top [expr {$partition_y + $partition_height}]
+set corridor_bottom [expr {[lindex $row_y 0] + $macro_height}]
+set corridor_top [lindex $row_y 1]
 set region_top [expr {$core_top - [setting PORT_BUFFER_BAND]}]
 set gate_half_width [expr {[setting REGIONAL_GATE_BOX] / 2.0}]
-set half_register [setting REGISTER_NORTH_HALF_WIDTH]
-set copy_bottom [expr {$partition_top - [setting SETTINGS_COPY_DEPTH]}]
 
 proc box {region x1 y1 x2 y2} {
   set dbu $::dbu
@@ -242,15 +225,13 @@ set groups [dict create]
 for {set channel 0} {$channel < 8} {incr channel} {
   set x1 [column_x $channel]
   set x2 [expr {$x1 + $partition_width}]
+  set between_left [expr {$x1 + [edge_gap $channel west] + $pair_width + [setting MACRO_HALO]}]
+  set between_right [expr {$x2 - [edge_gap $channel east] - $pair_width - [setting MACRO_HALO]}]
   set region [odb::dbRegion_create $block channel_$channel]
   box $region $x1 $partition_top $x2 [lindex $row_y 0]
-  box $region [expr {$x1 + [setting MACRO_EDGE_GAP] + $macro_width}] [lindex $row_y 0] \
-    [expr {$x2 - [setting MACRO_EDGE_GAP] - $macro_width}] $rows_top
-  set west [expr {$channel == 0 ? $core_x : $x1}]
-  set east [expr {$channel == 7 ? $core_right : $x2}]
-  if {$channel == 3} { set east [expr {$middle - $half_register}] }
-  if {$channel == 4} { set west [expr {$middle + $half_register}] }
-  box $region $west $rows_top $east $region_top
+  box $region $between_left [lindex $row_y 0] $between_right $corridor_bottom
+  box $region $between_left $corridor_top $between_right [expr {$corridor_top + $macro_height}]
+  box $region $x1 [expr {$corridor_top + $macro_height}] $x2 $region_top
   dict set groups $channel [odb::dbGroup_create $region channel_$channel]
 
   set middle_x [expr {$x1 + $partition_width / 2.0}]
@@ -261,48 +242,32 @@ for {set channel 0} {$channel < 8} {incr channel} {
 
 # REGISTER REGION
 # The AHB-Lite registers serve every channel and their port sits at the
-# middle of the north edge: they take the middle of the north strip and the
-# strip between columns 3 and 4 from the partitions' top to the north strip.
-# In the top of the middle channel, where a first placement put some of
-# them, every path left through the gap and missed by 0.7 ns.
+# middle of the north edge, so they take the middle channel and the middle
+# of the ring corridor.
 set middle_left [expr {[column_x 3] + $partition_width}]
 set middle_right [column_x 4]
+set half_corridor_box [expr {[setting REGISTER_CORRIDOR_WIDTH] / 2.0}]
 set region [odb::dbRegion_create $block registers]
-box $region $middle_left $partition_top $middle_right $rows_top
-box $region [expr {$middle - $half_register}] $rows_top [expr {$middle + $half_register}] $region_top
+box $region $middle_left $partition_top $middle_right $corridor_bottom
+box $region [expr {$middle - $half_corridor_box}] $corridor_bottom [expr {$middle + $half_corridor_box}] $corridor_top
+box $region $middle_left $corridor_top $middle_right $region_top
 dict set groups registers [odb::dbGroup_create $region registers]
 
-# The two copies of the settings word each feed four partitions' cfg_ pins,
-# so they stand half-way out, at the top of the channels west of columns 2
-# and 6 and in the strip above them.
+# The two copies of the settings word stand in the corridor half-way out,
+# over the channels between columns 1 and 2 and between columns 5 and 6.
+set half_copy_box [expr {[setting SETTINGS_COPY_WIDTH] / 2.0}]
 foreach {half channel} {west 2 east 6} {
+  set copy_x [expr {[column_x $channel] - $gap / 2.0}]
   set region [odb::dbRegion_create $block settings_$half]
-  box $region [expr {[column_x $channel] - $gap}] $copy_bottom [column_x $channel] $partition_top
-  box $region [expr {[column_x $channel] - $gap}] $partition_top [column_x $channel] [lindex $row_y 0]
+  box $region [expr {$copy_x - $half_copy_box}] $corridor_bottom [expr {$copy_x + $half_copy_box}] $corridor_top
   dict set groups settings_$half [odb::dbGroup_create $region settings_$half]
 }
-
-# RING STAGE
-# The ring runs west to east. Its register stage sits in the strips between
-# the columns of the east half of the macro rows and in the east edge strip,
-# on the output side of the middle, since a register further west would
-# leave its output wire too little of the cycle after the clock's insertion
-# delay.
-set region [odb::dbRegion_create $block ring]
-set ring_x [expr {[column_x 7] + $partition_width}]
-box $region $ring_x $partition_y $core_right $partition_top
-box $region $ring_x [lindex $row_y 0] $core_right $rows_top
-foreach channel [setting RING_STAGE_GAPS] {
-  box $region [expr {[column_x $channel] - $gap}] [lindex $row_y 0] [column_x $channel] $rows_top
-}
-dict set groups ring [odb::dbGroup_create $region ring]
 
 # Units by name: each unit of a channel carries the channel's path.
 proc unit_of {name} {
   if {[regexp {^g_channel\\?\[(\d+)\\?\]\.} $name -> channel]} { return $channel }
   if {[regexp {^u_ahb_regs\.settings_(west|east)} $name -> half]} { return settings_$half }
   if {[string match u_ahb_regs.* $name]} { return registers }
-  if {[string match u_ring_stage.* $name]} { return ring }
   return ""
 }
 

@@ -33,26 +33,25 @@ FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # ECO
-# The routed and filled top gets a scan_mode tree (its inverted net crosses
-# the die to 30 loads and the clock selectors), a buffer at each clock pin
-# ahead of the selectors, and delay buffers at the shift-mode hold endpoints
-# (the scan inputs into the partitions), which the flow's func repair does
-# not see. Its second round sizes up tree drivers whose loads see over 224
-# ps on extracted wires, where sign-off's own extraction reads up to half
-# again as much against its 320 ps, buffers the scan_mode pin, and puts a
-# repeater halfway to each load below that pin that lies over 100 um from
-# its driver.
-ECO_TREE_PORTS       := scan_mode
+# The scan stage builds the scan_mode tree, the scan_mode pin's buffer and
+# the repeaters of both scan trees, and the clock stage the clock pins'
+# buffers, so the routed and filled top gets only what the flow's func
+# repair does not see: delay buffers at the shift-mode hold endpoints (the
+# scan inputs into the partitions), and in two later rounds drivers sized up
+# where their loads see over 224 ps of slew on extracted wires, where
+# sign-off's own extraction reads up to half again as much against its
+# 320 ps.
+ECO_TREE_PORTS       :=
 ECO_TREE_FANOUT      := 8
 ECO_TREE_BUFFER      := BUFx4_ASAP7_75t_R
-ECO_PORT_BUFFERS     := clk_mc clk_fab
+ECO_PORT_BUFFERS     :=
 ECO_PORT_BUFFER_CELL := BUFx4_ASAP7_75t_SL
 ECO_HOLD_BUFFER      := BUFx2_ASAP7_75t_L
 ECO_HOLD_LIMIT       := 400
 ECO_SLEW_TARGET      := 224
-ECO_DRIVE_PORTS      := scan_mode
+ECO_DRIVE_PORTS      :=
 ECO_DRIVE_CELL       := BUFx16f_ASAP7_75t_SL
-ECO_REPEAT_PORTS     := scan_mode
+ECO_REPEAT_PORTS     :=
 ECO_REPEAT_DISTANCE  := 100
 ECO_REPEAT_BUFFER    := BUFx8_ASAP7_75t_R
 
