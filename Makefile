@@ -223,14 +223,15 @@ $(RESULTS_DIR)/%.gds: $(RESULTS_DIR)/%.odb scripts/def_to_gds.py
 # round's extracted wires, buffers the scan_mode pin and puts repeaters on
 # the long wires below it. The pin's net did not route when this was done in
 # one round with the rest. The third sizes again for the slews that the
-# second's larger inputs cause upstream.
+# second's larger inputs cause upstream, and reads the func constraints, so
+# that its delay buffers mend func hold as well.
 $(RESULTS_DIR)/9_eco.odb: $(STAMPS)/eco.sha | $(RESULTS_DIR)/8_final.odb
 	ECO_SDC=constraints/$(DESIGN).shift.sdc ECO_OUTPUT=9_eco_edits.odb ECO_SLEW_TARGET= ECO_REPEAT_DISTANCE= \
 	  $(LAYOUT) flow/eco.tcl > $(LOGS)/9_eco_edits.log 2>&1
 	ECO_SDC=constraints/$(DESIGN).shift.sdc ECO_INPUT=9_eco_edits.odb ECO_OUTPUT=9_eco_drive.odb ECO_TREE_PORTS= \
 	  ECO_PORT_BUFFERS="$(ECO_DRIVE_PORTS)" ECO_PORT_BUFFER_CELL=$(ECO_DRIVE_CELL) \
 	  $(LAYOUT) flow/eco.tcl > $(LOGS)/9_eco_drive.log 2>&1
-	ECO_SDC=constraints/$(DESIGN).shift.sdc ECO_INPUT=9_eco_drive.odb ECO_TREE_PORTS= ECO_PORT_BUFFERS= \
+	ECO_SDC=$(SDC_FILE) ECO_INPUT=9_eco_drive.odb ECO_TREE_PORTS= ECO_PORT_BUFFERS= \
 	  ECO_REPEAT_DISTANCE= $(LAYOUT) flow/eco.tcl > $(LOGS)/9_eco.log 2>&1
 
 # One session for each corner's timing view

@@ -233,6 +233,46 @@ the same on global-route wires. Area is standard-cell area.
      - 
      - 
      - 
+   * - rtl-reset-recovery
+     - RTL change of the partition's reset recovery, bench runs on the simulator (no layout)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-15 A
+     - placement of the 52% outline, channels open
+     - -2,412.9 (-3,679.9) ps
+     - -292.6 ns
+     - -32.1 ps
+     - 53% of the die
+     - not routed
+     - 110,979 um2 with macros
+   * - top-15 B
+     - placement of the 52% outline, 5.5 um channels under soft blockages
+     - -2,654.3 (-3,494.5) ps
+     - -1,055.5 ns
+     - -31.1 ps
+     - 64% of the die
+     - not routed
+     - 113,528 um2 with macros
+   * - top-15 C
+     - best placement of the 52% outline, hard blockages, buffers join regions, then the clock tree
+     - -742.1 (-1,114.4) ps; -1,365 ps after the tree
+     - -273.8 ns
+     - -28.8 ps; -260 ps after the tree
+     - none at placement
+     - not routed
+     -
+   * - top-15 grid
+     - grid study of the new grid on the 52% floorplan and placement (no layout kept)
+     -
+     -
+     -
+     -
+     -
+     -
 
 The top's hold misses before top-11 are the register files' write pins, left
 to hold repair after the clock tree. Run top-09 was the better of two

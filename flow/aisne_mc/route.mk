@@ -25,8 +25,11 @@ export TRUNK_BUFFER CLOCK_PORT_BUFFER BRANCH_DELAY_BUFFER BRANCH_DELAY_STEP PART
 # left goes to the ECO stage on the routed database.
 CLOCK_ROUTING_LAYERS   := M4-M7
 ROUTE_LAYER_ADJUSTMENT := 0.25
+# With the clk_fab pin's buffer in the clock tree, the fabric and AHB-Lite
+# inputs miss hold by up to 15 ps at global route, in rows that hold repair
+# finds packed; the ECO's func round mends them near the pins.
 ROUTE_SETUP_FLOOR      := -40
-ROUTE_HOLD_FLOOR       := -10
+ROUTE_HOLD_FLOOR       := -20
 
 # FINISH
 FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
@@ -40,7 +43,8 @@ FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER
 # scan inputs into the partitions), and in two later rounds drivers sized up
 # where their loads see over 224 ps of slew on extracted wires, where
 # sign-off's own extraction reads up to half again as much against its
-# 320 ps.
+# 320 ps. The last round reads the func constraints, so its delay buffers
+# also mend the inputs' func hold.
 ECO_TREE_PORTS       :=
 ECO_TREE_FANOUT      := 8
 ECO_TREE_BUFFER      := BUFx4_ASAP7_75t_R
