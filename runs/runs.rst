@@ -273,6 +273,30 @@ the same on global-route wires. Area is standard-cell area.
      -
      -
      -
+   * - mc_channel-signoff-3
+     - whole sign-off of the partition rebuilt on the new RTL (FAIL: die-area goal by 0.3 um2)
+     - +42.4 ps
+     - 0
+     - +6.9 ps
+     - none
+     - DRC, LVS and routing pass
+     - 5,720 um2
+   * - top-16
+     - top rebuilt from a clean build at 8 threads; detailed route not ended at the centre channel's mouth
+     - +29.7 ps after the trees; -8.2 ps at global route
+     - -13.8 ps at global route
+     - +4.4 ps after the trees; -15.4 ps at global route
+     - none
+     - 94 to 579 router violations, not ended
+     - 112,297 um2 with macros
+   * - top-audit-1
+     - sign-off's SDC audit alone on top-13 with an eight-hour time-out (no verdict in the session)
+     -
+     -
+     -
+     -
+     -
+     -
 
 The top's hold misses before top-11 are the register files' write pins, left
 to hold repair after the clock tree. Run top-09 was the better of two

@@ -14,21 +14,21 @@ aisne_mc,power_mw,532.009
 aisne_mc,setup_slack_ns,0.025188
 aisne_mc,synth_cells,85088
 aisne_mc,wire_length_um,1.76783e+06
-mc_channel,bench_idle_end_ns,10661
+mc_channel,bench_idle_end_ns,10541
 mc_channel,bench_idle_power_down_pct,95
-mc_channel,bench_idle_start_ns,9161
-mc_channel,bench_read_stream_pct,89
-mc_channel,bench_stream_end_ns,6662
-mc_channel,bench_stream_start_ns,962
-mc_channel,cell_area_um2,5762.02
-mc_channel,core_area_um2,9202.72
-mc_channel,die_area_um2,9428.54
+mc_channel,bench_idle_start_ns,9041
+mc_channel,bench_read_stream_pct,90
+mc_channel,bench_stream_end_ns,6593
+mc_channel,bench_stream_start_ns,893
+mc_channel,cell_area_um2,5719.95
+mc_channel,core_area_um2,9204.35
+mc_channel,die_area_um2,9430.34
 mc_channel,excepted_endpoints,0
 mc_channel,exceptions,2
-mc_channel,hold_slack_ns,0.008085
+mc_channel,hold_slack_ns,0.006874
 mc_channel,period_ns,1.25
-mc_channel,power_mw,8.99727
-mc_channel,setup_slack_ns,0.037362
-mc_channel,synth_cells,32873
-mc_channel,timed_endpoints,30068
-mc_channel,wire_length_um,271781
+mc_channel,power_mw,9.09207
+mc_channel,setup_slack_ns,0.042361
+mc_channel,synth_cells,32829
+mc_channel,timed_endpoints,30076
+mc_channel,wire_length_um,275687
