@@ -295,7 +295,10 @@ column regions reaching down the channels). The cases that passed included
 the outline and utilization, the channel width, pins on track, the fabric
 and partition pin counts, the DFI buffers in the south strip, the clk_mc
 trunk's reach (about 400 ps of 600) and M7 over the partition row, which
-neither the trunk nor the ring uses.
+neither the trunk nor the ring uses. The fixes went into the floorplan that
+run top-15 placed seven times; it met no timing, so the layout keeps the
+routed outline, and the runs named below refer to those placements
+(runs/top-15-floorplan.rst).
 
 .. list-table::
    :header-rows: 1
