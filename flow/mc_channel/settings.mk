@@ -10,12 +10,16 @@ RESET_INPUTS := rst_mc_n
 CORE_UTILIZATION      := 58
 CORE_ASPECT           := 2.26
 CORE_MARGIN           := 0.54
+# The outline frozen at RTL freeze (flow/mc_channel/outline.tcl)
+FROZEN_CORE_SITES     := 1182
+FROZEN_CORE_ROWS      := 534
 TAP_DISTANCE          := 24
 MIN_ROUTING_LAYER     := M2
 MAX_ROUTING_LAYER     := M6
 PIN_LAYERS_HORIZONTAL := M4
 PIN_LAYERS_VERTICAL   := M3 M5
 PIN_LAYER_CLOCK       := M5
+export FROZEN_CORE_SITES FROZEN_CORE_ROWS
 
 # SCAN
 SCAN_CHAINS     := clk_mc clk_mc clk_mc clk_mc
