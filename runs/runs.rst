@@ -282,12 +282,12 @@ the same on global-route wires. Area is standard-cell area.
      - DRC, LVS and routing pass
      - 5,720 um2
    * - top-16
-     - top rebuilt from a clean build at 8 threads; detailed route not ended at the centre channel's mouth
+     - top rebuilt from a clean build at 8 threads; detailed route stopped unsettled at the centre channel's mouth
      - +29.7 ps after the trees; -8.2 ps at global route
      - -13.8 ps at global route
      - +4.4 ps after the trees; -15.4 ps at global route
      - none
-     - 94 to 579 router violations, not ended
+     - 94 to 849 router violations, stopped
      - 112,297 um2 with macros
    * - top-audit-1
      - sign-off's SDC audit alone on top-13 with an eight-hour time-out (no verdict in the session)

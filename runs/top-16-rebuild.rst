@@ -37,16 +37,17 @@ buffers near the ports mend these inputs (commit 47578fc). The second try
 gave the same global route, figure for figure.
 
 Its detailed route had 14,360 violations after the first pass, 1,309 after
-the third, and then went on slowly, at 94 to 579 violations from pass to
-pass. The router reported long searches that found no way past fixed metal
+the third, and then went on slowly, between 94 and 849 violations from pass
+to pass without settling. It was stopped at 05:41 after 49 minutes. The router reported long searches that found no way past fixed metal
 (DRT-9997), and every violation of the last reports lies at the mouth of the
 middle channel above partitions 3 and 4, x 283 to 291 um and y 120 to
 155 um. That spot was the hardest of runs top-12 and top-13 as well; the new
 grid adds an M7 pair in every gap between columns there, and the scan
 trees' repeaters are moved off the partitions into the channels beside them.
-The route had not ended when the session had to land, so this rebuild has no
-routed layout, and the layout of run top-13 stays the best routed one.
+So this rebuild has no routed layout, and the layout of run top-13 stays the
+best routed one.
 
-What comes next: the partition's outline fixed at 64.908 x 145.260 um in its
-settings, and the middle channel's mouth kept clear of grid straps and
-repeaters, then the rebuild again from the floorplan.
+The partition's outline is now fixed at 64.908 x 145.260 um in its settings
+(commit 4758874). What comes next for the top: the middle channel's mouth
+kept clear of grid straps and scan-tree repeaters, then the rebuild again
+from the floorplan.

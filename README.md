@@ -29,10 +29,14 @@ the top's power grid, scan trees and clock pin buffers were redone, and a
 die at 52% was drawn and placed seven times without meeting timing (run
 top-15). Both levels were then rebuilt by make from a clean build at 8
 threads (commit 47578fc): the partition gives the same DEF and netlist in a
-second rebuild, and its whole sign-off run on the new RTL is recorded in
-runs/mc_channel-signoff-3.rst. The top's rebuild is recorded in
-runs/top-16-rebuild.rst; its whole sign-off run, whose SDC audit takes hours,
-has not been run on it. Every miss is in `signoff/pending`.
+second rebuild, and its whole sign-off run on the new RTL failed only the
+die-area goal, by 0.3 um2, since its outline had followed its cell area
+(runs/mc_channel-signoff-3.rst); the partition now keeps its frozen outline
+(commit 4758874). The top's rebuild reached global route, and its detailed
+route did not settle at the middle channel's mouth (runs/top-16-rebuild.rst),
+so the layout of run top-13 stays the top's best routed one; no whole run of
+the top, whose SDC audit takes about eight hours a mode, was made on a
+rebuild. Every miss is in `signoff/pending`.
 
 ## Targets and results
 
