@@ -226,6 +226,25 @@ proc split_cluster {items limit} {
                  [split_cluster [lrange $sorted $half end] $limit]]
 }
 
+# Loads south of the blocks' row (the regional gates in the south strip) are
+# clustered apart from the rest at the first level. Mixed with loads north of the row, their
+# cluster's buffer landed over a partition, and the repeaters of its long
+# wires all went into the middle channel's mouth.
+proc split_bands {items} {
+  set bottom {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend bottom [[$inst getBBox] yMin] }
+  }
+  if {![llength $bottom]} { return [list $items] }
+  set bottom [tcl::mathfunc::min {*}$bottom]
+  set south {}
+  set north {}
+  foreach item $items {
+    if {[lindex $item 1] < $bottom} { lappend south $item } else { lappend north $item }
+  }
+  return [lsearch -all -inline -not -exact [list $south $north] {}]
+}
+
 # Loads of a net's inputs, with their places
 proc input_loads {net} {
   set loads {}
@@ -248,7 +267,9 @@ proc net_tree {net limit tag} {
     set loads [input_loads $net]
     if {[llength $loads] <= $limit} { break }
     set buffer_cell [expr {$level == 0 ? [setting SCAN_BUFFER] : [setting SCAN_TREE_UPPER_BUFFER [setting SCAN_BUFFER]]}]
-    set clusters [split_cluster $loads $limit]
+    set bands [expr {$level == 0 ? [split_bands $loads] : [list $loads]}]
+    set clusters {}
+    foreach band $bands { lappend clusters {*}[split_cluster $band $limit] }
     set index 0
     foreach cluster $clusters {
       set x [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 0 }]] / [llength $cluster] / double($dbu)}]
