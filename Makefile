@@ -352,3 +352,5 @@ signoff/aisne_mc.power.toml: build/aisne_mc/3_pdn.odb scripts/power_sources.tcl
 # The README's picture is the top's routed picture, reduced to 800 pixels.
 doc/aisne_mc_route.png: build/aisne_mc/$(TOP_FINAL_STAGE).png
 	convert $< -resize 800x $@
+
+include views.mk

@@ -213,6 +213,14 @@ are listed in [tools/README.rst](tools/README.rst).
   stage (`make aisne_mc-floorplan` and so on); `make mc_channel-abstract`
   writes the partition's LEF and its Liberty for each corner. `build/` may be
   a link to a folder outside the checkout.
+- `make views` writes the hand-off views of both levels into `build/views/`
+  from their final databases: GDS, LEF, netlist, Liberty and SPEF at each
+  corner, and the SDC of each mode, listed in `build/views/MANIFEST.txt` with
+  the database and commit that each came from. It stops, and writes nothing,
+  when a database is missing or older than the checkout's inputs.
+  `make views-check` reads every view back as chip integration would, one
+  line each. `make mc_channel-views` and `make aisne_mc-views-check` and so
+  on do one level.
 - `make model`: the Murphi models (about eight minutes, outside CI).
 
 The documents are in `doc/`: the specification, the interface, the design
