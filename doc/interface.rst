@@ -46,7 +46,7 @@ clock. Widths are for the whole block.
      - 1
      - in
      - async
-     - south
+     - north
      - reset of the clk_mc domain, active low
    * - ``rst_fab_n``
      - 1

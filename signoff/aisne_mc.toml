@@ -36,9 +36,12 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 # PORT BUDGETS
 # The specification's budgets for the DFI, fabric, AHB-Lite and ring ports
-# are locked. The scan ports of the func mode are held by case analysis and
-# get the fabric budget; the resets are asynchronous and bounded by their
-# synchronizers. Every port has the same driver and load.
+# stand in the limits file. The scan ports of the func mode are held by case
+# analysis. The func SDC gives the memory-side scan ports and scan_en 500 ps
+# and the fabric-side scan ports (bits 32 and 33) 400 ps, and the 0.4 ns below
+# is the floor that none of them may be easier than. The resets are
+# asynchronous and bounded by their synchronizers. Every port has the same
+# driver and load.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
