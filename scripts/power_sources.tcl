@@ -2,13 +2,15 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 
 # BUMPS
 # Flip-chip bumps sit on a grid over the whole die, VDD and VSS in a
-# checkerboard, so that each rail's nearest bumps stand one diagonal apart
-# (34 um at 21.6 by 26 um). Columns follow the straps on the bump layer, and
-# each bump feeds its net's nearest strap at points along the length of its
-# pad.
-set pitch_x [setting BUMP_PITCH_X 21.6]
-set pitch_y [setting BUMP_PITCH_Y 26.0]
-set pad [setting BUMP_PAD 16.0]
+# checkerboard, so that each rail's nearest bumps stand one diagonal apart.
+# Columns follow the straps on the bump layer, and each bump feeds its net's
+# nearest strap at points along the length of its pad.
+foreach name {BUMP_PITCH_X BUMP_PITCH_Y BUMP_PAD} {
+  if {[setting $name] eq ""} { error "power sources: $name is not set" }
+}
+set pitch_x [setting BUMP_PITCH_X]
+set pitch_y [setting BUMP_PITCH_Y]
+set pad [setting BUMP_PAD]
 set layer [setting BUMP_LAYER M9]
 set out [setting POWER_SOURCES signoff/aisne_mc.power.toml]
 
