@@ -321,9 +321,11 @@ foreach port [setting SCAN_MODE_TREE_PORTS] {
 
 # REPEATERS
 # On every net of these trees, a load farther than SCAN_REPEAT_DISTANCE from
-# its driver gets a buffer of its own halfway, since a wider driver does not
-# sharpen the far end of so long a wire. A halfway point over a block is
-# moved to the block's nearer side edge, into the channel beside it.
+# its driver gets a chain of buffers, evenly spaced along the straight line,
+# so that no stretch of the wire is longer than that. One buffer halfway left
+# stretches of over 100 um, whose far ends read up to 475 ps of slew at SS
+# on the routed top. A point over a block is moved to the block's nearer
+# side edge, into the channel beside it.
 proc driver_xy {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] -> x y; return [list $x $y] }
@@ -360,12 +362,20 @@ if {$repeat_distance ne ""} {
     lassign [driver_xy $net] driver_x driver_y
     foreach item [input_loads $net] {
       lassign $item x y iterm
-      if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) <= $repeat_distance} { continue }
-      lassign [off_blocks [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] middle_x middle_y
-      lappend tree [insert_buffer -buffer_cell [setting SCAN_REPEAT_BUFFER [setting SCAN_BUFFER]] \
-        -load_pins [list [sta::db_to_sta_pin $iterm]] -location [list [expr {$middle_x / double($dbu)}] [expr {$middle_y / double($dbu)}]] \
-        -buffer_name scan_repeat_$repeats -net_name scan_repeat_$repeats]
-      incr repeats
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      set stretches [expr {int(ceil($distance / $repeat_distance))}]
+      if {$stretches < 2} { continue }
+      set target [sta::db_to_sta_pin $iterm]
+      for {set step [expr {$stretches - 1}]} {$step >= 1} {incr step -1} {
+        set fraction [expr {double($step) / $stretches}]
+        lassign [off_blocks [expr {$driver_x + ($x - $driver_x) * $fraction}] [expr {$driver_y + ($y - $driver_y) * $fraction}]] point_x point_y
+        set repeater [insert_buffer -buffer_cell [setting SCAN_REPEAT_BUFFER [setting SCAN_BUFFER]] \
+          -load_pins [list $target] -location [list [expr {$point_x / double($dbu)}] [expr {$point_y / double($dbu)}]] \
+          -buffer_name scan_repeat_$repeats -net_name scan_repeat_$repeats]
+        lappend tree $repeater
+        set target [sta::db_to_sta_pin [[$block findInst [get_full_name $repeater]] findITerm A]]
+        incr repeats
+      }
     }
   }
   puts "scan tree repeaters: $repeats"
