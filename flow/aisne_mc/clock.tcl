@@ -147,6 +147,14 @@ lassign [clock_root clk_fab] fab_selector fab_root
 $fab_selector setLocation [um [expr {$middle_x - 1.0}]] [um [expr {$core_top - 1.0}]]
 $fab_selector setPlacementStatus PLACED
 
+# The selectors were the slowest cells of both clocks' paths (64 and 78 ps
+# at SS), so they take their cell's SLVT flavour.
+foreach inst [list $selector $fab_selector] {
+  set fast [$db findMaster [regsub {_(R|L|SL)$} [[$inst getMaster] getName] _SL]]
+  if {$fast eq "NULL"} { error "no SLVT flavour of [[$inst getMaster] getName]" }
+  $inst swapMaster $fast
+}
+
 # PORT BUFFERS
 # Each clock pin meets one buffer beside it, ahead of its selector, so the
 # pin sees the same load as every other port.
@@ -193,19 +201,20 @@ puts [format "clk_mc trunk: root at %.1f um, taps at %s um, %d sinks on the bran
 # gates, and leaves the trunk and the regional gates' outputs alone.
 # A gate with few registers drives them without a tree, so that they see the
 # clock one gate's delay after the others. A larger gate gets a tree, and its
-# clock pin is hung higher up the tree afterwards, so that the tree below it
-# is not all added to the insertion delay. Hanging the many small gates
-# higher as well loaded the upper levels and made every register later.
+# clock pin is hung higher up the tree afterwards (see GATED TREES below).
+# Hanging the many small gates higher as well loaded the upper levels and
+# made every register later.
 set tree_roots [list $branch_net $fab_root]
 set tree_nets $tree_roots
 set raised_gates {}
+set large_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} { continue }
   if {[[$inst findITerm CLK] getNet] ni $tree_roots} { continue }
   set gated [[$inst findITerm GCLK] getNet]
   if {[llength [$gated getITerms]] - 1 > [setting GATE_TREE_MIN_SINKS]} {
     lappend tree_nets $gated
-    lappend raised_gates [list $inst [setting GATE_LEVELS_UP]]
+    lappend large_gates $inst
   } else {
     lappend raised_gates [list $inst [setting SMALL_GATE_LEVELS_UP]]
   }
@@ -270,11 +279,6 @@ foreach gate $raised_gates {
 }
 puts "clock gates hung higher: [llength $raised_gates]"
 
-# BRANCH DELAY
-# The top's clk_mc registers should see the clock when the partitions'
-# registers do: at the regional gate's output plus the partition's own
-# latency. Buffers go into the branch at its north end, until the two agree
-# within one buffer's delay.
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -285,6 +289,82 @@ proc mean_arrival {pins} {
   foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
   return [expr {$sum / [llength $pins]}]
 }
+
+# Clock pins of the flip-flops on these nets
+proc flop_pins {nets} {
+  set pins {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF|ASYNC)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend pins [sta::db_to_sta_pin $iterm]
+      }
+    }
+  }
+  return $pins
+}
+
+# Nets below a root through buffers and inverters, but not through gates
+proc ungated_nets_below {net} {
+  set found [list $net]
+  set index 0
+  while {$index < [llength $found]} {
+    set current [lindex $found $index]
+    incr index
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|CLKBUF|HB|INV)} [[$inst getMaster] getName]]} { continue }
+      set out [driver_of_inst $inst]
+      if {$out ne "" && [$out getNet] ni $found} { lappend found [$out getNet] }
+    }
+  }
+  return $found
+}
+
+proc driver_arrival {net} {
+  return [get_property [sta::db_to_sta_pin [driver_of $net]] arrival_max_rise]
+}
+
+# GATED TREES
+# The tree below a large gate adds its own levels to the gate's delay. In
+# run top-16 the settings copies behind their gates saw the clock about
+# 110 ps after the other top registers, which set the block's clk_mc skew.
+# Each large gate's clock pin therefore climbs its root's tree, one level at
+# a time, while that brings the mean arrival at its registers closer to the
+# mean at the root's ungated registers.
+set raised_levels 0
+foreach root $tree_roots {
+  set target [mean_arrival [flop_pins [ungated_nets_below $root]]]
+  set below [tree_nets_below $root]
+  foreach inst $large_gates {
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] ni $below} { continue }
+    set registers [flop_pins [tree_nets_below [[$inst findITerm GCLK] getNet]]]
+    if {![llength $registers]} { continue }
+    set late [expr {[mean_arrival $registers] - $target}]
+    while {$late > 0} {
+      set net [$clock_pin getNet]
+      set up [parent_net $net]
+      if {$up eq $net || $up in $tree_roots || [$up isDoNotTouch]} { break }
+      set gain [expr {[driver_arrival $net] - [driver_arrival $up]}]
+      if {$gain <= 0 || abs($late - $gain) >= $late} { break }
+      $clock_pin disconnect
+      $clock_pin connect $up
+      set late [expr {$late - $gain}]
+      incr raised_levels
+    }
+    estimate_parasitics -placement
+    puts [format "gated tree %s: registers %.1f ps from the ungated mean" [$inst getName] \
+      [expr {[mean_arrival $registers] - $target}]]
+  }
+}
+puts "large clock gates: [llength $large_gates], raised by $raised_levels levels in all"
+
+# BRANCH DELAY
+# The top's clk_mc registers should see the clock when the partitions'
+# registers do: at the regional gate's output plus the partition's own
+# latency. Buffers go into the branch at its north end, until the two agree
+# within one buffer's delay.
 set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == mc_channel" *] -filter "name == clk_mc"]
 set top_pins {}
 foreach net [leaf_nets $branch_net] {
