@@ -289,6 +289,14 @@ the same on global-route wires. Area is standard-cell area.
      - none
      - 94 to 849 router violations, stopped
      - 112,297 um2 with macros
+   * - mc_channel-signoff-4
+     - whole sign-off of the partition in its frozen outline (FAIL: only the stale goals row)
+     - +52.1 ps
+     - 0
+     - +2.4 ps
+     - none
+     - DRC, LVS and routing pass
+     - 5,725 um2
    * - top-audit-1
      - sign-off's SDC audit alone on top-13 with an eight-hour time-out (no verdict in the session)
      -
