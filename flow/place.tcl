@@ -6,6 +6,17 @@ set_dont_use [setting DONT_USE]
 # GLOBAL PLACEMENT
 global_placement -timing_driven -skip_initial_place -density [setting PLACE_DENSITY] {*}[setting PLACE_OPTIONS]
 
+# REPEATERS
+# Global placement slides the scan trees' repeaters along their chains, which
+# left stretches of over 200 um on the routed top, so each goes back to the
+# point that the scan stage gave it.
+foreach inst [[ord::get_db_block] getInsts] {
+  set x [odb::dbIntProperty_find $inst repeat_x]
+  if {$x eq "NULL" || $x eq ""} { continue }
+  set y [odb::dbIntProperty_find $inst repeat_y]
+  $inst setLocation [$x getValue] [$y getValue]
+}
+
 # PORT BUFFERS
 # Every switching port gets its own buffer next to the pin, so the top sees
 # one known load and one known driver at each pin. They go in after global

@@ -321,11 +321,12 @@ foreach port [setting SCAN_MODE_TREE_PORTS] {
 
 # REPEATERS
 # On every net of these trees, a load farther than SCAN_REPEAT_DISTANCE from
-# its driver gets a chain of buffers, evenly spaced along the straight line,
-# so that no stretch of the wire is longer than that. One buffer halfway left
-# stretches of over 100 um, whose far ends read up to 475 ps of slew at SS
-# on the routed top. A point over a block is moved to the block's nearer
-# side edge, into the channel beside it.
+# its driver gets a chain of evenly spaced buffers, so that no stretch of
+# the wire is longer than that. One buffer halfway left stretches of over
+# 100 um, whose far ends read up to 475 ps of slew at SS on the routed top.
+# A point over a block is moved to the block's nearer side edge, into the
+# channel beside it. Each repeater keeps its point as a property, to which
+# the placement stage returns it.
 proc driver_xy {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] -> x y; return [list $x $y] }
@@ -345,6 +346,20 @@ proc off_blocks {x y} {
     set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 1000 : [$box xMax] + 1000}]
   }
   return [list $x $y]
+}
+
+# A point a fraction of the way along the path that leaves the driver
+# upright and then runs across at the load's height. Points on the straight
+# line from the roots at the north pins stood in the band of port buffers
+# along the edge, where hold repair then found no room.
+proc path_point {from_x from_y to_x to_y fraction} {
+  set rise [expr {abs($to_y - $from_y)}]
+  set along [expr {$fraction * ($rise + abs($to_x - $from_x))}]
+  if {$along <= $rise} {
+    return [list $from_x [expr {$from_y + ($to_y > $from_y ? $along : -$along)}]]
+  }
+  set across [expr {$along - $rise}]
+  return [list [expr {$from_x + ($to_x > $from_x ? $across : -$across)}] $to_y]
 }
 
 set repeat_distance [setting SCAN_REPEAT_DISTANCE]
@@ -367,13 +382,15 @@ if {$repeat_distance ne ""} {
       if {$stretches < 2} { continue }
       set target [sta::db_to_sta_pin $iterm]
       for {set step [expr {$stretches - 1}]} {$step >= 1} {incr step -1} {
-        set fraction [expr {double($step) / $stretches}]
-        lassign [off_blocks [expr {$driver_x + ($x - $driver_x) * $fraction}] [expr {$driver_y + ($y - $driver_y) * $fraction}]] point_x point_y
+        lassign [off_blocks {*}[path_point $driver_x $driver_y $x $y [expr {double($step) / $stretches}]]] point_x point_y
         set repeater [insert_buffer -buffer_cell [setting SCAN_REPEAT_BUFFER [setting SCAN_BUFFER]] \
           -load_pins [list $target] -location [list [expr {$point_x / double($dbu)}] [expr {$point_y / double($dbu)}]] \
           -buffer_name scan_repeat_$repeats -net_name scan_repeat_$repeats]
         lappend tree $repeater
-        set target [sta::db_to_sta_pin [[$block findInst [get_full_name $repeater]] findITerm A]]
+        set repeater_inst [$block findInst [get_full_name $repeater]]
+        odb::dbIntProperty_create $repeater_inst repeat_x [expr {round($point_x)}]
+        odb::dbIntProperty_create $repeater_inst repeat_y [expr {round($point_y)}]
+        set target [sta::db_to_sta_pin [$repeater_inst findITerm A]]
         incr repeats
       }
     }
