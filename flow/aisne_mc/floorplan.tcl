@@ -243,12 +243,15 @@ for {set channel 0} {$channel < 8} {incr channel} {
 # REGISTER REGION
 # The AHB-Lite registers serve every channel and their port sits at the
 # middle of the north edge, so they take the middle channel and the middle
-# of the ring corridor.
+# of the ring corridor. They start at the first macro row: in the gap above
+# the partitions, the mouth of the middle channel carries the buses of
+# partitions 3 and 4, and with the registers there as well the router did
+# not settle (runs top-16 and top-20).
 set middle_left [expr {[column_x 3] + $partition_width}]
 set middle_right [column_x 4]
 set half_corridor_box [expr {[setting REGISTER_CORRIDOR_WIDTH] / 2.0}]
 set region [odb::dbRegion_create $block registers]
-box $region $middle_left $partition_top $middle_right $corridor_bottom
+box $region $middle_left [lindex $row_y 0] $middle_right $corridor_bottom
 box $region [expr {$middle - $half_corridor_box}] $corridor_bottom [expr {$middle + $half_corridor_box}] $corridor_top
 box $region $middle_left $corridor_top $middle_right $region_top
 dict set groups registers [odb::dbGroup_create $region registers]
