@@ -27,6 +27,9 @@ $(foreach design,$(DESIGNS),$(addprefix $(design)-,$(STAGES))):
 # the trunk report build nothing, so they read whatever layouts are there.
 aisne_mc $(addprefix aisne_mc-,$(filter-out targets flat trunk,$(STAGES))): mc_channel-abstract
 
+# The top's GDS merges in the partition's.
+aisne_mc aisne_mc-gds: mc_channel-gds
+
 clean-%:
 	rm -rf $(BUILD)/$*
 
@@ -209,7 +212,7 @@ KIT_GDS      := $(foreach vt,$(KIT_VTS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_2201
 KLAYOUT_TECH := $(KIT_DIR)/KLayout/asap7.lyt
 GDS_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 
-$(RESULTS_DIR)/%.gds: $(RESULTS_DIR)/%.odb scripts/def_to_gds.py
+$(RESULTS_DIR)/%.gds: $(RESULTS_DIR)/%.odb scripts/def_to_gds.py $(EXTRA_GDS)
 	$(GDS_PYTHON) scripts/def_to_gds.py --def $(RESULTS_DIR)/$*.def --tech $(KLAYOUT_TECH) \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(EXTRA_LEFS) --gds $(KIT_GDS) $(EXTRA_GDS) \
 	  --allow-empty $(GDS_ALLOW_EMPTY) --out $@ > $(LOGS)/$*_gds.log 2>&1
