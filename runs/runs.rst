@@ -289,6 +289,46 @@ the same on global-route wires. Area is standard-cell area.
      - none
      - 94 to 849 router violations, stopped
      - 112,297 um2 with macros
+   * - top-17
+     - top rebuilt from a clean build with the scan tree's south-strip loads clustered apart; routed clean, ECO done
+     - -27.5 ps after the ECO (4 ends at one register file)
+     - -47.1 ps
+     - +5.0 ps after the ECO
+     - none
+     - 0 router violations
+     - 113,008 um2 with macros
+   * - top-18
+     - clock stage again: large gates hung by arrival, SLVT selectors; trunk report passes
+     - +11.4 ps after the ECO
+     - 0
+     - +6.5 ps after the ECO
+     - none
+     - 0 router violations
+     -
+   * - top-19
+     - scan stage again: chains of repeaters, which placement slid to their far ends
+     - +0.5 ps after the ECO
+     - 0
+     - +3.7 ps after the ECO
+     - none
+     - 0 router violations
+     -
+   * - top-20
+     - repeaters held at their points; hold repair found no room (first try), the route did not settle at the middle channel's mouth (second)
+     - -26.7 ps at global route
+     - -93.2 ps
+     - -3.8 ps at global route
+     - none
+     - 46 to 120 router violations, stopped
+     -
+   * - top-audit-2
+     - sign-off's SDC audit alone on top-18 with version 1.6d, stopped after an hour at 2,327 of 10,915 port bits
+     -
+     -
+     -
+     -
+     -
+     -
    * - mc_channel-signoff-4
      - whole sign-off of the partition in its frozen outline (FAIL: only the stale goals row)
      - +52.1 ps
