@@ -11,10 +11,7 @@ SMALL_GATE_LEVELS_UP := 0
 BRANCH_DELAY_BUFFER := BUFx2_ASAP7_75t_L
 BRANCH_DELAY_STEP   := 15
 PARTITION_LATENCY   := 185
-# BUFx8 stages were the slowest of the clk_fab tree (52 ps driving two long
-# branches at its second level, 38 ps at a leaf of 23 registers), and its
-# insertion missed 350 ps by 12 ps on the routed top (run top-21).
-CTS_BUFFERS         := BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+CTS_BUFFERS         := BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 CTS_ROOT_BUFFER     := BUFx16f_ASAP7_75t_SL
 CTS_MAX_SKEW        := 40
 CTS_WIRE_LAYER      := M5
