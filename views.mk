@@ -12,7 +12,14 @@ VIEWS_CORNERS    := slow typical fast
 VIEWS_MODES      := func shift
 # Levels whose LEF, Liberty and SPEF come from their own abstract stage
 ABSTRACT_DESIGNS := mc_channel
-export VIEWS_CHECK_DIR VIEWS_CHECK_WORK VIEWS_CORNERS VIEWS_MODES
+
+# Reader warnings that the SDC read-back accepts, each for its reason
+# STA-3793: in shift, scan_mode holds the partitions' rst_mc_n pins, and a
+# timing model cannot carry that constant inside. The partition's own shift
+# timing is signed off at its level.
+VIEWS_ACCEPTED_WARNINGS := STA-3793
+
+export VIEWS_CHECK_DIR VIEWS_CHECK_WORK VIEWS_CORNERS VIEWS_MODES VIEWS_ACCEPTED_WARNINGS
 
 # $(call views_verdict,DESIGNS,LOG): one line for each view, then the verdict
 views_verdict = VIEWS_STEP=verdict VIEWS_DESIGNS="$(1)" $(LAYOUT) scripts/check_views.tcl > $(2) 2>&1; \

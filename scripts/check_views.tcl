@@ -276,7 +276,15 @@ if {$step eq "netlist"} {
     regexp -line {^\[ERROR [^]]*\] (.*)$} $printed -> message
     give_up $names "$sdc_view: $message"
   }
-  set warnings [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $printed]
+  set warnings {}
+  set accepted {}
+  foreach line [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $printed] {
+    if {[regexp {\[WARNING ([A-Z]+-[0-9]+)\]} $line -> id] && $id in [setting VIEWS_ACCEPTED_WARNINGS]} {
+      lappend accepted $id
+    } else {
+      lappend warnings $line
+    }
+  }
   set_propagated_clock [all_clocks]
   set setup [worst_slack -max -corner $corner]
   set hold [worst_slack -min -corner $corner]
@@ -293,6 +301,7 @@ if {$step eq "netlist"} {
   if {$corner eq "slow"} {
     set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
     set detail "clocks [join $clocks {, }]; $timing"
+    if {[llength $accepted]} { append detail "; accepted [join [lsort -unique $accepted] {, }]" }
     if {[llength $warnings]} { set detail "[llength $warnings] warnings while read, first: [string trim [lindex $warnings 0]]" }
     view $sdc_view [expr {![llength $warnings] && [llength $clocks]}] $detail
   }
