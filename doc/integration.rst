@@ -10,12 +10,11 @@ block from west to east. What is seen at the ports is specified in the
 Aisne-MC interface, and the design behind them in the Aisne-MC
 specification.
 
-The block is not signed off (section What is not signed off). Every figure
-below names the run that gave it. The last routed top is the layout of run
-top-13 (design and flow of commit d58dad1), whose whole sign-off run is
-top-signoff-2. That layout holds the partition from before the change to
-reset recovery (commit 07483ee). The partition's figures come from run
-mc_channel-signoff-3 unless a row names another run.
+The partition is signed off and the top is not (section What is not
+signed off). Every figure below names the run that gave it. The layout is
+that of run top-23, both levels rebuilt by make from an empty build folder
+at 8 threads from commit dfc123b; its sign-off checks are in run
+top-signoff-3, and the partition's whole run is mc_channel-signoff-5.
 
 Outline and layers
 ==================
@@ -202,60 +201,61 @@ Clocks
 
 The top's clock settings take the partition's registers to see its clock
 185 ps after its pin, the middle of the 164 to 207 ps at SS of run
-mc_channel-03, and delay the top's branch to match. The insertion delays
-below are from the trunk report (``make aisne_mc-trunk``) on the layout of
-run top-13, in func at SS with extracted wires.
+mc_channel-03, and delay the top's branch to match. Each large clock gate
+is hung on its tree where its registers see the clock with the ungated
+ones, and both scan selectors are SLVT cells. The insertion delays below are
+from the trunk report (``make aisne_mc-trunk``) on the layout of run top-23,
+in func at SS with extracted wires.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Figure (run top-13)
+   * - Figure (run top-23)
      - Measured
      - Limit
      - Result
    * - clk_mc insertion, the top's registers
-     - 522.4 ps
+     - 421.8 ps
      - 600 ps
      - met
-   * - clk_mc insertion, partition registers (worst, channel 2)
-     - 437.7 ps
+   * - clk_mc insertion, partition registers (worst, channel 5)
+     - 407.4 ps
      - 600 ps
      - met
    * - clk_mc tap arrivals, spread
-     - 2.4 ps
+     - 1.7 ps
      - 25 ps
      - met
    * - clk_mc skew, block-wide
-     - 136.2 ps
+     - 50.9 ps
      - 100 ps
-     - miss
+     - met
    * - clk_mc skew, in one partition
-     - 10.4 ps
+     - 13.0 ps
      - 80 ps
      - met
    * - clk_fab insertion
-     - 373.5 ps
+     - 361.8 ps
      - 350 ps
      - miss
    * - clk_fab skew
-     - 59.4 ps
+     - 42.2 ps
      - 80 ps
      - met
    * - clk_mc registers behind a regional gate
-     - 93.0% (57,720 of 62,080)
+     - 93.0% (57,736 of 62,096)
      - at least 85%
      - met
    * - Regional gate enable, setup slack
-     - +258.1 ps
+     - +394.3 ps (other gates +349.4 ps)
      - 0 ps
      - met
 
-In run top-13 the buffers at the clock pins added 20 ps to every insertion
-delay. The trunk report does not measure scan_clk. In run flat-timing-shift
-on the same layout, the mean scan_clk arrival at the top's own registers was
-239.7 ps at FF, and the partitions' registers saw scan_clk 69.6 ps later at
-FF and 117.6 ps later at SS. The scan_clk insertion delay at SS is not
+The trunk report does not measure scan_clk. In run flat-timing-shift on the
+layout of run top-13, the mean scan_clk arrival at the top's own registers
+was 239.7 ps at FF, and the partitions' registers saw scan_clk 69.6 ps later
+at FF and 117.6 ps later at SS. The scan_clk insertion delay at SS is not
 recorded in any run.
 
 Modes and constraints
@@ -397,10 +397,12 @@ The top keeps 900 ps of the clk_mc cycle on the ports toward it for its
 macros' read time and the wire down the channel's column, and hands the
 partition its reset 550 ps before the edge for the partition's reset tree.
 
-With these budgets, run top-signoff-2 read func setup +25.2 ps at SS and
-hold +3.5 ps at FF, and shift setup +223.2 ps and hold +4.8 ps, with
-extracted wires and 5% OCV. Run mc_channel-signoff-3 read +42.4 ps and
-+6.9 ps for the partition.
+With these budgets, run top-signoff-3 read func setup +36.4 ps at SS and
+hold +10.5 ps at FF, and shift setup +311.5 ps and hold +10.5 ps, with
+extracted wires and 5% OCV. Run mc_channel-signoff-5 read +52.1 ps and
++2.4 ps for the partition. Flat timing across the hierarchy on run top-23
+read func setup +28.3 ps at SS and hold +9.5 ps at FF, and shift hold
++9.5 ps at FF.
 
 Scan
 ====
@@ -412,19 +414,23 @@ The block has 36 scan chains, all shifted by scan_clk at 100 MHz with
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 16 56
+   :widths: 28 16 18 38
 
    * - Ports
      - Chains
+     - Length
      - Clock domain in func
    * - ``scan_in``, ``scan_out`` bits 0 to 31
      - 4 a partition
+     - 1,804, 1,804, 1,804 and 1,805
      - clk_mc behind the channel's regional gate
    * - bits 32 and 33
      - 2
+     - 10,215 each
      - clk_fab registers of the top
    * - bits 34 and 35
      - 2
+     - 2,164 each
      - clk_mc registers of the top
 
 Scan flops are swapped in after the floorplan, and the chains are stitched
@@ -432,11 +438,11 @@ after the first global placement. The scan stage cuts each clock domain's
 flops into as many chains as the domain has, each of an equal count, and
 orders each chain by place. A chain never ends on the first stage of a
 synchronizer, and the reset synchronizers are left out of the chains. The
-scan stage writes each chain's length to its chain report, and no run
-record gives the lengths yet. The scan shift simulation passed 4 of 4
-partition chains and 36 of 36 top chains on the layout of run top-13. It
-runs without delays, so shift hold rests on sign-off's timing and on flat
-timing alone.
+lengths above are from the chain reports of run top-23. The partition's
+chain 3 shifts out inverted, since ASAP7's scan flop has only an inverted
+output. The scan shift simulation passed 4 of 4 partition chains and 36 of
+36 top chains on the layout of run top-23. It runs without delays, so shift
+hold rests on sign-off's timing and on flat timing alone.
 
 Resets
 ======
@@ -524,40 +530,34 @@ levels because their drops add.
      - Measured
    * - Top
      - 1.8% (11.3 mV)
-     - 5.35% on VDD and 5.41% on VSS of 0.7 V (37.5 and 37.9 mV) on the
-       first grid, with each register file at 6.5 mW (run top-signoff-2,
-       miss). The new grid reads 1.17% and 1.20% of 0.7 V (worst point
-       8.2 mV) at 5.0 mW a file, and 0.50% and 0.46% of 0.7 V (worst point
-       3.5 mV) at 1.5 mW, in our own grid study on the first placement of a
-       52% die of 591.948 x 232.74 um (run top-15-grid), not in sign-off.
+     - 3.58% on VDD and 3.39% on VSS of 0.7 V (25.1 and 23.7 mV) at
+       sign-off's count (run top-signoff-3, miss), worst at clk_fab leaf
+       buffers at the top edge of the second register-file row. Our grid
+       study at 1.5 mW a register file reads 3.40% and 3.36% on the same
+       layout (run top-23).
    * - Partition
      - 0.2% (1.3 mV)
-     - 0.10% of 0.7 V, about 0.7 mV (run mc_channel-signoff-3)
+     - 0.119% of 0.7 V, 0.834 mV (run mc_channel-signoff-5)
 
 Sign-off computes power and drop at the typical corner and gives the drop
-in per cent of its 0.7 V supply, as the 37.5 mV at 5.35% of run
-top-signoff-2 shows. The grid study gives its figures in per cent of 0.7 V
+in per cent of its 0.7 V supply, as the 25.1 mV at 3.58% of run
+top-signoff-3 shows. The grid study gives its figures in per cent of 0.7 V
 as well. Sign-off's limits of 1.8% and 0.2% are therefore 12.6 mV and
 1.4 mV, above the specification's 11.3 mV and 1.3 mV, so we compare the
 drop in mV against the specification's budget.
 
 The specification counts each register file at 1.5 mW. Sign-off counts it at
-its Liberty power, about 5.0 mW on the workload, and in run top-signoff-2 it
-added 1.5 mW to that, 6.5 mW a file. That run read 532.0 mW for the block,
-487.0 mW of it in the register files and the eight partitions (9.0 mW
-each).
+its Liberty power, about 5.0 mW on the workload. Run top-signoff-3 read
+438.6 mW for the block on the workload at TT, with each partition at the
+9.1 mW of its own run.
 
 Flip-chip bumps feed M9 in a checkerboard of VDD and VSS. The grid is
-centred on the die, and its south-west bump is VDD. Two bump patterns
-exist. The layout of run top-13 and the bump list that sign-off reads
-(``signoff/aisne_mc.power.toml``, made by ``make
-signoff/aisne_mc.power.toml`` from the top's power grid) have 130 VDD and
-130 VSS bumps on a 21.6 x 26.0 um grid with 16 um pads. The current
-settings place the bumps on a 24.48 x 28.08 um grid with 16 um pads, so that
-each rail's nearest bumps stand 37.2 um apart on the diagonal, with a grid
-that follows the floorplan (run top-15-grid). The bump list has not been
-made again from the new grid, and no routed layout of the top has the new
-grid.
+centred on the die, and its south-west bump is VDD. The bump list that
+sign-off reads (``signoff/aisne_mc.power.toml``, made by ``make
+signoff/aisne_mc.power.toml`` from the top's power grid) has 104 VDD and
+103 VSS bumps on a 24.48 x 28.08 um grid with 16 um pads, so that each
+rail's nearest bumps stand 37.2 um apart on the diagonal, on a grid that
+follows the floorplan (run top-15-grid).
 
 The partition's supply pins are its M6 straps (0.288 um on a 5.4 um pitch).
 In the new top grid six M7 pairs cross each partition and tap those pins.
@@ -618,10 +618,13 @@ design under the level's func SDC, and times the netlist with each corner's
 SPEF in func, and at the slow corner in shift too. The top is read with the
 partition's views from the same folder.
 
-The views must come from one consistent build. Run top-13 holds the
-partition from before the change to reset recovery, and the top rebuilt
-from the current scripts in run top-16 stopped in detailed routing, so no
-routed top of the current scripts exists yet to write the top's views from.
+The views come from one build: both levels rebuilt by make from an empty
+build folder at 8 threads, run top-23 (commit dfc123b). All 22 views of both
+levels read back. The top's shift SDC prints one accepted warning
+(STA-3793): in shift, ``scan_mode`` holds the partitions' ``rst_mc_n``
+pins, and a timing model cannot carry that constant inside, so the warning
+is listed by number in the read-back with that reason and every other
+warning still fails it.
 
 Estimates
 =========
@@ -632,14 +635,13 @@ and late derates on its arcs in both modes of the top's SDC. Its Liberty
 power is also the only power figure for it. The figures below rest on that
 model and are estimates:
 
-* the top's setup and hold in both modes (run top-signoff-2) and flat timing
-  across the hierarchy (run top-13), wherever a path starts or ends at a
+* the top's setup and hold in both modes (run top-signoff-3) and flat timing
+  across the hierarchy (run top-23), wherever a path starts or ends at a
   register file, which includes ``fab_rsp_rdata`` (straight from the
   read-buffer outputs) and the write data into the register files
 * the arcs of the top's Liberty views that pass through a register file, at
   the slow and fast corners above all
-* the top's power and static drop (runs top-signoff-2 and top-15-grid), and
-  the register-file share of 487.0 mW
+* the top's power and static drop (run top-signoff-3) and the grid study
 * the 900 ps that the partition's budget leaves to the top for the macro
   read time on ``wbuf_rd_data``
 
@@ -649,10 +651,10 @@ register file.
 What is not signed off
 ======================
 
-Neither level has a whole sign-off run that passes. Run top-signoff-2 ended
-SIGNOFF FAIL for the top, and run mc_channel-signoff-3 failed only the
-partition's die-area goal. Each open item below stands in the repository's
-list of sign-off misses.
+The partition is signed off: run mc_channel-signoff-5 gave SIGNOFF PASS.
+The top has no whole sign-off run. Its other checks pass in run
+top-signoff-3 except those below, and each open item stands in the
+repository's list of sign-off misses.
 
 .. list-table::
    :header-rows: 1
@@ -662,38 +664,26 @@ list of sign-off misses.
      - Figure
      - Run
    * - Top static drop
-     - 37.5 and 37.9 mV (5.35% and 5.41% of 0.7 V) against 11.3 mV. The new
-       grid has not been through sign-off.
-     - top-signoff-2
+     - 25.1 and 23.7 mV (3.58% and 3.39% of 0.7 V) against 11.3 mV
+     - top-signoff-3
+   * - clk_fab insertion
+     - 361.8 ps against 350 ps
+     - top-23
    * - Top die area
      - 148,700 um2 against at most 138,700 um2
      - top-15
    * - Top utilization
      - 44.6% against 52%. A 52.5% die met no timing in seven placements.
-     - top-12, top-15
+     - top-15, top-23
    * - Top outline
      - 2.22:1 against about 2.5:1
      - top-15
-   * - Top slew
-     - 0.3375 ns against 0.32 ns on six inputs of the scan enable tree's
-       first level
-     - top-signoff-2
    * - Top clocks, sdc, exceptions and constrained checks
-     - not run to the end. The sign-off command's SDC audit needs about
-       eight hours a mode on the top, and these four checks stand as tool
-       faults. The early runs in CI judge each mode's constraints on the
+     - not run to the end. The sign-off command's SDC audit needs more than
+       a session on the top, and these four checks stand as tool faults.
+       The early runs in CI judge each mode's constraints on the
        synthesized netlist.
-     - top-signoff-2, top-audit-1
-   * - clk_mc skew
-     - 136.2 ps against 100 ps
-     - top-13
-   * - clk_fab insertion
-     - 373.5 ps against 350 ps
-     - top-13
-   * - Partition die area
-     - 9,430.3 um2 against at most 9,430 um2. The frozen outline
-       (9,428.5 um2) is now kept, with no whole run since.
-     - mc_channel-signoff-3
+     - top-audit-1, top-audit-2
 
 Some weaknesses matter to the chip team as well.
 

@@ -337,6 +337,46 @@ the same on global-route wires. Area is standard-cell area.
      - none
      - DRC, LVS and routing pass
      - 5,725 um2
+   * - top-21
+     - AHB-Lite register region lifted off the middle channel's mouth; routed clean, ECO done; clk_fab insertion 361.8 ps
+     - +33.3 ps after the ECO
+     - 0
+     - +7.1 ps after the ECO
+     - none
+     - 0 router violations
+     - 21,939 um2
+   * - top-22
+     - clean rebuild with trees of BUFx12f and BUFx16f alone; hold repair left -43.1 ps at the register files, stopped at global route
+     - -5.6 ps at global route
+     -
+     - -43.1 ps at global route
+     - none
+     - not routed
+     -
+   * - top-23
+     - both levels rebuilt by make from an empty build at 8 threads, commit dfc123b; a second clean rebuild gives the same files
+     - +33.3 ps after the ECO
+     - 0
+     - +7.1 ps after the ECO
+     - none
+     - 0 router violations
+     - 21,939 um2
+   * - top-signoff-3
+     - sign-off of top-23 in parts, without the SDC audit: only IR drop and the die-area goal fail
+     - +36.4 ps
+     - 0
+     - +10.5 ps
+     - none
+     - DRC, LVS and routing pass
+     - 21,939 um2
+   * - mc_channel-signoff-5
+     - whole sign-off of the partition of top-23: SIGNOFF PASS (bench read an uncommitted copy of two bench files)
+     - +52.1 ps
+     - 0
+     - +2.4 ps
+     - none
+     - DRC, LVS and routing pass
+     - 5,725 um2
    * - top-audit-1
      - sign-off's SDC audit alone on top-13 with an eight-hour time-out (no verdict in the session)
      -

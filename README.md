@@ -11,69 +11,66 @@ AHB-Lite register port.
 
 ![Routed top level](doc/aisne_mc_route.png)
 
-*The routed and filled top after the ECO of run top-13, its cells coloured
+*The routed and filled top after the ECO of run top-23, its cells coloured
 by unit (`make aisne_mc-picture PICTURE_STAGE=9_eco`, reduced by
 `make doc/aisne_mc_route.png`): eight partitions along the south edge above
 the clk_mc trunk, each channel's eight register files in two rows above its
 partition with the ring's corridor between the rows, each channel's fabric
 port (green) in the north strip over its own column, its command FIFO
-(yellow) between its register files, and the AHB-Lite registers (orange) at
-the middle.*
+(yellow) between its register files, and the AHB-Lite registers (orange) in
+the middle channel from the first register-file row up.*
 
-**State: not signed off.** The figures of the table below come from the
-layout of run top-13 (design and flow of commit d58dad1) and its whole
-sign-off run top-signoff-2, unless a row names a later run. Since then the
-partition's reset recovery was changed at its cause (commit 07483ee), the
-bench gained the run that shows it and sharper checks for mutant survivors,
-the top's power grid, scan trees and clock pin buffers were redone, and a
-die at 52% was drawn and placed seven times without meeting timing (run
-top-15). Both levels were then rebuilt by make from a clean build at 8
-threads (commit 47578fc): the partition gives the same DEF and netlist in a
-second rebuild, and its whole sign-off run on the new RTL failed only the
-die-area goal, by 0.3 um2, since its outline had followed its cell area
-(runs/mc_channel-signoff-3.rst); the partition now keeps its frozen outline
-(commit 4758874). The top's rebuild reached global route, and its detailed
-route did not settle at the middle channel's mouth (runs/top-16-rebuild.rst),
-so the layout of run top-13 stays the top's best routed one; no whole run of
-the top, whose SDC audit takes about eight hours a mode, was made on a
-rebuild. Every miss is in `signoff/pending`.
+**State: the partition is signed off; the top is not.** The figures below
+come from run top-23, both levels rebuilt by make from an empty build folder
+at 8 threads from commit dfc123b (a second clean rebuild gave the same DEF,
+netlist, SPEF and GDS, byte for byte), and from the sign-off runs named in
+each row. The partition's whole run mc_channel-signoff-5 gave SIGNOFF PASS.
+The top passes every sign-off check that was run on it except static IR
+drop (see below), misses clk_fab insertion by 11.8 ps, its utilization and
+outline targets and its die-area goal, and has had no whole run: the
+sign-off command's SDC audit, which four checks read, needs more than a
+session at the top (runs/top-audit-2.rst). Every miss is in
+`signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sustained row-hit read stream | at least 85% of peak | 90% (89% at the top before the RTL change) | bench run `workload`, mc_channel-signoff-3 |
+| sustained row-hit read stream | at least 85% of peak | 90% | bench run `workload`, mc_channel-signoff-5, top function run |
 | QUEUE_DEPTH | 24 to 48, planned 32 | 24, nearest the planned 24,000 cells | runs/mc_channel-01-queue-depth.rst |
-| partition cells | about 24,000 (bound 48,000) | 32,829 at synthesis | mc_channel-signoff-3 |
-| top cells | bound 170,000 | 85,045 counted by sign-off, 85,088 at synthesis | top-signoff-2 |
-| partition setup and hold, extracted, SS and FF | no negative slack | +42.4 ps, +6.9 ps | mc_channel-signoff-3 |
-| top setup and hold, extracted | no negative slack | func +25.2 ps at SS, +3.5 ps at FF; shift +223.2 ps and +4.8 ps | top-signoff-2 |
-| flat timing across the hierarchy, func | no negative slack | setup +18.3 ps at SS, hold +0.2 ps at FF (boundary paths +321.5 and +26.1 ps) | top-13, `make aisne_mc-flat` |
-| flat timing, shift | no negative slack | hold +5.1 ps at FF, +26.1 ps at SS, with port budgets from the top's own registers | top-13, runs/flat-timing-shift.rst |
+| partition cells | about 24,000 (bound 48,000) | 32,829 at synthesis | mc_channel-signoff-5 |
+| top cells | bound 170,000 | 85,433 counted by sign-off | top-23, sign-off `size` |
+| partition setup and hold, extracted, SS and FF | no negative slack | +52.1 ps, +2.4 ps | mc_channel-signoff-5 |
+| top setup and hold, extracted | no negative slack | func +36.4 ps at SS, +10.5 ps at FF; shift +311.5 ps and +10.5 ps | top-23, sign-off `slack` 42 of 42 |
+| flat timing across the hierarchy, func | no negative slack | setup +28.3 ps at SS, hold +9.5 ps at FF (boundary paths +295.1 and +21.6 ps) | top-23, `make aisne_mc-flat` |
+| flat timing, shift | no negative slack | hold +9.5 ps at FF, +32.8 ps at SS | top-23, `make aisne_mc-flat` |
 | partition utilization | 58% | 58.6% at the scan stage | `make mc_channel-targets` |
-| top utilization | 52% | 44.6% of the placeable area (miss); a 52.5% die met no timing | `make aisne_mc-targets`, top-15 |
-| outline | about 2.5:1, die at most 138,700 um2 | 2.22:1, die 574.29 x 258.93 um, 148,700 um2 (miss) | `make aisne_mc-targets` |
-| channels between partitions | at most 12 um | 7.24 um | `make aisne_mc-targets` |
-| SLVT share | at most 32% of cells | 0.8% partition, 10.4% top | `make mc_channel-targets`, `make aisne_mc-targets` |
-| clk_mc tap arrivals | within 25 ps (plan 20) | 2.4 ps | `make aisne_mc-trunk` on top-13 |
-| clk_mc insertion to every sink | at most 600 ps | 522.4 ps top, 437.7 ps partitions | `make aisne_mc-trunk` |
-| clk_mc skew | 100 ps block-wide, 80 ps in a partition | 136.2 ps (miss), 10.4 ps | `make aisne_mc-trunk` |
-| clk_fab insertion and skew | 350 ps, 80 ps | 373.5 ps (miss), 59.4 ps | `make aisne_mc-trunk` |
-| clk_mc flops behind a regional gate | at least 85% | 93.0% (57,720 of 62,080) | `make aisne_mc-trunk` |
-| regional gate enables | meet setup | +258.1 ps; other gates +267.7 ps | `make aisne_mc-trunk` |
-| static IR drop | 0.2% partition, 1.8% top, each register file at 1.5 mW | 0.10% partition; 5.35% and 5.41% top on the old grid with each register file at 6.5 mW (miss); new grid 1.17% and 1.20% at 5.0 mW and 0.50% and 0.46% at 1.5 mW in our own study on the 52% floorplan | mc_channel-signoff-3, top-signoff-2, top-15 |
-| DRC and LVS | clean | partition clean; top DRC (302 of 1,508 windows), LVS and routing clean | mc_channel-signoff-2, top-signoff-2 |
-| bench runs on RTL and netlists | all pass | 12 of 12 on RTL; gate level 24 of 24 on the partition; 22 of 22 at the top before recovery_timing | mc_channel-signoff-3, top-signoff-2 |
-| coverage | 90% of lines and branches | 99.3% and 98.2% | mc_channel-signoff-3, and CI |
-| mutants caught | 85% of all, 70% in control | partition 96.7% and 95%; top 96.7% and 85% | mc_channel-signoff-3, top-signoff-2 |
-| equivalence, routed netlists against RTL | proved | partition 5 of 5, top 6 of 6 | mc_channel-signoff-2, top-signoff-2 |
-| scan shift through every chain | all chains | 4 of 4 (partition), 36 of 36 (top after the ECO) | `make -f tools/scan_shift.mk scan-shift` on top-13 |
+| top utilization | 52% | 44.6% of the placeable area (miss); a 52.5% die met no timing | `make aisne_mc-targets` on top-23, top-15 |
+| outline | about 2.5:1, die at most 138,700 um2 | 2.22:1, die 574.29 x 258.93 um, 148,700 um2 (miss) | `make aisne_mc-targets` on top-23 |
+| channels between partitions | at most 12 um | 7.24 um | `make aisne_mc-targets` on top-23 |
+| SLVT share | at most 32% of cells | 1.3% partition, 9.5% top | `make mc_channel-targets`, `make aisne_mc-targets` |
+| clk_mc tap arrivals | within 25 ps (plan 20) | 1.7 ps | `make aisne_mc-trunk` on top-23 |
+| clk_mc insertion to every sink | at most 600 ps | 421.8 ps top, 407.4 ps partitions | `make aisne_mc-trunk` on top-23 |
+| clk_mc skew | 100 ps block-wide, 80 ps in a partition | 50.9 ps, 13.0 ps | `make aisne_mc-trunk` on top-23 |
+| clk_fab insertion and skew | 350 ps, 80 ps | 361.8 ps (miss), 42.2 ps | `make aisne_mc-trunk` on top-23 |
+| clk_mc flops behind a regional gate | at least 85% | 93.0% (57,736 of 62,096) | `make aisne_mc-trunk` on top-23 |
+| regional gate enables | meet setup | +394.3 ps; other gates +349.4 ps | `make aisne_mc-trunk` on top-23 |
+| static IR drop | 0.2% partition, 1.8% top, each register file at 1.5 mW | 0.119% partition; top 3.58% and 3.39% at sign-off's count (miss), 3.40% and 3.36% in our grid study at 1.5 mW (miss) | mc_channel-signoff-5, top-23 sign-off `ir`, grid study on top-23 |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits | partition and top pass | mc_channel-signoff-5, top-23 sign-off `electrical` |
+| DRC and LVS | clean | partition clean; top DRC (302 of 1,508 windows), LVS and routing clean | mc_channel-signoff-5, top-23 |
+| bench runs on RTL and netlists | all pass | partition 15 of 15 and gate level 24 of 24; top 17 of 17 on RTL | mc_channel-signoff-5, top function run of this commit's RTL and bench |
+| coverage | 90% of lines and branches | partition 99.3% and 98.2%; top 99.2% and 98.4% | mc_channel-signoff-5, top function run |
+| mutants caught | 85% of all, 70% in control | partition 96.7% and 95%; top 96.7% and 85% | mc_channel-signoff-5, top function run |
+| equivalence, routed netlists against RTL | proved | partition 5 of 5, top 6 of 6 | mc_channel-signoff-5, top-23 |
+| scan shift through every chain | all chains | 4 of 4 (partition), 36 of 36 (top) | `make -f tools/scan_shift.mk scan-shift` on top-23 |
 | no unknown control output after reset | none | none, from all-X and two random starts | `make -f tools/four_state.mk four-state` |
+| hand-off views read back | all | 22 of 22 | `make views-check` on top-23 |
 
 ## RTL freeze
 
-The RTL is frozen at commit 3f574e6 (runs/rtl-freeze.rst). The outline that
-both levels were routed in is:
+The RTL is frozen at commit 3f574e6 (runs/rtl-freeze.rst), with the reset
+recovery change of runs/rtl-reset-recovery.rst since. The outline that both
+levels were routed in is:
 
 | item | size |
 |---|---|
@@ -86,10 +83,8 @@ both levels were routed in is:
 | north strip | 28.6 um, with a 3 um band of port buffers under the north edge |
 
 It gives 58.6% in the partition and 44.6% of the top's placeable area, at
-2.22:1. The top's figures miss the specification's 52% and 2.5:1 because the
-top holds 85,160 cells against the plan's 16,000; runs/rtl-freeze.rst
-derives why no outline within the channel limit meets both with this
-content.
+2.22:1. A die at 52.5% and 2.35:1 was placed seven times in three
+arrangements and met no timing (runs/top-15-floorplan.rst).
 
 ## What is closed and what is open
 
@@ -100,55 +95,51 @@ Closed:
   self-checking bench with every run passing, coverage and mutants above
   their bars, in CI.
 - Reset recovery after a clk_mc reset alone outlasts every timing rule of the
-  commands sent before the reset (runs/rtl-reset-recovery.rst). The device
-  model keeps its state through rst_mc_n, and the `recovery_timing` run,
-  which failed with 85 device violations before the change, passes.
-- Six of the partition's eight mutant survivors are caught by sharper
-  checks in `crc_replay`, `modes`, `power` and `random`; the other two, and the
-  top's four, change nothing at the ports, shown by reasoning and by trace
-  comparison over all twelve runs.
-- The partition from RTL to GDS with its abstract, rebuilt on the new RTL:
-  whole run mc_channel-signoff-3 (runs/mc_channel-signoff-3.rst).
-- The top from RTL to GDS with eight partitions and 64 register files in the
-  outline of runs top-12 and top-13, and its scripted ECO; its whole sign-off
-  run top-signoff-2 passed slack, DRC, LVS, routing, equivalence, gate-level
-  simulation, crossings, mutants and 13 other checks.
-- A power grid that follows the floorplan, with straps and via stacks into
-  every gap between register files and bumps 37.2 um apart per rail, which
-  reads 1.17% and 1.20% in the grid study at sign-off's count of 5.0 mW a
-  register file, and 0.50% and 0.46% at the specification's 1.5 mW, on the
-  52% floorplan (runs/top-15-grid.rst).
-- The scan_mode tree, the scan_mode pin's buffer and repeaters on the scan
-  trees' long wires are built in the scan stage, and the clock pins' buffers
-  in the clock stage, so the ECO stage keeps only hold buffers and slew
-  sizing.
-- Flat timing counts port budgets from the top's own registers, as sign-off
-  does: shift hold +5.1 ps at FF on top-13 (runs/flat-timing-shift.rst).
-- The project's own checks, each seen to fail on a bad input: target check,
-  scan shift simulation at both levels, four-state reset simulation, flat
-  timing across the hierarchy, and the trunk report.
+  commands sent before the reset (runs/rtl-reset-recovery.rst), shown by the
+  `recovery_timing` run.
+- The partition from RTL to GDS with its abstract in its frozen outline:
+  SIGNOFF PASS in whole run mc_channel-signoff-5; three rebuilds in this
+  session gave the same DEF, netlist and GDS.
+- The top from RTL to GDS with eight partitions and 64 register files,
+  rebuilt by make from an empty build through its ECO stage at 8 threads;
+  a second clean rebuild gives the same layout byte for byte (run top-23).
+  The detailed route ends with no violation since the scan trees' loads in
+  the south strip are clustered apart (run top-17) and the AHB-Lite
+  registers start at the first register-file row (run top-21).
+- clk_mc skew: 50.9 ps block-wide, against 136.2 ps before, with each large
+  clock gate hung where its registers meet the ungated ones (run top-18).
+- Slew: the scan trees' repeaters are built in chains in the scan stage and
+  held at their points, and sign-off's electrical check passes at the top.
+- Top timing in sign-off (42 of 42 slack items), flat timing at SS and FF in
+  both modes, the trunk report's other nine items, scan shift through all 36
+  chains and the four-state simulation, each on the layout of run top-23.
+- The hand-off views of both levels (`make views`), read back 22 of 22
+  (`make views-check`), and the integration notes (doc/integration.rst).
 
 Open, each in `signoff/pending` with its figure:
 
+- Static IR drop at the top: 3.58% on VDD and 3.39% on VSS against 1.8%,
+  worst at clk_fab leaf buffers at the top edge of the second register-file
+  row. Our grid study at the specification's 1.5 mW a register file reads
+  3.40% and 3.36% on the same layout, so the miss lies in the grid over the
+  pin channels, not in how the register files are counted.
+- clk_fab insertion, 361.8 ps against 350 ps. It passed at 346.6 ps on the
+  placement of run top-18; trees without BUFx8 brought it to 351.1 ps after
+  the trees but left the register files' write data 43 ps short of hold
+  (run top-22).
 - The top's utilization (44.6% against 52%), outline (2.22:1 against about
   2.5:1) and die-area goal (148,700 against 138,700 um2). A die of
   137,610 um2 at 52.5% was placed seven times in three arrangements and met
-  no timing, best -742 ps after placement and -1,365 ps setup and -260 ps
-  hold after the clock tree, because the channel logic fills 60% to 70% of
-  its columns and the buffers between them find no room
-  (runs/top-15-floorplan.rst).
-- Static IR drop at the top against 1.8%: 5.35% and 5.41% in run
-  top-signoff-2 on the old grid; the new grid has not been through sign-off.
-- Slew on the scan enable tree's first level (0.3375 ns against 0.32 ns in
-  run top-signoff-2); the tree's repeaters are now built in the scan stage,
-  and sign-off has not read them yet.
-- clocks, sdc, exceptions and constrained at the top: the command's SDC audit
-  searches from every port bit. In this session an audit of top-13 alone ran
-  the func mode at 25 to 97 bits a minute and went on to a second pass, so a
-  whole run needs most of a session with nothing heavy beside it. These stand
-  as 'tool:' rows; the early runs in CI judge each mode's constraints.
-- clk_mc skew across the block (136.2 ps against 100 ps) and clk_fab
-  insertion (373.5 ps against 350 ps) on top-13.
+  no timing (runs/top-15-floorplan.rst).
+- clocks, sdc, exceptions and constrained at the top, and so a whole run of
+  the top: the command's SDC audit searches from each of the top's 10,915
+  port bits in turn, at 43 to 73 bits a minute with version 1.6d as with
+  1.3, which needs more than a session (runs/top-audit-1.rst,
+  runs/top-audit-2.rst). These stand as 'tool:' rows; the early runs in CI
+  judge each mode's constraints.
+- Release 1.0: `make signoff` runs the top's whole configuration, whose
+  audit cannot end in a session, so no release run is recorded.
+- CI still takes about 40 minutes against its 20-minute aim.
 
 ## Known weaknesses
 
