@@ -362,7 +362,9 @@ routed outline, and the runs named below refer to those placements
        of insertion, at the limit of 350 ps.
      - minor
      - No column logic in the channels beside the partitions (F3).
-     - run planned: trunk report, clk_fab insertion and its latest sink
+     - trunk report on the routed outline: 346.6 ps in run top-18 and
+       361.8 ps in run top-23, whose latest sinks are ungated fabric-port
+       registers at the ends of the north strip; open
    * - F7
      - Utilization stands over the targets before the clock tree and repair
        buffers (58.6% and 52.4% against 58% and 52%).
