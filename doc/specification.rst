@@ -842,6 +842,11 @@ partition, in two rows of four, turned so that pairs face each other across a
 pin channel that holds their data registers. The fabric-side logic of the
 channel sits beside them, under its fabric pins. Read and write data thus run
 straight north to south through each channel's column, about 61 um wide.
+The AHB-Lite registers take the middle channel from the first macro row up,
+and the middle of the ring corridor. The gap above the partitions is left to
+the partitions' buses and to repair buffers: with the registers reaching
+down to the partitions' north edge, the router did not settle at the middle
+channel's mouth (run top-20).
 
 The partition has 733 signal pins on its 54 um north edge. Of its 446 inputs,
 256 carry write-buffer data, and of its 287 outputs, 264 carry the read return.
