@@ -175,6 +175,14 @@ Open, each in `signoff/pending` with its figure:
   beside the layout steps would bring it near 20 minutes by measurement of
   the layout steps alone, but the two together need about 43 GB and were
   not run to the end, so CI still runs them one after another.
+- The top's sign-off of run top-23 ran in parts (runs/top-signoff-3.rst):
+  no part read the SDC audit, and the `record` check was not run, so
+  runs/signoff.csv still holds the top's figures of run top-signoff-2.
+- clk_fab insertion depends on the placement: 346.6 ps in run top-18 and
+  361.8 ps in run top-21 with the same clock stage.
+- Run mc_channel-signoff-5's bench read an uncommitted working copy of two
+  bench files, with the figures of run mc_channel-signoff-4, which read the
+  committed ones (runs/mc_channel-signoff-5.rst).
 - Build stamps hash each stage's scripts, settings and inputs but not the
   make recipes, so a change to the ECO's rounds in the Makefile needs the
   stage's checkpoint removed by hand.
