@@ -13,11 +13,8 @@ VIEWS_MODES      := func shift
 # Levels whose LEF, Liberty and SPEF come from their own abstract stage
 ABSTRACT_DESIGNS := mc_channel
 
-# Reader warnings that the SDC read-back accepts, each for its reason
-# STA-3793: in shift, scan_mode holds the partitions' rst_mc_n pins, and a
-# timing model cannot carry that constant inside. The partition's own shift
-# timing is signed off at its level.
-VIEWS_ACCEPTED_WARNINGS := STA-3793
+# The timer's warnings that the SDC read-back accepts, with their reasons
+include tools/views.mk
 
 export VIEWS_CHECK_DIR VIEWS_CHECK_WORK VIEWS_CORNERS VIEWS_MODES VIEWS_ACCEPTED_WARNINGS
 

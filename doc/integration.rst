@@ -620,11 +620,10 @@ partition's views from the same folder.
 
 The views come from one build: both levels rebuilt by make from an empty
 build folder at 8 threads, run top-23 (commit dfc123b). All 22 views of both
-levels read back. The top's shift SDC prints one accepted warning
-(STA-3793): in shift, ``scan_mode`` holds the partitions' ``rst_mc_n``
-pins, and a timing model cannot carry that constant inside, so the warning
-is listed by number in the read-back with that reason and every other
-warning still fails it.
+levels read back. The top's shift SDC prints one accepted warning: in
+shift, ``scan_mode`` holds the partitions' ``rst_mc_n`` pins, and a timing
+model cannot carry that constant inside. The read-back lists that warning
+with its reason, and every other warning still fails it.
 
 Estimates
 =========

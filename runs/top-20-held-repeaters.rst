@@ -12,7 +12,7 @@ First try: points on the straight line
 The chains' first repeaters from the scan_mode and scan enable roots, at the
 middle of the north edge, stood within 5 um of the edge, in the band of
 port buffers. Hold repair at global route then reported 2,903 endpoints and
-rows packed where 3,432 fixes wanted their cells (RSZ-9481), and left
+rows packed where 3,432 fixes wanted their cells, and left
 -36.3 ps at the AHB-Lite registers' inputs, below the route stage's floor of
 -20 ps. The try was stopped before its detailed route.
 

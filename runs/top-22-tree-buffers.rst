@@ -11,7 +11,7 @@ flow read setup +1.6 ps and hold +6.5 ps. At global route, before repair,
 hold was -33.7 ps, and hold repair added 231 buffers and stopped with
 -43.1 ps left at the write data of the register files
 (``g_channel[4].u_read_buffer.g_macro[3]``, ``wdata_in[3]``), reporting
-RSZ-0064 and moving other cells so that setup fell from +9.2 to -5.6 ps.
+that it could not repair all hold checks and moving other cells so that setup fell from +9.2 to -5.6 ps.
 That is below the route stage's floor of -20 ps, so the run was stopped
 before its detailed route.
 

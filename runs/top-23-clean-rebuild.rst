@@ -69,7 +69,7 @@ four-state four-state-bad``): FOUR STATE PASS, and the copy without the
 reset of ``dfi_cke_n`` fails.
 
 Hand-off views (``make views views-check``): 22 of 22 views of both levels
-read back, with the top's shift SDC accepting STA-3793 only (the
+read back, with the top's shift SDC accepting one timer warning only (the
 partitions' held reset pins in shift); an SDC naming a missing port fails.
 
 Grid study on this layout, each register file at the specification's
