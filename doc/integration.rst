@@ -14,7 +14,7 @@ The partition is signed off and the top is not (section What is not
 signed off). Every figure below names the run that gave it. The layout is
 that of run top-23, both levels rebuilt by make from an empty build folder
 at 8 threads from commit dfc123b; its sign-off checks are in run
-top-signoff-3, and the partition's whole run is mc_channel-signoff-5.
+top-signoff-3, and the partition's whole run is mc_channel-signoff-6.
 
 Outline and layers
 ==================
@@ -399,7 +399,7 @@ partition its reset 550 ps before the edge for the partition's reset tree.
 
 With these budgets, run top-signoff-3 read func setup +36.4 ps at SS and
 hold +10.5 ps at FF, and shift setup +311.5 ps and hold +10.5 ps, with
-extracted wires and 5% OCV. Run mc_channel-signoff-5 read +52.1 ps and
+extracted wires and 5% OCV. Run mc_channel-signoff-6 read +52.1 ps and
 +2.4 ps for the partition. Flat timing across the hierarchy on run top-23
 read func setup +28.3 ps at SS and hold +9.5 ps at FF, and shift hold
 +9.5 ps at FF.
@@ -537,7 +537,7 @@ levels because their drops add.
        layout (run top-23).
    * - Partition
      - 0.2% (1.3 mV)
-     - 0.119% of 0.7 V, 0.834 mV (run mc_channel-signoff-5)
+     - 0.119% of 0.7 V, 0.834 mV (run mc_channel-signoff-6)
 
 Sign-off computes power and drop at the typical corner and gives the drop
 in per cent of its 0.7 V supply, as the 25.1 mV at 3.58% of run
@@ -650,7 +650,7 @@ register file.
 What is not signed off
 ======================
 
-The partition is signed off: run mc_channel-signoff-5 gave SIGNOFF PASS.
+The partition is signed off: run mc_channel-signoff-6 gave SIGNOFF PASS.
 The top has no whole sign-off run. Its other checks pass in run
 top-signoff-3 except those below, and each open item stands in the
 repository's list of sign-off misses.

@@ -377,6 +377,14 @@ the same on global-route wires. Area is standard-cell area.
      - none
      - DRC, LVS and routing pass
      - 5,725 um2
+   * - mc_channel-signoff-6
+     - whole sign-off of the partition of top-23 from a checkout of committed files: SIGNOFF PASS
+     - +52.1 ps
+     - 0
+     - +2.4 ps
+     - none
+     - DRC, LVS and routing pass
+     - 5,725 um2
    * - top-audit-1
      - sign-off's SDC audit alone on top-13 with an eight-hour time-out (no verdict in the session)
      -

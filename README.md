@@ -24,7 +24,7 @@ the middle channel from the first register-file row up.*
 come from run top-23, both levels rebuilt by make from an empty build folder
 at 8 threads from commit dfc123b (a second clean rebuild gave the same DEF,
 netlist, SPEF and GDS, byte for byte), and from the sign-off runs named in
-each row. The partition's whole run mc_channel-signoff-5 gave SIGNOFF PASS.
+each row. The partition's whole run mc_channel-signoff-6 gave SIGNOFF PASS.
 The top passes every sign-off check that was run on it except static IR
 drop (see below), misses clk_fab insertion by 11.8 ps, its utilization and
 outline targets and its die-area goal, and has had no whole run: the
@@ -36,11 +36,11 @@ session at the top (runs/top-audit-2.rst). Every miss is in
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sustained row-hit read stream | at least 85% of peak | 90% | bench run `workload`, mc_channel-signoff-5, top-signoff-3 |
+| sustained row-hit read stream | at least 85% of peak | 90% | bench run `workload`, mc_channel-signoff-6, top-signoff-3 |
 | QUEUE_DEPTH | 24 to 48, planned 32 | 24, nearest the planned 24,000 cells | runs/mc_channel-01-queue-depth.rst |
-| partition cells | about 24,000 (bound 48,000) | 32,829 at synthesis | mc_channel-signoff-5 |
+| partition cells | about 24,000 (bound 48,000) | 32,829 at synthesis | mc_channel-signoff-6 |
 | top cells | bound 170,000 | 85,433 counted by sign-off | top-23, sign-off `size` |
-| partition setup and hold, extracted, SS and FF | no negative slack | +52.1 ps, +2.4 ps | mc_channel-signoff-5 |
+| partition setup and hold, extracted, SS and FF | no negative slack | +52.1 ps, +2.4 ps | mc_channel-signoff-6 |
 | top setup and hold, extracted | no negative slack | func +36.4 ps at SS, +10.5 ps at FF; shift +311.5 ps and +10.5 ps | top-signoff-3, `slack` 42 of 42 |
 | flat timing across the hierarchy, func | no negative slack | setup +28.3 ps at SS, hold +9.5 ps at FF (boundary paths +295.1 and +21.6 ps) | top-23, `make aisne_mc-flat` |
 | flat timing, shift | no negative slack | hold +9.5 ps at FF, +32.8 ps at SS | top-23, `make aisne_mc-flat` |
@@ -55,13 +55,13 @@ session at the top (runs/top-audit-2.rst). Every miss is in
 | clk_fab insertion and skew | 350 ps, 80 ps | 361.8 ps (miss), 42.2 ps | `make aisne_mc-trunk` on top-23 |
 | clk_mc flops behind a regional gate | at least 85% | 93.0% (57,736 of 62,096) | `make aisne_mc-trunk` on top-23 |
 | regional gate enables | meet setup | +394.3 ps; other gates +349.4 ps | `make aisne_mc-trunk` on top-23 |
-| static IR drop | 0.2% partition, 1.8% top, each register file at 1.5 mW | 0.119% partition; top 3.58% and 3.39% at sign-off's count (miss), 3.40% and 3.36% in our grid study at 1.5 mW (miss) | mc_channel-signoff-5, top-signoff-3, grid study on top-23 |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits | partition and top pass | mc_channel-signoff-5, top-signoff-3 |
-| DRC and LVS | clean | partition clean; top DRC (302 of 1,508 windows), LVS and routing clean | mc_channel-signoff-5, top-signoff-3 |
-| bench runs on RTL and netlists | all pass | partition 15 of 15 and gate level 24 of 24; top 17 of 17 on RTL and gate level 24 of 24 | mc_channel-signoff-5, top-signoff-3 |
-| coverage | 90% of lines and branches | partition 99.3% and 98.2%; top 99.2% and 98.4% | mc_channel-signoff-5, top-signoff-3 |
-| mutants caught | 85% of all, 70% in control | partition 96.7% and 95%; top 96.7% and 85% | mc_channel-signoff-5, top-signoff-3 |
-| equivalence, routed netlists against RTL | proved | partition 5 of 5, top 6 of 6 | mc_channel-signoff-5, top-signoff-3 |
+| static IR drop | 0.2% partition, 1.8% top, each register file at 1.5 mW | 0.119% partition; top 3.58% and 3.39% at sign-off's count (miss), 3.40% and 3.36% in our grid study at 1.5 mW (miss) | mc_channel-signoff-6, top-signoff-3, grid study on top-23 |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits | partition and top pass | mc_channel-signoff-6, top-signoff-3 |
+| DRC and LVS | clean | partition clean; top DRC (302 of 1,508 windows), LVS and routing clean | mc_channel-signoff-6, top-signoff-3 |
+| bench runs on RTL and netlists | all pass | partition 15 of 15 and gate level 24 of 24; top 17 of 17 on RTL and gate level 24 of 24 | mc_channel-signoff-6, top-signoff-3 |
+| coverage | 90% of lines and branches | partition 99.3% and 98.2%; top 99.2% and 98.4% | mc_channel-signoff-6, top-signoff-3 |
+| mutants caught | 85% of all, 70% in control | partition 96.7% and 95%; top 96.7% and 85% | mc_channel-signoff-6, top-signoff-3 |
+| equivalence, routed netlists against RTL | proved | partition 5 of 5, top 6 of 6 | mc_channel-signoff-6, top-signoff-3 |
 | scan shift through every chain | all chains | 4 of 4 (partition), 36 of 36 (top) | `make -f tools/scan_shift.mk scan-shift` on top-23 |
 | no unknown control output after reset | none | none, from all-X and two random starts | `make -f tools/four_state.mk four-state` |
 | hand-off views read back | all | 22 of 22 | `make views-check` on top-23 |
@@ -98,7 +98,7 @@ Closed:
   commands sent before the reset (runs/rtl-reset-recovery.rst), shown by the
   `recovery_timing` run.
 - The partition from RTL to GDS with its abstract in its frozen outline:
-  SIGNOFF PASS in whole run mc_channel-signoff-5; three rebuilds in this
+  SIGNOFF PASS in whole run mc_channel-signoff-6; three rebuilds in this
   session gave the same DEF, netlist and GDS.
 - The top from RTL to GDS with eight partitions and 64 register files,
   rebuilt by make from an empty build through its ECO stage at 8 threads;
@@ -182,7 +182,7 @@ Open, each in `signoff/pending` with its figure:
   361.8 ps in run top-21 with the same clock stage.
 - Run mc_channel-signoff-5's bench read an uncommitted working copy of two
   bench files, with the figures of run mc_channel-signoff-4, which read the
-  committed ones (runs/mc_channel-signoff-5.rst).
+  committed ones (runs/mc_channel-signoff-6.rst).
 - Build stamps hash each stage's scripts, settings and inputs but not the
   make recipes, so a change to the ECO's rounds in the Makefile needs the
   stage's checkpoint removed by hand.
