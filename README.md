@@ -181,8 +181,8 @@ Open, each in `signoff/pending` with its figure:
 - clk_fab insertion depends on the placement: 346.6 ps in run top-18 and
   361.8 ps in run top-21 with the same clock stage.
 - Run mc_channel-signoff-5's bench read an uncommitted working copy of two
-  bench files, with the figures of run mc_channel-signoff-4, which read the
-  committed ones (runs/mc_channel-signoff-6.rst).
+  bench files; run mc_channel-signoff-6 repeats it from the committed files
+  with the same figures (runs/mc_channel-signoff-5.rst).
 - Build stamps hash each stage's scripts, settings and inputs but not the
   make recipes, so a change to the ECO's rounds in the Makefile needs the
   stage's checkpoint removed by hand.
