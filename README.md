@@ -224,5 +224,5 @@ are listed in [tools/README.rst](tools/README.rst).
 
 The documents are in `doc/`: the specification, the interface, the design
 review and the model-checking notes. Run records and the table of runs are in
-`runs/`; the sign-off reports' key lines are in runs/mc_channel-signoff-2.rst
-and runs/top-signoff-2.rst.
+`runs/`; the sign-off reports' key lines are in runs/mc_channel-signoff-5.rst
+and runs/top-signoff-3.rst.
