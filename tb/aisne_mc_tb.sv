@@ -30,6 +30,7 @@ module aisne_mc_tb;
   localparam int DFI_RD = 2;
   localparam int DFI_WR = 3;
   localparam int DFI_PRE = 4;
+  localparam int DFI_PREA = 5;
   localparam int DFI_REF = 6;
 
   // CLOCKS AND RESETS
@@ -326,6 +327,7 @@ module aisne_mc_tb;
   int   inject_write [CHANNELS];
   bit   stuck_lane [CHANNELS];
   int   stray_spacing = 0;              // unsolicited write CRCs, about one in N cycles, 0 for none
+  int   stray_reads_wanted [CHANNELS];  // unsolicited read returns still to hand to the device
   bit   controller_in_reset = 1'b0;
   event device_control_update;
 
@@ -339,6 +341,8 @@ module aisne_mc_tb;
   bit     device_in_self_refresh [CHANNELS];
   bit     device_in_power_down [CHANNELS];
   longint device_stray_crcs [CHANNELS];
+  longint device_stray_reads [CHANNELS];
+  int     device_stray_reads_left [CHANNELS];
   int     device_open_banks [CHANNELS];
   int     device_rd_errors_left [CHANNELS];
   int     device_wr_errors_left [CHANNELS];
@@ -461,6 +465,7 @@ module aisne_mc_tb;
       inject_read[c] = 0;
       inject_write[c] = 0;
       stuck_lane[c] = 1'b0;
+      stray_reads_wanted[c] = 0;
       next_tag[c] = 0;
       presenting[c] = 1'b0;
       outstanding_reads[c] = 0;
@@ -812,6 +817,8 @@ module aisne_mc_tb;
       inject_write[c] = 0;
       u_device[c].stuck_lane_error = stuck_lane[c];
       u_device[c].stray_spacing = stray_spacing;
+      u_device[c].stray_reads = u_device[c].stray_reads + stray_reads_wanted[c];
+      stray_reads_wanted[c] = 0;
       u_device[c].controller_reset = controller_in_reset;
     end
 
@@ -824,6 +831,8 @@ module aisne_mc_tb;
     assign device_in_self_refresh[c] = u_device[c].in_self_refresh;
     assign device_in_power_down[c] = u_device[c].in_power_down;
     assign device_stray_crcs[c] = u_device[c].stray_crcs;
+    assign device_stray_reads[c] = u_device[c].stray_read_returns;
+    assign device_stray_reads_left[c] = u_device[c].stray_reads;
     assign device_open_banks[c] = u_device[c].open_banks;
     assign device_rd_errors_left[c] = u_device[c].rd_crc_error_count;
     assign device_wr_errors_left[c] = u_device[c].wr_crc_error_count;
@@ -1166,15 +1175,50 @@ module aisne_mc_tb;
   int         settings_issued = 0;
   int         settings_done = 0;
 
+  // Banks of each channel with an ACT and no RD or WR since, as the device
+  // models see the commands. The interface commits DRAM timings only while a
+  // channel holds no request, and then no such bank exists. The proof of the
+  // column timer's reload takes that as given for tRCD, so the bench checks
+  // it at every change of tRCD.
+  bit row_awaits_column [CHANNELS][16];
+
+  always @(negedge clk_mc) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (rst_mc_n !== 1'b1) begin
+        for (int b = 0; b < 16; b++) begin
+          row_awaits_column[c][b] = 1'b0;
+        end
+      end else if (dfi_cmd[4*c +: 4] == 4'(DFI_ACT)) begin
+        row_awaits_column[c][dfi_bank[4*c +: 4]] = 1'b1;
+      end else if (dfi_cmd[4*c +: 4] == 4'(DFI_RD) || dfi_cmd[4*c +: 4] == 4'(DFI_WR)) begin
+        row_awaits_column[c][dfi_bank[4*c +: 4]] = 1'b0;
+      end
+    end
+  end
+
+  function automatic void expect_rows_served(logic [7:0] mask, string what);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int b = 0; b < 16; b++) begin
+        if (mask[c] && row_awaits_column[c][b]) begin
+          fail($sformatf("bench: tRCD of channel %0d changed at %s while bank %0d waits for its first column command", c, what, b));
+        end
+      end
+    end
+  endfunction
+
   initial begin : settings_programmer
     forever begin
       settings_t  s;
       logic [7:0] mask;
+      logic [7:0] rcd_change;
+      longint     act_before [CHANNELS];
       wait (settings_issued > settings_done);
       s = settings_request;
       mask = settings_mask;
+      rcd_change = 8'h00;
       for (int c = 0; c < CHANNELS; c++) begin
         if (mask[c]) begin
+          rcd_change[c] = device_settings[c].t_rcd != s.t_rcd;
           device_settings[c] = lenient(device_settings[c], s);
         end
       end
@@ -1182,8 +1226,17 @@ module aisne_mc_tb;
       foreach (SETTINGS_REGISTERS[index]) begin
         ahb_write(SETTINGS_REGISTERS[index], register_value(s, SETTINGS_REGISTERS[index]));
       end
+      expect_rows_served(rcd_change, "its COMMIT");
+      for (int c = 0; c < CHANNELS; c++) begin
+        act_before[c] = device_act_count[c];
+      end
       ahb_write(REG_COMMIT, {24'd0, mask});
       wait_commit(mask);
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (rcd_change[c] && device_act_count[c] != act_before[c]) begin
+          fail($sformatf("bench: channel %0d sent an ACT while a new tRCD was committed", c));
+        end
+      end
       for (int c = 0; c < CHANNELS; c++) begin
         if (mask[c]) begin
           device_settings[c].read_latency = s.read_latency;
@@ -1221,6 +1274,14 @@ module aisne_mc_tb;
 
   task automatic set_stray_crcs(int spacing);
     stray_spacing = spacing;
+    -> device_control_update;
+    #0;
+  endtask
+
+  task automatic send_stray_reads(logic [7:0] mask);
+    for (int c = 0; c < CHANNELS; c++) begin
+      stray_reads_wanted[c] = int'(mask[c]);
+    end
     -> device_control_update;
     #0;
   endtask
@@ -2667,6 +2728,73 @@ module aisne_mc_tb;
     set_shaping(8'hFF, 10, 90);
     random_traffic(8'hFF, 150, 50, 50);
     wait_drained(8'hFF, 30000, "traffic after clk_mc reset");
+
+    // Read returns with no read outstanding, after a clk_mc reset that left
+    // tracker entries unchecked. Each reset falls while 16 reads of every
+    // channel are in flight, whose returns come 31 cycles after their RD.
+    // After it, one stray return meets each entry of the read list in turn
+    // while the channel is idle, and must be ignored. The read list restarts
+    // at entry 0 with each reset, so bursts that start at entries 0, 8 and 16
+    // leave every entry unchecked once. Power-down and the regional gate are
+    // off, so that the partition samples every return.
+    begin
+      settings_t slow_return;
+      longint    rd_start [CHANNELS];
+      bit        in_flight;
+
+      slow_return = s;
+      slow_return.read_latency = 31;
+      slow_return.pd_enable = 1'b0;
+      slow_return.gate_enable = 1'b0;
+      program_settings(slow_return);
+      set_shaping(8'hFF, 0, 100);
+      reset_mc(4);
+      wait_status(16, 8'hFF, 8'hFF, 400, "channel ready before the stray read returns");
+      for (int start = 0; start < 24; start += 8) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          for (int index = 0; index < start; index++) begin
+            push_request(c, 1'b0, make_address(120, index % 4, index, c % 4));
+          end
+        end
+        wait_drained(8'hFF, 4000, "reads up to the start of the burst");
+        for (int c = 0; c < CHANNELS; c++) begin
+          rd_start[c] = device_rd_count[c];
+          for (int index = 0; index < 16; index++) begin
+            push_request(c, 1'b0, make_address(121 + start, index % 4, index, index % 4));
+          end
+        end
+        in_flight = 1'b0;
+        for (int cycle = 0; cycle < 400 && !in_flight; cycle++) begin
+          @(posedge clk_mc);
+          in_flight = 1'b1;
+          for (int c = 0; c < CHANNELS; c++) begin
+            in_flight &= device_rd_count[c] - rd_start[c] >= 16;
+          end
+        end
+        if (!in_flight) begin
+          fail($sformatf("bench: the burst from read list entry %0d did not reach 16 RDs on every channel", start));
+        end
+        reset_mc(4);
+        wait_status(16, 8'hFF, 8'hFF, 400, "channel ready after a reset with reads in flight");
+        for (int entry = 0; entry < 24; entry++) begin
+          send_stray_reads(8'hFF);
+          wait_mc(40);
+          for (int c = 0; c < CHANNELS; c++) begin
+            if (device_stray_reads_left[c] != 0) begin
+              fail($sformatf("bench: channel %0d did not send its stray read return at read list entry %0d", c, entry));
+            end
+            push_request(c, 1'b0, make_address(125, entry % 4, entry, c % 4));
+          end
+          wait_drained(8'hFF, 2000, "a read after a stray read return");
+        end
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (device_stray_reads[c] != 72) begin
+          fail($sformatf("bench: channel %0d sent %0d stray read returns, expected 72", c, device_stray_reads[c]));
+        end
+      end
+      program_settings(s);
+    end
   endtask
 
   // TEST: TIMING ACROSS A CLK_MC RESET
@@ -2796,6 +2924,79 @@ module aisne_mc_tb;
     end
     random_traffic(8'hFF, 100, 50, 40);
     wait_drained(8'hFF, 20000, "traffic after a clk_mc reset");
+
+    // A clk_mc reset in the middle of a refresh, just after shorter timings
+    // were committed to the idle channels. The refresh PREA of channel 0 has
+    // loaded tRP 63 into its bank timers, and tRP 2 is committed before that
+    // has run out. Reset recovery runs on the committed timings alone, so on
+    // every channel its REF follows its PREA by exactly tRP.
+    begin
+      settings_t short_rules;
+      settings_t long_precharge;
+      longint    prea_seen;
+      longint    recovery_prea [CHANNELS];
+      longint    recovery_ref [CHANNELS];
+
+      short_rules = default_settings();
+      short_rules.t_rcd = 4;
+      short_rules.t_rp = 2;
+      short_rules.t_ras = 6;
+      short_rules.t_rc = 8;
+      short_rules.t_faw = 4;
+      short_rules.t_rtp = 2;
+      short_rules.t_wtrl = 3;
+      short_rules.t_wtrs = 2;
+      short_rules.t_rtw = 2;
+      short_rules.t_wr = 4;
+      short_rules.t_rfc = 8;
+      short_rules.t_xp = 2;
+      short_rules.t_xs = 1;
+      short_rules.read_latency = 2;
+      short_rules.write_latency = 6;
+      short_rules.wrcrc_latency = 2;
+      short_rules.pd_enable = 1'b0;
+      short_rules.gate_enable = 1'b0;
+      short_rules.refresh_interval = 300;
+      long_precharge = short_rules;
+      long_precharge.t_rp = 63;
+      program_settings(long_precharge);
+      foreach (SETTINGS_REGISTERS[index]) begin
+        ahb_write(SETTINGS_REGISTERS[index], register_value(short_rules, SETTINGS_REGISTERS[index]));
+      end
+      prea_seen = last_command_cycle[0][DFI_PREA];
+      do begin
+        @(negedge clk_mc);
+      end while (last_command_cycle[0][DFI_PREA] == prea_seen);
+      ahb_write(REG_COMMIT, 32'hFF);
+      set_device_settings(short_rules, 8'hFF);
+      wait_mc(4);
+      reset_mc(4);
+      for (int c = 0; c < CHANNELS; c++) begin
+        recovery_prea[c] = -1;
+        recovery_ref[c] = -1;
+      end
+      for (int cycle = 0; cycle < 600; cycle++) begin
+        @(negedge clk_mc);
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (recovery_prea[c] < 0 && dfi_cmd[4*c +: 4] == 4'(DFI_PREA)) begin
+            recovery_prea[c] = mc_cycle;
+          end else if (recovery_prea[c] >= 0 && recovery_ref[c] < 0 && dfi_cmd[4*c +: 4] == 4'(DFI_REF)) begin
+            recovery_ref[c] = mc_cycle;
+          end
+        end
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (recovery_prea[c] < 0 || recovery_ref[c] < 0 || recovery_ref[c] - recovery_prea[c] != longint'(short_rules.t_rp)) begin
+          fail($sformatf("channel %0d: reset recovery sent REF %0d cycles after its PREA, expected tRP %0d",
+                         c, recovery_ref[c] - recovery_prea[c], short_rules.t_rp));
+        end
+      end
+      note($sformatf("channel 0: reset recovery sent REF %0d cycles after its PREA", recovery_ref[0] - recovery_prea[0]));
+      wait_status(16, 8'hFF, 8'hFF, 400, "channel ready after a reset in a refresh");
+      program_settings(default_settings());
+      random_traffic(8'hFF, 40, 50, 40);
+      wait_drained(8'hFF, 10000, "traffic after a reset in a refresh");
+    end
   endtask
 
   // TEST: CLK_FAB RESET ALONE
@@ -2961,6 +3162,57 @@ module aisne_mc_tb;
       end
     end
     wait_drained(8'hFF, 20000, "reads of the write stream across a short clk_fab reset");
+    expect_all_entries("the write stream across a short clk_fab reset");
+
+    // The same with a stream of row-hit reads, so that a walk also meets read
+    // releases. The long read latency spreads them over the walk.
+    begin
+      settings_t late_reads;
+      late_reads = default_settings();
+      late_reads.read_latency = 31;
+      program_settings(late_reads);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int t = 0; t < TAGS; t++) begin
+        tag_dead[c][t] = 1'b0;
+      end
+      for (int index = 0; index < 240; index++) begin
+        push_request(c, 1'b0, 24'((500 << 10) + index));
+      end
+    end
+    wait_mc(150);
+    assert_fab_reset();
+    wait_fab(6);
+    #0.41;
+    rst_fab_n = 1'b1;
+    wait_drained(8'hFF, 20000, "read stream across a short clk_fab reset");
+    expect_all_entries("the read stream across a short clk_fab reset");
+    program_settings(default_settings());
+  endtask
+
+  // Every entry of each kind must be free after a rebuild whose walk met a
+  // release in almost every cycle. With responses held back, all 64 entries
+  // of one kind are handed out at once.
+  task automatic expect_all_entries(string what);
+    for (int kind = 0; kind < 2; kind++) begin
+      set_shaping(8'hFF, 0, 0);
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int index = 0; index < ENTRIES; index++) begin
+          push_request(c, kind == 1, 24'((600 << 10) + index));
+        end
+      end
+      wait_fab(1500);
+      for (int c = 0; c < CHANNELS; c++) begin
+        int held;
+        held = (kind == 1) ? outstanding_writes[c] : outstanding_reads[c];
+        if (held != ENTRIES) begin
+          fail($sformatf("channel %0d handed out %0d of its %0d %s entries with responses held, after %s",
+                         c, held, ENTRIES, kind_name(kind == 1), what));
+        end
+      end
+      set_shaping(8'hFF, 0, 100);
+      wait_drained(8'hFF, 20000, "all entries of one kind after a clk_fab reset");
+    end
   endtask
 
   // TEST: SCHEDULER MODES

@@ -70,6 +70,14 @@ module gddr6_channel_model #(
   int stray_spacing = 0;                    // 0 for none
   longint stray_crcs = 0;
 
+  // Unsolicited read returns: with no read outstanding, the PHY pulses
+  // dfi_rddata_valid once for each count here, with random data and CRC. The
+  // controller must ignore them. The bench asks for them only while the
+  // controller is idle, because a return just before a RD is taken as that
+  // RD's data (a known weakness).
+  int stray_reads = 0;
+  longint stray_read_returns = 0;
+
   // While set, a write burst that never arrives is dropped without a violation.
   // The bench sets it while it holds the controller in clk_mc reset, which
   // flushes write bursts whose WR already reached the device. Nothing else
@@ -629,6 +637,13 @@ module gddr6_channel_model #(
       dfi_rddata <= wire_data;
       dfi_rddata_dbi_n <= dbi_n;
       dfi_rdcrc <= crc;
+    end else if (stray_reads > 0 && pending_reads.size() == 0 && !controller_reset && dfi_cke_n === 1'b0) begin
+      stray_reads--;
+      stray_read_returns++;
+      dfi_rddata_valid <= 1'b1;
+      dfi_rddata <= {8{$urandom()}};
+      dfi_rddata_dbi_n <= $urandom();
+      dfi_rdcrc <= 16'($urandom());
     end else begin
       dfi_rddata_valid <= 1'b0;
     end
