@@ -385,6 +385,38 @@ the same on global-route wires. Area is standard-cell area.
      - none
      - DRC, LVS and routing pass
      - 5,725 um2
+   * - top-23, build A
+     - both levels rebuilt by make from an empty build at 8 threads, commit aec75c2 (layout inputs of dfc123b); the trunk report and timing repeat top-23
+     - +33.3 ps after the ECO
+     - 0
+     - +7.1 ps after the ECO
+     - none
+     - 0 router violations
+     - 21,939 um2
+   * - mc_channel-signoff-7
+     - whole sign-off of the partition of build A, commit aec75c2: SIGNOFF PASS
+     - +52.1 ps
+     - 0
+     - +2.4 ps
+     - none
+     - DRC, LVS and routing pass
+     - 5,725 um2
+   * - top-24a
+     - clk_fab trunk and a grid with M5 pairs 2.45 um apart and six M6 pairs a row; the ring's outputs missed setup at global route, stopped
+     - -48.7 ps at global route
+     - -181.0 ps
+     - +2.6 ps at global route
+     - none; 5,086 gcell edges over the adjusted capacity, against 2,211 in build A
+     - not routed
+     -
+   * - top-24b
+     - clk_fab trunk and a grid with M5 pairs 2.45 um apart and an M6 pair at each row's north edge; scan hold and congestion above the partitions, stopped at global route
+     - -29.4 ps at global route
+     -
+     - -28.7 ps at global route
+     - none; 4,456 gcell edges over the adjusted capacity
+     - not routed
+     -
    * - top-audit-1
      - sign-off's SDC audit alone on top-13 with an eight-hour time-out (no verdict in the session)
      -
