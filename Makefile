@@ -84,6 +84,18 @@ signoff-trunk:
 model:
 	$(MAKE) --no-print-directory -C model/murphi model
 
+# MUTANT PROOFS
+# Formal proofs of the mutant survivors that no test can catch, outside CI,
+# and the same proofs on mutants that are not equivalent, which must fail.
+MUTANT_PROOF_JOBS ?= 3
+
+.PHONY: mutant-proofs mutant-proofs-bad-input
+mutant-proofs:
+	python3 scripts/mutant_proofs.py --jobs $(MUTANT_PROOF_JOBS) --work $(BUILD)/mutant_proofs
+
+mutant-proofs-bad-input:
+	python3 scripts/mutant_proofs.py --bad-input --jobs $(MUTANT_PROOF_JOBS) --work $(BUILD)/mutant_proofs
+
 include ci.mk
 
 ifdef DESIGN
