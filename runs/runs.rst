@@ -417,6 +417,22 @@ the same on global-route wires. Area is standard-cell area.
      - none; 4,456 gcell edges over the adjusted capacity
      - not routed
      -
+   * - top-25
+     - clk_fab's root buffer beside its selector, both levels rebuilt by make from an empty build at 8 threads, commit 2373438; clk_fab insertion 341.7 ps, but sign-off's electrical check fails six scan_mode tree inputs (top-signoff-5), so taken back
+     - +25.3 ps after the ECO
+     - 0
+     - +5.5 ps after the ECO
+     - none; 1,710 gcell edges over the adjusted capacity
+     - 0 router violations
+     - 21,939 um2
+   * - top-signoff-4
+     - whole sign-off of build A (layout of top-23), bench of commit c210247: SIGNOFF OPEN, the SDC audit stopped after 47 minutes, IR drop and the die-area goal open
+     - +36.4 ps
+     - 0
+     - +10.5 ps
+     - none
+     - DRC, LVS and routing pass
+     - 21,939 um2
    * - top-audit-1
      - sign-off's SDC audit alone on top-13 with an eight-hour time-out (no verdict in the session)
      -

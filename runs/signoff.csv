@@ -1,19 +1,19 @@
 name,figure,value
-aisne_mc,bench_idle_end_ns,10661
+aisne_mc,bench_idle_end_ns,10541
 aisne_mc,bench_idle_power_down_pct,95
-aisne_mc,bench_idle_start_ns,9161
-aisne_mc,bench_read_stream_pct,89
-aisne_mc,bench_stream_end_ns,6662
-aisne_mc,bench_stream_start_ns,962
-aisne_mc,cell_area_um2,21382.6
+aisne_mc,bench_idle_start_ns,9041
+aisne_mc,bench_read_stream_pct,90
+aisne_mc,bench_stream_end_ns,6593
+aisne_mc,bench_stream_start_ns,893
+aisne_mc,cell_area_um2,21939.5
 aisne_mc,core_area_um2,145120
 aisne_mc,die_area_um2,148701
-aisne_mc,hold_slack_ns,0.003534
+aisne_mc,hold_slack_ns,0.010545
 aisne_mc,period_ns,1.25
-aisne_mc,power_mw,532.009
-aisne_mc,setup_slack_ns,0.025188
-aisne_mc,synth_cells,85088
-aisne_mc,wire_length_um,1.76783e+06
+aisne_mc,power_mw,438.628
+aisne_mc,setup_slack_ns,0.036432
+aisne_mc,synth_cells,85433
+aisne_mc,wire_length_um,1.74387e+06
 mc_channel,bench_idle_end_ns,10541
 mc_channel,bench_idle_power_down_pct,95
 mc_channel,bench_idle_start_ns,9041
