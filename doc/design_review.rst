@@ -124,8 +124,9 @@ Plan review
      - The limit is split as 1.7% at the top and 0.3% in a partition. Bump
        pitch (about 37 um a rail or closer) and M8 and M9 strap width are set
        from the first floorplan's drop.
-     - sign-off ir of the partition (0.10% in run mc_channel-signoff-1);
-       the top's drop with bumps (run planned)
+     - sign-off ir of the partition (0.119% in run mc_channel-signoff-7);
+       the top's drop with bumps: 3.58% and 3.39% in run top-signoff-4,
+       open, with the grid study of run top-24
    * - R11
      - The write-CRC decision was counted from the partition's input
        register, one cycle after the pins, which allowed five cycles.
@@ -364,7 +365,10 @@ routed outline, and the runs named below refer to those placements
      - No column logic in the channels beside the partitions (F3).
      - trunk report on the routed outline: 346.6 ps in run top-18 and
        361.8 ps in run top-23, whose latest sinks are ungated fabric-port
-       registers at the ends of the north strip; open
+       registers at the ends of the north strip; 341.7 ps in run top-25,
+       with the tree's root buffer beside the clk_fab selector, but that
+       layout failed sign-off's slew check at the scan_mode tree and was
+       taken back (run top-signoff-5); open
    * - F7
      - Utilization stands over the targets before the clock tree and repair
        buffers (58.6% and 52.4% against 58% and 52%).
