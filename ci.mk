@@ -29,9 +29,11 @@ ci_sdc_warnings = sed -n '/^SDC READ BEGIN/,/^SDC READ END/p' $(1) | grep -E 'WA
 ci: ci-function ci-place ci-equivalence ci-early ci-floorplan
 
 # FUNCTION
+CI_FUNCTION_JOBS ?= 8
+
 ci-function:
 	@mkdir -p $(CI_REPORTS)
-	signoff run signoff/$(CI_TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/ci_function > $(CI_REPORTS)/function.log 2>&1; \
+	signoff run signoff/$(CI_TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out $(CI_SIGNOFF)/ci_function > $(CI_REPORTS)/function.log 2>&1; \
 	  status=$$?; tail -n 15 $(CI_REPORTS)/function.log; exit $$status
 
 # PLACEMENT
