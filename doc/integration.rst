@@ -13,8 +13,9 @@ specification.
 The partition is signed off and the top is not (section What is not
 signed off). Every figure below names the run that gave it. The layout is
 that of run top-23, both levels rebuilt by make from an empty build folder
-at 8 threads from commit dfc123b; its sign-off checks are in run
-top-signoff-3, and the partition's whole run is mc_channel-signoff-6.
+at 8 threads from commit dfc123b, and again in build A of run top-signoff-4
+with the same figures; the top's whole sign-off run is top-signoff-4, and
+the partition's is mc_channel-signoff-7.
 
 Outline and layers
 ==================
@@ -397,9 +398,9 @@ The top keeps 900 ps of the clk_mc cycle on the ports toward it for its
 macros' read time and the wire down the channel's column, and hands the
 partition its reset 550 ps before the edge for the partition's reset tree.
 
-With these budgets, run top-signoff-3 read func setup +36.4 ps at SS and
+With these budgets, run top-signoff-4 read func setup +36.4 ps at SS and
 hold +10.5 ps at FF, and shift setup +311.5 ps and hold +10.5 ps, with
-extracted wires and 5% OCV. Run mc_channel-signoff-6 read +52.1 ps and
+extracted wires and 5% OCV. Run mc_channel-signoff-7 read +52.1 ps and
 +2.4 ps for the partition. Flat timing across the hierarchy on run top-23
 read func setup +28.3 ps at SS and hold +9.5 ps at FF, and shift hold
 +9.5 ps at FF.
@@ -531,23 +532,23 @@ levels because their drops add.
    * - Top
      - 1.8% (11.3 mV)
      - 3.58% on VDD and 3.39% on VSS of 0.7 V (25.1 and 23.7 mV) at
-       sign-off's count (run top-signoff-3, miss), worst at clk_fab leaf
+       sign-off's count (run top-signoff-4, miss), worst at clk_fab leaf
        buffers at the top edge of the second register-file row. Our grid
        study at 1.5 mW a register file reads 3.40% and 3.36% on the same
        layout (run top-23).
    * - Partition
      - 0.2% (1.3 mV)
-     - 0.119% of 0.7 V, 0.834 mV (run mc_channel-signoff-6)
+     - 0.119% of 0.7 V, 0.834 mV (run mc_channel-signoff-7)
 
 Sign-off computes power and drop at the typical corner and gives the drop
 in per cent of its 0.7 V supply, as the 25.1 mV at 3.58% of run
-top-signoff-3 shows. The grid study gives its figures in per cent of 0.7 V
+top-signoff-4 shows. The grid study gives its figures in per cent of 0.7 V
 as well. Sign-off's limits of 1.8% and 0.2% are therefore 12.6 mV and
 1.4 mV, above the specification's 11.3 mV and 1.3 mV, so we compare the
 drop in mV against the specification's budget.
 
 The specification counts each register file at 1.5 mW. Sign-off counts it at
-its Liberty power, about 5.0 mW on the workload. Run top-signoff-3 read
+its Liberty power, about 5.0 mW on the workload. Run top-signoff-4 read
 438.6 mW for the block on the workload at TT, with each partition at the
 9.1 mW of its own run.
 
@@ -634,13 +635,13 @@ and late derates on its arcs in both modes of the top's SDC. Its Liberty
 power is also the only power figure for it. The figures below rest on that
 model and are estimates:
 
-* the top's setup and hold in both modes (run top-signoff-3) and flat timing
+* the top's setup and hold in both modes (run top-signoff-4) and flat timing
   across the hierarchy (run top-23), wherever a path starts or ends at a
   register file, which includes ``fab_rsp_rdata`` (straight from the
   read-buffer outputs) and the write data into the register files
 * the arcs of the top's Liberty views that pass through a register file, at
   the slow and fast corners above all
-* the top's power and static drop (run top-signoff-3) and the grid study
+* the top's power and static drop (run top-signoff-4) and the grid study
 * the 900 ps that the partition's budget leaves to the top for the macro
   read time on ``wbuf_rd_data``
 
@@ -650,10 +651,10 @@ register file.
 What is not signed off
 ======================
 
-The partition is signed off: run mc_channel-signoff-6 gave SIGNOFF PASS.
-The top has no whole sign-off run. Its other checks pass in run
-top-signoff-3 except those below, and each open item stands in the
-repository's list of sign-off misses.
+The partition is signed off: run mc_channel-signoff-7 gave SIGNOFF PASS.
+The top's whole run top-signoff-4 ended SIGNOFF OPEN: its other checks pass
+except those below, and each open item stands in the repository's list of
+sign-off misses.
 
 .. list-table::
    :header-rows: 1
@@ -664,7 +665,7 @@ repository's list of sign-off misses.
      - Run
    * - Top static drop
      - 25.1 and 23.7 mV (3.58% and 3.39% of 0.7 V) against 11.3 mV
-     - top-signoff-3
+     - top-signoff-4
    * - clk_fab insertion
      - 361.8 ps against 350 ps
      - top-23
@@ -682,7 +683,7 @@ repository's list of sign-off misses.
        a session on the top, and these four checks stand as tool faults.
        The early runs in CI judge each mode's constraints on the
        synthesized netlist.
-     - top-audit-1, top-audit-2
+     - top-signoff-4, top-audit-1
 
 Some weaknesses matter to the chip team as well.
 

@@ -20,49 +20,49 @@ port (green) in the north strip over its own column, its command FIFO
 (yellow) between its register files, and the AHB-Lite registers (orange) in
 the middle channel from the first register-file row up.*
 
-**State: the partition is signed off; the top is not.** The figures below
-come from run top-23, both levels rebuilt by make from an empty build folder
-at 8 threads from commit dfc123b (a second clean rebuild gave the same DEF,
-netlist, SPEF and GDS, byte for byte), and from the sign-off runs named in
-each row. The partition's whole run mc_channel-signoff-6 gave SIGNOFF PASS.
-The top passes every sign-off check that was run on it except static IR
-drop (see below), misses clk_fab insertion by 11.8 ps, its utilization and
-outline targets and its die-area goal, and has had no whole run: the
-sign-off command's SDC audit, which four checks read, needs more than a
-session at the top (runs/top-audit-2.rst). Every miss is in
-`signoff/pending`.
+**State: the partition is signed off; the top is not.** The layout is that
+of run top-23, rebuilt in this session by make from an empty build folder
+at 8 threads (build A, from commit aec75c2; no layout input has changed
+since); it repeats run top-23's trunk report and timing exactly, and
+the figures below come from it and from the sign-off runs named in each
+row. The partition's whole run mc_channel-signoff-7 gave SIGNOFF PASS. The
+top's whole run top-signoff-4 ended SIGNOFF OPEN: every check passed but
+static IR drop, the die-area goal and the four checks that read the
+command's SDC audit, which needs more than a session at the top and was
+stopped. The top also misses clk_fab insertion by 11.8 ps and its
+utilization and outline targets. Every miss is in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sustained row-hit read stream | at least 85% of peak | 90% | bench run `workload`, mc_channel-signoff-6, top-signoff-3 |
+| sustained row-hit read stream | at least 85% of peak | 90% | bench run `workload`, mc_channel-signoff-7, top-signoff-4 |
 | QUEUE_DEPTH | 24 to 48, planned 32 | 24, nearest the planned 24,000 cells | runs/mc_channel-01-queue-depth.rst |
-| partition cells | about 24,000 (bound 48,000) | 32,829 at synthesis | mc_channel-signoff-6 |
-| top cells | bound 170,000 | 85,433 counted by sign-off | top-23, sign-off `size` |
-| partition setup and hold, extracted, SS and FF | no negative slack | +52.1 ps, +2.4 ps | mc_channel-signoff-6 |
-| top setup and hold, extracted | no negative slack | func +36.4 ps at SS, +10.5 ps at FF; shift +311.5 ps and +10.5 ps | top-signoff-3, `slack` 42 of 42 |
-| flat timing across the hierarchy, func | no negative slack | setup +28.3 ps at SS, hold +9.5 ps at FF (boundary paths +295.1 and +21.6 ps) | top-23, `make aisne_mc-flat` |
-| flat timing, shift | no negative slack | hold +9.5 ps at FF, +32.8 ps at SS | top-23, `make aisne_mc-flat` |
+| partition cells | about 24,000 (bound 48,000) | 32,829 at synthesis | mc_channel-signoff-7 |
+| top cells | bound 170,000 | 85,433 counted by sign-off | top-signoff-4, `size` |
+| partition setup and hold, extracted, SS and FF | no negative slack | +52.1 ps, +2.4 ps | mc_channel-signoff-7 |
+| top setup and hold, extracted | no negative slack | func +36.4 ps at SS, +10.5 ps at FF; shift +311.5 ps and +10.5 ps | top-signoff-4, `slack` 42 of 42 |
+| flat timing across the hierarchy, func | no negative slack | setup +28.3 ps at SS, hold +9.5 ps at FF (boundary paths +295.1 and +21.6 ps) | build A, `make aisne_mc-flat` |
+| flat timing, shift | no negative slack | hold +9.5 ps at FF, +32.8 ps at SS | build A, `make aisne_mc-flat` |
 | partition utilization | 58% | 58.6% at the scan stage | `make mc_channel-targets` |
-| top utilization | 52% | 44.6% of the placeable area (miss); a 52.5% die met no timing | `make aisne_mc-targets` on top-23, top-15 |
-| outline | about 2.5:1, die at most 138,700 um2 | 2.22:1, die 574.29 x 258.93 um, 148,700 um2 (miss) | `make aisne_mc-targets` on top-23 |
-| channels between partitions | at most 12 um | 7.24 um | `make aisne_mc-targets` on top-23 |
-| SLVT share | at most 32% of cells | 1.3% partition, 9.5% top | `make mc_channel-targets`, `make aisne_mc-targets` |
-| clk_mc tap arrivals | within 25 ps (plan 20) | 1.7 ps | `make aisne_mc-trunk` on top-23 |
-| clk_mc insertion to every sink | at most 600 ps | 421.8 ps top, 407.4 ps partitions | `make aisne_mc-trunk` on top-23 |
-| clk_mc skew | 100 ps block-wide, 80 ps in a partition | 50.9 ps, 13.0 ps | `make aisne_mc-trunk` on top-23 |
-| clk_fab insertion and skew | 350 ps, 80 ps | 361.8 ps (miss), 42.2 ps | `make aisne_mc-trunk` on top-23 |
-| clk_mc flops behind a regional gate | at least 85% | 93.0% (57,736 of 62,096) | `make aisne_mc-trunk` on top-23 |
-| regional gate enables | meet setup | +394.3 ps; other gates +349.4 ps | `make aisne_mc-trunk` on top-23 |
-| static IR drop | 0.2% partition, 1.8% top, each register file at 1.5 mW | 0.119% partition; top 3.58% and 3.39% at sign-off's count (miss), 3.40% and 3.36% in our grid study at 1.5 mW (miss) | mc_channel-signoff-6, top-signoff-3, grid study on top-23 |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits | partition and top pass | mc_channel-signoff-6, top-signoff-3 |
-| DRC and LVS | clean | partition clean; top DRC (302 of 1,508 windows), LVS and routing clean | mc_channel-signoff-6, top-signoff-3 |
-| bench runs on RTL and netlists | all pass | partition 15 of 15 and gate level 24 of 24; top 17 of 17 on RTL and gate level 24 of 24 | mc_channel-signoff-6, top-signoff-3 |
-| coverage | 90% of lines and branches | partition 99.3% and 98.2%; top 99.2% and 98.4% | mc_channel-signoff-6, top-signoff-3 |
-| mutants caught | 85% of all, 70% in control | partition 96.7% and 95%; top 96.7% and 85% | mc_channel-signoff-6, top-signoff-3 |
-| equivalence, routed netlists against RTL | proved | partition 5 of 5, top 6 of 6 | mc_channel-signoff-6, top-signoff-3 |
-| scan shift through every chain | all chains | 4 of 4 (partition), 36 of 36 (top) | `make -f tools/scan_shift.mk scan-shift` on top-23 |
+| top utilization | 52% | 44.6% of the placeable area (miss); a 52.5% die met no timing | `make aisne_mc-targets` on build A, top-15 |
+| outline | about 2.5:1, die at most 138,700 um2 | 2.22:1, die 574.29 x 258.93 um, 148,700 um2 (miss) | `make aisne_mc-targets` on build A, top-signoff-4 `goals` |
+| channels between partitions | at most 12 um | 7.24 um | `make aisne_mc-targets` on build A |
+| SLVT share | at most 32% of cells | 1.3% partition, 9.5% top | `make mc_channel-targets` on top-25, `make aisne_mc-targets` on build A |
+| clk_mc tap arrivals | within 25 ps (plan 20) | 1.7 ps | `make aisne_mc-trunk` on build A |
+| clk_mc insertion to every sink | at most 600 ps | 421.8 ps top, 407.4 ps partitions | `make aisne_mc-trunk` on build A |
+| clk_mc skew | 100 ps block-wide, 80 ps in a partition | 50.9 ps, 13.0 ps | `make aisne_mc-trunk` on build A |
+| clk_fab insertion and skew | 350 ps, 80 ps | 361.8 ps (miss), 42.2 ps | `make aisne_mc-trunk` on build A |
+| clk_mc flops behind a regional gate | at least 85% | 93.0% (57,736 of 62,096) | `make aisne_mc-trunk` on build A |
+| regional gate enables | meet setup | +394.3 ps; other gates +349.4 ps | `make aisne_mc-trunk` on build A |
+| static IR drop | 0.2% partition, 1.8% top, each register file at 1.5 mW | 0.119% partition; top 3.58% and 3.39% at sign-off's count (miss), 3.40% and 3.36% in our grid study at 1.5 mW (miss) | mc_channel-signoff-7, top-signoff-4, grid study on build A |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits | partition and top pass | mc_channel-signoff-7, top-signoff-4 |
+| DRC and LVS | clean | partition clean; top DRC (302 of 1,508 windows), LVS and routing clean | mc_channel-signoff-7, top-signoff-4 |
+| bench runs on RTL and netlists | all pass | partition 15 of 15 and gate level 24 of 24; top 17 of 17 on RTL and gate level 24 of 24 | mc_channel-signoff-7, top-signoff-4 |
+| coverage | 90% of lines and branches | partition 99.3% and 98.2%; top 99.2% and 98.4% | mc_channel-signoff-7, top-signoff-4 |
+| mutants caught | 85% of all, 70% in control | partition 96.7% and 95%; top 96.7% and 90% | mc_channel-signoff-7, top-signoff-4 |
+| equivalence, routed netlists against RTL | proved | partition 5 of 5, top 6 of 6 | mc_channel-signoff-7, top-signoff-4 |
+| scan shift through every chain | all chains | 4 of 4 (partition), 36 of 36 (top) | `make -f tools/scan_shift.mk scan-shift` on build A |
 | no unknown control output after reset | none | none, from all-X and two random starts | `make -f tools/four_state.mk four-state` |
 | hand-off views read back | all | 22 of 22 | `make views-check` on top-23 |
 
@@ -96,50 +96,58 @@ Closed:
   their bars, in CI.
 - Reset recovery after a clk_mc reset alone outlasts every timing rule of the
   commands sent before the reset (runs/rtl-reset-recovery.rst), shown by the
-  `recovery_timing` run.
+  `recovery_timing` run, which now also catches the lost reset of a bank's
+  ACT timer (a mutant survivor of run top-signoff-3).
 - The partition from RTL to GDS with its abstract in its frozen outline:
-  SIGNOFF PASS in whole run mc_channel-signoff-6; three rebuilds in this
-  session gave the same DEF, netlist and GDS.
+  SIGNOFF PASS in whole runs mc_channel-signoff-6 and -7; every rebuild of
+  this session gave the same DEF, netlist and GDS.
 - The top from RTL to GDS with eight partitions and 64 register files,
-  rebuilt by make from an empty build through its ECO stage at 8 threads;
-  a second clean rebuild gives the same layout byte for byte (run top-23).
-  The detailed route ends with no violation since the scan trees' loads in
-  the south strip are clustered apart (run top-17) and the AHB-Lite
-  registers start at the first register-file row (run top-21).
-- clk_mc skew: 50.9 ps block-wide, against 136.2 ps before, with each large
-  clock gate hung where its registers meet the ungated ones (run top-18).
+  rebuilt by make from an empty build through its ECO stage at 8 threads
+  (build A of this session, the layout of run top-23); builds at 4 and
+  8 threads of one later commit gave the same layout byte for byte (run
+  top-25). The detailed route ends with no violation.
+- A whole sign-off run of the top that ends, with every failing item in
+  `signoff/pending` (SIGNOFF OPEN, run top-signoff-4).
+- clk_mc skew 50.9 ps block-wide, taps within 1.7 ps, and the trunk report's
+  other items but clk_fab insertion.
 - Slew: the scan trees' repeaters are built in chains in the scan stage and
   held at their points, and sign-off's electrical check passes at the top.
-- Top timing in sign-off (42 of 42 slack items), flat timing at SS and FF in
-  both modes, the trunk report's other nine items, scan shift through all 36
-  chains and the four-state simulation, each on the layout of run top-23.
+- Top timing in sign-off (run top-signoff-4), flat timing at SS and FF in
+  both modes and scan shift through all 36 chains, each on build A, and the
+  four-state simulation.
 - The hand-off views of both levels (`make views`), read back 22 of 22
-  (`make views-check`), and the integration notes (doc/integration.rst).
+  (`make views-check`) on run top-23, and the integration notes
+  (doc/integration.rst).
 
 Open, each in `signoff/pending` with its figure:
 
-- Static IR drop at the top: 3.58% on VDD and 3.39% on VSS against 1.8%,
-  worst at clk_fab leaf buffers at the top edge of the second register-file
-  row. Our grid study at the specification's 1.5 mW a register file reads
-  3.40% and 3.36% on the same layout, so the miss lies in the grid over the
-  pin channels, not in how the register files are counted.
-- clk_fab insertion, 361.8 ps against 350 ps. It passed at 346.6 ps on the
-  placement of run top-18; trees without BUFx8 brought it to 351.1 ps after
-  the trees but left the register files' write data 43 ps short of hold
-  (run top-22).
+- Static IR drop at the top: 3.58% on VDD and 3.39% on VSS against 1.8%
+  (run top-signoff-4), worst at clk_fab tree buffers gathered at the north
+  ends of the upper register-file row's pin channels, whose current reaches
+  M6 through thin M5 straps and single-cut via stacks. A grid with M5 pairs
+  2.45 um apart and an M6 pair along each row's north edge reads 1.49% and
+  1.67% in our grid study, but its via stacks congested the gap above the
+  partitions, and its route stopped at global route (run top-24). Our grid
+  study at the specification's 1.5 mW a register file reads 3.40% and 3.36%
+  on the layout of run top-23, so the miss is not how the register files
+  are counted.
 - The top's utilization (44.6% against 52%), outline (2.22:1 against about
   2.5:1) and die-area goal (148,700 against 138,700 um2). A die of
   137,610 um2 at 52.5% was placed seven times in three arrangements and met
   no timing (runs/top-15-floorplan.rst).
-- clocks, sdc, exceptions and constrained at the top, and so a whole run of
-  the top: the command's SDC audit searches from each of the top's 10,915
-  port bits in turn, at 43 to 73 bits a minute with version 1.6d as with
-  1.3, which needs more than a session (runs/top-audit-1.rst,
-  runs/top-audit-2.rst). These stand as 'tool:' rows; the early runs in CI
-  judge each mode's constraints.
+- clocks, sdc, exceptions and constrained at the top: the command's SDC audit
+  searches from each of the top's 10,915 port bits in turn, at 44 to 53 bits
+  a minute in run top-signoff-4, and needs more than a session
+  (runs/top-signoff-4.rst, runs/top-audit-1.rst). These stand as 'tool:'
+  rows; the early runs in CI judge each mode's constraints.
+- clk_fab insertion, 361.8 ps against 350 ps. With the tree's root buffer
+  beside the selector it read 341.7 ps (run top-25), but sign-off's
+  electrical check then failed six scan_mode tree inputs at up to 0.43 ns
+  of slew (run top-signoff-5), so that change was taken back. A clk_fab
+  trunk along the north strip stopped at global route on scan hold (run
+  top-24).
 - Release 1.0: `make signoff` runs the top's whole configuration, whose
   audit cannot end in a session, so no release run is recorded.
-- CI still takes about 40 minutes against its 20-minute aim.
 
 ## Known weaknesses
 
@@ -147,14 +155,23 @@ Open, each in `signoff/pending` with its figure:
   as that RD's data, and wrong data returns without an error, although the
   interface says that a return with no command outstanding is ignored. A
   scratch bench with stray reads showed it (16 failures in `random` seed 1);
-  it is not in the bench, whose twelve runs are the most that sign-off takes,
+  the bench sends stray returns only while a channel is idle (`reset_mc`),
   and the RTL is not yet changed.
 - The top's whole sign-off needs more memory than the machine's 48 GB while
-  its mutant proofs run (two processes of about 19 GB beside the command's
-  own 10 GB); run top-signoff-2 used 23 GB of swap.
-- Two partition survivors (the column timer's reload and a slot release
-  counted twice) and the top's four are equivalent by reasoning and trace
-  comparison only; the mutant check's proofs of them time out.
+  its mutant proofs run (processes of about 19 GB each beside the command's
+  own 10 GB); run top-signoff-4 had up to 19 GB of swap in use.
+- Of the mutant check's six survivors (runs/mutant-survivors.rst), the
+  bench now catches the top's lost reset of a bank's ACT timer, which
+  sign-off's mutant check no longer lists (run top-signoff-4), and a formal
+  proof shows the top's lost reset of the
+  tracker's empty flag equivalent. Three stay open because a proof that each
+  needs is undecided after 3,000 s: the partition's column timer reload
+  (which also rests on the interface's rule that DRAM timings are committed
+  only while the channel holds no request), the partition's slot release
+  counted twice, and the top's check of read list entry 14. The top's
+  repeated rebuild report changes only the release FIFOs' contents and
+  timing, which no rule of the interface bounds, and has neither a test nor
+  a proof.
 - A refresh interval close to tRFC starves traffic (7 of 8 writes unanswered
   in a scratch run with REFRESH 200 and tRFC 150); the specification only
   asks REFRESH to be well above the refresh service time.
@@ -171,18 +188,21 @@ Open, each in `signoff/pending` with its figure:
   that holds brackets.
 - The data of an error response is undefined at the port, so no test sees
   whether the read buffer was written for it.
-- CI takes about 40 minutes, over its 20-minute aim. The function step run
-  beside the layout steps would bring it near 20 minutes by measurement of
-  the layout steps alone, but the two together need about 43 GB and were
-  not run to the end, so CI still runs them one after another.
-- The top's sign-off of run top-23 ran in parts (runs/top-signoff-3.rst):
-  no part read the SDC audit, and the `record` check was not run, so
-  runs/signoff.csv still holds the top's figures of run top-signoff-2.
-- clk_fab insertion depends on the placement: 346.6 ps in run top-18 and
-  361.8 ps in run top-21 with the same clock stage.
-- Run mc_channel-signoff-5's bench read an uncommitted working copy of two
-  bench files; run mc_channel-signoff-6 repeats it from the committed files
-  with the same figures (runs/mc_channel-signoff-5.rst).
+- CI took 33.7 minutes against its 20-minute aim, with its function step
+  beside the layout steps, in a clean checkout with an empty HOME while a
+  sign-off run used eight of the machine's cores (function 2,024 s, layout
+  steps 1,037 s). The function step sets the time: its bench alone took
+  1,029 s there, longer than before since the bench's reset sequences grew.
+  The mutant check's two proofs of about 19 GB each were seen running after
+  the layout steps had ended.
+- clk_fab insertion moved by 15 ps between the placements of runs top-18
+  and top-21 with the same clock stage.
+- Build A's files could not be compared byte for byte with run top-23's,
+  whose builds are gone; its flow timing, trunk report and sign-off figures
+  equal run top-23's.
+- Run mc_channel-signoff-7 ran in a checkout that had no lock folder beside
+  it, so its lock check compared nothing; runs mc_channel-signoff-6 and
+  top-signoff-4 compared the lock and passed.
 - Build stamps hash each stage's scripts, settings and inputs but not the
   make recipes, so a change to the ECO's rounds in the Makefile needs the
   stage's checkpoint removed by hand.
@@ -195,8 +215,9 @@ simulation and equivalence tools, their versions and which step each runs,
 are listed in [tools/README.rst](tools/README.rst).
 
 - `bash .ci/run` is the test command: the bench on the RTL with coverage and
-  mutants, the partition through placement with its checks, the equivalence
-  proof, early sign-off of both levels and the floorplan check.
+  mutants, which runs beside the rest, the partition through placement with
+  its checks, the equivalence proof, early sign-off of both levels and the
+  floorplan check.
 - `make signoff` builds both levels from the RTL to GDS and runs the sign-off
   command on each (the top through signoff/aisne_mc.whole.toml, which raises
   every time-out eight times for its SDC audit), then the project's own
@@ -205,8 +226,8 @@ are listed in [tools/README.rst](tools/README.rst).
   simulation (`make -f tools/scan_shift.mk scan-shift`), the four-state reset
   simulation (`make -f tools/four_state.mk four-state`), flat timing across
   the hierarchy (`make aisne_mc-flat`) and the trunk report
-  (`make aisne_mc-trunk`). The top's sign-off alone took 2.5 hours at
-  `-j 8`, with its SDC audit stopped (runs/top-signoff-2.rst), and needs
+  (`make aisne_mc-trunk`). The top's sign-off alone took 2 h 17 min at
+  `-j 8`, with its SDC audit stopped (runs/top-signoff-4.rst), and needs
   swap beside the machine's 48 GB.
 - `make mc_channel-gds`, `make aisne_mc-gds`: the layout flow to GDS, stage by
   stage (`make aisne_mc-floorplan` and so on); `make mc_channel-abstract`
@@ -221,8 +242,11 @@ are listed in [tools/README.rst](tools/README.rst).
   line each. `make mc_channel-views` and `make aisne_mc-views-check` and so
   on do one level.
 - `make model`: the Murphi models (about eight minutes, outside CI).
+- `make mutant-proofs`: the formal proofs of mutant survivors that no test
+  catches, and `make mutant-proofs-bad-input` the same proofs on mutants
+  that must be refuted (outside CI, runs/mutant-survivors.rst).
 
 The documents are in `doc/`: the specification, the interface, the design
 review and the model-checking notes. Run records and the table of runs are in
-`runs/`; the sign-off reports' key lines are in runs/mc_channel-signoff-5.rst
-and runs/top-signoff-3.rst.
+`runs/`; the sign-off reports' key lines are in runs/mc_channel-signoff-7.rst
+and runs/top-signoff-4.rst.
