@@ -433,6 +433,14 @@ the same on global-route wires. Area is standard-cell area.
      - none
      - DRC, LVS and routing pass
      - 21,939 um2
+   * - top-signoff-5
+     - sign-off of top-25 in parts, without the audit: slack passes, electrical fails six scan_mode tree inputs at up to 0.43 ns, IR drop 3.83% and 3.31%
+     - slack 42 of 42 passed
+     - 0
+     - slack 42 of 42 passed
+     - none
+     - LVS passes; DRC and routing not ended
+     -
    * - top-audit-1
      - sign-off's SDC audit alone on top-13 with an eight-hour time-out (no verdict in the session)
      -

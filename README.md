@@ -64,7 +64,7 @@ utilization and outline targets. Every miss is in `signoff/pending`.
 | equivalence, routed netlists against RTL | proved | partition 5 of 5, top 6 of 6 | mc_channel-signoff-7, top-signoff-4 |
 | scan shift through every chain | all chains | 4 of 4 (partition), 36 of 36 (top) | `make -f tools/scan_shift.mk scan-shift` on build A |
 | no unknown control output after reset | none | none, from all-X and two random starts | `make -f tools/four_state.mk four-state` |
-| hand-off views read back | all | 22 of 22 | `make views-check` on top-23 |
+| hand-off views read back | all | 22 of 22 | `make views-check` on build A |
 
 ## RTL freeze
 
@@ -116,7 +116,7 @@ Closed:
   both modes and scan shift through all 36 chains, each on build A, and the
   four-state simulation.
 - The hand-off views of both levels (`make views`), read back 22 of 22
-  (`make views-check`) on run top-23, and the integration notes
+  (`make views-check`) on build A, and the integration notes
   (doc/integration.rst).
 
 Open, each in `signoff/pending` with its figure:
