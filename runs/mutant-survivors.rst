@@ -241,10 +241,11 @@ partition branches          98.2%                  98.165% (321 of 327)
 ==========================  =====================  =====================
 
 Before is run mc_channel-signoff-4 and after is mc_channel-mutants-1. The
-top's figures stay those of the function part of top-signoff-3 (96.7% of
-all mutants and 85% of control mutants, survivors 0, 90, 92 and 103), and
-sign-off's own verdict on the top's survivors with the new bench is not
-known. In mc_channel-mutants-1 two more mutants of the draw were
+top's whole run top-signoff-4, on the bench of commit c210247, then ran the
+top's mutant check to its end: survivors 0, 92 and 103, with 96.7% of all
+mutants and 90% of control mutants, against survivors 0, 90, 92 and 103 and
+85% in the function part of top-signoff-3. Survivor 90 is caught by the
+bench. In mc_channel-mutants-1 two more mutants of the draw were
 proved equivalent by the check itself and one (``test=regs``) was caught by
 a hang.
 
@@ -265,8 +266,7 @@ Not checked
   and the hand mutants were run on the new bench only.
 * The pick's rules for pushes and replays that ``check_open_entry`` assumes
   are read from mc_scheduler and not proved.
-* Sign-off's mutant check was not completed on the top (top-mutants-1
-  stopped). Survivor 90 is caught only by the hand mutant, and survivor 92
-  is equivalent only by the project's proof.
+* Survivor 92 is equivalent only by the project's proof; sign-off's mutant
+  check in run top-signoff-4 still lists it.
 * The mutant check draws its sample from the RTL's text, so another seed
   would test other mutants.
