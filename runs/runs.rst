@@ -424,7 +424,7 @@ the same on global-route wires. Area is standard-cell area.
      - +5.5 ps after the ECO
      - none; 1,710 gcell edges over the adjusted capacity
      - 0 router violations
-     - 21,939 um2
+     - 21,423 um2
    * - top-signoff-4
      - whole sign-off of build A (layout of top-23), bench of commit c210247: SIGNOFF OPEN, the SDC audit stopped after 47 minutes, IR drop and the die-area goal open
      - +36.4 ps
@@ -435,12 +435,12 @@ the same on global-route wires. Area is standard-cell area.
      - 21,939 um2
    * - top-signoff-5
      - sign-off of top-25 in parts, without the audit: slack passes, electrical fails six scan_mode tree inputs at up to 0.43 ns, IR drop 3.83% and 3.31%
-     - slack 42 of 42 passed
+     - +33.9 ps
      - 0
-     - slack 42 of 42 passed
+     - +5.6 ps
      - none
-     - LVS passes; DRC and routing not ended
-     -
+     - DRC, LVS and routing pass
+     - 21,423 um2
    * - top-audit-1
      - sign-off's SDC audit alone on top-13 with an eight-hour time-out (no verdict in the session)
      -

@@ -38,9 +38,17 @@ It started at 16:59, beside the end of run top-signoff-4 and a CI run.
         fail drop/VDD: 3.8319 % (at most 1.8), 26.8 mV at clkbuf_leaf_516__06621_ (304.83, 227.61)
         fail drop/VSS: 3.309 % (at most 1.8), 23.2 mV at clkbuf_5_17__f__06621_ (304.56, 227.88)
 
-The electrical failure is new against run top-signoff-4 on the layout of
-run top-23, and made us take the layout change back
+  PASS  drc          3 of 3 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  levels       1 of 1 items passed
+  OPEN  goals        1 of 2 items passed
+        fail die_area_um2: 1.487e+05 (at most 1.387e+05)
+  SIGNOFF FAIL aisne_mc (not signed off): 20 passed; failed: electrical; open: ir, goals;
+    not run: coverage, mutants, clocks, sdc, constrained, exceptions, record
+
+It ended at 18:24. Figures: func setup +33.9 ps at SS and hold +5.6 ps at
+FF, shift setup +266.6 ps and hold +5.6 ps; power 438.7 mW; cell area
+21,423 um2. The electrical failure is new against run top-signoff-4 on the
+layout of run top-23, and made us take the layout change back
 (runs/top-25-fab-root-buffer.rst). The drop sits at the same pin channel
-as before. The drc and routing checks had not ended when this record was
-written, and goals, levels and the other checks after them were not
-reached, so they are not judged here.
+as before.
