@@ -35,23 +35,36 @@ clean-%:
 
 # SIGN-OFF
 # Every level from its RTL to GDS, then the sign-off command on each level
-# and the project's own checks of what the command does not measure. Every
-# step runs even when one before it failed; the last line counts them.
-SIGNOFF_STEPS := mc_channel-layout mc_channel-signoff aisne_mc-layout aisne_mc-signoff \
-  targets-mc_channel targets-aisne_mc scan-shift four-state flat trunk
+# and the project's own checks of what the command does not measure. Steps
+# joined by + run side by side, such as the partition's sign-off beside the
+# top's layout, which reads only the partition's abstract and GDS. Every
+# step runs even when one before it failed, and the last line counts them.
+# Layout stages whose inputs are unchanged by content are not run again, so
+# a make signoff that was stopped goes on from the last stage it finished.
+SIGNOFF_WAVES := mc_channel-layout mc_channel-signoff+aisne_mc-layout aisne_mc-signoff \
+  targets-mc_channel+targets-aisne_mc+scan-shift+four-state flat trunk views
+SIGNOFF_STEPS := $(subst +, ,$(SIGNOFF_WAVES))
 
 .PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory signoff-$$step > $(BUILD)/signoff/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "=== $$step: pass"; \
-	  else \
-	    failed=$$((failed + 1)); echo "=== $$step: FAIL (see $(BUILD)/signoff/$$step.log)"; \
-	  fi; \
-	  tail -n 3 $(BUILD)/signoff/$$step.log; \
+	for wave in $(SIGNOFF_WAVES); do \
+	  steps=$$(echo $$wave | tr + ' '); \
+	  for step in $$steps; do \
+	    echo "=== $$step (started $$(date +%H:%M))"; \
+	    ( $(MAKE) --no-print-directory signoff-$$step > $(BUILD)/signoff/$$step.log 2>&1; \
+	      echo $$? > $(BUILD)/signoff/$$step.rc ) & \
+	  done; \
+	  wait; \
+	  for step in $$steps; do \
+	    if [ "$$(cat $(BUILD)/signoff/$$step.rc)" = 0 ]; then \
+	      passed=$$((passed + 1)); echo "=== $$step: pass ($$(date +%H:%M))"; \
+	    else \
+	      failed=$$((failed + 1)); echo "=== $$step: FAIL ($$(date +%H:%M), see $(BUILD)/signoff/$$step.log)"; \
+	    fi; \
+	    tail -n 3 $(BUILD)/signoff/$$step.log; \
+	  done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
@@ -77,6 +90,8 @@ signoff-flat:
 	$(MAKE) --no-print-directory aisne_mc-flat
 signoff-trunk:
 	$(MAKE) --no-print-directory aisne_mc-trunk
+signoff-views:
+	$(MAKE) --no-print-directory views views-check
 
 # MODEL CHECKING
 # The Murphi models of the replay and ordering rules, outside CI.
