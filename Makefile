@@ -44,6 +44,12 @@ clean-%:
 SIGNOFF_WAVES := mc_channel-layout mc_channel-signoff+aisne_mc-layout aisne_mc-signoff \
   targets-mc_channel+targets-aisne_mc+scan-shift+four-state flat trunk views
 SIGNOFF_STEPS := $(subst +, ,$(SIGNOFF_WAVES))
+# SIGNOFF_KEEP names sign-off steps whose earlier run in this build folder
+# stands, for a make signoff that goes on after a stop. Such a step is not
+# run again, and passes only while its report holds a verdict and every
+# input that the report lists still has the content that it was run on.
+SIGNOFF_KEEP ?=
+signoff_kept_report = $(BUILD)/signoff/$(patsubst %-signoff,%,$(1))/report.json
 
 .PHONY: signoff
 signoff:
@@ -52,6 +58,12 @@ signoff:
 	for wave in $(SIGNOFF_WAVES); do \
 	  steps=$$(echo $$wave | tr + ' '); \
 	  for step in $$steps; do \
+	    if echo " $(SIGNOFF_KEEP) " | grep -q " $$step "; then \
+	      echo "=== $$step kept from an earlier run"; \
+	      ( $(MAKE) --no-print-directory signoff-kept SIGNOFF_KEPT_STEP=$$step > $(BUILD)/signoff/$$step.kept.log 2>&1; \
+	        echo $$? > $(BUILD)/signoff/$$step.rc; cat $(BUILD)/signoff/$$step.kept.log >> $(BUILD)/signoff/$$step.log ) & \
+	      continue; \
+	    fi; \
 	    echo "=== $$step (started $$(date +%H:%M))"; \
 	    ( $(MAKE) --no-print-directory signoff-$$step > $(BUILD)/signoff/$$step.log 2>&1; \
 	      echo $$? > $(BUILD)/signoff/$$step.rc ) & \
@@ -68,7 +80,15 @@ signoff:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-.PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
+.PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS)) signoff-kept
+signoff-kept:
+	@python3 -c 'import hashlib, json, sys; \
+	report = json.load(open(sys.argv[1])); \
+	changed = [name for name, digest in report["inputs"].items() \
+	  if hashlib.sha256(open(name, "rb").read()).hexdigest() != digest]; \
+	print("kept", sys.argv[1], "verdict", report["verdict"], "from", len(report["inputs"]), "inputs,", len(changed), "changed", *changed); \
+	sys.exit(0 if report["verdict"] in ("PASS", "OPEN") and not changed else 1)' \
+	  $(call signoff_kept_report,$(SIGNOFF_KEPT_STEP))
 signoff-mc_channel-layout:
 	$(MAKE) --no-print-directory mc_channel-gds mc_channel-abstract
 signoff-mc_channel-signoff:
