@@ -169,7 +169,7 @@ export CLOCK_ROUTING_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_FLOOR ROUTE_HOLD_
 COMMON_INPUTS    := flow/kit.mk flow/common.tcl $(TOOL_FILES) $(DESIGN_DIR)/settings.mk $(SDC_FILE)
 synth_inputs     := flow/kit.mk $(TOOL_FILES) $(DESIGN_DIR)/settings.mk $(SDC_FILE) $(RTL_FILES) $(EXTRA_LIBS)
 floorplan_inputs := $(COMMON_INPUTS) flow/floorplan.tcl $(filter-out $(DESIGN_DIR)/clock.tcl,$(wildcard $(DESIGN_DIR)/*.tcl)) $(EXTRA_LEFS) $(STAMPS)/synth.sha
-pdn_inputs       := $(COMMON_INPUTS) flow/pdn.tcl $(wildcard $(DESIGN_DIR)/pdn*.tcl) $(STAMPS)/floorplan.sha
+pdn_inputs       := $(COMMON_INPUTS) flow/pdn.tcl $(DESIGN_DIR)/pdn.tcl $(STAMPS)/floorplan.sha
 scan_inputs      := $(COMMON_INPUTS) flow/scan.tcl $(STAMPS)/pdn.sha
 place_inputs     := $(COMMON_INPUTS) flow/place.tcl $(STAMPS)/scan.sha
 # The abstract follows the stage whose checkpoint it reads (final: 8_final.odb).

@@ -40,11 +40,12 @@ if {[dict size $extracted] > [setting ECO_HOLD_LIMIT 200]} {
 # loads see more than the limit is sized up here, by as much as its worst
 # load's slew asks for. Only the extracted wires show these slews: estimates
 # see none of them.
-proc slew_drivers_over {target} {
-  set drivers [dict create]
+set slew_drivers [dict create]
+set slew_target [setting ECO_SLEW_TARGET]
+if {$slew_target ne ""} {
   # Sign-off's own extraction reads these slews up to half again as high,
   # so the target sits below its limit.
-  set_max_transition $target [current_design]
+  set_max_transition $slew_target [current_design]
   with_output_to_variable text { report_check_types -max_slew -violators }
   foreach {-> name limit slew} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $text] {
     set pin [get_pins -quiet $name]
@@ -55,19 +56,13 @@ proc slew_drivers_over {target} {
       if {![$iterm isOutputSignal]} { continue }
       set driver [[$iterm getInst] getName]
       set ratio [expr {$slew / $limit}]
-      if {![dict exists $drivers $driver] || [dict get $drivers $driver] < $ratio} {
-        dict set drivers $driver $ratio
+      if {![dict exists $slew_drivers $driver] || [dict get $slew_drivers $driver] < $ratio} {
+        dict set slew_drivers $driver $ratio
       }
     }
   }
   set_max_transition [setting ECO_SLEW_LIMIT 320] [current_design]
-  puts "eco: [dict size $drivers] drivers of loads over $target ps"
-  return $drivers
-}
-set slew_drivers [dict create]
-set slew_target [setting ECO_SLEW_TARGET]
-if {$slew_target ne ""} {
-  set slew_drivers [slew_drivers_over $slew_target]
+  puts "eco: [dict size $slew_drivers] drivers of loads over $slew_target ps"
 }
 
 # PLACES BEFORE THE EDITS
@@ -254,35 +249,20 @@ proc sized_up {master ratio} {
   return [[ord::get_db] findMaster ${kind}x[lindex $ladder end]_$suffix]
 }
 
-proc size_for_slew {drivers} {
-  set block [ord::get_db_block]
-  dict for {name ratio} $drivers {
-    set inst [$block findInst $name]
-    set next [sized_up [$inst getMaster] $ratio]
-    if {$next eq "" || $next eq "NULL"} {
-      puts "eco: slew left behind $name ([[$inst getMaster] getName])"
-      continue
-    }
-    puts [format "eco: %s %s to %s for a slew %.2f times the limit" $name [[$inst getMaster] getName] [$next getName] $ratio]
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    replace_cell [get_cells [get_full_name [sta::db_to_sta_inst $inst]]] [get_lib_cells */[$next getName]]
-    set inst [$block findInst $name]
-    $inst setDoNotTouch $kept
-    $inst setPlacementStatus PLACED
+dict for {name ratio} $slew_drivers {
+  set inst [$block findInst $name]
+  set next [sized_up [$inst getMaster] $ratio]
+  if {$next eq "" || $next eq "NULL"} {
+    puts "eco: slew left behind $name ([[$inst getMaster] getName])"
+    continue
   }
-}
-size_for_slew $slew_drivers
-
-# A driver sized up loads the driver ahead of it, so the slews are read
-# again until none is over the target (run top-26: the scan_mode tree's
-# first level grew, and its root inverter then drove 0.45 ns in sign-off).
-if {$slew_target ne ""} {
-  for {set pass 2} {$pass <= 4} {incr pass} {
-    set more [slew_drivers_over $slew_target]
-    if {![dict size $more]} { break }
-    size_for_slew $more
-  }
+  puts [format "eco: %s %s to %s for a slew %.2f times the limit" $name [[$inst getMaster] getName] [$next getName] $ratio]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell [get_cells [get_full_name [sta::db_to_sta_inst $inst]]] [get_lib_cells */[$next getName]]
+  set inst [$block findInst $name]
+  $inst setDoNotTouch $kept
+  $inst setPlacementStatus PLACED
 }
 
 # HOLD

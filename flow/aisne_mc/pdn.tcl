@@ -66,12 +66,10 @@ if {$narrowest < $m5_pitch + $m5_pair} {
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.6
 
 # The ring crosses over the register-file rows on M6, so M6 gets only three
-# pairs a row, which leave nine tenths of the tracks over the rows free. One
-# of them runs 1 um inside each row's north edge, where the clock buffers of
-# the pin channels gather, and none crosses the corridor between the rows.
+# pairs a row, centred on the thirds of each row, which leave nine tenths of
+# the tracks over the rows free.
 set m6_pitch [expr {$row_pitch / 3.0}]
-set macro_height [expr {double([[[ord::get_db] findMaster fakeregfile_64x64] getHeight]) / $dbu}]
-set m6_centre [expr {[lindex $macro_y 0] + $macro_height - 1.0}]
+set m6_centre [expr {[lindex $macro_y 0] + $m6_pitch / 2.0}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch \
   -offset [pair_offset $m6_centre $core_y 0.288 0.096 $m6_pitch]
 
