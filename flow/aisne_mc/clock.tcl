@@ -222,21 +222,6 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -buf_list [setting CTS_BUFFERS] \
   -root_buf [setting CTS_ROOT_BUFFER] -max_skew [setting CTS_MAX_SKEW] {*}[setting CTS_OPTIONS]
 
-# CLK_FAB ROOT BUFFER
-# The builder puts clk_fab's root buffer at the middle of the sinks, about
-# 40 um south of the selector, whose slow output then drives that wire
-# (56 ps at SS in run top-23). The buffer moves beside the selector, so that
-# the selector drives one pin and the buffer the wire. It goes east of the
-# selector: the port buffers and the scan_mode tree's root stand west of it.
-lassign [$fab_selector getLocation] x y
-foreach iterm [$fab_root getITerms] {
-  if {[$iterm isOutputSignal]} { continue }
-  set inst [$iterm getInst]
-  if {![string match BUF* [[$inst getMaster] getName]]} { continue }
-  $inst setLocation [expr {$x + [um 3.0]}] $y
-  puts "clk_fab root buffer [$inst getName] east of the selector"
-}
-
 # Every net below a root, through buffers and clock gates
 proc tree_nets_below {net} {
   set found [list $net]
