@@ -425,6 +425,38 @@ the same on global-route wires. Area is standard-cell area.
      - none; 1,710 gcell edges over the adjusted capacity
      - 0 router violations
      - 21,423 um2
+   * - top-26
+     - clk_fab's root buffer 3 um east of its selector, trial on build A's placement (commit c45ae67, taken back); clk_fab insertion 348.1 ps, but sign-off's electrical check fails the scan_mode tree's root and first level at up to 0.454 ns
+     - +25.4 ps after the ECO
+     - 0
+     - +6.9 ps after the ECO
+     - none
+     - 0 router violations
+     -
+   * - top-27 G
+     - M6 pair added at each row's north edge and M5 pairs over the register-file rows; the ring's outputs miss setup, stopped at global route
+     - -56.3 ps at global route
+     -
+     - +4.8 ps at global route
+     - none
+     - not routed
+     -
+   * - top-27 H1
+     - M6 pairs moved to the rows' north edges and M5 pairs over the rows, every cut of the core strap copied
+     - +11.3 ps after the ECO
+     - 0
+     - +5.0 ps after the ECO
+     - none
+     - 239,206 violations on the supply nets
+     -
+   * - top-27 H3
+     - as H1 with the cuts up to M6, their patches and straps 0.3 um past the rows (commit 768893b, taken back); 1.53% and 1.61% in the grid study, trunk report PASS with clk_fab insertion 347.3 ps
+     - +13.5 ps after the ECO
+     - 0
+     - +5.0 ps after the ECO
+     - none
+     - 0 router violations
+     -
    * - top-signoff-4
      - whole sign-off of build A (layout of top-23), bench of commit c210247: SIGNOFF OPEN, the SDC audit stopped after 47 minutes, IR drop and the die-area goal open
      - +36.4 ps
