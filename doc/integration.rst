@@ -10,12 +10,13 @@ block from west to east. What is seen at the ports is specified in the
 Aisne-MC interface, and the design behind them in the Aisne-MC
 specification.
 
-The partition is signed off and the top is not (section What is not
-signed off). Every figure below names the run that gave it. The layout is
-that of run top-23, both levels rebuilt by make from an empty build folder
-at 8 threads from commit dfc123b, and again in build A of run top-signoff-4
-with the same figures; the top's whole sign-off run is top-signoff-4, and
-the partition's is mc_channel-signoff-7.
+This is release 1.0. The partition is signed off and the top is not
+(section What is not signed off). Every figure below names the run that
+gave it. The layout is that of run top-23, both levels rebuilt by make from
+an empty build folder at 8 threads from commit dfc123b, again in build A of
+run top-signoff-4, and again in release 1.0, each time byte for byte the
+same; the release's sign-off runs of both levels repeat the figures of runs
+top-signoff-4 and mc_channel-signoff-7.
 
 Outline and layers
 ==================
@@ -620,8 +621,8 @@ SPEF in func, and at the slow corner in shift too. The top is read with the
 partition's views from the same folder.
 
 The views come from one build: both levels rebuilt by make from an empty
-build folder at 8 threads, run top-23 (commit dfc123b). All 22 views of both
-levels read back. The top's shift SDC prints one accepted warning: in
+build folder at 8 threads, release 1.0 (commit 18f1eff). All 22 views of
+both levels read back. The top's shift SDC prints one accepted warning: in
 shift, ``scan_mode`` holds the partitions' ``rst_mc_n`` pins, and a timing
 model cannot carry that constant inside. The read-back lists that warning
 with its reason, and every other warning still fails it.
@@ -651,10 +652,10 @@ register file.
 What is not signed off
 ======================
 
-The partition is signed off: run mc_channel-signoff-7 gave SIGNOFF PASS.
-The top's whole run top-signoff-4 ended SIGNOFF OPEN: its other checks pass
-except those below, and each open item stands in the repository's list of
-sign-off misses.
+The partition is signed off: its run in release 1.0 gave SIGNOFF PASS, as
+run mc_channel-signoff-7 did. The top's run in release 1.0 ended SIGNOFF
+OPEN, as run top-signoff-4 did: its other checks pass except those below,
+and each open item stands in the repository's list of sign-off misses.
 
 .. list-table::
    :header-rows: 1
@@ -665,10 +666,10 @@ sign-off misses.
      - Run
    * - Top static drop
      - 25.1 and 23.7 mV (3.58% and 3.39% of 0.7 V) against 11.3 mV
-     - top-signoff-4
+     - release 1.0, top-signoff-4
    * - clk_fab insertion
      - 361.8 ps against 350 ps
-     - top-23
+     - release 1.0, top-23
    * - Top die area
      - 148,700 um2 against at most 138,700 um2
      - top-15
@@ -683,7 +684,7 @@ sign-off misses.
        a session on the top, and these four checks stand as tool faults.
        The early runs in CI judge each mode's constraints on the
        synthesized netlist.
-     - top-signoff-4, top-audit-1
+     - release 1.0, top-signoff-4, top-audit-1
 
 Some weaknesses matter to the chip team as well.
 

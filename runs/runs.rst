@@ -473,6 +473,22 @@ the same on global-route wires. Area is standard-cell area.
      - none
      - DRC, LVS and routing pass
      - 21,423 um2
+   * - top-signoff-6
+     - sign-off of top-27 H3 in parts (power, ir, electrical, slack, routing): IR drop 1.26% and 1.74% passes, slack and routing pass, electrical fails three loads of a scan_mode tree buffer at 0.37 ns
+     - +13.5 ps
+     - 0
+     - +5.0 ps
+     - none
+     - routing passes
+     -
+   * - release-1.0
+     - make signoff from a clean checkout of commit 18f1eff, resumed at commit 982868b after the disk filled: partition SIGNOFF PASS, top SIGNOFF OPEN (IR drop, die-area goal and the four audit checks, the audit stopped); layout byte for byte that of build A
+     - +36.4 ps
+     - 0
+     - +10.5 ps
+     - none
+     - DRC, LVS and routing pass
+     - 21,939 um2
    * - top-audit-1
      - sign-off's SDC audit alone on top-13 with an eight-hour time-out (no verdict in the session)
      -
