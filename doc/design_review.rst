@@ -125,8 +125,10 @@ Plan review
        pitch (about 37 um a rail or closer) and M8 and M9 strap width are set
        from the first floorplan's drop.
      - sign-off ir of the partition (0.119% in run mc_channel-signoff-7);
-       the top's drop with bumps: 3.58% and 3.39% in run top-signoff-4,
-       open, with the grid study of run top-24
+       the top's drop with bumps: 3.58% and 3.39% in run top-signoff-4 and
+       release 1.0, open, with the grid study of run top-24; 1.26% and
+       1.74% in sign-off's ir check on the row grid of run top-27, not yet
+       taken in
    * - R11
      - The write-CRC decision was counted from the partition's input
        register, one cycle after the pins, which allowed five cycles.
@@ -368,7 +370,9 @@ routed outline, and the runs named below refer to those placements
        registers at the ends of the north strip; 341.7 ps in run top-25,
        with the tree's root buffer beside the clk_fab selector, but that
        layout failed sign-off's slew check at the scan_mode tree and was
-       taken back (run top-signoff-5); open
+       taken back (run top-signoff-5); 348.1 ps with the buffer east of
+       the selector, failing the same check (run top-26); 361.8 ps in
+       release 1.0; open
    * - F7
      - Utilization stands over the targets before the clock tree and repair
        buffers (58.6% and 52.4% against 58% and 52%).
