@@ -24,7 +24,7 @@ the middle channel from the first register-file row up.*
 signed off: the partition is, the top is not.** Release 1.0 is `make
 signoff` from a clean checkout with an empty build folder
 (runs/release-1.0.rst). It rebuilt both levels to GDS at 8 threads with the
-layout of run top-23, byte for byte that of build A of the last runs. The
+layout of run top-23, byte for byte that of build A (run top-signoff-4). The
 partition's sign-off gave SIGNOFF PASS. The top's sign-off ended SIGNOFF
 OPEN: every check passed but static IR drop, the die-area goal and the four
 checks that read the command's SDC audit, which needs more than a session
@@ -103,8 +103,9 @@ Closed:
   `recovery_timing` run, which now also catches the lost reset of a bank's
   ACT timer (a mutant survivor of run top-signoff-3).
 - The partition from RTL to GDS with its abstract in its frozen outline:
-  SIGNOFF PASS in whole runs mc_channel-signoff-6 and -7; every rebuild of
-  this session gave the same DEF, netlist and GDS.
+  SIGNOFF PASS in whole runs mc_channel-signoff-6 and -7 and in release
+  1.0; every rebuild since gave the same DEF, netlist and GDS, the
+  release's included.
 - The top from RTL to GDS with eight partitions and 64 register files,
   rebuilt by make from an empty build through its ECO stage at 8 threads,
   in build A and again in release 1.0 with the same DEF, netlist, database
