@@ -208,13 +208,13 @@ Open, each in `signoff/pending` with its figure:
   that holds brackets.
 - The data of an error response is undefined at the port, so no test sees
   whether the read buffer was written for it.
-- CI took 33.7 minutes against its 20-minute aim, with its function step
-  beside the layout steps, in a clean checkout with an empty HOME while a
-  sign-off run used eight of the machine's cores (function 2,024 s, layout
-  steps 1,037 s). The function step sets the time: its bench alone took
-  1,029 s there, longer than before since the bench's reset sequences grew.
-  The mutant check's two proofs of about 19 GB each were seen running after
-  the layout steps had ended.
+- CI took 21 minutes against its 20-minute aim in a clean checkout of
+  commit 1dad5f6 with an empty HOME on an otherwise idle machine (function
+  step 1,262 s, beside the layout steps in about 7.5 minutes). The function
+  step sets the time, and its mutant check waits out two proofs of about
+  19 GB each. A first try of that check failed (yosys found no
+  mutated.json), most likely because a stopped earlier try of ours still
+  wrote into the same folder; it is not repeated in the second try.
 - clk_fab insertion moved by 15 ps between the placements of runs top-18
   and top-21 with the same clock stage.
 - Build A's files could not be compared byte for byte with run top-23's,
