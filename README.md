@@ -214,7 +214,7 @@ Open, each in `signoff/pending` with its figure:
   step sets the time, and its mutant check waits out two proofs of about
   19 GB each. A first try of that check failed (yosys found no
   mutated.json), most likely because a stopped earlier try of ours still
-  wrote into the same folder; it is not repeated in the second try.
+  wrote into the same folder; it did not recur in the second try.
 - clk_fab insertion moved by 15 ps between the placements of runs top-18
   and top-21 with the same clock stage.
 - Build A's files could not be compared byte for byte with run top-23's,
