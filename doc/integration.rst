@@ -695,5 +695,3 @@ Some weaknesses matter to the chip team as well.
 * Equivalence is proved with ``scan_en`` at 0 and the scan outputs left out.
 * ASAP7 has no LVS deck, so sign-off traces the GDS's metal and vias to the
   cells' pins.
-* A refresh interval close to tRFC starves traffic. The specification only
-  asks for REFRESH well above the refresh service time.

@@ -527,9 +527,8 @@ A channel sends nothing but NOP, with ``dfi_cke_n`` 0, while its
 and never postpones it, one REF per refresh interval (register REFRESH).
 Outside self-refresh, clk_mc reset and reset recovery, two REF commands are
 therefore never more than one interval plus the service time apart. The
-service time is given in the Aisne-MC specification, section Refresh, and
-REFRESH must be set well above it, or two refresh requests can merge into one
-REF.
+service time is given in the Aisne-MC specification, section Refresh.
+REFRESH must be at least tRFC plus tRCD plus twice the service time.
 
 AHB-Lite
 ========
@@ -1046,7 +1045,8 @@ Register updates during traffic
 A COMMIT may be written while traffic flows. Channel c uses the new settings
 from the cycle in which its clk_mc side loads them. That happens before its
 busy bit clears, so once COMMIT busy bit c reads 0, every later command of
-channel c follows the new settings. Until then either set may apply. No
+channel c follows the new settings, but a rule counted from a command sent
+before the load keeps the value it started with. Until then either set may apply. No
 request is lost or answered in error by a COMMIT.
 
 Scheduling, power, refresh and self-refresh settings (SCHED, RETRY,

@@ -102,10 +102,10 @@ bank's entries on each ACT, PRE and PREA.
 
 * A request enters from the partition's input register in the cycle after its
   transfer. A second register behind it catches a request that cannot enter at
-  once. ``req_ready`` is registered and is high only while at most
-  QUEUE_DEPTH - 4 slots are taken, the second register is empty and the
-  channel is in normal operation or a refresh (sections Power-down and
-  Self-refresh).
+  once. ``req_ready`` is registered from the cycle before: it is high only after a
+  cycle in which at most QUEUE_DEPTH - 4 slots were taken, the second register
+  was left empty and the channel was in normal operation or a refresh
+  (sections Power-down and Self-refresh).
 * A request whose address (all 24 bits equal) matches a command in the replay
   tracker, with a write on either side, waits in the input register until that
   command is done. ``req_ready`` then falls, and later requests wait behind it.
@@ -271,15 +271,15 @@ Refresh
 ``mc_gate_control`` in the top raises ``pwr_refresh_due`` at the end of every
 refresh interval (register REFRESH, 1,520 cycles at reset) and holds it until
 ``pwr_refresh_done``. The partition serves it at once and never postpones it.
-From the cycle it sees the level, it sends no new ACT or column command. It
+The last ACT or column command before the refresh can reach DFI two cycles
+after ``pwr_refresh_due`` rises. The partition then
 leaves power-down if needed, sends PREA as soon as tRAS, tWR and tRTP allow for
 all open banks, waits tRP and sends REF with ``pwr_refresh_done`` in the same
 cycle. Traffic resumes after tRFC.
 
-No owed count is kept. The service takes at most tXP plus the largest of tRAS,
-tWR and tRTP, plus tRP and a few cycles, about 45 cycles at the reset values
-(an estimate), so every interval gets its REF as long as REFRESH is set well
-above that. An interval that ends while the level is still high merges with
+No owed count is kept. The service takes at most tXP plus the largest of
+tRAS + tRP, tWR + tRP, tRTP + tRP and tRC, plus a few cycles. REFRESH must be
+at least tRFC plus tRCD plus twice the service time. An interval that ends while the level is still high merges with
 it. While ``pwr_self_refresh`` is high the timer stops and
 ``pwr_refresh_due`` stays low. When it falls the top raises
 ``pwr_refresh_due`` at once.
@@ -320,7 +320,8 @@ so it keeps one list of 24 entries for each kind and matches each return
 against the oldest unchecked entry of its kind. A write stays listed for
 ``cfg_write_latency + cfg_wrcrc_latency + 3`` cycles (21 at reset) and a read
 for ``cfg_read_latency + 3`` (15). The scheduler holds column commands of a
-kind while more than 22 of that kind would be listed, so at the reset
+kind while more than 22 of that kind are listed, a count that leaves out the
+command on DFI, so the list can fill its 24 entries. At the reset
 latencies a column command can still go in every cycle. With longer latencies
 the column rate of that kind drops.
 
@@ -426,8 +427,8 @@ when all of the following hold:
 
 The first condition keeps the gate from closing before the idle count has run
 out, because a stopped clock would never finish that count. The partition
-raises ``req_ready`` again, with ``pwr_idle`` falling, two cycles after its
-input register sees ``req_valid``.
+lowers ``pwr_idle`` one cycle after its input register sees ``req_valid`` and
+raises ``req_ready`` again one cycle after that.
 
 ``mc_gate_control`` opens the partition's gate on a pending request (command
 FIFO not empty or the top's request register valid), on ``pwr_refresh_due``,
@@ -449,7 +450,10 @@ Per channel, the top holds the following units:
   ``mc_command_fifo`` one edge later. It keeps the tag with the entry.
   Releases come back through two release FIFOs into a done vector. Responses
   are picked round robin over groups of eight entries, and round robin within
-  the chosen group, so a finished entry waits at most 128 responses. The pick
+  the chosen group, so at most 131 responses go ahead of a finished entry from
+  the cycle that its release reaches the done vector: 127 picks of the round
+  robins and 4 already held in the pick register, the tag table and the output
+  register. The pick
   goes through a two-entry tag
   table into the output register, and ``fab_rsp_rdata`` comes straight from the
   read-buffer macro outputs. An entry returns to its free list only when its
@@ -618,6 +622,9 @@ are those loaded at power-up.
      - 11
      - 1,520
      - 1,900
+
+tRRDS and tCCDS apply between bank groups. Set above tRRDL or tCCDL, they may
+also space commands within a group, up to their own value.
 
 Data-bus inversion and CRC
 ==========================

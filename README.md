@@ -45,9 +45,9 @@ the layout at the head is that of the release.
 | partition cells | about 24,000 (bound 48,000) | 32,829 at synthesis | release 1.0 |
 | top cells | bound 170,000 | 85,433 counted by sign-off | release 1.0, `size` |
 | partition setup and hold, extracted, SS and FF | no negative slack | +52.1 ps, +2.4 ps | release 1.0 |
-| top setup and hold, extracted | no negative slack | func +36.4 ps at SS, +10.5 ps at FF; shift +311.5 ps and +10.5 ps | release 1.0, `slack` 42 of 42 |
-| flat timing across the hierarchy, func | no negative slack | setup +28.3 ps at SS, hold +9.5 ps at FF (boundary paths +295.1 and +21.6 ps) | release 1.0, `make aisne_mc-flat` |
-| flat timing, shift | no negative slack | hold +9.5 ps at FF, +32.8 ps at SS | release 1.0, `make aisne_mc-flat` |
+| top setup and hold, extracted | no negative slack | estimate: func +36.4 ps at SS, +10.5 ps at FF; shift +311.5 ps and +10.5 ps | release 1.0, `slack` 42 of 42 |
+| flat timing across the hierarchy, func | no negative slack | estimate: setup +28.3 ps at SS, hold +9.5 ps at FF (boundary paths +295.1 and +21.6 ps) | release 1.0, `make aisne_mc-flat` |
+| flat timing, shift | no negative slack | estimate: hold +9.5 ps at FF, +32.8 ps at SS | release 1.0, `make aisne_mc-flat` |
 | partition utilization | 58% | 58.6% at the scan stage | `make mc_channel-targets` in release 1.0 |
 | top utilization | 52% | 44.6% of the placeable area (miss); a 52.5% die met no timing | `make aisne_mc-targets` in release 1.0, top-15 |
 | outline | about 2.5:1, die at most 138,700 um2 | 2.22:1, die 574.29 x 258.93 um, 148,700 um2 (miss) | `make aisne_mc-targets` and `goals` in release 1.0 |
@@ -69,6 +69,9 @@ the layout at the head is that of the release.
 | scan shift through every chain | all chains | 4 of 4 (partition), 36 of 36 (top) | scan shift in release 1.0 |
 | no unknown control output after reset | none | none, from all-X and two random starts | four-state simulation in release 1.0 |
 | hand-off views read back | all | 22 of 22 | `make views-check` in release 1.0 |
+
+Figures marked as estimates rest on the register file's typical-only
+timing model (doc/integration.rst, section Estimates).
 
 ## RTL freeze
 
@@ -192,9 +195,6 @@ Open, each in `signoff/pending` with its figure:
   repeated rebuild report changes only the release FIFOs' contents and
   timing, which no rule of the interface bounds, and has neither a test nor
   a proof.
-- A refresh interval close to tRFC starves traffic (7 of 8 writes unanswered
-  in a scratch run with REFRESH 200 and tRFC 150); the specification only
-  asks REFRESH to be well above the refresh service time.
 - The bench cannot override QUEUE_DEPTH, so the watermark extremes of review
   row R1 run only at the chosen depth of 24.
 - Equivalence is proved with scan_en at 0 and the scan outputs left out; 80
