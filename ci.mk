@@ -192,3 +192,21 @@ trunk-bad-input:
 	  { echo "trunk report: no tap spread failure at channel 0 or 1, see $(TRUNK_BAD_INPUT_DIR)/trunk.log"; exit 1; }
 	@grep -q '^TRUNK VERDICT FAIL' $(TRUNK_BAD_INPUT_DIR)/trunk.log
 	@echo "trunk report: $$(grep '^TRUNK tap_spread' $(TRUNK_BAD_INPUT_DIR)/trunk.log)"
+
+# A copy with one register file's clk_fab pin behind six delay cells must
+# fail clk_fab insertion and skew, which count the register files' pins.
+TRUNK_LATE_FILE_DIR := build/tests/trunk_late_register_file
+
+.PHONY: trunk-bad-input-register-file
+trunk-bad-input-register-file:
+	@rm -rf $(TRUNK_LATE_FILE_DIR)
+	@mkdir -p $(TRUNK_LATE_FILE_DIR)
+	@SOURCE_ODB=$(TRUNK_BAD_INPUT_ODB) BAD_ODB=$(TRUNK_LATE_FILE_DIR)/bad.odb $(LAYOUT) \
+	  tests/cases/trunk_skewed/late_register_file.tcl > $(TRUNK_LATE_FILE_DIR)/edit.log 2>&1
+	@if $(MAKE) --no-print-directory DESIGN=$(CI_TOP) trunk FLAT_ESTIMATE=bad FLAT_ESTIMATE_ODB=$(TRUNK_LATE_FILE_DIR)/bad.odb \
+	  TRUNK_DIR=$(TRUNK_LATE_FILE_DIR) TRUNK_REPORTS=$(TRUNK_LATE_FILE_DIR) > $(TRUNK_LATE_FILE_DIR)/trunk.log 2>&1; \
+	  then echo "the trunk report passed a late register file"; exit 1; fi
+	@grep -q '^TRUNK skew_clk_fab FAIL' $(TRUNK_LATE_FILE_DIR)/trunk.log || \
+	  { echo "trunk report: no clk_fab skew failure, see $(TRUNK_LATE_FILE_DIR)/trunk.log"; exit 1; }
+	@grep -q '^TRUNK VERDICT FAIL' $(TRUNK_LATE_FILE_DIR)/trunk.log
+	@echo "trunk report: $$(grep '^TRUNK skew_clk_fab' $(TRUNK_LATE_FILE_DIR)/trunk.log)"

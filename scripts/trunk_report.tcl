@@ -54,9 +54,10 @@ foreach gate [get_cells -filter "is_clock_gate == 1" *.u_regional_gate.u_icg] {
 set channels [lsort -integer -unique $channels]
 if {[llength $channels] != [llength $renamed]} { give_up "found regional gates of channels {$channels} for [llength $renamed] partitions" }
 
-# REGISTER CLOCK PINS
-# Flip-flops by clock and level. The register files are kept apart, by the
-# clock that reaches each of their clock pins.
+# SINKS
+# Flip-flops by clock and level, and the register files' clock pins by the
+# clock that reaches each of them. Both are sinks of insertion and skew; the
+# gated share counts flip-flops only.
 set memories [get_cells -filter "is_memory == 1 || is_macro == 1" *]
 set memory_names [dict create]
 foreach cell $memories { dict set memory_names [get_full_name $cell] 1 }
@@ -153,7 +154,9 @@ foreach clock {clk_mc clk_fab} {
     lappend everything($clock) {*}$values
   }
   set group "register files"
-  set figures($clock,$group) [spread [lmap pin [dict get $memory_pins $clock] {arrival $pin}]]
+  set values [lmap pin [dict get $memory_pins $clock] {arrival $pin}]
+  set figures($clock,$group) [spread $values]
+  set sinks($clock) [concat $everything($clock) $values]
 }
 
 set mc_partitions [lsearch -all -inline -not $rows(clk_mc) "top registers"]
@@ -166,9 +169,11 @@ foreach group $mc_partitions {
 }
 set partition_skew [lsort -real -decreasing -index 1 $partition_skew]
 lassign [spread $partition_values] partition_count partition_min partition_mean partition_max
-lassign $figures(clk_mc,top registers) top_count top_min top_mean top_max
-lassign [spread $everything(clk_mc)] - block_min - block_max
-lassign [spread $everything(clk_fab)] fab_count fab_min - fab_max
+lassign $figures(clk_mc,top registers) top_count top_min top_mean top_register_max
+set top_file_max [lindex $figures(clk_mc,register files) 3]
+set top_max [expr {max($top_register_max, $top_file_max)}]
+lassign [spread $sinks(clk_mc)] block_count block_min - block_max
+lassign [spread $sinks(clk_fab)] fab_count fab_min - fab_max
 set insertion_partition [lindex [lsort -real -decreasing -index 1 \
   [lmap group $mc_partitions {list $group [lindex $figures(clk_mc,$group) 3]}]] 0]
 
@@ -186,11 +191,11 @@ foreach clock {clk_mc clk_fab} {
   }
 }
 lappend text "" "SKEW"
-lappend text [format "clk_mc block-wide %.1f ps over %d registers of both levels" [expr {$block_max - $block_min}] [llength $everything(clk_mc)]]
+lappend text [format "clk_mc block-wide %.1f ps over %d sinks: the registers of both levels and the register files' clock pins" [expr {$block_max - $block_min}] $block_count]
 lappend text [format "clk_mc worst partition %.1f ps (%s)" [lindex $partition_skew 0 1] [lindex $partition_skew 0 0]]
 lappend text [format "clk_mc top registers' mean %.1f ps, partitions' mean %.1f ps, difference %.1f ps" \
   $top_mean $partition_mean [expr {$top_mean - $partition_mean}]]
-lappend text [format "clk_fab %.1f ps over %d registers" [expr {$fab_max - $fab_min}] $fab_count]
+lappend text [format "clk_fab %.1f ps over %d sinks: registers and the register files' clock pins" [expr {$fab_max - $fab_min}] $fab_count]
 
 # FAST CORNER
 # Information only: its tables go into the slow corner's report.
@@ -311,7 +316,8 @@ proc item {name passed figure limit} {
 }
 set items {}
 item tap_spread [expr {$tap_spread <= 25}] [format "%.1f ps, latest channel %s" $tap_spread $latest] "limit 25 ps, plan 20 ps"
-item insertion_clk_mc_top [expr {$top_max <= 600}] [format "%.1f ps" $top_max] "limit 600 ps"
+item insertion_clk_mc_top [expr {$top_max <= 600}] \
+  [format "%.1f ps (registers %.1f ps, register files %.1f ps)" $top_max $top_register_max $top_file_max] "limit 600 ps"
 item insertion_clk_mc_partitions [expr {$partition_max <= 600}] \
   [format "%.1f ps in %s" {*}[lreverse $insertion_partition]] "limit 600 ps"
 item insertion_clk_fab [expr {$fab_max <= 350}] [format "%.1f ps" $fab_max] "limit 350 ps"
@@ -337,6 +343,7 @@ puts $out "netlists $top_netlist $partition_netlist"
 puts $out "parasitics $top_spef, $partition_spef under [join $renamed {, }]"
 puts $out "constraints $sdc"
 puts $out "Latency and skew are the late rise arrival without the constraints' derates. Enable setup keeps them."
+puts $out "Insertion and skew count every flip-flop and every register file clock pin on the clock."
 puts $out "\n[join $lines \n]\n"
 puts $out [join $text \n]
 
