@@ -42,7 +42,7 @@ clean-%:
 # Layout stages whose inputs are unchanged by content are not run again, so
 # a make signoff that was stopped goes on from the last stage it finished.
 SIGNOFF_WAVES := mc_channel-layout mc_channel-signoff+aisne_mc-layout aisne_mc-signoff \
-  targets-mc_channel+targets-aisne_mc+scan-shift+four-state flat trunk views
+  targets-mc_channel+targets-aisne_mc+scan-shift+four-state+reset-check flat trunk views
 SIGNOFF_STEPS := $(subst +, ,$(SIGNOFF_WAVES))
 # SIGNOFF_KEEP names sign-off steps whose earlier run in this build folder
 # stands, for a make signoff that goes on after a stop. Such a step is not
@@ -106,6 +106,8 @@ signoff-scan-shift:
 	  SCAN_SHIFT_TOP_NETLIST=$(BUILD)/aisne_mc/$(TOP_FINAL_STAGE).v
 signoff-four-state:
 	$(MAKE) --no-print-directory -f tools/four_state.mk four-state four-state-bad
+signoff-reset-check:
+	$(MAKE) --no-print-directory reset-check reset-check-bad-input
 signoff-flat:
 	$(MAKE) --no-print-directory aisne_mc-flat
 signoff-trunk:
@@ -130,6 +132,37 @@ mutant-proofs:
 
 mutant-proofs-bad-input:
 	python3 scripts/mutant_proofs.py --bad-input --jobs $(MUTANT_PROOF_JOBS) --work $(BUILD)/mutant_proofs
+
+# RESET ASSERTION
+# No synchronous flop and no output port of the top may take an
+# asynchronously asserted reset through logic, on the whole RTL of
+# design.json with scan_mode at 0. The report keeps the full list of
+# violations. The bad input, an asynchronously cleared flop that resets a
+# synchronous flop and drives a port, must fail with exactly those two, and
+# its synchronously asserted copy must pass.
+RESET_CHECK_DIR       := $(BUILD)/reset_check
+RESET_CHECK_LIBRARIES  = rtl/sim/fakeregfile_64x64.sv $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+reset_check = python3 scripts/check_reset_assertion.py $(1) $(addprefix --library ,$(RESET_CHECK_LIBRARIES)) \
+  --static scan_mode --work $(RESET_CHECK_DIR)/$(2) > $(RESET_CHECK_DIR)/$(2)/report.txt
+
+.PHONY: reset-check reset-check-bad-input
+reset-check:
+	@mkdir -p $(RESET_CHECK_DIR)/design
+	@$(call reset_check,design.json,design); \
+	  status=$$?; grep '^RESET VIOLATION' $(RESET_CHECK_DIR)/design/report.txt | head -n 20; \
+	  grep -E '^RESET (VERDICT|ERROR)' $(RESET_CHECK_DIR)/design/report.txt || \
+	    { echo "RESET ERROR no verdict, see $(RESET_CHECK_DIR)/design/report.txt"; exit 2; }; \
+	  echo "full list in $(RESET_CHECK_DIR)/design/report.txt"; exit $$status
+
+reset-check-bad-input:
+	@mkdir -p $(RESET_CHECK_DIR)/bad_input
+	@if $(call reset_check,tests/cases/reset_async/design.json,bad_input); then \
+	  echo "the reset check passed a bad input"; exit 1; fi
+	@grep -q '^RESET VERDICT FAIL 2 violations' $(RESET_CHECK_DIR)/bad_input/report.txt
+	@grep -qx 'RESET VIOLATION stage2_q -> flop q (SRST)' $(RESET_CHECK_DIR)/bad_input/report.txt
+	@grep -qx 'RESET VIOLATION stage2_q -> output ready' $(RESET_CHECK_DIR)/bad_input/report.txt
+	@grep -qx 'RESET INFO synchronizer first stage hold1_q' $(RESET_CHECK_DIR)/bad_input/report.txt
+	@echo "reset check: bad input rejected as expected"
 
 include ci.mk
 
