@@ -42,10 +42,15 @@ module mc_replay_tracker
 );
 
   localparam int T = TRACK_DEPTH;
+  localparam int W = 2;            // entries passed in one step behind a waiting failure
 
   // Pointers are one-hot rings, so every entry read is an AND-OR.
   function automatic logic [T-1:0] step(input logic [T-1:0] pointer);
     step = {pointer[T-2:0], pointer[T-1]};
+  endfunction
+
+  function automatic logic [T-1:0] step_back(input logic [T-1:0] pointer);
+    step_back = {pointer[0], pointer[T-1:1]};
   endfunction
 
   // ENTRIES, INDEXED BY KIND (0 READ, 1 WRITE)
@@ -62,8 +67,22 @@ module mc_replay_tracker
   logic [T-1:0] check [2];
   logic [T-1:0] tail [2];
   logic [T-1:0] sent;
-  logic [5:0]   count [2];
-  logic [1:0]   replaying;
+  logic [1:0]   pushed;            // pushed at the last edge
+  logic         read_pushed_before;
+  logic [5:0]   replay_slot;       // fields of the replay in the command register
+  logic         replay_hold;
+  logic [2:0]   replay_retries;
+
+  // RECENT ENTRIES
+  // A return is matched only against commands that were on DFI before the
+  // cycle in which it was on the port. A read return reaches rd_check_valid two
+  // edges after the port and a write CRC reaches the compare one edge after,
+  // so the reads of the last two pushes and the write of the last push are
+  // left out.
+  logic [T-1:0] recent [2];
+
+  assign recent[1] = step_back(tail[1]) & {T{pushed[1]}};
+  assign recent[0] = (step_back(tail[0]) & {T{pushed[0] | read_pushed_before}}) | (step_back(step_back(tail[0])) & {T{pushed[0] & read_pushed_before}});
 
   // HEAD AND CHECK ENTRIES
   logic [23:0] head_addr [2];
@@ -71,7 +90,6 @@ module mc_replay_tracker
   logic [5:0]  head_slot [2];
   logic [2:0]  head_retries [2];
   logic [1:0]  head_hold;
-  logic [1:0]  head_done;
   logic [1:0]  head_failed;
   logic [5:0]  check_index [2];
   logic [5:0]  check_slot [2];
@@ -86,7 +104,6 @@ module mc_replay_tracker
       head_slot[k] = 6'd0;
       head_retries[k] = 3'd0;
       head_hold[k] = 1'b0;
-      head_done[k] = 1'b0;
       head_failed[k] = 1'b0;
       check_index[k] = 6'd0;
       check_slot[k] = 6'd0;
@@ -99,13 +116,12 @@ module mc_replay_tracker
         head_slot[k] = head_slot[k] | (slot[k][e] & {6{head[k][e]}});
         head_retries[k] = head_retries[k] | (retries[k][e] & {3{head[k][e]}});
         head_hold[k] = head_hold[k] | (hold[k][e] & head[k][e]);
-        head_done[k] = head_done[k] | (valid[k][e] & checked[k][e] & ~failed[k][e] & head[k][e]);
         head_failed[k] = head_failed[k] | (valid[k][e] & checked[k][e] & failed[k][e] & head[k][e]);
         check_index[k] = check_index[k] | (index[k][e] & {6{check[k][e]}});
         check_slot[k] = check_slot[k] | (slot[k][e] & {6{check[k][e]}});
         check_retries[k] = check_retries[k] | (retries[k][e] & {3{check[k][e]}});
         check_hold[k] = check_hold[k] | (hold[k][e] & check[k][e]);
-        check_open[k] = check_open[k] | (valid[k][e] & ~checked[k][e] & check[k][e]);
+        check_open[k] = check_open[k] | (valid[k][e] & ~checked[k][e] & ~recent[k][e] & check[k][e]);
       end
     end
   end
@@ -124,7 +140,7 @@ module mc_replay_tracker
     compare_open = 1'b0;
     compare_crc = 16'd0;
     for (int e = 0; e < T; e++) begin
-      compare_open = compare_open | (valid[1][e] & ~checked[1][e] & compare_entry[e]);
+      compare_open = compare_open | (valid[1][e] & ~checked[1][e] & ~recent[1][e] & compare_entry[e]);
       compare_crc = compare_crc | (sent_crc[e] & {16{compare_entry[e]}});
     end
   end
@@ -163,7 +179,7 @@ module mc_replay_tracker
   logic [1:0] offer_kind;
   logic       offer_is_write;
 
-  assign offer_kind = head_failed & ~replaying;
+  assign offer_kind = head_failed;
   assign offer_is_write = write_mode ? offer_kind[1] : (offer_kind[1] & ~offer_kind[0]);
   assign offer_valid = |offer_kind;
   assign offer_write = offer_is_write;
@@ -171,15 +187,81 @@ module mc_replay_tracker
   assign offer_index = offer_is_write ? head_index[1] : head_index[0];
 
   // POP AND PUSH
-  logic [1:0] push;
-  logic [1:0] replay_pop;
-  logic [1:0] retire_pop;
+  // When a list has no failed entry, or only the one that the pick takes in
+  // this cycle, every checked entry is done with, so the head moves straight
+  // to the check pointer. A failure decided in this cycle then heads the list
+  // in the next one, however far the head had fallen behind. Behind a failed
+  // entry that still waits, the head passes up to W finished entries a cycle.
+  // A taken entry leaves the list at the edge that loads its command.
+  logic [1:0]   push;
+  logic [1:0]   take;
+  logic [T-1:0] pop [2];
+  logic [T-1:0] head_next [2];
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
+      logic [T-1:0] stop;
+      logic [T-1:0] ahead [W+1];
+      logic [W:0]   ahead_stop;
+      logic         others_wait;
+      logic [T-1:0] rest_next;
+      logic [T-1:0] rest_pop;
+      logic [T-1:0] leave_next;
+      logic [T-1:0] leave_pop;
+      logic         rest_found;
+      logic         leave_found;
       push[k] = push_valid & (push_write == k[0]);
-      replay_pop[k] = push[k] & push_replay;
-      retire_pop[k] = ~replay_pop[k] & head_done[k];
+      take[k] = replay_take & (offer_is_write == k[0]);
+      stop = ~(valid[k] & checked[k] & ~failed[k]);
+      others_wait = |(valid[k] & checked[k] & failed[k] & ~head[k]);
+
+      // Entries ahead of the head
+      ahead[0] = head[k];
+      for (int d = 1; d <= W; d++) begin
+        ahead[d] = step(ahead[d-1]);
+      end
+      for (int d = 0; d <= W; d++) begin
+        ahead_stop[d] = |(stop & ahead[d]);
+      end
+
+      // Head not taken: rest on the first entry that is not finished
+      rest_next = ahead[W];
+      rest_pop = '0;
+      rest_found = 1'b0;
+      for (int d = 0; d < W; d++) begin
+        if (!rest_found && ahead_stop[d]) begin
+          rest_next = ahead[d];
+          rest_found = 1'b1;
+        end
+        if (!rest_found) begin
+          rest_pop = rest_pop | ahead[d];
+        end
+      end
+      if (!others_wait && !head_failed[k]) begin
+        rest_next = check[k];
+        rest_pop = valid[k] & checked[k];
+      end
+
+      // Head taken: it leaves with the finished entries after it
+      leave_next = ahead[W];
+      leave_pop = ahead[0];
+      leave_found = 1'b0;
+      for (int d = 1; d < W; d++) begin
+        if (!leave_found && ahead_stop[d]) begin
+          leave_next = ahead[d];
+          leave_found = 1'b1;
+        end
+        if (!leave_found) begin
+          leave_pop = leave_pop | ahead[d];
+        end
+      end
+      if (!others_wait) begin
+        leave_next = check[k];
+        leave_pop = valid[k] & checked[k];
+      end
+
+      head_next[k] = take[k] ? leave_next : rest_next;
+      pop[k] = take[k] ? leave_pop : rest_pop;
     end
   end
 
@@ -190,56 +272,48 @@ module mc_replay_tracker
         head[k] <= T'(1);
         check[k] <= T'(1);
         tail[k] <= T'(1);
-        count[k] <= 6'd0;
       end
       sent <= T'(1);
-      replaying <= 2'b00;
+      pushed <= 2'b00;
+      read_pushed_before <= 1'b0;
     end else begin
       for (int k = 0; k < 2; k++) begin
-        valid[k] <= (valid[k] & ~(head[k] & {T{replay_pop[k] | retire_pop[k]}})) | (tail[k] & {T{push[k]}});
-        if (replay_pop[k] | retire_pop[k]) begin
-          head[k] <= step(head[k]);
-        end
+        valid[k] <= (valid[k] & ~pop[k]) | (tail[k] & {T{push[k]}});
+        head[k] <= head_next[k];
         if (push[k]) begin
           tail[k] <= step(tail[k]);
         end
         if (result_valid[k]) begin
           check[k] <= step(check[k]);
         end
-        if (push[k] & ~replay_pop[k] & ~retire_pop[k]) begin
-          count[k] <= count[k] + 6'd1;
-        end else if (~push[k] & retire_pop[k]) begin
-          count[k] <= count[k] - 6'd1;
-        end
-        if (replay_take & (offer_is_write == k[0])) begin
-          replaying[k] <= 1'b1;
-        end else if (replay_pop[k]) begin
-          replaying[k] <= 1'b0;
-        end
       end
       if (wr_crc_valid) begin
         sent <= step(sent);
       end
+      pushed <= push;
+      read_pushed_before <= pushed[0];
+    end
+  end
+
+  // The replay leaves its entry when taken, so its fields wait here for the
+  // command register.
+  always_ff @(posedge clk) begin
+    if (replay_take) begin
+      replay_slot <= offer_is_write ? head_slot[1] : head_slot[0];
+      replay_hold <= offer_is_write ? head_hold[1] : head_hold[0];
+      replay_retries <= offer_is_write ? head_retries[1] : head_retries[0];
     end
   end
 
   // ENTRY FIELDS
-  // A replayed command leaves the head and is written again at the tail.
-  logic [23:0] new_addr [2];
-  logic [5:0]  new_index [2];
-  logic [5:0]  new_slot [2];
-  logic [2:0]  new_retries [2];
-  logic [1:0]  new_hold;
+  // A replayed command is written again at the tail.
+  logic [5:0] new_slot;
+  logic [2:0] new_retries;
+  logic       new_hold;
 
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      new_addr[k] = push_replay ? head_addr[k] : push_addr;
-      new_index[k] = push_replay ? head_index[k] : push_index;
-      new_slot[k] = push_replay ? head_slot[k] : push_slot;
-      new_retries[k] = push_replay ? head_retries[k] + 3'd1 : 3'd0;
-      new_hold[k] = push_replay ? head_hold[k] : push_hold;
-    end
-  end
+  assign new_slot = push_replay ? replay_slot : push_slot;
+  assign new_retries = push_replay ? replay_retries + 3'd1 : 3'd0;
+  assign new_hold = push_replay ? replay_hold : push_hold;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
@@ -247,11 +321,11 @@ module mc_replay_tracker
         if (push[k] & tail[k][e]) begin
           checked[k][e] <= 1'b0;
           failed[k][e] <= 1'b0;
-          addr[k][e] <= new_addr[k];
-          index[k][e] <= new_index[k];
-          slot[k][e] <= new_slot[k];
-          retries[k][e] <= new_retries[k];
-          hold[k][e] <= new_hold[k];
+          addr[k][e] <= push_addr;
+          index[k][e] <= push_index;
+          slot[k][e] <= new_slot;
+          retries[k][e] <= new_retries;
+          hold[k][e] <= new_hold;
         end
         if (result_valid[k] & check[k][e]) begin
           checked[k][e] <= 1'b1;
@@ -291,9 +365,10 @@ module mc_replay_tracker
 
   // SAME-ADDRESS LOOKUP
   // A request that meets a tracked command to its address, with a write on
-  // either side, waits at the partition input until that command is done.
+  // either side, waits at the partition input until that command is done. A
+  // replay in the command register has left its entry, so it is compared here.
   always_comb begin
-    lookup_conflict = 1'b0;
+    lookup_conflict = push_valid & push_replay & (push_write | lookup_write) & (push_addr == lookup_addr);
     for (int e = 0; e < T; e++) begin
       if (valid[1][e] && addr[1][e] == lookup_addr) begin
         lookup_conflict = 1'b1;
@@ -305,41 +380,94 @@ module mc_replay_tracker
   end
 
   // STATUS
+  // Valid entries run from the head to the tail without a gap, so a list has
+  // room for two more, or three with a push, when that many entries from the
+  // tail on are free.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       room <= 2'b00;
       empty <= 1'b1;
     end else begin
       for (int k = 0; k < 2; k++) begin
-        room[k] <= (count[k] + {5'd0, push[k]} <= 6'(T - 2));
+        room[k] <= ~|(valid[k] & (tail[k] | step(tail[k]) | (step(step(tail[k])) & {T{push[k]}})));
       end
       empty <= ~|{valid[0], valid[1], push};
     end
   end
 
-  // WRITE CRC DECISION TIME
-  // A mismatch at the port must be offered to the pick within four cycles:
-  // input register, compare register, tracker state, pick.
+  // REPLAY DECISION TIME
+  // A failed command is offered in the cycle after its result, so a write CRC
+  // mismatch at the port reaches the pick within four cycles: input register,
+  // compare register, tracker state, pick. Only an older failed entry of the
+  // same list that the pick has not taken can delay it.
+  logic [1:0] replay_due;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      replay_due[k] = result_valid[k] & result_fail[k] & ~result_error[k] & ~|(valid[k] & checked[k] & failed[k] & ~(head[k] & {T{take[k]}}));
+    end
+  end
+
   property write_replay_in_time;
     @(posedge clk) disable iff (!rst_n)
-    (compare_valid && compare_fail && (head[1] == check[1]) && (check_retries[1] < cfg_retry_limit) && !replaying[1])
-    |=> offer_kind[1];
+    replay_due[1] |=> offer_kind[1] && (head[1] == $past(check[1]));
+  endproperty
+
+  property read_replay_in_time;
+    @(posedge clk) disable iff (!rst_n)
+    replay_due[0] |=> offer_kind[0] && (head[0] == $past(check[0]));
   endproperty
 
   assert property (write_replay_in_time);
+  assert property (read_replay_in_time);
 
   // NO OVERFLOW
   property read_list_room;
     @(posedge clk) disable iff (!rst_n)
-    !(push[0] && !replay_pop[0] && !retire_pop[0] && count[0] == 6'(T));
+    !(push[0] && |(tail[0] & valid[0] & ~pop[0]));
   endproperty
 
   property write_list_room;
     @(posedge clk) disable iff (!rst_n)
-    !(push[1] && !replay_pop[1] && !retire_pop[1] && count[1] == 6'(T));
+    !(push[1] && |(tail[1] & valid[1] & ~pop[1]));
   endproperty
 
   assert property (read_list_room);
   assert property (write_list_room);
+
+  // The room check needs the valid entries to run from the head to the tail.
+  logic [T-1:0] span [2];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      logic [T-1:0] cursor;
+      logic         listed;
+      span[k] = '0;
+      cursor = head[k];
+      listed = (head[k] != tail[k]) | (|(valid[k] & head[k]));
+      for (int d = 0; d < T; d++) begin
+        if (d != 0 && cursor == tail[k]) begin
+          listed = 1'b0;
+        end
+        if (listed) begin
+          span[k] = span[k] | cursor;
+        end
+        cursor = step(cursor);
+      end
+    end
+  end
+
+  property read_list_whole;
+    @(posedge clk) disable iff (!rst_n)
+    valid[0] == span[0];
+  endproperty
+
+  property write_list_whole;
+    @(posedge clk) disable iff (!rst_n)
+    valid[1] == span[1];
+  endproperty
+
+  assert property (read_list_whole);
+  assert property (write_list_whole);
 
 endmodule

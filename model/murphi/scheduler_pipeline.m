@@ -286,6 +286,7 @@ var
   running: boolean;
   transfer: boolean;
   picked: boolean;
+  offered: boolean;
   pick_write: boolean;
   pick_address: Address;
   pick_tries: Tries;
@@ -316,16 +317,20 @@ begin
     picked := false;
     pick_slot := QUEUE_DEPTH;
     pick_replay := TRACKER_DEPTH;
+    -- only the oldest failed entry of the mode's kind is offered
+    offered := false;
     for u: TrackerSlot do
-      if !picked & u < tracker_count then
-        if tracker[u].replay & (tracker[u].write = (mode = WriteMode))
-           & timer_ready(tracker[u].write, tracker[u].address, busy) then
-          picked := true;
-          pick_replay := u;
-          pick_write := tracker[u].write;
-          pick_address := tracker[u].address;
-          pick_tries := tracker[u].tries;
-          pick_watched := tracker[u].watched;
+      if !offered & u < tracker_count then
+        if tracker[u].replay & (tracker[u].write = (mode = WriteMode)) then
+          offered := true;
+          if timer_ready(tracker[u].write, tracker[u].address, busy) then
+            picked := true;
+            pick_replay := u;
+            pick_write := tracker[u].write;
+            pick_address := tracker[u].address;
+            pick_tries := tracker[u].tries;
+            pick_watched := tracker[u].watched;
+          end;
         end;
       end;
     end;
