@@ -31,7 +31,8 @@ module mc_bank_timers
   output logic [15:0] activate_ok,
   output logic        precharge_all_ok,
   output logic        refresh_ok,
-  output logic        channel_ok
+  output logic        channel_ok,
+  output logic        timers_idle          // no counter runs
 );
 
   // Every counter is loaded from the command register, one cycle after the
@@ -250,6 +251,33 @@ module mc_bank_timers
           all_closed_ready <= 1'b0;
         end
       end
+    end
+  end
+
+  // IDLE REPORT
+  // Taken from the counters of the previous cycle with no command or exit
+  // loading them, so the counters are zero whenever timers_idle is high. A
+  // stopped clock would freeze a running counter, so pwr_idle waits for this.
+  logic counters_running;
+
+  always_comb begin
+    counters_running = (global_count != 8'd0) | (channel_column_count != 3'd0) | (channel_turn_count != 5'd0)
+                     | (channel_rtw_count != 5'd0) | (channel_activate_count != 4'd0);
+    for (int b = 0; b < 16; b++) begin
+      counters_running = counters_running | (activate_count[b] != 7'd0) | (column_count[b] != 6'd0)
+                       | (precharge_count[b] != 7'd0);
+    end
+    for (int g = 0; g < 4; g++) begin
+      counters_running = counters_running | (group_column_count[g] != 3'd0) | (group_turn_count[g] != 5'd0)
+                       | (group_activate_count[g] != 4'd0) | (window_count[g] != 6'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timers_idle <= 1'b0;
+    end else begin
+      timers_idle <= ~counters_running & (cmd == CMD_NOP) & ~power_down_exit & ~self_refresh_exit;
     end
   end
 

@@ -271,6 +271,7 @@ module mc_channel
   logic         precharge_all_ok;
   logic         refresh_ok;
   logic         channel_ok;
+  logic         timers_idle;
   logic         offer_valid;
   logic         offer_write;
   logic [23:0]  offer_addr;
@@ -365,7 +366,8 @@ module mc_channel
     .activate_ok       (activate_ok),
     .precharge_all_ok  (precharge_all_ok),
     .refresh_ok        (refresh_ok),
-    .channel_ok        (channel_ok)
+    .channel_ok        (channel_ok),
+    .timers_idle       (timers_idle)
   );
 
   // SCHEDULER
@@ -500,6 +502,7 @@ module mc_channel
     .cmd               (cmd),
     .special_fire      (special_fire),
     .channel_ok        (channel_ok),
+    .timers_idle       (timers_idle),
     .run               (run),
     .accept            (accept),
     .special_request   (special_request),

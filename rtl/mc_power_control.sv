@@ -32,6 +32,7 @@ module mc_power_control
   input  logic [3:0] cmd,
   input  logic       special_fire,
   input  logic       channel_ok,
+  input  logic       timers_idle,        // no bank, group or channel timer runs
   output logic       run,
   output logic       accept,
   output logic [3:0] special_request,
@@ -275,7 +276,7 @@ module mc_power_control
       end else if (ready_low_count != 2'd3) begin
         ready_low_count <= ready_low_count + 2'd1;
       end
-      pwr_idle <= (state_next == POWER_DOWN || state_next == IDLE || state_next == SELF_REFRESH) & (state == state_next) & all_empty & ~request_seen & ~refresh_wanted & (ready_low_count == 2'd3) & ~req_ready & (cmd == CMD_NOP);
+      pwr_idle <= (state_next == POWER_DOWN || state_next == IDLE || state_next == SELF_REFRESH) & (state == state_next) & all_empty & ~request_seen & ~refresh_wanted & (ready_low_count == 2'd3) & ~req_ready & (cmd == CMD_NOP) & timers_idle;
     end
   end
 
@@ -290,7 +291,17 @@ module mc_power_control
     endcase
   end
 
+  // SELF-REFRESH ENTRY CHECK
+  property self_refresh_entry_empty;
+    @(posedge clk) disable iff (!rst_n)
+    (special_fire && special_request == CMD_SRE) |-> (all_empty && !req_ready);
+  endproperty
+
+  assert property (self_refresh_entry_empty);
+
+  // A refresh during the drain, or a power-down exit, passes through states
+  // that accept, so a self-refresh request keeps the input closed in them.
   assign run = (state == RUN) | (state == DRAIN);
-  assign accept = (state == RUN) | (state == REFRESH_PREA) | (state == REFRESH_REF);
+  assign accept = ((state == RUN) | (state == REFRESH_PREA) | (state == REFRESH_REF)) & ~cfg_self_refresh;
 
 endmodule
