@@ -27,8 +27,10 @@ module mc_request_queue
   output logic [13:0]            bank_row [16],
   output logic [15:0]            bank_read_hit,
   output logic [15:0]            bank_write_hit,
-  output logic                   read_miss,
-  output logic                   write_miss,
+  output logic [15:0]            bank_read_hit_next,   // as after this edge
+  output logic [15:0]            bank_write_hit_next,
+  output logic                   read_miss_next,
+  output logic                   write_miss_next,
   output logic [5:0]             read_count,
   output logic [5:0]             write_count,
   output logic [5:0]             occupancy,
@@ -158,9 +160,28 @@ module mc_request_queue
   // entry that is freed has no dependents, and a new entry is younger than all.
   logic [D-1:0] enqueue_select;
   logic [D-1:0] occupied_next;
+  logic         enqueue_free;
+  logic [D-1:0] free_kept;      // next value for an entry already in place
+  logic [D-1:0] hit_kept;
 
   assign enqueue_select = slot_select & {D{enqueue_valid}};
   assign occupied_next = (occupied & ~free_now & ~release_select) | enqueue_select;
+  assign enqueue_free = ~|(enqueue_match & ~release_select);
+
+  always_comb begin
+    for (int i = 0; i < D; i++) begin
+      logic [3:0] bank;
+      bank = {addr[i][9:8], addr[i][1:0]};
+      free_kept[i] = ~|(paired[i] & occupied & ~release_select & older[i]);
+      hit_kept[i] = hit[i];
+      if (is_activate && bank == cmd_bank) begin
+        hit_kept[i] = (addr[i][23:10] == cmd_row);
+      end
+      if ((is_precharge && bank == cmd_bank) || is_all) begin
+        hit_kept[i] = 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -175,16 +196,11 @@ module mc_request_queue
       issued <= issue_select & {D{issue_valid}};
       for (int i = 0; i < D; i++) begin
         if (enqueue_select[i]) begin
-          free[i] <= ~|(enqueue_match & ~release_select);
+          free[i] <= enqueue_free;
           hit[i] <= enqueue_hit;
         end else begin
-          free[i] <= ~|(paired[i] & occupied & ~release_select & older[i]);
-          if (is_activate && {addr[i][9:8], addr[i][1:0]} == cmd_bank) begin
-            hit[i] <= (addr[i][23:10] == cmd_row);
-          end
-          if ((is_precharge && {addr[i][9:8], addr[i][1:0]} == cmd_bank) || is_all) begin
-            hit[i] <= 1'b0;
-          end
+          free[i] <= free_kept[i];
+          hit[i] <= hit_kept[i];
         end
       end
     end
@@ -222,8 +238,9 @@ module mc_request_queue
   logic [D-1:0] write_ready_vector;
   logic [5:0]   read_sum;
   logic [5:0]   write_sum;
-  logic [15:0]  read_hit_sum;
-  logic [15:0]  write_hit_sum;
+  logic [D-1:0] read_kept;
+  logic [D-1:0] write_kept;
+  logic         enqueue_counted;
 
   assign read_ready_vector = queued & ~write & free;
   assign write_ready_vector = queued & write & free;
@@ -244,20 +261,40 @@ module mc_request_queue
   assign read_sum = count_ones(read_ready_vector);
   assign write_sum = count_ones(write_ready_vector);
 
+  // BANK SUMMARIES
+  // The summaries are registered from the entry state as it is after the same
+  // edge, so that they agree with bank_open and the hit bits in every cycle.
+  // An entry still counts in the cycle in which its RD or WR is on DFI, to
+  // keep the pick's winner out of this logic. This delays a PRE to its bank
+  // only at a tRTP or tWR of 1.
   // A hit that waits on an older request to its address does not hold its
   // row open, because that request may belong to the other mode.
+  assign read_kept = queued & ~write & free_kept;
+  assign write_kept = queued & write & free_kept;
+  assign enqueue_counted = enqueue_valid & enqueue_free;
+
   always_comb begin
-    read_hit_sum = 16'd0;
-    write_hit_sum = 16'd0;
+    bank_read_hit_next = 16'd0;
+    bank_write_hit_next = 16'd0;
     for (int i = 0; i < D; i++) begin
-      if (read_ready_vector[i] & hit[i]) begin
-        read_hit_sum[{addr[i][9:8], addr[i][1:0]}] = 1'b1;
+      if (read_kept[i] & hit_kept[i]) begin
+        bank_read_hit_next[{addr[i][9:8], addr[i][1:0]}] = 1'b1;
       end
-      if (write_ready_vector[i] & hit[i]) begin
-        write_hit_sum[{addr[i][9:8], addr[i][1:0]}] = 1'b1;
+      if (write_kept[i] & hit_kept[i]) begin
+        bank_write_hit_next[{addr[i][9:8], addr[i][1:0]}] = 1'b1;
+      end
+    end
+    if (enqueue_counted & enqueue_hit) begin
+      if (enqueue_write) begin
+        bank_write_hit_next[enqueue_bank] = 1'b1;
+      end else begin
+        bank_read_hit_next[enqueue_bank] = 1'b1;
       end
     end
   end
+
+  assign read_miss_next = (|(read_kept & ~hit_kept)) | (enqueue_counted & ~enqueue_write & ~enqueue_hit);
+  assign write_miss_next = (|(write_kept & ~hit_kept)) | (enqueue_counted & enqueue_write & ~enqueue_hit);
 
   logic [5:0] occupancy_next;
 
@@ -279,16 +316,12 @@ module mc_request_queue
       write_count <= 6'd0;
       bank_read_hit <= 16'd0;
       bank_write_hit <= 16'd0;
-      read_miss <= 1'b0;
-      write_miss <= 1'b0;
       occupancy <= 6'd0;
     end else begin
       read_count <= read_sum;
       write_count <= write_sum;
-      bank_read_hit <= read_hit_sum;
-      bank_write_hit <= write_hit_sum;
-      read_miss <= |(read_ready_vector & ~hit);
-      write_miss <= |(write_ready_vector & ~hit);
+      bank_read_hit <= bank_read_hit_next;
+      bank_write_hit <= bank_write_hit_next;
       occupancy <= occupancy_next;
     end
   end

@@ -24,8 +24,10 @@ module mc_scheduler
   input  logic [13:0]            bank_row [16],
   input  logic [15:0]            bank_read_hit,
   input  logic [15:0]            bank_write_hit,
-  input  logic                   read_miss,
-  input  logic                   write_miss,
+  input  logic [15:0]            bank_read_hit_next,
+  input  logic [15:0]            bank_write_hit_next,
+  input  logic                   read_miss_next,
+  input  logic                   write_miss_next,
   input  logic [5:0]             read_count,
   input  logic [5:0]             write_count,
   input  logic [15:0]            read_ok,
@@ -61,7 +63,11 @@ module mc_scheduler
   endfunction
 
   // CAPPED BANK
+  logic [3:0]  streak_bank;
+  logic        cap_reached;     // the streak bank is at the cap while other work waits
   logic [15:0] capped;
+
+  assign capped = {16{cap_reached}} & (16'd1 << streak_bank);
 
   // BANK READINESS FOR THE MODE
   logic [15:0] column_bank;
@@ -342,33 +348,62 @@ module mc_scheduler
   end
 
   // ROW HIT CAP
-  logic [3:0] streak_bank;
-  logic [4:0] streak_length;
-  logic       other_waiting;
+  // The streak and the cap are loaded at the edge that ends the pick, so the
+  // next pick obeys them. Whether other work waits is taken from the queue's
+  // summaries as they are after that edge. The outcome of a column command is
+  // formed for every bank ahead of the pick, which selects it by its bank as
+  // it selects the bank's open state.
+  logic [4:0]  streak_length;
+  logic [4:0]  streak_longer;
+  logic        write_mode_next;
+  logic        cap_on;
+  logic [15:0] other_waiting;   // with the streak in each bank, in the next mode
+  logic [15:0] cap_on_column;
+  logic        cap_held;
+  logic [3:0]  winner_bank;
+  logic        replay_pick;
+  logic        pick_cap;
+  logic        pick_same;
+  logic        pick_column;
+  logic        streak_closed;
 
-  assign other_waiting = write_mode ? (write_miss | |(bank_write_hit & ~(16'd1 << streak_bank))) : (read_miss | |(bank_read_hit & ~(16'd1 << streak_bank)));
+  assign write_mode_next = (to_write | to_read) ? to_write : write_mode;
+  assign streak_longer = (streak_length != 5'h1f) ? streak_length + 5'd1 : streak_length;
+  assign cap_on = (cfg_hit_cap != 5'd0);
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      logic [15:0] others;
+      others = ~(16'd1 << b);
+      other_waiting[b] = write_mode_next ? (write_miss_next | |(bank_write_hit_next & others)) : (read_miss_next | |(bank_read_hit_next & others));
+      cap_on_column[b] = cap_on & other_waiting[b] & ((4'(b) == streak_bank) ? (streak_longer >= cfg_hit_cap) : (cfg_hit_cap == 5'd1));
+    end
+  end
+
+  assign cap_held = cap_on & other_waiting[streak_bank] & (streak_length >= cfg_hit_cap);
+
+  assign winner_bank = bank_of(winner_addr[9:8], winner_addr[1:0]);
+  assign replay_pick = replay_column | replay_row;
+  assign pick_cap = replay_pick ? cap_on_column[replay_bank] : cap_on_column[winner_bank];
+  assign pick_same = replay_pick ? (replay_bank == streak_bank) : (winner_bank == streak_bank);
+  assign pick_column = (cmd_next == CMD_RD) | (cmd_next == CMD_WR);
+  assign streak_closed = ((cmd_next == CMD_PRE) & pick_same) | (cmd_next == CMD_PREA);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       streak_bank <= 4'd0;
       streak_length <= 5'd0;
-      capped <= 16'd0;
+      cap_reached <= 1'b0;
     end else begin
-      if (cmd == CMD_RD || cmd == CMD_WR) begin
-        if (cmd_bank == streak_bank) begin
-          if (streak_length != 5'h1f) begin
-            streak_length <= streak_length + 5'd1;
-          end
-        end else begin
-          streak_bank <= cmd_bank;
-          streak_length <= 5'd1;
-        end
-      end else if ((cmd == CMD_PRE && cmd_bank == streak_bank) || cmd == CMD_PREA) begin
+      if (pick_column) begin
+        streak_bank <= bank_of(addr_next[9:8], addr_next[1:0]);
+        streak_length <= pick_same ? streak_longer : 5'd1;
+        cap_reached <= pick_cap;
+      end else if (streak_closed) begin
         streak_length <= 5'd0;
-      end
-      capped <= '0;
-      if (cfg_hit_cap != 5'd0 && streak_length >= cfg_hit_cap && other_waiting) begin
-        capped <= 16'd1 << streak_bank;
+        cap_reached <= 1'b0;
+      end else begin
+        cap_reached <= cap_held;
       end
     end
   end

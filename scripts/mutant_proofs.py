@@ -39,12 +39,12 @@ PROOFS = {
         "harness": "queue_release.sv",
         "units": ["mc_request_queue", "mc_scheduler", "mc_replay_tracker"],
         "mutant": "mc_request_queue",
-        "edits": [("mc_request_queue.sv", 270, "~issued[i]", "~(issued[i] & (i != 8))")],
+        "edits": [("mc_request_queue.sv", 307, "~issued[i]", "~(issued[i] & (i != 8))")],
         "cut": [],
         "engine": "dprove",
         # issued[8] stuck at 1 instead: a held slot 8 is never counted free.
         "bad": {"mutant": "mc_request_queue",
-                "edits": [("mc_request_queue.sv", 270, "~issued[i]", "~(issued[i] | (i == 8))")]},
+                "edits": [("mc_request_queue.sv", 307, "~issued[i]", "~(issued[i] | (i == 8))")]},
     },
     # Survivor 2 of mc_channel: 'start > decremented' stuck at 1 in the
     # column timer, under the scheduler's column rule and the commit rule.
@@ -77,7 +77,7 @@ PROOFS = {
         "engine": "pdr",
         # A new entry counts as older than the entries below it.
         "bad": {"mutant": None,
-                "edits": [("mc_request_queue.sv", 210, "age[i][j] <= 1'b1;", "age[i][j] <= 1'b0;")]},
+                "edits": [("mc_request_queue.sv", 226, "age[i][j] <= 1'b1;", "age[i][j] <= 1'b0;")]},
     },
     # The column rule that column_reload assumes, on the scheduler.
     "column_rule": {
@@ -89,7 +89,7 @@ PROOFS = {
         "engine": "pdr",
         # The pick ignores write_ok.
         "bad": {"mutant": None,
-                "edits": [("mc_scheduler.sv", 75, "(write_mode ? write_ok : read_ok)",
+                "edits": [("mc_scheduler.sv", 81, "(write_mode ? write_ok : read_ok)",
                            "(write_mode ? 16'hffff : read_ok)")]},
     },
     # The other reading of a lost reset of empty: its reset value inverted.

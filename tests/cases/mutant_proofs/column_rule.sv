@@ -48,8 +48,10 @@ module column_rule
   logic [13:0]  bank_row [16];
   logic [15:0]  bank_read_hit;
   logic [15:0]  bank_write_hit;
-  logic         read_miss;
-  logic         write_miss;
+  logic [15:0]  bank_read_hit_next;
+  logic [15:0]  bank_write_hit_next;
+  logic         read_miss_next;
+  logic         write_miss_next;
   logic [5:0]   read_count;
   logic [5:0]   write_count;
   logic [5:0]   occupancy;
@@ -97,8 +99,10 @@ module column_rule
     .bank_row       (bank_row),
     .bank_read_hit  (bank_read_hit),
     .bank_write_hit (bank_write_hit),
-    .read_miss      (read_miss),
-    .write_miss     (write_miss),
+    .bank_read_hit_next  (bank_read_hit_next),
+    .bank_write_hit_next (bank_write_hit_next),
+    .read_miss_next      (read_miss_next),
+    .write_miss_next     (write_miss_next),
     .read_count     (read_count),
     .write_count    (write_count),
     .occupancy      (occupancy),
@@ -130,8 +134,10 @@ module column_rule
     .bank_row             (bank_row),
     .bank_read_hit        (bank_read_hit),
     .bank_write_hit       (bank_write_hit),
-    .read_miss            (read_miss),
-    .write_miss           (write_miss),
+    .bank_read_hit_next  (bank_read_hit_next),
+    .bank_write_hit_next (bank_write_hit_next),
+    .read_miss_next      (read_miss_next),
+    .write_miss_next     (write_miss_next),
     .read_count           (read_count),
     .write_count          (write_count),
     .read_ok              (read_ok),

@@ -48,8 +48,10 @@ module queue_release
   logic [13:0]  bank_row [16];
   logic [15:0]  bank_read_hit;
   logic [15:0]  bank_write_hit;
-  logic         read_miss;
-  logic         write_miss;
+  logic [15:0]  bank_read_hit_next;
+  logic [15:0]  bank_write_hit_next;
+  logic         read_miss_next;
+  logic         write_miss_next;
   logic [5:0]   read_count;
   logic [5:0]   write_count;
   logic [5:0]   occupancy;
@@ -105,8 +107,10 @@ module queue_release
     .bank_row       (bank_row),
     .bank_read_hit  (bank_read_hit),
     .bank_write_hit (bank_write_hit),
-    .read_miss      (read_miss),
-    .write_miss     (write_miss),
+    .bank_read_hit_next  (bank_read_hit_next),
+    .bank_write_hit_next (bank_write_hit_next),
+    .read_miss_next      (read_miss_next),
+    .write_miss_next     (write_miss_next),
     .read_count     (read_count),
     .write_count    (write_count),
     .occupancy      (occupancy),
@@ -138,8 +142,10 @@ module queue_release
     .bank_row             (bank_row),
     .bank_read_hit        (bank_read_hit),
     .bank_write_hit       (bank_write_hit),
-    .read_miss            (read_miss),
-    .write_miss           (write_miss),
+    .bank_read_hit_next  (bank_read_hit_next),
+    .bank_write_hit_next (bank_write_hit_next),
+    .read_miss_next      (read_miss_next),
+    .write_miss_next     (write_miss_next),
     .read_count           (read_count),
     .write_count          (write_count),
     .read_ok              (read_ok),
@@ -221,8 +227,10 @@ module queue_release
   logic [13:0]  mutant_bank_row [16];
   logic [15:0]  mutant_bank_read_hit;
   logic [15:0]  mutant_bank_write_hit;
-  logic         mutant_read_miss;
-  logic         mutant_write_miss;
+  logic [15:0]  mutant_bank_read_hit_next;
+  logic [15:0]  mutant_bank_write_hit_next;
+  logic         mutant_read_miss_next;
+  logic         mutant_write_miss_next;
   logic [5:0]   mutant_read_count;
   logic [5:0]   mutant_write_count;
   logic [5:0]   mutant_occupancy;
@@ -256,8 +264,10 @@ module queue_release
     .bank_row       (mutant_bank_row),
     .bank_read_hit  (mutant_bank_read_hit),
     .bank_write_hit (mutant_bank_write_hit),
-    .read_miss      (mutant_read_miss),
-    .write_miss     (mutant_write_miss),
+    .bank_read_hit_next  (mutant_bank_read_hit_next),
+    .bank_write_hit_next (mutant_bank_write_hit_next),
+    .read_miss_next      (mutant_read_miss_next),
+    .write_miss_next     (mutant_write_miss_next),
     .read_count     (mutant_read_count),
     .write_count    (mutant_write_count),
     .occupancy      (mutant_occupancy),
@@ -299,8 +309,10 @@ module queue_release
     assert (mutant_bank_row == bank_row);
     assert (mutant_bank_read_hit == bank_read_hit);
     assert (mutant_bank_write_hit == bank_write_hit);
-    assert (mutant_read_miss == read_miss);
-    assert (mutant_write_miss == write_miss);
+    assert (mutant_bank_read_hit_next == bank_read_hit_next);
+    assert (mutant_bank_write_hit_next == bank_write_hit_next);
+    assert (mutant_read_miss_next == read_miss_next);
+    assert (mutant_write_miss_next == write_miss_next);
     assert (mutant_read_count == read_count);
     assert (mutant_write_count == write_count);
     assert (mutant_occupancy == occupancy);
