@@ -32,6 +32,7 @@ module aisne_mc_tb;
   localparam int DFI_PRE = 4;
   localparam int DFI_PREA = 5;
   localparam int DFI_REF = 6;
+  localparam int DFI_SRE = 7;
 
   // CLOCKS AND RESETS
   real    mc_period_ns = 1.25;
@@ -329,7 +330,13 @@ module aisne_mc_tb;
   int   stray_spacing = 0;              // unsolicited write CRCs, about one in N cycles, 0 for none
   int   stray_reads_wanted [CHANNELS];  // unsolicited read returns still to hand to the device
   bit   controller_in_reset = 1'b0;
+  int   write_error_percent = 0;        // random write CRC errors per 100 bursts, 0 for none
+  int   stray_read_offset [CHANNELS];   // one read return this many cycles after the next ACT, -1 for none
+  bit   stray_crc_at_write [CHANNELS];  // one write CRC in the cycle of the next WR
   event device_control_update;
+  event replay_tracking_start;
+  event replay_summary_request;
+  int   replay_summaries_done = 0;
 
   // DEVICE MIRRORS
   int     device_violations [CHANNELS];
@@ -346,6 +353,16 @@ module aisne_mc_tb;
   int     device_open_banks [CHANNELS];
   int     device_rd_errors_left [CHANNELS];
   int     device_wr_errors_left [CHANNELS];
+  longint device_stray_read_act [CHANNELS];
+  longint device_stray_read_cycle [CHANNELS];
+  longint device_stray_read_rd [CHANNELS];
+  longint device_stray_crcs_at_write [CHANNELS];
+  longint device_sre_with_transfers [CHANNELS];
+  longint replays_tracked [CHANNELS];
+  longint replays_checked [CHANNELS];
+  longint replays_late [CHANNELS];
+  longint replays_early [CHANNELS];
+  string  replay_report [CHANNELS];
 
   // FAILURE REPORTING
   int    failures = 0;
@@ -446,6 +463,8 @@ module aisne_mc_tb;
     void'($value$plusargs("liveness_limit=%d", liveness_limit));
   end
   bit     mc_reset_window = 1'b0;       // requests accepted now may be lost to a clk_mc reset
+  bit     late_window [CHANNELS];       // requests accepted now must wait for the self-refresh exit
+  bit     late_addresses [CHANNELS][logic [23:0]];
   bit     checks_enabled = 1'b0;
 
   int mc_reset_edges = 0;               // clk_fab edges seen with rst_mc_n low
@@ -466,6 +485,8 @@ module aisne_mc_tb;
       inject_write[c] = 0;
       stuck_lane[c] = 1'b0;
       stray_reads_wanted[c] = 0;
+      stray_read_offset[c] = -1;
+      stray_crc_at_write[c] = 1'b0;
       next_tag[c] = 0;
       presenting[c] = 1'b0;
       outstanding_reads[c] = 0;
@@ -529,6 +550,9 @@ module aisne_mc_tb;
     entry.accept_responses = responses_taken[c];
     entry.response_limit = response_bound[c];
     last_accept_cycle[c] = fab_cycle;
+    if (late_window[c]) begin
+      late_addresses[c][request.address] = 1'b1;
+    end
     if (request.write) begin
       entry.model_id = model[c].accept_write(request.address, request.data);
       accepted_writes[c]++;
@@ -819,7 +843,30 @@ module aisne_mc_tb;
       u_device[c].stray_spacing = stray_spacing;
       u_device[c].stray_reads = u_device[c].stray_reads + stray_reads_wanted[c];
       stray_reads_wanted[c] = 0;
+      if (stray_read_offset[c] >= 0) begin
+        u_device[c].stray_read_offset = stray_read_offset[c];
+        stray_read_offset[c] = -1;
+      end
+      if (stray_crc_at_write[c]) begin
+        u_device[c].stray_crc_at_write = 1'b1;
+        stray_crc_at_write[c] = 1'b0;
+      end
+      u_device[c].wr_crc_error_percent = write_error_percent;
       u_device[c].controller_reset = controller_in_reset;
+    end
+
+    always @(replay_tracking_start) begin
+      u_device[c].track_replays(1'b1);
+    end
+
+    always @(replay_summary_request) begin
+      replays_tracked[c] = u_device[c].replays_tracked;
+      replays_checked[c] = u_device[c].replays_checked;
+      replays_late[c] = u_device[c].replays_late;
+      replays_early[c] = u_device[c].replays_early;
+      replay_report[c] = u_device[c].replay_report;
+      u_device[c].track_replays(1'b0);
+      replay_summaries_done++;
     end
 
     assign device_violations[c] = u_device[c].violations;
@@ -836,6 +883,11 @@ module aisne_mc_tb;
     assign device_open_banks[c] = u_device[c].open_banks;
     assign device_rd_errors_left[c] = u_device[c].rd_crc_error_count;
     assign device_wr_errors_left[c] = u_device[c].wr_crc_error_count;
+    assign device_stray_read_act[c] = u_device[c].stray_read_act;
+    assign device_stray_read_cycle[c] = u_device[c].stray_read_cycle;
+    assign device_stray_read_rd[c] = u_device[c].stray_read_rd;
+    assign device_stray_crcs_at_write[c] = u_device[c].stray_crcs_at_write;
+    assign device_sre_with_transfers[c] = u_device[c].sre_with_transfers;
 
     // End of run: the device holds the last good write of every address.
     always @(memory_check_request) begin
@@ -905,6 +957,85 @@ module aisne_mc_tb;
       end
       sr_previous[c] = device_in_self_refresh[c];
       ref_previous[c] = device_ref_count[c];
+    end
+  end
+
+  // SELF-REFRESH ORDER
+  // After a self-refresh exit the channel refreshes before new traffic, so
+  // only PREA may come ahead of the REF. A request accepted after the commit
+  // of a self-refresh request has loaded (late_window set by the test) waits
+  // in the top until that REF. SRE comes only with every read return and
+  // write CRC in.
+  bit     sr_entered [CHANNELS];
+  bit     sr_awaiting_ref [CHANNELS];
+  int     open_rows [CHANNELS][16];
+  logic   cke_n_seen [CHANNELS];
+  longint sre_early_reported [CHANNELS];
+
+  initial begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      sr_entered[c] = 1'b0;
+      sr_awaiting_ref[c] = 1'b0;
+      late_window[c] = 1'b0;
+      cke_n_seen[c] = 1'b0;
+      sre_early_reported[c] = 0;
+      for (int b = 0; b < 16; b++) begin
+        open_rows[c][b] = -1;
+      end
+    end
+  end
+
+  always @(negedge clk_mc) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [3:0]  command;
+      logic [3:0]  bank;
+      logic [23:0] address;
+      command = dfi_cmd[4*c +: 4];
+      bank = dfi_bank[4*c +: 4];
+      if (!$isunknown({command, dfi_cke_n[c]})) begin
+        if (cke_n_seen[c] === 1'b1 && dfi_cke_n[c] === 1'b0 && sr_entered[c]) begin
+          sr_entered[c] = 1'b0;
+          sr_awaiting_ref[c] = 1'b1;
+        end
+        case (command)
+          4'(DFI_SRE): begin
+            sr_entered[c] = 1'b1;
+          end
+          4'(DFI_REF): begin
+            if (sr_awaiting_ref[c]) begin
+              late_window[c] = 1'b0;
+            end
+            sr_awaiting_ref[c] = 1'b0;
+          end
+          4'(DFI_ACT), 4'(DFI_RD), 4'(DFI_WR), 4'(DFI_PRE): begin
+            if (sr_awaiting_ref[c] && checks_enabled) begin
+              fail($sformatf("channel %0d sent DFI command %0d to bank %0d after its self-refresh exit, before the REF",
+                             c, command, bank));
+            end
+          end
+          default: ;
+        endcase
+        if (command == 4'(DFI_ACT)) begin
+          open_rows[c][bank] = int'(dfi_row[14*c +: 14]);
+        end
+        if ((command == 4'(DFI_RD) || command == 4'(DFI_WR)) && late_window[c] && open_rows[c][bank] >= 0) begin
+          address = {open_rows[c][bank][13:0], bank[3:2], dfi_column[6*c +: 6], bank[1:0]};
+          if (late_addresses[c].exists(address)) begin
+            fail($sformatf("channel %0d sent DFI command %0d for %06h, accepted after its self-refresh request had loaded, before the exit's REF",
+                           c, command, address));
+          end
+        end
+      end
+      cke_n_seen[c] = dfi_cke_n[c];
+    end
+  end
+
+  always @(posedge clk_mc) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (device_sre_with_transfers[c] != sre_early_reported[c]) begin
+        fail($sformatf("channel %0d sent SRE with a read return or write CRC still to come", c));
+        sre_early_reported[c] = device_sre_with_transfers[c];
+      end
     end
   end
 
@@ -1787,6 +1918,113 @@ module aisne_mc_tb;
     latency_limit = liveness_limit;
   endtask
 
+  // Returns next to a command, at the reset settings with nothing else
+  // outstanding. A read to a closed bank has its RD tRCD after its ACT, and
+  // the device returns a burst with random data, DBI and matching CRC in the
+  // cycle before the RD, or in the RD's own cycle. A write gets a random CRC
+  // in its WR's own cycle. No command is outstanding for either, so the read
+  // must return the device's data and the WR must go once. A refresh that
+  // moves the RD off its cycle repeats the round.
+  task automatic strays_next_to_commands();
+    settings_t s;
+    string     cases [3];
+    s = default_settings();
+    cases = '{"a read return in the cycle before the RD", "a read return in the RD's own cycle",
+              "a write CRC in the WR's own cycle"};
+    set_shaping(8'hFF, 0, 100);
+    for (int round = 0; round < 3; round++) begin
+      bit missed;
+      missed = 1'b1;
+      for (int attempt = 0; attempt < 3 && missed; attempt++) begin
+        int     failures_before;
+        longint wr_before [CHANNELS];
+        longint strays_before [CHANNELS];
+        failures_before = failures;
+        for (int c = 0; c < CHANNELS; c++) begin
+          wr_before[c] = device_wr_count[c];
+          strays_before[c] = device_stray_crcs_at_write[c];
+          if (round < 2) begin
+            stray_read_offset[c] = s.t_rcd - 1 + round;
+          end else begin
+            stray_crc_at_write[c] = 1'b1;
+          end
+        end
+        -> device_control_update;
+        #0;
+        for (int c = 0; c < CHANNELS; c++) begin
+          push_request(c, round == 2, make_address(130 + attempt, round, 3 * c, c % 4));
+        end
+        wait_drained(8'hFF, 1000, cases[round]);
+        wait_mc(s.write_latency + s.wrcrc_latency + 8);
+        missed = 1'b0;
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (round < 2) begin
+            if (device_stray_read_cycle[c] != device_stray_read_act[c] + s.t_rcd - 1 + round
+                || device_stray_read_rd[c] != device_stray_read_act[c] + s.t_rcd) begin
+              missed = 1'b1;
+            end
+          end else begin
+            if (device_stray_crcs_at_write[c] != strays_before[c] + 1) begin
+              missed = 1'b1;
+            end
+            if (device_wr_count[c] - wr_before[c] != 1) begin
+              fail($sformatf("channel %0d sent %0d WR for one write after %s, expected 1",
+                             c, device_wr_count[c] - wr_before[c], cases[round]));
+            end
+          end
+        end
+        if (failures != failures_before) begin
+          fail($sformatf("%s was taken as the command's return", cases[round]));
+        end
+        if (missed) begin
+          note($sformatf("bench: %s missed its cycle on some channel, attempt %0d", cases[round], attempt));
+        end
+      end
+      if (missed) begin
+        fail($sformatf("bench: %s missed its cycle in three attempts", cases[round]));
+      end
+    end
+  endtask
+
+  // Replays in a stream of 300 writes a channel, one row a bank, offered back
+  // to back so that a WR goes nearly every cycle, with about one write burst
+  // in ten corrupted on the wire. The device models judge each replay: when
+  // every condition of the interface holds in the fourth cycle after the
+  // failing dfi_wrcrc_valid, the replay must be on dfi_cmd in that cycle.
+  // The interface bounds no read reissue, so reads get no such case.
+  task automatic replays_in_write_stream();
+    set_shaping(8'hFF, 0, 100);
+    -> replay_tracking_start;
+    #0;
+    write_error_percent = 10;
+    -> device_control_update;
+    #0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int index = 0; index < 300; index++) begin
+        push_request(c, 1'b1, 24'((140 << 10) + index));
+      end
+    end
+    wait_drained(8'hFF, 6000, "write stream with corrupted write CRCs");
+    write_error_percent = 0;
+    -> device_control_update;
+    #0;
+    wait_mc(60);
+    replay_summaries_done = 0;
+    -> replay_summary_request;
+    wait (replay_summaries_done == CHANNELS);
+    for (int c = 0; c < CHANNELS; c++) begin
+      note($sformatf("channel %0d: %0d write replays, %0d met every condition in the fourth cycle, %0d of them late",
+                     c, replays_tracked[c], replays_checked[c], replays_late[c]));
+      if (replays_late[c] != 0 || replays_early[c] != 0) begin
+        fail($sformatf("channel %0d: %0d of %0d write replays that met every condition were late, %0d early, first: %s",
+                       c, replays_late[c], replays_checked[c], replays_early[c], replay_report[c]));
+      end
+      if (replays_checked[c] < 8) begin
+        fail($sformatf("bench: channel %0d had only %0d write replays that met every condition", c, replays_checked[c]));
+      end
+    end
+  endtask
+
   // TEST: CRC REPLAY
   task automatic test_crc_replay();
     longint rd_start [CHANNELS];
@@ -1902,6 +2140,12 @@ module aisne_mc_tb;
       end
       program_settings(default_settings());
     end
+
+    replays_in_write_stream();
+
+    // Last, because a stray write CRC taken as the write's can leave the
+    // write without an answer.
+    strays_next_to_commands();
   endtask
 
   // TEST: RETRY LIMIT
@@ -2583,7 +2827,215 @@ module aisne_mc_tb;
       note($sformatf("channel 0: %0d RD to bank 9 before its PRE, hit cap %0d", hits[0], s.hit_cap));
     end
     program_settings(default_settings());
+
+    self_refresh_with_refresh_due();
+    self_refresh_from_power_down_with_request();
+    refresh_spacing_across_gate_closure();
   endtask
+
+  // Self-refresh requested while the channel winds down with refreshes due.
+  // Each channel holds 16 row misses to one bank, reads and writes, which
+  // take several refresh intervals of 200 cycles to finish, so refreshes
+  // fall in the wind-down. Requests accepted once COMMIT busy reads clear
+  // must wait in the top until the REF after the exit, which the
+  // self-refresh order monitor checks.
+  task automatic self_refresh_with_refresh_due();
+    settings_t s;
+    longint    ref_before [CHANNELS];
+    s = default_settings();
+    s.refresh_interval = 200;
+    program_settings(s);
+    set_shaping(8'hFF, 0, 100);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int index = 0; index < 16; index++) begin
+        push_request(c, index % 2 == 1, make_address(700 + index, 3, c, c % 4));
+      end
+    end
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      bit taken;
+      taken = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        taken &= request_queue[c].size() == 0 && !presenting[c];
+      end
+      if (taken) begin
+        break;
+      end
+      @(posedge clk_fab);
+    end
+    wait_mc(40);
+    ahb_write(REG_SELF_REFRESH, 32'hFF);
+    ahb_write(REG_COMMIT, 32'hFF);
+    wait_commit(8'hFF);
+    for (int c = 0; c < CHANNELS; c++) begin
+      ref_before[c] = device_ref_count[c];
+      late_addresses[c].delete();
+      late_window[c] = 1'b1;
+      if (outstanding[c].size() < 8) begin
+        fail($sformatf("bench: channel %0d finished its row misses before the self-refresh request", c));
+      end
+      for (int index = 0; index < 8; index++) begin
+        push_request(c, index % 2 == 0, make_address(720, 0, index, c % 4));
+      end
+    end
+    wait_self_refresh(8'hFF, 3000, "self-refresh entry with refreshes in the wind-down");
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (late_addresses[c].size() == 0) begin
+        fail($sformatf("bench: channel %0d accepted no request after its self-refresh request had loaded", c));
+      end
+      if (device_ref_count[c] == ref_before[c]) begin
+        fail($sformatf("bench: channel %0d sent no REF between its self-refresh request and the SRE", c));
+      end
+    end
+    wait_mc(50);
+    ahb_write(REG_SELF_REFRESH, 32'h00);
+    ahb_write(REG_COMMIT, 32'hFF);
+    wait_commit(8'hFF);
+    wait_drained(8'hFF, 3000, "requests after the self-refresh exit");
+    program_settings(default_settings());
+  endtask
+
+  // A request offered to a channel in power-down within a few cycles of its
+  // self-refresh request. Each round offers channel c its request c + 8 *
+  // round + 4 clk_fab cycles after the bench starts the register writes, whose
+  // COMMIT ends about 19 cycles after that start, so the rounds sweep the
+  // request from 15 cycles before the commit to 16 after it. Whether the
+  // request goes before the SRE or waits for the exit, no command may come
+  // between the exit and its REF. The sweep must see both outcomes.
+  task automatic self_refresh_from_power_down_with_request();
+    int served_before = 0;
+    int served_after = 0;
+    for (int round = 0; round < 4; round++) begin
+      longint start;
+      longint columns_before [CHANNELS];
+      wait_status(0, 8'hFF, 8'hFF, 400, "pwr_idle before the self-refresh request");
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (!device_in_power_down[c]) begin
+          fail($sformatf("bench: channel %0d not in power-down before its self-refresh request", c));
+        end
+      end
+      start = fab_cycle;
+      for (int c = 0; c < CHANNELS; c++) begin
+        automatic int     channel = c;
+        automatic longint target = start + c + 8 * round + 4;
+        columns_before[c] = device_rd_count[c] + device_wr_count[c];
+        fork
+          begin
+            while (fab_cycle < target) begin
+              @(posedge clk_fab);
+            end
+            push_request(channel, (channel + round) % 2 == 1, make_address(730 + round, 1, channel, channel % 4));
+            background_threads--;
+          end
+        join_none
+        background_threads++;
+      end
+      wait_fab(12);
+      ahb_write(REG_SELF_REFRESH, 32'hFF);
+      ahb_write(REG_COMMIT, 32'hFF);
+      wait (background_threads == 0);
+      wait_self_refresh(8'hFF, 1000, $sformatf("self-refresh entry from power-down with a request, round %0d", round));
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (device_rd_count[c] + device_wr_count[c] != columns_before[c]) begin
+          served_before++;
+        end else begin
+          served_after++;
+        end
+      end
+      wait_commit(8'hFF);
+      wait_mc(20);
+      ahb_write(REG_SELF_REFRESH, 32'h00);
+      ahb_write(REG_COMMIT, 32'hFF);
+      wait_commit(8'hFF);
+      wait_drained(8'hFF, 2000, $sformatf("request around a self-refresh request from power-down, round %0d", round));
+    end
+    note($sformatf("self-refresh from power-down: %0d requests served before the SRE, %0d after the exit", served_before, served_after));
+    if (served_before == 0 || served_after == 0) begin
+      fail("bench: the sweep of requests around a self-refresh request did not see both outcomes");
+    end
+  endtask
+
+  task automatic wait_self_refresh(logic [7:0] mask, int limit, string what);
+    bit entered;
+    for (int cycle = 0; cycle < limit; cycle++) begin
+      entered = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        entered &= !mask[c] || device_in_self_refresh[c];
+      end
+      if (entered) begin
+        break;
+      end
+      @(posedge clk_mc);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (mask[c] && !device_in_self_refresh[c]) begin
+        fail($sformatf("%s: channel %0d not in self-refresh after %0d clk_mc cycles", what, c, limit));
+      end
+    end
+  endtask
+
+  // REF spacing of idle channels whose regional gates close while tRFC
+  // runs: channels 0 to 3 at the reset values, 4 to 7 with tRFC 221. A read
+  // sent as a REF is seen keeps the gate open through that REF's tRFC, so the
+  // next REF comes on time. The channel is idle from then on, and the REF
+  // after that must follow within one interval plus the service time. The
+  // service time is taken as tXP plus the largest of tRAS + tRP, tWR + tRP,
+  // tRTP + tRP and tRC, plus 6 cycles (45 at the reset values), whatever
+  // tRFC is.
+  task automatic refresh_spacing_across_gate_closure();
+    settings_t s;
+    settings_t long_rfc;
+    int        bound;
+    longint    gaps [CHANNELS];
+    s = default_settings();
+    long_rfc = s;
+    long_rfc.t_rfc = 221;
+    program_settings(long_rfc, 8'hF0);
+    bound = s.refresh_interval + s.t_xp + max_of(max_of(max_of(s.t_ras, s.t_wr), s.t_rtp) + s.t_rp, s.t_rc) + 6;
+    for (int c = 0; c < CHANNELS; c++) begin
+      automatic int channel = c;
+      gaps[c] = -1;
+      fork
+        begin
+          longint refs [$];
+          longint seen;
+          seen = last_command_cycle[channel][DFI_REF];
+          for (int cycle = 0; cycle < 5 * s.refresh_interval && refs.size() < 3; cycle++) begin
+            @(negedge clk_mc);
+            #0.1;
+            if (last_command_cycle[channel][DFI_REF] != seen) begin
+              seen = last_command_cycle[channel][DFI_REF];
+              refs.push_back(seen);
+              if (refs.size() == 1) begin
+                push_request(channel, 1'b0, make_address(740, 2, channel, channel % 4));
+              end
+            end
+          end
+          if (refs.size() == 3) begin
+            gaps[channel] = refs[2] - refs[1];
+          end
+          background_threads--;
+        end
+      join_none
+      background_threads++;
+    end
+    wait (background_threads == 0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (gaps[c] < 0) begin
+        fail($sformatf("channel %0d sent fewer than 3 REF in %0d cycles", c, 5 * s.refresh_interval));
+      end else if (gaps[c] > bound) begin
+        fail($sformatf("channel %0d: idle REF %0d cycles after the last with tRFC %0d, bound interval plus service time %0d",
+                       c, gaps[c], c < 4 ? s.t_rfc : long_rfc.t_rfc, bound));
+      end else begin
+        note($sformatf("channel %0d: idle REF %0d cycles after the last with tRFC %0d, bound %0d",
+                       c, gaps[c], c < 4 ? s.t_rfc : long_rfc.t_rfc, bound));
+      end
+    end
+    program_settings(s);
+  endtask
+
+  function automatic int max_of(int a, int b);
+    return a > b ? a : b;
+  endfunction
 
   // Counts the RDs to one bank from its next ACT to the PRE after it, as the
   // device models see them, or gives -1 if none comes within limit cycles.
@@ -3215,6 +3667,228 @@ module aisne_mc_tb;
     end
   endtask
 
+  // HIT CAP
+  // Follows one channel's commands until the case's requests have all had
+  // their column command, and checks the hit cap against them. The streak of
+  // a bank counts its consecutive column commands while another request of
+  // the case waits (a miss, or a hit in another bank). It ends with a column
+  // command to another bank or a PRE or PREA, and restarts when nothing else
+  // waits. At most cap column commands may go in a streak, and a PRE may go
+  // to a bank whose streak is below the cap only when no request of the case
+  // hits its open row. The case's requests must all be queued in the channel
+  // before the first PRE that could break the rule.
+  function automatic string hit_cap_case(int cap, bit two_banks);
+    if (two_banks) begin
+      return $sformatf("hit cap %0d, hits to two banks of one group", cap);
+    end
+    return $sformatf("hit cap %0d, a miss behind a hit stream to one bank", cap);
+  endfunction
+
+  // One of the simulators shares a string local between concurrent calls of
+  // a task that waits, so the case name is formed only in each message.
+  task automatic watch_hit_cap(int c, int cap, bit two_banks, logic [23:0] addresses [$], int limit);
+    logic [23:0] pending [$];
+    int          rows [16];
+    int          streak_bank;
+    int          streak;
+    int          reported;
+    int          waited;
+    logic [3:0]  command;
+    logic [3:0]  bank;
+    pending = addresses;
+    for (int b = 0; b < 16; b++) begin
+      rows[b] = -1;
+    end
+    streak_bank = -1;
+    streak = 0;
+    reported = 0;
+    for (waited = 0; waited < limit && pending.size() > 0; waited++) begin
+      @(negedge clk_mc);
+      command = dfi_cmd[4*c +: 4];
+      bank = dfi_bank[4*c +: 4];
+      if ($isunknown(command)) begin
+        continue;
+      end
+      case (command)
+        4'(DFI_ACT): begin
+          rows[bank] = int'(dfi_row[14*c +: 14]);
+        end
+        4'(DFI_PRE): begin
+          int hits;
+          hits = 0;
+          foreach (pending[index]) begin
+            if (mc_reference_model::bank_of(pending[index]) == int'(bank)
+                && mc_reference_model::row_of(pending[index]) == rows[bank]) begin
+              hits++;
+            end
+          end
+          if (hits > 0 && !(streak_bank == int'(bank) && streak >= cap) && reported < 3) begin
+            fail($sformatf("%s: channel %0d precharged bank %0d with its streak at %0d, below the cap, while %0d reads hit its open row",
+                           hit_cap_case(cap, two_banks), c, bank, streak_bank == int'(bank) ? streak : 0, hits));
+            reported++;
+          end
+          rows[bank] = -1;
+          if (streak_bank == int'(bank)) begin
+            streak = 0;
+          end
+        end
+        4'(DFI_PREA): begin
+          for (int b = 0; b < 16; b++) begin
+            rows[b] = -1;
+          end
+          streak = 0;
+        end
+        4'(DFI_RD), 4'(DFI_WR): begin
+          logic [23:0] address;
+          bit          others;
+          int          served;
+          address = {rows[bank][13:0], bank[3:2], dfi_column[6*c +: 6], bank[1:0]};
+          others = 1'b0;
+          served = -1;
+          foreach (pending[index]) begin
+            if (pending[index] == address && served < 0) begin
+              served = index;
+            end else if (mc_reference_model::bank_of(pending[index]) != int'(bank)
+                         || mc_reference_model::row_of(pending[index]) != rows[bank]) begin
+              others = 1'b1;
+            end
+          end
+          if (!others) begin
+            streak = 0;
+          end else if (streak_bank == int'(bank)) begin
+            streak++;
+          end else begin
+            streak = 1;
+          end
+          streak_bank = bank;
+          if (others && streak > cap && reported < 3) begin
+            fail($sformatf("%s: channel %0d sent column command %0d in a row to bank %0d while another request waited",
+                           hit_cap_case(cap, two_banks), c, streak, bank));
+            reported++;
+          end
+          if (served >= 0) begin
+            pending.delete(served);
+          end
+        end
+        default: ;
+      endcase
+    end
+    if (pending.size() > 0) begin
+      fail($sformatf("%s: channel %0d left %0d requests of the case without a column command after %0d cycles",
+                     hit_cap_case(cap, two_banks), c, pending.size(), limit));
+    end
+  endtask
+
+  // Hit caps 1 to 9 with tRAS 3, so only tRTP holds a PRE. In the first
+  // case, bank 5 (group 1) gets a read of row R, a read of row R + 1 and 40
+  // reads of row R. In the second, tRCD is long enough that every request is
+  // queued before the first RD, and banks 4 and 8 of group 0 get a read each
+  // of rows R and S, a miss each behind them, cap + 2 more hits to row R and
+  // then 3 to row S. Once bank 4 reaches the cap, a hit to bank 8 lifts it,
+  // and bank 4 must not be precharged while its hits wait. Channel c runs cap
+  // c + 1 in the first round and cap 9 - c in the second.
+  task automatic hit_cap_cases();
+    settings_t s;
+    s = default_settings();
+    s.t_ras = 3;
+    for (int part = 0; part < 2; part++) begin
+      if (part == 1) begin
+        s.t_rcd = 40;
+      end
+      program_settings(s);
+      set_shaping(8'hFF, 0, 100);
+      for (int round = 0; round < 2; round++) begin
+        int          caps [CHANNELS];
+        logic [23:0] addresses [CHANNELS][$];
+        for (int c = 0; c < CHANNELS; c++) begin
+          caps[c] = round == 0 ? c + 1 : 9 - c;
+          s.hit_cap = caps[c];
+          ahb_write(REG_RETRY, register_value(s, REG_RETRY));
+          ahb_write(REG_COMMIT, 32'(1 << c));
+          wait_commit(8'(1 << c));
+        end
+        for (int c = 0; c < CHANNELS; c++) begin
+          int row;
+          row = 800 + 8 * round + 4 * part;
+          if (part == 0) begin
+            addresses[c].push_back(make_address(row, 1, 0, 1));
+            addresses[c].push_back(make_address(row + 1, 1, 0, 1));
+            for (int column = 1; column <= 40; column++) begin
+              addresses[c].push_back(make_address(row, 1, column, 1));
+            end
+          end else begin
+            addresses[c].push_back(make_address(row, 1, 0, 0));
+            addresses[c].push_back(make_address(row + 2, 2, 0, 0));
+            addresses[c].push_back(make_address(row + 1, 1, 0, 0));
+            addresses[c].push_back(make_address(row + 3, 2, 0, 0));
+            for (int column = 1; column <= caps[c] + 2; column++) begin
+              addresses[c].push_back(make_address(row, 1, column, 0));
+            end
+            for (int column = 1; column <= 3; column++) begin
+              addresses[c].push_back(make_address(row + 2, 2, column, 0));
+            end
+          end
+          foreach (addresses[c][index]) begin
+            push_request(c, 1'b0, addresses[c][index]);
+          end
+        end
+        for (int c = 0; c < CHANNELS; c++) begin
+          automatic int channel = c;
+          fork
+            begin
+              watch_hit_cap(channel, caps[channel], part == 1, addresses[channel], 1000);
+              background_threads--;
+            end
+          join_none
+          background_threads++;
+        end
+        wait (background_threads == 0);
+        wait_drained(8'hFF, 2000, "hit cap cases");
+      end
+    end
+    program_settings(default_settings());
+  endtask
+
+  // tRAS of 0, 1 and 2 (channels 0, 3 and 6, then 1, 4 and 7, then 2 and 5),
+  // with two reads and then two writes to two rows of one bank. Both must be
+  // answered, the older one's column command first. A livelock is ended by
+  // committing the reset values again, so the run can finish.
+  task automatic short_tras_cases();
+    settings_t s;
+    logic [7:0] masks [3];
+    masks = '{8'h49, 8'h92, 8'h24};
+    s = default_settings();
+    for (int t_ras = 0; t_ras < 3; t_ras++) begin
+      s.t_ras = t_ras;
+      program_settings(s, masks[t_ras]);
+    end
+    set_shaping(8'hFF, 0, 100);
+    latency_limit = 400;
+    for (int kind = 0; kind < 2; kind++) begin
+      int failures_before;
+      failures_before = failures;
+      for (int c = 0; c < CHANNELS; c++) begin
+        push_request(c, kind == 1, 24'h001400);
+        push_request(c, kind == 1, 24'h003404);
+      end
+      wait_drained(8'hFF, 1500, $sformatf("tRAS 0 to 2, two %ss to two rows of one bank", kind_name(kind == 1)));
+      if (failures != failures_before) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          foreach (outstanding[c][tag]) begin
+            outstanding[c][tag].latency_limit = 0;
+          end
+        end
+        program_settings(default_settings());
+        wait_drained(8'hFF, 3000, "requests after tRAS was set back");
+        program_settings(s, 8'h49);
+        program_settings(s, 8'h92);
+        program_settings(s, 8'h24);
+      end
+    end
+    latency_limit = liveness_limit;
+    program_settings(default_settings());
+  endtask
+
   // TEST: SCHEDULER MODES
   task automatic lone_pairs(string what);
     latency_limit = 500;
@@ -3480,6 +4154,9 @@ module aisne_mc_tb;
       wait_drained(8'hFF, 3000, "lone stream of row-hit reads to one bank");
     end
     latency_limit = liveness_limit;
+
+    hit_cap_cases();
+    short_tras_cases();
   endtask
 
   // MAIN

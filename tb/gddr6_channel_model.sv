@@ -73,10 +73,40 @@ module gddr6_channel_model #(
   // Unsolicited read returns: with no read outstanding, the PHY pulses
   // dfi_rddata_valid once for each count here, with random data and CRC. The
   // controller must ignore them. The bench asks for them only while the
-  // controller is idle, because a return just before a RD is taken as that
-  // RD's data (a known weakness).
+  // controller is idle.
   int stray_reads = 0;
   longint stray_read_returns = 0;
+
+  // Returns next to a command. stray_read_offset arms one read return that
+  // many cycles after the next ACT, with random data and DBI and the CRC that
+  // matches them, so only its timing tells it from a real burst. A return in
+  // or before the cycle of its RD has no command outstanding.
+  // stray_crc_at_write arms one random write CRC in the cycle of the next WR.
+  int     stray_read_offset = -1;           // -1 for none
+  bit     stray_crc_at_write = 1'b0;
+  longint stray_read_act = NEVER;           // ACT that armed the return
+  longint stray_read_cycle = NEVER;
+  longint stray_read_rd = NEVER;            // first RD after that ACT
+  longint stray_crc_cycle = NEVER;
+  longint stray_crcs_at_write = 0;
+  longint stray_read_due = NEVER;
+
+  // Random write CRC errors, about wr_crc_error_percent in 100 bursts. Each
+  // address fails at most once, so every failure has exactly one replay, the
+  // next WR to its address. With track_write_replays set, a replay must be
+  // on dfi_cmd in the fourth cycle after its failing dfi_wrcrc_valid when, in
+  // that cycle, its bank is open at its row with every rule of its WR met, no
+  // earlier failed write still waits for its replay, and no refresh runs (no
+  // PREA within the service time after it). The bench sends writes only
+  // while tracking, so the channel stays in write drain.
+  int     wr_crc_error_percent = 0;         // 0 for none
+  bit     track_write_replays = 1'b0;
+  int     replay_refresh_window = 45;       // refresh service time, cycles
+  longint replays_tracked = 0;
+  longint replays_checked = 0;
+  longint replays_late = 0;
+  longint replays_early = 0;
+  string  replay_report = "";               // first late or early replay
 
   // While set, a write burst that never arrives is dropped without a violation.
   // The bench sets it while it holds the controller in clk_mc reset, which
@@ -94,6 +124,7 @@ module gddr6_channel_model #(
   longint prea_count = 0;
   longint ref_count = 0;
   longint sre_count = 0;
+  longint sre_with_transfers = 0;           // SRE with a read return or write CRC still to come
   longint pd_cycles = 0;
   longint sr_cycles = 0;
   longint busy_data_cycles = 0;
@@ -147,7 +178,18 @@ module gddr6_channel_model #(
   typedef struct packed {
     longint      due;
     logic [15:0] crc;
+    bit          failed;                    // corrupted on the wire by the model
+    bit [23:0]   key;
   } crc_entry_t;
+
+  typedef struct {
+    longint    crc_cycle;
+    bit [23:0] key;
+    bit        rules_met;
+    bit        earlier_waiting;
+    longint    replay;
+    bit        judged;
+  } failed_write_t;
 
   read_entry_t  pending_reads [$];
   write_entry_t pending_writes [$];
@@ -155,6 +197,9 @@ module gddr6_channel_model #(
   longint       returned_bursts = 0;
   longint       received_bursts = 0;
   longint       last_crc_return = NEVER;
+  failed_write_t failed_writes [$];
+  bit           failed_keys [bit [23:0]];
+  longint       prea_cycles [$];
 
   int           id;
   assign id = (CHANNEL >= 0) ? CHANNEL : channel_id;
@@ -310,6 +355,26 @@ module gddr6_channel_model #(
     end
   endfunction
 
+  // Whether a WR to this bank and row would meet every rule in the current
+  // cycle, from the commands of the cycles before it.
+  function automatic bit write_rules_met(int bank, int row);
+    int group;
+    group = bank % 4;
+    if (previous_cke_n !== 1'b0 || !bank_open[bank] || open_row[bank] != row) begin
+      return 1'b0;
+    end
+    if (too_soon(last_ref, t_rfc) || too_soon(last_pd_exit, t_xp) || too_soon(last_sr_exit, t_xs)
+        || too_soon(last_act[bank], t_rcd) || too_soon(last_rd_any, t_rtw)) begin
+      return 1'b0;
+    end
+    for (int other = 0; other < 4; other++) begin
+      if (too_soon(last_column_group[other], (other == group) ? t_ccdl : t_ccds)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // Draws a number only when enabled, so runs without strays keep their random sequence.
   function automatic bit stray_now(bit quiet);
     return stray_spacing > 0 && quiet && cycles >= longint'(init_delay) && dfi_cke_n === 1'b0 && !controller_reset
@@ -373,6 +438,12 @@ module gddr6_channel_model #(
         open_row[bank] = row;
         last_act[bank] = cycles;
         last_act_group[group] = cycles;
+        if (stray_read_offset >= 0) begin
+          stray_read_act = cycles;
+          stray_read_due = cycles + longint'(stray_read_offset);
+          stray_read_rd = NEVER;
+          stray_read_offset = -1;
+        end
       end
 
       RD, WR: begin
@@ -410,6 +481,9 @@ module gddr6_channel_model #(
           end
           last_rd[bank] = cycles;
           last_rd_any = cycles;
+          if (stray_read_act != NEVER && stray_read_rd == NEVER) begin
+            stray_read_rd = cycles;
+          end
           entry.due = cycles + longint'(read_latency);
           entry.issue = cycles;
           entry.key = memory_key(bank, open_row[bank], column);
@@ -428,6 +502,16 @@ module gddr6_channel_model #(
           entry.key = memory_key(bank, open_row[bank], column);
           entry.waived = 1'b0;
           pending_writes.push_back(entry);
+          if (stray_crc_at_write) begin
+            stray_crc_cycle = cycles;
+            stray_crc_at_write = 1'b0;
+          end
+          foreach (failed_writes[index]) begin
+            if (failed_writes[index].key == entry.key && failed_writes[index].replay == NEVER) begin
+              failed_writes[index].replay = cycles;
+              break;
+            end
+          end
         end
       end
 
@@ -444,6 +528,9 @@ module gddr6_channel_model #(
 
       PREA: begin
         prea_count++;
+        if (track_write_replays) begin
+          prea_cycles.push_back(cycles);
+        end
         for (int each = 0; each < 16; each++) begin
           if (bank_open[each]) begin
             check_precharge_timing(each, PREA);
@@ -472,6 +559,9 @@ module gddr6_channel_model #(
           refresh_reference = cycles;
         end else begin
           sre_count++;
+          if (pending_reads.size() != 0 || pending_writes.size() != 0 || pending_crcs.size() != 0) begin
+            sre_with_transfers++;
+          end
           if (dfi_cke_n === 1'b1 && previous_cke_n === 1'b0) begin
             in_self_refresh = 1'b1;
           end else begin
@@ -486,6 +576,65 @@ module gddr6_channel_model #(
     endcase
     open_banks = count_open_banks();
   endtask
+
+  // REPLAY TIMING
+  // Judges each failed write once the service time after its fourth cycle
+  // has passed, when a refresh that held that cycle has shown its PREA.
+  function automatic void judge_replays();
+    foreach (failed_writes[index]) begin
+      failed_write_t entry;
+      longint        slot;
+      bit            refresh_near;
+      string         detail;
+      entry = failed_writes[index];
+      slot = entry.crc_cycle + 4;
+      if (entry.judged || cycles < slot + longint'(replay_refresh_window)) begin
+        continue;
+      end
+      failed_writes[index].judged = 1'b1;
+      detail = $sformatf("write CRC of bank %0d row %0d column %0d failed in cycle %0d, replay WR in cycle %0d",
+                         entry.key[23:20], entry.key[19:6], entry.key[5:0], entry.crc_cycle, entry.replay);
+      if (entry.replay == NEVER) begin
+        detail = $sformatf("write CRC of bank %0d row %0d column %0d failed in cycle %0d, no replay WR by cycle %0d",
+                           entry.key[23:20], entry.key[19:6], entry.key[5:0], entry.crc_cycle, cycles);
+      end
+      if (entry.replay != NEVER && entry.replay < slot) begin
+        replays_early++;
+        if (replay_report == "") begin
+          replay_report = $sformatf("%s, before the fourth cycle %0d", detail, slot);
+        end
+      end
+      refresh_near = 1'b0;
+      foreach (prea_cycles[position]) begin
+        if (prea_cycles[position] >= slot && prea_cycles[position] <= slot + longint'(replay_refresh_window)) begin
+          refresh_near = 1'b1;
+        end
+      end
+      if (entry.rules_met && !entry.earlier_waiting && !refresh_near) begin
+        replays_checked++;
+        if (entry.replay != slot) begin
+          replays_late++;
+          if (replay_report == "") begin
+            replay_report = $sformatf("%s, expected in cycle %0d with its bank open, every rule of its WR met and no failed write waiting",
+                                      detail, slot);
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Starts following failed writes afresh.
+  function void track_replays(bit enable);
+    track_write_replays = enable;
+    failed_writes.delete();
+    failed_keys.delete();
+    prea_cycles.delete();
+    replays_tracked = 0;
+    replays_checked = 0;
+    replays_late = 0;
+    replays_early = 0;
+    replay_report = "";
+  endfunction
 
   // WRITE BURST RECEIVE
   task automatic receive_write(write_entry_t entry);
@@ -512,8 +661,16 @@ module gddr6_channel_model #(
 
     // Injected error flips one wire bit, so the stored data and the CRC both
     // reflect a corrupted transfer, as a bit error on the link would.
+    response.failed = 1'b0;
     if (wr_crc_error_count > 0) begin
       wr_crc_error_count--;
+      response.failed = 1'b1;
+    end else if (wr_crc_error_percent > 0 && !failed_keys.exists(entry.key)
+                 && $urandom_range(99) < wr_crc_error_percent) begin
+      failed_keys[entry.key] = 1'b1;
+      response.failed = 1'b1;
+    end
+    if (response.failed) begin
       error_byte = int'(received_bursts % 32);
       wire_data[8*error_byte] = ~wire_data[8*error_byte];
     end
@@ -532,6 +689,7 @@ module gddr6_channel_model #(
     end
     response.due = cycles + longint'(wrcrc_latency);
     response.crc = crc;
+    response.key = entry.key;
     pending_crcs.push_back(response);
     received_bursts++;
   endtask
@@ -583,9 +741,23 @@ module gddr6_channel_model #(
       violation("power state", $sformatf("dfi_cmd %0d while dfi_cke_n is high", command));
     end
 
+    // Replay conditions in the fourth cycle, before this cycle's command
+    foreach (failed_writes[index]) begin
+      if (failed_writes[index].crc_cycle + 4 == cycles) begin
+        failed_writes[index].rules_met = write_rules_met(int'(failed_writes[index].key[23:20]),
+                                                         int'(failed_writes[index].key[19:6]));
+        for (int earlier = 0; earlier < index; earlier++) begin
+          if (failed_writes[earlier].replay == NEVER) begin
+            failed_writes[index].earlier_waiting = 1'b1;
+          end
+        end
+      end
+    end
+
     if (command != NOP && !$isunknown({dfi_bank, dfi_row, dfi_column})) begin
       execute_command(command, bank, int'(dfi_row), int'(dfi_column));
     end
+    judge_replays();
     in_power_down = (dfi_cke_n === 1'b1) && !in_self_refresh;
 
     // Refresh interval
@@ -637,6 +809,17 @@ module gddr6_channel_model #(
       dfi_rddata <= wire_data;
       dfi_rddata_dbi_n <= dbi_n;
       dfi_rdcrc <= crc;
+    end else if (stray_read_due == cycles) begin
+      logic [255:0] wire_data;
+      logic [31:0]  dbi_n;
+      wire_data = {8{$urandom()}};
+      dbi_n = $urandom();
+      stray_read_cycle = cycles;
+      stray_read_due = NEVER;
+      dfi_rddata_valid <= 1'b1;
+      dfi_rddata <= wire_data;
+      dfi_rddata_dbi_n <= dbi_n;
+      dfi_rdcrc <= burst_crc(wire_data, dbi_n);
     end else if (stray_reads > 0 && pending_reads.size() == 0 && !controller_reset && dfi_cke_n === 1'b0) begin
       stray_reads--;
       stray_read_returns++;
@@ -655,6 +838,15 @@ module gddr6_channel_model #(
       last_crc_return = cycles;
       dfi_wrcrc_valid <= 1'b1;
       dfi_wrcrc <= response.crc;
+      if (response.failed && track_write_replays) begin
+        failed_writes.push_back('{crc_cycle: cycles, key: response.key, rules_met: 1'b0, earlier_waiting: 1'b0, replay: NEVER,
+                                    judged: 1'b0});
+        replays_tracked++;
+      end
+    end else if (stray_crc_cycle == cycles) begin
+      stray_crcs_at_write++;
+      dfi_wrcrc_valid <= 1'b1;
+      dfi_wrcrc <= 16'($urandom());
     end else if (stray_now(pending_writes.size() == 0 && pending_crcs.size() == 0 && !too_soon(last_crc_return, 16))) begin
       stray_crcs++;
       dfi_wrcrc_valid <= 1'b1;
