@@ -69,11 +69,15 @@ set_input_delay {*}$memory_side -max 500 [get_ports scan_en]
 set_input_delay {*}$memory_side -min 0 [get_ports scan_en]
 
 # RESETS
-# Both resets are asynchronous at the top and assert the reset synchronizers
-# directly. Their arrival is bounded to one clk_fab period, and a hold check
-# has no meaning for a pin that no clock launches. They have no port budget,
-# so their delay is not counted from the clock's arrival at the registers,
-# which would take the tree's latency out of the bound.
+# Both resets are asynchronous inputs. Each reaches only the D pins of the
+# first stages of its reset synchronizers, one set in each clock domain, and
+# every reset inside the block comes from a last stage. The input delay names
+# a clock only so that the pins count as constrained. The maximum delay
+# replaces the setup check with a bound of one clk_fab period on the wire to
+# every first stage, so the synchronizers of both domains see a pin change
+# within that time, as the flush of the crossing FIFOs assumes. It ignores
+# clock latency, because the pins have no port budget. No clock launches
+# them, so they have no hold check.
 set_input_delay -clock clk_mc 0 [get_ports rst_mc_n]
 set_input_delay -clock clk_fab 0 [get_ports rst_fab_n]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_mc_n rst_fab_n}]
@@ -86,7 +90,8 @@ set_false_path -hold -from [get_ports {rst_mc_n rst_fab_n}]
 # bits of a Gray pointer within one period of the faster clock of each other.
 
 # Two-flop synchronizers: FIFO pointers, the settings request and
-# acknowledge, the rebuild handshake and the status bits. Each first stage is
+# acknowledge, the rebuild handshake, the status bits, and the reset
+# synchronizers that take the other domain's reset pin. Each first stage is
 # bounded from the other clock only, so its reset keeps its own checks.
 proc synchronizer_inputs {clock} {
   set registers [lmap cell [all_registers -clock $clock] {get_full_name $cell}]

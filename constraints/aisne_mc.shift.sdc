@@ -41,9 +41,10 @@ set_output_delay {*}$outside -max 4000 $other_outputs
 set_output_delay {*}$outside -min 0 $other_outputs
 
 # RESETS
-# Both resets are asynchronous at the top; scan_mode holds the synchronized
-# resets off, but the reset synchronizers still see the ports. Their arrival
-# is bounded and, as no clock launches them, they have no hold check.
+# Both resets are asynchronous inputs that reach only the first stages of
+# the reset synchronizers. scan_mode holds every synchronized reset off, but
+# the first stages still see the pins. Their wire is bounded as in function
+# and, as no clock launches them, they have no hold check.
 set_input_delay -clock scan_clk 0 [get_ports {rst_mc_n rst_fab_n}]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_mc_n rst_fab_n}]
 set_false_path -hold -from [get_ports {rst_mc_n rst_fab_n}]

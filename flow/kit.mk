@@ -29,10 +29,9 @@ export TIE_LOW_CELL  := TIELOx1_ASAP7_75t_R
 
 # CELLS KEPT OUT OF SYNTHESIS
 # Every inferred flop must have a scan twin (DFFHQN to SDFH), so the flops
-# with a Q output and the latches are barred. The asynchronous flop stays free
-# for the reset synchronizers, which are left out of the chains. The
-# fractional drives have poor pin access. Scan flops come only from the scan
-# stage, and clock gates only from the RTL wrappers.
+# with a Q output and the latches are barred. The fractional drives have poor
+# pin access. Scan flops come only from the scan stage, and clock gates only
+# from the RTL wrappers.
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DHLx* DLLx* SDF*
 
 # Scan flop for each flop that synthesis may infer

@@ -87,11 +87,9 @@ module aisne_mc (
 
   // RESET SYNCHRONIZERS
   // The AHB-Lite registers take these. Each channel has copies of its own
-  // below. Assertion is asynchronous, so the other domain sees even a short
-  // reset pulse.
-  logic regs_rst_n;          // rst_fab_n in clk_fab
-  logic regs_memory_up;      // rst_mc_n in clk_fab, asynchronous assertion
-  logic regs_memory_ready;   // regs_memory_up, synchronized
+  // below.
+  logic regs_rst_n;       // rst_fab_n in clk_fab
+  logic regs_memory_up;   // rst_mc_n in clk_fab
 
   mc_reset_sync u_reset_sync_fab (
     .clk         (clk_fab_root),
@@ -105,15 +103,6 @@ module aisne_mc (
     .rst_async_n (rst_mc_n),
     .scan_mode   (scan_mode),
     .rst_sync_n  (regs_memory_up)
-  );
-
-  // The clk_fab logic must see rst_mc_n at one edge in all its flops, so it
-  // takes a synchronized copy.
-  mc_sync u_memory_ready_sync (
-    .clk   (clk_fab_root),
-    .rst_n (regs_rst_n),
-    .d     (regs_memory_up),
-    .q     (regs_memory_ready)
   );
 
   // RING STAGE
@@ -139,7 +128,7 @@ module aisne_mc (
   mc_ahb_regs u_ahb_regs (
     .clk                   (clk_fab_root),
     .rst_n                 (regs_rst_n),
-    .memory_up             (regs_memory_ready),
+    .memory_up             (regs_memory_up),
     .ahb_hsel              (ahb_hsel),
     .ahb_haddr             (ahb_haddr),
     .ahb_htrans            (ahb_htrans),
@@ -174,8 +163,7 @@ module aisne_mc (
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     logic                                 mc_rst_n;             // rst_mc_n in clk_mc
     logic                                 fab_rst_n;            // rst_fab_n in clk_fab
-    logic                                 memory_up;            // rst_mc_n in clk_fab, asynchronous assertion
-    logic                                 memory_ready;         // memory_up, synchronized for clk_fab logic
+    logic                                 memory_up;            // rst_mc_n in clk_fab
     logic                                 fabric_up;            // rst_fab_n in clk_mc
     logic                                 command_write_rst_n;
     logic                                 command_read_rst_n;
@@ -258,8 +246,8 @@ module aisne_mc (
     // CHANNEL RESETS
     // Each channel synchronizes both resets for itself, so that they reach
     // its units from within its column rather than from across the die.
-    // The crossing FIFOs keep the asynchronous rst_mc_n in clk_fab, because
-    // their clk_fab halves must flush as soon as the clk_mc halves do.
+    // Every copy changes only at an edge of its own clock, the partition's
+    // rst_mc_n included.
     mc_reset_sync u_reset_sync_mc (
       .clk         (clk_mc_root),
       .rst_async_n (rst_mc_n),
@@ -288,14 +276,9 @@ module aisne_mc (
       .rst_sync_n  (fabric_up)
     );
 
-    mc_sync u_memory_ready_sync (
-      .clk   (clk_fab_root),
-      .rst_n (fab_rst_n),
-      .d     (memory_up),
-      .q     (memory_ready)
-    );
-
-    // Both halves of every crossing FIFO are flushed by either reset.
+    // Both halves of every crossing FIFO are flushed by either reset. A reset
+    // held for its least length clears each half's pointers before the other
+    // half leaves reset and samples them again.
     assign command_write_rst_n = fab_rst_n & memory_up;
     assign command_read_rst_n = mc_rst_n & fabric_up;
 
@@ -305,7 +288,7 @@ module aisne_mc (
     ) u_fabric_port (
       .clk               (clk_fab_root),
       .rst_n             (fab_rst_n),
-      .memory_up         (memory_ready),
+      .memory_up         (memory_up),
       .settings_valid    (settings_valid[c]),
       .fab_req_valid     (fab_req_valid[c]),
       .fab_req_ready     (fab_req_ready[c]),

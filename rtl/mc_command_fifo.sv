@@ -93,8 +93,9 @@ module mc_command_fifo #(
     .q     (write_pointer_gray_synced)
   );
 
-  // The reset also masks the output at once. A reader that is not reset with
-  // this half then never sees the pointers between their flush edges.
+  // The reset also masks the output in every cycle in which it is low. A
+  // reader that is not reset with this half then never sees the pointers
+  // between their flush edges.
   assign read_valid = read_rst_n & (read_pointer_gray != write_pointer_gray_synced);
   assign read_data = storage[read_pointer[ADDRESS_WIDTH-1:0]];
 

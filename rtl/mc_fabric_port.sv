@@ -64,6 +64,17 @@ module mc_fabric_port #(
     return {upper, lowest_set8(upper ? vector[15:8] : vector[7:0])};
   endfunction
 
+  // CLK_MC RESET
+  // The release FIFOs are flushed from the cycle in which memory_up is low.
+  // The entries see the reset a cycle later, so that a release taken before
+  // the flush completes its entry as usual. Only fab_req_ready takes
+  // memory_up itself.
+  logic memory_up_q;
+
+  always_ff @(posedge clk) begin
+    memory_up_q <= memory_up;
+  end
+
   // REBUILD HANDSHAKE
   // After a clk_fab reset the clk_mc side reports every entry that the channel
   // does not hold. A clk_mc reset before the handshake has ended restarts it.
@@ -90,7 +101,7 @@ module mc_fabric_port #(
   );
 
   assign running = (rebuild_state == RUNNING);
-  assign restart = !running && !memory_up;
+  assign restart = !running && !memory_up_q;
 
   for (genvar k = 0; k < KINDS; k++) begin : g_marker
     assign marker_arrived[k] = release_q_valid[k] & release_q_data[k][7];
@@ -184,7 +195,7 @@ module mc_fabric_port #(
   logic command_room;
 
   assign command_room = (command_count <= COUNT_WIDTH'(COMMAND_DEPTH - 3));
-  assign ready_next = running & memory_up & settings_valid & command_room
+  assign ready_next = running & memory_up_q & settings_valid & command_room
                     & (free_any[0] | (next_valid[0] & ~ready_q))
                     & (free_any[1] | (next_valid[1] & ~ready_q));
 
@@ -240,7 +251,7 @@ module mc_fabric_port #(
   // RELEASES
   // Both release FIFOs are drained every cycle into a message register. A
   // FIFO shows nothing while it is flushed, and a message taken before the
-  // flush completes its entry as usual, even after memory_up has fallen.
+  // flush completes its entry as usual.
   assign release_pop = release_valid;
 
   always_ff @(posedge clk) begin
@@ -289,7 +300,7 @@ module mc_fabric_port #(
     end
 
     if (stage_valid) begin
-      if (memory_up) begin
+      if (memory_up_q) begin
         outstanding_next[stage_write][stage_index] = 1'b1;
       end else begin
         queued_next[stage_write][stage_index] = 1'b1;
@@ -320,7 +331,7 @@ module mc_fabric_port #(
     end
 
     // Entries lost to a clk_mc reset are answered with an error.
-    if (!memory_up) begin
+    if (!memory_up_q) begin
       for (int k = 0; k < KINDS; k++) begin
         queued_next[k] = queued_next[k] | outstanding[k];
         error_next[k] = error_next[k] | outstanding[k];

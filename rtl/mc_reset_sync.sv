@@ -1,4 +1,4 @@
-// Reset synchronizer with asynchronous assertion and synchronous release.
+// Reset synchronizer that asserts and releases its output at clock edges.
 module mc_reset_sync (
   input  logic clk,
   input  logic rst_async_n,
@@ -6,17 +6,23 @@ module mc_reset_sync (
   output logic rst_sync_n
 );
 
+  // Simulation starts both stages low, as if the pin had been low for two
+  // edges before time zero. Silicon starts them at random, so for up to two
+  // edges of a power-up reset the domain runs on its power-up state, on
+  // which the design's assertions would trip.
+`ifdef SYNTHESIS
   logic sync_stage1_q;
   logic sync_stage2_q;
+`else
+  logic sync_stage1_q = 1'b0;
+  logic sync_stage2_q = 1'b0;
+`endif
 
-  always_ff @(posedge clk or negedge rst_async_n) begin
-    if (!rst_async_n) begin
-      sync_stage1_q <= 1'b0;
-      sync_stage2_q <= 1'b0;
-    end else begin
-      sync_stage1_q <= 1'b1;
-      sync_stage2_q <= sync_stage1_q;
-    end
+  // The pin is sampled like any other asynchronous input, so the domain sees
+  // a fall or a rise only at an edge, two edges after the pin.
+  always_ff @(posedge clk) begin
+    sync_stage1_q <= rst_async_n;
+    sync_stage2_q <= sync_stage1_q;
   end
 
   // Hold the domain out of reset while scan shifts through its flops.

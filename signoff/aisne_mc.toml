@@ -40,8 +40,9 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # analysis. The func SDC gives the memory-side scan ports and scan_en 500 ps
 # and the fabric-side scan ports (bits 32 and 33) 400 ps, and the 0.4 ns below
 # is the floor that none of them may be easier than. The resets are
-# asynchronous and bounded by their synchronizers. Every port has the same
-# driver and load.
+# asynchronous inputs that reach only the first stages of the reset
+# synchronizers, so they have no budget, only the SDC's bound on their wire.
+# Every port has the same driver and load.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -89,14 +90,16 @@ reason = "the register port answers every transfer with OKAY: unmapped addresses
 [[crossing]]
 scheme = "reset"
 from = ["rst_mc_n"]
-to = ["g_channel[*].u_reset_sync_mc.sync_stage1_q", "g_channel[*].u_reset_sync_mc.sync_stage2_q", "g_channel[*].u_reset_sync_mc_in_fab.sync_stage1_q", "g_channel[*].u_reset_sync_mc_in_fab.sync_stage2_q", "u_reset_sync_mc_in_fab.sync_stage1_q", "u_reset_sync_mc_in_fab.sync_stage2_q"]
-reason = "outside pin; asserted at once and released through two flops in each domain that it resets"
+to = ["g_channel[*].u_reset_sync_mc.sync_stage1_q", "g_channel[*].u_reset_sync_mc_in_fab.sync_stage1_q", "u_reset_sync_mc_in_fab.sync_stage1_q"]
+stages = 2
+reason = "outside pin, sampled only by the first of two flops in each domain that it resets; every reset inside the block, the partition's included, comes from a second stage and changes at an edge of its own clock"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_fab_n"]
-to = ["g_channel[*].u_reset_sync_fab.sync_stage1_q", "g_channel[*].u_reset_sync_fab.sync_stage2_q", "g_channel[*].u_reset_sync_fab_in_mc.sync_stage1_q", "g_channel[*].u_reset_sync_fab_in_mc.sync_stage2_q", "u_reset_sync_fab.sync_stage1_q", "u_reset_sync_fab.sync_stage2_q"]
-reason = "outside pin; asserted at once and released through two flops in each domain that it resets"
+to = ["g_channel[*].u_reset_sync_fab.sync_stage1_q", "g_channel[*].u_reset_sync_fab_in_mc.sync_stage1_q", "u_reset_sync_fab.sync_stage1_q"]
+stages = 2
+reason = "outside pin, sampled only by the first of two flops in each domain that it resets; every reset inside the block comes from a second stage and changes at an edge of its own clock"
 
 [[crossing]]
 scheme = "synchroniser"

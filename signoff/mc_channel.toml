@@ -25,8 +25,9 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # PORT BUDGETS
 # The DFI budget is the specification's. The ports toward the top are
 # registered on the partition's side, which keeps 350 ps of the cycle and
-# leaves 900 ps to the top's macros and wires. The reset keeps 550 ps for
-# its own buffer tree.
+# leaves 900 ps to the top's macros and wires. The reset comes from the
+# last flop of the top's clk_mc reset synchronizer, so it changes only at an
+# edge, and keeps 550 ps for its own buffer tree.
 [[timing.port]]
 name = "dfi_*"
 modes = ["func"]

@@ -15,9 +15,9 @@ module four_state_tb;
   // Checking starts this many clk_mc cycles after the power-up release and
   // then runs on every edge to the end, through the two single resets. The
   // deepest reset path to a control output is rst_mc_n seen in clk_fab: two
-  // flops of its reset synchronizer, two of the memory_ready synchronizer and
-  // the output register, five clk_fab edges. Five clk_mc cycles cover them
-  // and the clk_mc path (two synchronizer flops, the regional gate's enable
+  // flops of its reset synchronizer, the entry logic's register and the
+  // output register, four clk_fab edges. Five clk_mc cycles cover them and
+  // the clk_mc path (two synchronizer flops, the regional gate's enable
   // register and the output register).
   localparam int CHECK_DELAY = 5;
 
