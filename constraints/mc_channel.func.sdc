@@ -40,6 +40,12 @@ set_input_delay {*}$outside -min 0 $top_inputs
 set_output_delay {*}$outside -max 900 $top_outputs
 set_output_delay {*}$outside -min 0 $top_outputs
 
+# Write data comes straight from the top's register files, whose outputs
+# change no earlier than their clock-to-output after the edge (218 ps in the
+# kit's model, 196 ps with the top's 10% early derate). Its early bound is
+# 100 ps, which keeps hold buffers off the 256 fetch registers.
+set_input_delay {*}$outside -min 100 [get_ports wbuf_rd_data*]
+
 # The synchronous reset reaches every flop of the partition through a buffer
 # tree of its own, so the top hands it over 550 ps before the edge.
 set_input_delay {*}$outside -max 700 [get_ports rst_mc_n]

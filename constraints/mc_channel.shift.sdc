@@ -31,5 +31,7 @@ set other_inputs [get_ports -filter "direction == input" {dfi_* req_* wbuf_* cfg
 set other_outputs [get_ports -filter "direction == output" {dfi_* req_* wbuf_* rret_* pwr_*}]
 set_input_delay {*}$outside -max 4000 $other_inputs
 set_input_delay {*}$outside -min 0 $other_inputs
+# Register file outputs change no earlier than their clock-to-output, as in func.
+set_input_delay {*}$outside -min 100 [get_ports wbuf_rd_data*]
 set_output_delay {*}$outside -max 4000 $other_outputs
 set_output_delay {*}$outside -min 0 $other_outputs

@@ -36,6 +36,15 @@ output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# Write data leaves the top's register files no earlier than their
+# clock-to-output (218 ps in the kit's model), so its early bound is 100 ps.
+[[timing.port]]
+name = "wbuf_rd_data*"
+modes = ["func"]
+input_ns = [0.1, 0.9]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[timing.port]]
 name = "rst_mc_n"
 modes = ["func"]
@@ -52,6 +61,13 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # Shift runs at 10 ns, and every port gets 4 ns outside.
+[[timing.port]]
+name = "wbuf_rd_data*"
+modes = ["shift"]
+input_ns = [0.1, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
