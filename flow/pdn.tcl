@@ -10,6 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # GRID
 source [file join [setting DESIGN_DIR] pdn.tcl]
 pdngen
+
+# Straps that the generator cannot keep to part of the core, drawn by the
+# design's own script once the grid stands
+set extra_straps [file join [setting DESIGN_DIR] pdn_straps.tcl]
+if {[file exists $extra_straps]} {
+  source $extra_straps
+}
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -66,10 +66,12 @@ if {$narrowest < $m5_pitch + $m5_pair} {
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.6
 
 # The ring crosses over the register-file rows on M6, so M6 gets only three
-# pairs a row, centred on the thirds of each row, which leave nine tenths of
-# the tracks over the rows free.
+# pairs a row, which leave nine tenths of the tracks over the rows free. One
+# of them runs 1 um inside each row's north edge, where the clock buffers of
+# the pin channels gather, and none crosses the corridor between the rows.
 set m6_pitch [expr {$row_pitch / 3.0}]
-set m6_centre [expr {[lindex $macro_y 0] + $m6_pitch / 2.0}]
+set macro_height [expr {double([[[ord::get_db] findMaster fakeregfile_64x64] getHeight]) / $dbu}]
+set m6_centre [expr {[lindex $macro_y 0] + $macro_height - 1.0}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch \
   -offset [pair_offset $m6_centre $core_y 0.288 0.096 $m6_pitch]
 
@@ -117,14 +119,18 @@ add_pdn_connect -grid partitions -layers {M7 M8}
 
 # REGISTER FILES
 # Each register file draws about 5 mW through M4 supply pins across its
-# width. Three M5 pairs tap every pin, and an M7 pair sits over each of the
-# outer two, so that their current goes straight up the via stacks at each M6
-# pair. The core grid's M5 and M7 stay off the register files.
+# width. Three M5 pairs tap every pin, and an M7 pair sits over each of them,
+# so that their current goes straight up the via stacks at each M6 pair. The
+# core grid's M5 and M7 stay off the register files.
+# The M5 straps take the next legal width above the kit's power width, and
+# the middle M7 pair was added, because with the row grid of run top-27 the
+# upper register-file row and the cells along its north edge set the drop,
+# most of it on VSS, and M5 and M7 carry the largest share of it there.
 set macro_width [expr {double([[[ord::get_db] findMaster fakeregfile_64x64] getWidth]) / $dbu}]
 define_pdn_grid -name register_files -macro -cells fakeregfile_64x64 -grid_over_boundary
-add_pdn_stripe -grid register_files -layer M5 -width 0.216 -spacing 0.144 -pitch [expr {$macro_width / 3.0}] \
+add_pdn_stripe -grid register_files -layer M5 -width 0.312 -spacing 0.144 -pitch [expr {$macro_width / 3.0}] \
   -offset [expr {$macro_width / 6.0 - 0.18}]
-add_pdn_stripe -grid register_files -layer M7 -width 0.288 -spacing 0.072 -pitch [expr {2.0 * $macro_width / 3.0}] \
+add_pdn_stripe -grid register_files -layer M7 -width 0.288 -spacing 0.072 -pitch [expr {$macro_width / 3.0}] \
   -offset [expr {$macro_width / 6.0 - 0.18}]
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
