@@ -21,7 +21,7 @@ source [file join [file dirname [info script]] extract.tcl]
 report_timing_summary ${tag}_before
 
 # HOLD ENDPOINTS ON THE ROUTED WIRES
-set margin [setting HOLD_MARGIN 5]
+set margin [setting ECO_HOLD_MARGIN [setting HOLD_MARGIN 5]]
 set ends [find_timing_paths -path_delay min -corner fast -slack_max $margin \
   -group_path_count 100000 -endpoint_path_count 1]
 set extracted [dict create]
@@ -40,12 +40,11 @@ if {[dict size $extracted] > [setting ECO_HOLD_LIMIT 200]} {
 # loads see more than the limit is sized up here, by as much as its worst
 # load's slew asks for. Only the extracted wires show these slews: estimates
 # see none of them.
-set slew_drivers [dict create]
-set slew_target [setting ECO_SLEW_TARGET]
-if {$slew_target ne ""} {
+proc slew_drivers_over {target} {
+  set drivers [dict create]
   # Sign-off's own extraction reads these slews up to half again as high,
   # so the target sits below its limit.
-  set_max_transition $slew_target [current_design]
+  set_max_transition $target [current_design]
   with_output_to_variable text { report_check_types -max_slew -violators }
   foreach {-> name limit slew} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $text] {
     set pin [get_pins -quiet $name]
@@ -56,13 +55,19 @@ if {$slew_target ne ""} {
       if {![$iterm isOutputSignal]} { continue }
       set driver [[$iterm getInst] getName]
       set ratio [expr {$slew / $limit}]
-      if {![dict exists $slew_drivers $driver] || [dict get $slew_drivers $driver] < $ratio} {
-        dict set slew_drivers $driver $ratio
+      if {![dict exists $drivers $driver] || [dict get $drivers $driver] < $ratio} {
+        dict set drivers $driver $ratio
       }
     }
   }
   set_max_transition [setting ECO_SLEW_LIMIT 320] [current_design]
-  puts "eco: [dict size $slew_drivers] drivers of loads over $slew_target ps"
+  puts "eco: [dict size $drivers] drivers of loads over $target ps"
+  return $drivers
+}
+set slew_drivers [dict create]
+set slew_target [setting ECO_SLEW_TARGET]
+if {$slew_target ne ""} {
+  set slew_drivers [slew_drivers_over $slew_target]
 }
 
 # PLACES BEFORE THE EDITS
@@ -249,20 +254,43 @@ proc sized_up {master ratio} {
   return [[ord::get_db] findMaster ${kind}x[lindex $ladder end]_$suffix]
 }
 
-dict for {name ratio} $slew_drivers {
-  set inst [$block findInst $name]
-  set next [sized_up [$inst getMaster] $ratio]
-  if {$next eq "" || $next eq "NULL"} {
-    puts "eco: slew left behind $name ([[$inst getMaster] getName])"
-    continue
+# A driver already at the top of its ladder is left as it is, and its
+# slew is the scan stage's to mend by shorter nets.
+proc size_for_slew {drivers} {
+  set block [ord::get_db_block]
+  set resized 0
+  dict for {name ratio} $drivers {
+    set inst [$block findInst $name]
+    set next [sized_up [$inst getMaster] $ratio]
+    if {$next eq "" || $next eq "NULL"} {
+      puts "eco: slew left behind $name ([[$inst getMaster] getName])"
+      continue
+    }
+    if {[$next getName] eq [[$inst getMaster] getName]} {
+      puts [format "eco: slew left behind %s, already %s, for a slew %.2f times the limit" $name [$next getName] $ratio]
+      continue
+    }
+    puts [format "eco: %s %s to %s for a slew %.2f times the limit" $name [[$inst getMaster] getName] [$next getName] $ratio]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell [get_cells [get_full_name [sta::db_to_sta_inst $inst]]] [get_lib_cells */[$next getName]]
+    set inst [$block findInst $name]
+    $inst setDoNotTouch $kept
+    $inst setPlacementStatus PLACED
+    incr resized
   }
-  puts [format "eco: %s %s to %s for a slew %.2f times the limit" $name [[$inst getMaster] getName] [$next getName] $ratio]
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  replace_cell [get_cells [get_full_name [sta::db_to_sta_inst $inst]]] [get_lib_cells */[$next getName]]
-  set inst [$block findInst $name]
-  $inst setDoNotTouch $kept
-  $inst setPlacementStatus PLACED
+  return $resized
+}
+size_for_slew $slew_drivers
+
+# A driver sized up loads the driver ahead of it, so the slews are read
+# again until none is over the target (run top-26: the scan_mode tree's
+# first level grew, and its root inverter then drove 0.45 ns in sign-off).
+if {$slew_target ne ""} {
+  for {set pass 2} {$pass <= 4} {incr pass} {
+    set more [slew_drivers_over $slew_target]
+    if {![dict size $more] || ![size_for_slew $more]} { break }
+  }
 }
 
 # HOLD

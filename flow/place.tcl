@@ -9,7 +9,8 @@ global_placement -timing_driven -skip_initial_place -density [setting PLACE_DENS
 # REPEATERS
 # Global placement slides the scan trees' repeaters along their chains, which
 # left stretches of over 200 um on the routed top, so each goes back to the
-# point that the scan stage gave it.
+# point that the scan stage gave it, and so does every buffer of a tree
+# that the scan stage holds (the scan_mode tree).
 foreach inst [[ord::get_db_block] getInsts] {
   set x [odb::dbIntProperty_find $inst repeat_x]
   if {$x eq "NULL" || $x eq ""} { continue }

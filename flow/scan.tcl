@@ -213,17 +213,21 @@ global_connect
 
 # SCAN ENABLE TREE
 # Loads are split by place into clusters of at most SCAN_ENABLE_FANOUT, each
-# behind a buffer at its centre, level by level up to the port.
-proc split_cluster {items limit} {
-  if {[llength $items] <= $limit} { return [list $items] }
+# behind a buffer at its centre, level by level up to the port. A cluster
+# wider or taller than span (in database units, where one is given) is split
+# as well.
+proc split_cluster {items limit {span ""}} {
+  if {[llength $items] < 2} { return [list $items] }
   set xs [lmap item $items { lindex $item 0 }]
   set ys [lmap item $items { lindex $item 1 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set wide [expr {$span ne "" && max($width, $height) > $span}]
+  if {[llength $items] <= $limit && !$wide} { return [list $items] }
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                 [split_cluster [lrange $sorted $half end] $limit]]
+  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                 [split_cluster [lrange $sorted $half end] $limit $span]]
 }
 
 # Loads south of the blocks' row (the regional gates in the south strip) are
@@ -257,26 +261,38 @@ proc input_loads {net} {
 }
 
 # Builds the tree below one net, naming its buffers and nets after tag. The
-# first level drives the loads; the levels above it drive longer wires and
-# take SCAN_TREE_UPPER_BUFFER where one is set.
-proc net_tree {net limit tag} {
+# first level drives the loads, in clusters no wider or taller than span um
+# where one is given; the levels above it drive longer wires, take
+# SCAN_TREE_UPPER_BUFFER where one is set, and gather at most upper_limit
+# buffers each.
+proc net_tree {net limit tag {span ""} {upper_limit ""}} {
   set dbu [$::block getDefUnits]
+  if {$span ne ""} { set span [expr {round($span * $dbu)}] }
+  if {$upper_limit eq ""} { set upper_limit $limit }
   set tree {}
   set level 0
   while {1} {
     set loads [input_loads $net]
-    if {[llength $loads] <= $limit} { break }
+    set level_limit [expr {$level == 0 ? $limit : $upper_limit}]
+    set level_span [expr {$level == 0 ? $span : ""}]
+    if {[llength [split_cluster $loads $level_limit $level_span]] == 1 && [llength $loads] <= $level_limit} { break }
     set buffer_cell [expr {$level == 0 ? [setting SCAN_BUFFER] : [setting SCAN_TREE_UPPER_BUFFER [setting SCAN_BUFFER]]}]
     set bands [expr {$level == 0 ? [split_bands $loads] : [list $loads]}]
     set clusters {}
-    foreach band $bands { lappend clusters {*}[split_cluster $band $limit] }
+    foreach band $bands { lappend clusters {*}[split_cluster $band $level_limit $level_span] }
     set index 0
     foreach cluster $clusters {
       set x [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 0 }]] / [llength $cluster] / double($dbu)}]
       set y [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 1 }]] / [llength $cluster] / double($dbu)}]
       set pins [lmap item $cluster { sta::db_to_sta_pin [lindex $item 2] }]
-      lappend tree [insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
+      set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
         -buffer_name ${tag}_buffer_${level}_$index -net_name ${tag}_${level}_$index]
+      lappend tree $buffer
+      if {$span ne ""} {
+        set inst [$::block findInst [get_full_name $buffer]]
+        odb::dbIntProperty_create $inst repeat_x [expr {round($x * $dbu)}]
+        odb::dbIntProperty_create $inst repeat_y [expr {round($y * $dbu)}]
+      }
       incr index
     }
     puts "$tag level $level: [llength $clusters] buffers"
@@ -308,12 +324,19 @@ set tree [port_tree [setting SCAN_ENABLE] [setting SCAN_ENABLE_FANOUT] scan_enab
 # A listed test port (scan_mode) reaches its loads through an inverter or a
 # buffer at the port; the net behind it gets a tree, and the port a strong
 # buffer of its own, since its wires cross the die to the clock selectors.
+# The tree's loads are spread over the whole north strip, so its first level
+# is clustered by span as well as by count, and the levels above it pair up.
+# Clusters of eight by count alone spanned up to 210 um, whose far loads
+# read 0.37 ns of slew in sign-off behind a BUFx24 (run top-27). Its buffers
+# keep their points as the repeaters below do, since global placement drew
+# them along their chains, up to 100 um from their loads.
 foreach port [setting SCAN_MODE_TREE_PORTS] {
   foreach iterm [[port_net $port] getITerms] {
     if {![$iterm isInputSignal] || ![regexp {^(INV|BUF)} [[[$iterm getInst] getMaster] getName]]} { continue }
     foreach out [[$iterm getInst] getITerms] {
       if {![$out isOutputSignal] || [$out getNet] eq "NULL"} { continue }
-      set tree [concat $tree [net_tree [$out getNet] [setting SCAN_MODE_TREE_FANOUT] ${port}_tree]]
+      set tree [concat $tree [net_tree [$out getNet] [setting SCAN_MODE_TREE_FANOUT] ${port}_tree \
+        [setting SCAN_MODE_TREE_SPAN] [setting SCAN_MODE_TREE_UPPER_FANOUT]]]
     }
   }
   lappend tree [port_root $port [setting SCAN_MODE_PORT_BUFFER [setting SCAN_BUFFER]] $port]

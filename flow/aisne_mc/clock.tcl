@@ -188,6 +188,75 @@ foreach {tag inst} [list clk_mc $selector clk_fab $fab_selector] {
   set_dont_touch $buffer
 }
 
+# SCAN_MODE AT THE CLK_MC SELECTOR
+# The scan stage builds the scan_mode tree while the clk_mc selector stands
+# in the north strip beside the clk_fab selector, so its select inputs hang
+# at the ends of wires of over 200 um once it stands at the south pin
+# (0.335 ns of slew in run top-26). Each select input gets repeaters at most
+# SCAN_REPEAT_DISTANCE apart, on the path across from its driver to the
+# middle channel and down the channel.
+proc from_port {net port} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} { return 1 }
+    }
+    set inst [driver_of_inst_net $net]
+    if {$inst eq "" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
+proc driver_of_inst_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+set repeat_distance [setting SCAN_REPEAT_DISTANCE]
+lassign [$selector getLocation] selector_x selector_y
+set select_repeaters {}
+set select_inputs 0
+foreach iterm [$selector getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+  set net [$iterm getNet]
+  set scan_port ""
+  foreach port [setting SCAN_MODE_TREE_PORTS] {
+    if {[from_port $net $port]} { set scan_port $port }
+  }
+  if {$scan_port eq ""} { continue }
+  incr select_inputs
+  lassign [[driver_of $net] getAvgXY] -> driver_x driver_y
+  set across [expr {abs($selector_x - $driver_x)}]
+  set down [expr {abs($driver_y - $selector_y)}]
+  set stretches [expr {int(ceil(($across + $down) / double($dbu) / $repeat_distance))}]
+  set target [sta::db_to_sta_pin $iterm]
+  for {set step [expr {$stretches - 1}]} {$step >= 1} {incr step -1} {
+    set along [expr {($across + $down) * double($step) / $stretches}]
+    if {$along <= $across} {
+      set x [expr {$driver_x + ($selector_x > $driver_x ? $along : -$along)}]
+      set y $driver_y
+    } else {
+      set x $selector_x
+      set y [expr {$driver_y - ($along - $across)}]
+    }
+    set name clk_mc_select_repeat_[llength $select_repeaters]
+    set repeater [insert_buffer -buffer_cell [setting SCAN_REPEAT_BUFFER] -load_pins [list $target] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name]
+    set target [sta::db_to_sta_pin [[$block findInst [get_full_name $repeater]] findITerm A]]
+    lappend select_repeaters $repeater
+  }
+}
+# Repair must leave the chains as built; a buffer under dont_touch takes no
+# repeater in front of it, so they are held once all stand.
+if {[llength $select_repeaters]} { set_dont_touch $select_repeaters }
+if {[llength [setting SCAN_MODE_TREE_PORTS]] && !$select_inputs} {
+  error "the clk_mc selector [$selector getName] has no input from [setting SCAN_MODE_TREE_PORTS]"
+}
+puts "clk_mc selector: [llength $select_repeaters] repeaters on $select_inputs select inputs"
+
 # NON-DEFAULT RULE
 # The trunk runs at double width and spacing, as the plan asks.
 create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
@@ -221,6 +290,21 @@ foreach inst [$block getInsts] {
 }
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -buf_list [setting CTS_BUFFERS] \
   -root_buf [setting CTS_ROOT_BUFFER] -max_skew [setting CTS_MAX_SKEW] {*}[setting CTS_OPTIONS]
+
+# CLK_FAB ROOT BUFFER
+# The builder puts clk_fab's root buffer at the middle of the sinks, about
+# 40 um south of the selector, whose slow output then drives that wire
+# (56 ps at SS in run top-23). The buffer moves beside the selector, so that
+# the selector drives one pin and the buffer the wire. It goes east of the
+# selector: the port buffers and the scan_mode tree's root stand west of it.
+lassign [$fab_selector getLocation] x y
+foreach iterm [$fab_root getITerms] {
+  if {[$iterm isOutputSignal]} { continue }
+  set inst [$iterm getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} { continue }
+  $inst setLocation [expr {$x + [um 3.0]}] $y
+  puts "clk_fab root buffer [$inst getName] east of the selector"
+}
 
 # Every net below a root, through buffers and clock gates
 proc tree_nets_below {net} {

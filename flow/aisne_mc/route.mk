@@ -50,7 +50,10 @@ ECO_TREE_BUFFER      := BUFx4_ASAP7_75t_R
 ECO_PORT_BUFFERS     :=
 ECO_PORT_BUFFER_CELL := BUFx4_ASAP7_75t_SL
 ECO_HOLD_BUFFER      := BUFx2_ASAP7_75t_L
-ECO_HOLD_LIMIT       := 400
+# Sign-off's extraction read a clk_fab input port's hold 6 ps below this
+# stage's own, so the ECO repairs hold to 12 ps.
+ECO_HOLD_MARGIN      := 12
+ECO_HOLD_LIMIT       := 1000
 ECO_SLEW_TARGET      := 224
 ECO_DRIVE_PORTS      :=
 ECO_DRIVE_CELL       := BUFx16f_ASAP7_75t_SL
