@@ -515,9 +515,10 @@ Data
   channel is in write drain, no refresh or power sequence runs, and the
   replay's bank is open with all rules of its WR met in that fourth cycle,
   and no earlier failed write still waits for its own replay, the WR is on
-  ``dfi_cmd`` in exactly that cycle.
+  ``dfi_cmd`` in exactly that cycle. The same holds for a failed read in read
+  mode, counted from its ``dfi_rddata_valid``.
 * A ``dfi_rddata_valid`` or ``dfi_wrcrc_valid`` with no command outstanding is
-  ignored.
+  ignored. A command is outstanding from the cycle after its own DFI cycle.
 
 Initialization and refresh
 --------------------------
@@ -544,9 +545,8 @@ AHB-Lite
 * A write with ``ahb_hsize`` other than 2 is ignored. A read of any size
   returns the whole 32-bit word.
 * Each transfer completes with zero wait states and an OKAY response.
-  ``ahb_hreadyout`` is low only while the clk_fab domain is in reset and in its
-  first cycle after it, so it rises at the third clk_fab edge after
-  ``rst_fab_n`` rises, and is high otherwise.
+  ``ahb_hreadyout`` is low from the second clk_fab edge after ``rst_fab_n``
+  falls until the third clk_fab edge after it rises, and is high otherwise.
 * A write takes effect at the end of its data phase, so a read in the next
   transfer returns the new value. Writes to read-only fields, and to unmapped
   addresses, are ignored. Unmapped addresses read 0, as do unused bits.
@@ -1082,9 +1082,12 @@ Reset of clk_mc alone
   three clk_fab cycles after ``rst_mc_n`` falls.
 * Writes among them may or may not have reached the device, so their
   addresses are undefined. All other addresses keep their data.
-* DFI outputs show NOP, ``dfi_cke_n`` 0 and ``dfi_wrdata_en`` 0 from the first
-  clk_mc edge of the reset, or from the second for a channel whose regional
-  gate was closed. The regional gates stay open.
+* DFI outputs show NOP, ``dfi_cke_n`` 0 and ``dfi_wrdata_en`` 0 from the third
+  clk_mc edge after ``rst_mc_n`` falls, or from the fourth for a channel whose
+  regional gate was closed. Each count is one edge more when the pin falls
+  within the setup and hold window of the first edge. Until then the channel
+  goes on and sends only complete, legal commands. The regional gates stay
+  open.
 * After the reset the block sends the current contents of the settings
   registers to each channel and runs reset recovery on DFI. It waits until
   every timing rule that a command sent before the reset can impose on the
@@ -1099,8 +1102,9 @@ Reset of clk_mc alone
 Reset of clk_fab alone
 ----------------------
 
-* ``fab_req_ready``, ``fab_rsp_valid`` and ``fab_irq`` are low and the
-  registers return to their reset values. COMMIT loaded reads 0 until software
+* ``fab_req_ready``, ``fab_rsp_valid`` and ``ahb_hreadyout`` are low from the
+  second clk_fab edge after ``rst_fab_n`` falls, and ``fab_irq`` from the
+  third, and the registers return to their reset values. COMMIT loaded reads 0 until software
   commits again, while each channel keeps the settings it holds.
 * Requests that the channel already holds are completed in the device, and
   their responses are never sent. Requests still in the command FIFO are
@@ -1112,7 +1116,8 @@ Reset of clk_fab alone
 First cycle after a reset
 -------------------------
 
-Each domain leaves reset two of its clock edges after its reset pin rises.
+Each domain enters reset at the third of its clock edges after its reset pin
+falls and leaves it two of its clock edges after the pin rises.
 Both clocks must run during a reset, and a reset must be held for at least
 four cycles of its clock.
 

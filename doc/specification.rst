@@ -74,9 +74,11 @@ enable. The partition receives both clocks on its one ``clk_mc`` port. Its
 SDC names the clock ``clk_mc`` in ``func`` and ``scan_clk`` in ``shift``. The
 same limits then bind at both levels under the same names.
 
-Both resets are asserted asynchronously at the top and released through
-``mc_reset_sync`` into each domain. All other flops have a synchronous
-active-low reset, because the ASAP7 scan flops have no asynchronous one. Data
+Each reset pin is sampled by a two-flop ``mc_reset_sync`` in each clock
+domain, so every reset inside the block, the partition's ``rst_mc_n``
+included, is asserted and released at an edge of its own clock. All other
+flops have a synchronous active-low reset, and no flop has an asynchronous
+one, because the ASAP7 scan flops have none. Data
 registers (data pipelines, the ring stage, macro contents) have no reset. In
 ``scan_mode`` the reset synchronizers hold their outputs released.
 
@@ -104,8 +106,8 @@ bank's entries on each ACT, PRE and PREA.
   transfer. A second register behind it catches a request that cannot enter at
   once. ``req_ready`` is registered from the cycle before: it is high only after a
   cycle in which at most QUEUE_DEPTH - 4 slots were taken, the second register
-  was left empty and the channel was in normal operation or a refresh
-  (sections Power-down and Self-refresh).
+  was left empty and the channel was in normal operation or a refresh while
+  ``cfg_self_refresh`` was clear (sections Power-down and Self-refresh).
 * A request whose address (all 24 bits equal) matches a command in the replay
   tracker, with a write on either side, waits in the input register until that
   command is done. ``req_ready`` then falls, and later requests wait behind it.
@@ -260,7 +262,9 @@ request of the current mode waits (a miss in any bank, or a hit in another
 bank). When the cap is reached, that bank's hits are no longer eligible and
 the bank may be precharged for a waiting miss. The cap lifts when a column
 command goes to another bank, when the bank is precharged, or when nothing
-else waits. A value of 0 turns the cap off, and a stream of hits to one row can
+else waits. The cap acts from the pick that follows the column command
+reaching it, and it lifts from the pick that follows the command or the
+change in waiting work that ends it. A value of 0 turns the cap off, and a stream of hits to one row can
 then hold a miss to another row of that bank for as long as the stream lasts.
 A sequential stream changes bank group with each burst, and the cap does not
 affect it.
@@ -279,7 +283,9 @@ cycle. Traffic resumes after tRFC.
 
 No owed count is kept. The service takes at most tXP plus the largest of
 tRAS + tRP, tWR + tRP, tRTP + tRP and tRC, plus a few cycles. REFRESH must be
-at least tRFC plus tRCD plus twice the service time. An interval that ends while the level is still high merges with
+at least tRFC plus tRCD plus twice the service time. The service time does
+not depend on tRFC, because the regional gate closes only after every timer
+has run out (section Idle and the regional gate). An interval that ends while the level is still high merges with
 it. While ``pwr_self_refresh`` is high the timer stops and
 ``pwr_refresh_due`` stays low. When it falls the top raises
 ``pwr_refresh_due`` at once.
@@ -317,7 +323,9 @@ Replay tracker
 ``mc_replay_tracker`` lists the sent RD and WR commands in order until their
 CRC is checked. Write CRCs return in write order and read data in read order,
 so it keeps one list of 24 entries for each kind and matches each return
-against the oldest unchecked entry of its kind. A write stays listed for
+against the oldest unchecked entry of its kind whose command was on DFI
+before the cycle in which the return was on the port. A return with no such
+entry is ignored. A write stays listed for
 ``cfg_write_latency + cfg_wrcrc_latency + 3`` cycles (21 at reset) and a read
 for ``cfg_read_latency + 3`` (15). The scheduler holds column commands of a
 kind while more than 22 of that kind are listed, a count that leaves out the
@@ -338,7 +346,9 @@ the column rate of that kind drops.
   failure ends it.
 
 A failed command is offered to the scheduler directly, without a queue
-entry, once it is the oldest entry of its list, one command at a time. The
+entry, one command at a time and oldest first within its list. It is offered
+in the cycle after its result unless an older failed command of its list
+still waits, and it leaves the list when the pick takes it. The
 offer prefers the kind of the current mode. It counts as pending work of its
 kind in the mode rules, may request its own PRE and ACT, and goes before any
 younger request to its address, because those wait in the queue or at the
@@ -364,9 +374,9 @@ signals. With the CRC on the port in cycle t, the count runs as follows.
      - the pick has used the decision, and the replayed WR (or the PRE or ACT
        it needs) is on ``dfi_cmd`` when its timing rules allow
 
-A replay of a write is offered within these four cycles when the failed write
-is the oldest listed write, which holds unless an earlier failed write still
-waits for its own replay.
+A replay is offered within these four cycles unless an earlier failed command
+of its kind still waits for its own replay. A failed read counts the same way
+from its ``dfi_rddata_valid``: input register, check register, decision, pick.
 
 Same-address rules
 ------------------
@@ -401,10 +411,15 @@ tXP.
 Self-refresh
 ------------
 
-When ``cfg_self_refresh`` is set the partition lowers ``req_ready``, finishes
-the requests already in its queue and the commands in the tracker, leaves
-power-down if needed, sends PREA, waits tRP and sends SRE with ``dfi_cke_n``
-rising. ``pwr_self_refresh`` is high from the SRE until tXS after the exit.
+When ``cfg_self_refresh`` is set the partition finishes the requests already
+in its queue and the commands in the tracker, leaves power-down if needed,
+sends PREA, waits tRP and sends SRE with ``dfi_cke_n`` rising. If
+``cfg_self_refresh`` is first high at the partition's input in cycle n,
+``req_ready`` is low from cycle n + 2 until the cycle after
+``pwr_self_refresh`` falls, also while a refresh or a power-down exit runs
+during the drain. A request that transfers in cycle n or n + 1 is served
+before the SRE, and SRE is sent only with the queue, the replay tracker, both
+data paths and the input registers empty. ``pwr_self_refresh`` is high from the SRE until tXS after the exit.
 When ``cfg_self_refresh`` is cleared the partition lowers ``dfi_cke_n``, waits
 tXS and lowers ``pwr_self_refresh``. The top then raises
 ``pwr_refresh_due`` at once, and the partition refreshes before new traffic.
@@ -424,9 +439,15 @@ when all of the following hold:
 * ``req_ready`` has been low for three cycles with the input registers empty,
   and no ``req_valid`` was seen in the previous cycle
 * the DFI outputs show no command
+* every timer of ``mc_bank_timers`` has run out (the bank, bank-group and
+  channel timers, tRFC, tXP and tXS among them)
 
 The first condition keeps the gate from closing before the idle count has run
-out, because a stopped clock would never finish that count. The partition
+out, because a stopped clock would never finish that count. The timer
+condition keeps a closed gate from freezing a timer that still runs, which
+would delay the next REF or the first command after the gate opens. After a
+REF in an idle channel, ``pwr_idle`` therefore rises tRFC + 1 cycles after it
+at the earliest. The partition
 lowers ``pwr_idle`` one cycle after its input register sees ``req_valid`` and
 raises ``req_ready`` again one cycle after that.
 
@@ -718,8 +739,8 @@ Reset recovery
 --------------
 
 After a clk_mc reset the partition waits for ``cfg_valid`` and for
-``dfi_init_complete``. It holds ``dfi_cke_n`` low from the first edge of the
-reset, which ends any power-down or self-refresh in the device. The bank timers
+``dfi_init_complete``. It holds ``dfi_cke_n`` low from the first edge at which
+it sees its reset (the third clk_mc edge after ``rst_mc_n`` falls), which ends any power-down or self-refresh in the device. The bank timers
 restart from zero with the reset, but the device still holds the timing of the
 commands sent before it. The partition therefore sends nothing until the
 longest of the settings below has passed, while it discards each
