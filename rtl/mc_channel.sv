@@ -236,7 +236,7 @@ module mc_channel
 
   // The input register never holds a request while another is transferred.
   property input_not_overrun;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(port_hold && req_valid && req_ready);
   endproperty
 

@@ -102,6 +102,6 @@ module mc_command_fifo #(
   // CHECKS
   // The writers never push into a full FIFO: the command side holds
   // fab_req_ready low early enough, and releases are bounded by the entries.
-  assert property (@(posedge write_clk) !write_rst_n || !write_valid || write_count != POINTER_WIDTH'(DEPTH));
+  assert property (@(posedge write_clk) write_rst_n !== 1'b1 || !write_valid || write_count != POINTER_WIDTH'(DEPTH));
 
 endmodule

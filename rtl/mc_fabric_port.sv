@@ -580,9 +580,9 @@ module mc_fabric_port #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) !rst_n || !(select_valid && pick_load) || pick_found);
-  assert property (@(posedge clk) !rst_n || !(accept) || next_valid[fab_req_write]);
-  assert property (@(posedge clk) !rst_n || !(refill[0]) || !(outstanding[0][first_free[0]] || queued[0][first_free[0]]));
-  assert property (@(posedge clk) !rst_n || !(refill[1]) || !(outstanding[1][first_free[1]] || queued[1][first_free[1]]));
+  assert property (@(posedge clk) rst_n !== 1'b1 || !(select_valid && pick_load) || pick_found);
+  assert property (@(posedge clk) rst_n !== 1'b1 || !(accept) || next_valid[fab_req_write]);
+  assert property (@(posedge clk) rst_n !== 1'b1 || !(refill[0]) || !(outstanding[0][first_free[0]] || queued[0][first_free[0]]));
+  assert property (@(posedge clk) rst_n !== 1'b1 || !(refill[1]) || !(outstanding[1][first_free[1]] || queued[1][first_free[1]]));
 
 endmodule

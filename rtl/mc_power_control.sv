@@ -293,7 +293,7 @@ module mc_power_control
 
   // SELF-REFRESH ENTRY CHECK
   property self_refresh_entry_empty;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     (special_fire && special_request == CMD_SRE) |-> (all_empty && !req_ready);
   endproperty
 

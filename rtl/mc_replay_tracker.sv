@@ -409,12 +409,12 @@ module mc_replay_tracker
   end
 
   property write_replay_in_time;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     replay_due[1] |=> offer_kind[1] && (head[1] == $past(check[1]));
   endproperty
 
   property read_replay_in_time;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     replay_due[0] |=> offer_kind[0] && (head[0] == $past(check[0]));
   endproperty
 
@@ -423,12 +423,12 @@ module mc_replay_tracker
 
   // NO OVERFLOW
   property read_list_room;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(push[0] && |(tail[0] & valid[0] & ~pop[0]));
   endproperty
 
   property write_list_room;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(push[1] && |(tail[1] & valid[1] & ~pop[1]));
   endproperty
 
@@ -458,12 +458,12 @@ module mc_replay_tracker
   end
 
   property read_list_whole;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     valid[0] == span[0];
   endproperty
 
   property write_list_whole;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     valid[1] == span[1];
   endproperty
 

@@ -6,17 +6,8 @@ module mc_reset_sync (
   output logic rst_sync_n
 );
 
-  // Simulation starts both stages low, as if the pin had been low for two
-  // edges before time zero. Silicon starts them at random, so for up to two
-  // edges of a power-up reset the domain runs on its power-up state, on
-  // which the design's assertions would trip.
-`ifdef SYNTHESIS
   logic sync_stage1_q;
   logic sync_stage2_q;
-`else
-  logic sync_stage1_q = 1'b0;
-  logic sync_stage2_q = 1'b0;
-`endif
 
   // The pin is sampled like any other asynchronous input, so the domain sees
   // a fall or a rise only at an edge, two edges after the pin.

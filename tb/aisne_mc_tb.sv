@@ -1605,11 +1605,15 @@ module aisne_mc_tb;
   // POWER-UP
   // The resets fall just after time zero, ahead of the first clock edge, so
   // that the reset synchronizers see a falling edge even from a random start.
+  // Each domain runs on its start state until its reset synchronizer passes
+  // the reset on, so the design's assertions start once the resets are in.
   task automatic power_up();
+    $assertoff;
     #0.1;
     rst_mc_n = 1'b0;
     rst_fab_n = 1'b0;
     wait_mc(8);
+    $asserton;
     @(negedge clk_mc);
     device_clock_enable = 1'b1;
     #30.3;

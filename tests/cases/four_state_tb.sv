@@ -296,15 +296,18 @@ module four_state_tb;
     repeat (SETTLE_CYCLES) @(negedge clk_mc);
   endtask
 
-  // Both resets fall before the first clock edge, as at power-up, so the
-  // asynchronous assertion reaches every synchronizer before the clocks run.
-  // Later they move at falling edges of clk_mc, which never meet an edge of
-  // clk_fab.
+  // Both resets fall before the first clock edge, as at power-up. Each
+  // domain runs on its start state until its synchronizer passes the reset
+  // on, two edges later, so the design's assertions are held off until the
+  // resets have reached every flop. Later the resets move at falling edges of
+  // clk_mc, which never meet an edge of clk_fab.
   initial begin
+    $assertoff;
     #0.1;
     rst_mc_n = 1'b0;
     rst_fab_n = 1'b0;
     repeat (RESET_CYCLES) @(negedge clk_mc);
+    $asserton;
     rst_mc_n = 1'b1;
     rst_fab_n = 1'b1;
     repeat (CHECK_DELAY) @(negedge clk_mc);
