@@ -439,7 +439,7 @@ Scan flops are swapped in after the floorplan, and the chains are stitched
 after the first global placement. The scan stage cuts each clock domain's
 flops into as many chains as the domain has, each of an equal count, and
 orders each chain by place. A chain never ends on the first stage of a
-synchronizer, and the reset synchronizers are left out of the chains. The
+synchronizer. The
 lengths above are from the chain reports of run top-23. The partition's
 chain 3 shifts out inverted, since ASAP7's scan flop has only an inverted
 output. The scan shift simulation passed 4 of 4 partition chains and 36 of
@@ -449,13 +449,15 @@ hold rests on sign-off's timing and on flat timing alone.
 Resets
 ======
 
-``rst_mc_n`` and ``rst_fab_n`` are active low, asserted asynchronously at
-the top and released through ``mc_reset_sync`` into each domain. The rules
+``rst_mc_n`` and ``rst_fab_n`` are active low and asynchronous, and each is
+sampled by a two-flop ``mc_reset_sync`` in each clock domain, so every reset
+inside the block is asserted and released at an edge of its own clock. The rules
 below are from the Aisne-MC interface, section First cycle after a reset.
 
 * Both clocks must run during a reset, and each reset must be held for at
   least four cycles of its own clock.
-* Each domain leaves reset two of its clock edges after its pin rises.
+* Each domain enters reset at the third of its clock edges after its pin
+  falls and leaves it two of its clock edges after the pin rises.
 * No order between the two resets is required. At power-up both are
   applied, and the block commits the reset values of the registers to every
   channel by itself.
@@ -487,21 +489,23 @@ alone, gives it.
        is answered once with ``fab_rsp_error`` set. Finished requests are
        answered as usual, and a response already on the port completes
        unchanged.
-     - ``fab_rsp_valid`` low. Responses of requests accepted before the
-       reset are never sent.
+     - ``fab_rsp_valid`` low from the second clk_fab edge after the pin
+       falls. Responses of requests accepted before the reset are never sent.
    * - ``ahb_``
      - Unaffected.
-     - Registers return to their reset values. A transfer started in the
+     - ``ahb_hreadyout`` low from the second clk_fab edge after the pin
+       falls. Registers return to their reset values. A transfer started in the
        first clk_fab cycle after the pin rises is held by ``ahb_hreadyout``
        low until the domain is out of reset. COMMIT loaded reads 0 until
        software commits again, and each channel keeps its settings.
    * - ``fab_irq``
      - Unchanged by the reset. Requests lost to it set no interrupt and are
        not counted.
-     - Low.
+     - Low from the third clk_fab edge after the pin falls.
    * - ``dfi_`` outputs
-     - NOP, ``dfi_cke_n`` 0 and ``dfi_wrdata_en`` 0 from the first clk_mc
-       edge of the reset (the second for a channel whose gate was closed).
+     - NOP, ``dfi_cke_n`` 0 and ``dfi_wrdata_en`` 0 from the third clk_mc
+       edge after the pin falls (the fourth for a channel whose gate was
+       closed).
        After it, reset recovery, then PREA and REF.
      - Unchanged. Refresh, power-down and self-refresh go on.
    * - ``dfi_`` inputs
@@ -513,8 +517,9 @@ alone, gives it.
        device, and requests still in the command FIFO are dropped.
 
 In the SDC both reset pins have an input delay of 0 on their own clock (on
-scan_clk in shift), a bound of 1.0 ns that ignores clock latency, and no
-hold check.
+scan_clk in shift) only so that they count as constrained, a bound of 1.0 ns
+that ignores clock latency on their wire to the synchronizers' first stages,
+and no hold check.
 
 Power
 =====
@@ -688,10 +693,6 @@ and each open item stands in the repository's list of sign-off misses.
 
 Some weaknesses matter to the chip team as well.
 
-* A stray ``dfi_rddata_valid`` in the cycle before a RD is taken as that
-  RD's data, and wrong data then returns without an error, although the
-  Aisne-MC interface says that a return with no command outstanding is
-  ignored. The RTL is not yet changed, so the PHY must not send one.
 * Equivalence is proved with ``scan_en`` at 0 and the scan outputs left out.
 * ASAP7 has no LVS deck, so sign-off traces the GDS's metal and vias to the
   cells' pins.

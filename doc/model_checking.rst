@@ -104,15 +104,15 @@ Run                      Sizes                                       States     
 replay_messages          3 requests, 2 addresses, 2 write-buffer and 291,049      8 s      pass
                          2 read-buffer entries, retry limit 2
 replay_messages_large    4 requests, retry limit 1 (``model-large``) 3,834,853    145 s    pass
-scheduler_pipeline       QUEUE_DEPTH 2, 2 addresses, tracker 6,      346,108      201 s    pass
+scheduler_pipeline       QUEUE_DEPTH 2, 2 addresses, tracker 6,      346,108      149 s    pass
                          retry limit 1, turnaround 1, bank busy up
                          to 1 cycle, power-down entry on
 scheduler_progress       as scheduler_pipeline, one request timed    1,710,813    297 s    fails on a legal trace
                          against 18 cycles, banks never busy,
                          power-down entry off (``model-progress``)
 replay_messages_strict   as replay_messages, strict read data        55,926       1 s      fails, finding 1
-scheduler_tracker_late   tracker loaded from the command register    11,008       1 s      fails, finding 2
-scheduler_hold_empty     as scheduler_progress, mode change without  1,220,000    195 s    fails, finding 3
+scheduler_tracker_late   tracker loaded from the command register    11,312       1 s      fails, finding 2
+scheduler_hold_empty     as scheduler_progress, mode change without  1,220,001    195 s    fails, finding 3
                          work of the new kind
 replay_messages_no_war   read-before-write clause of eligibility     \-            1 s      fails, order check
                          dropped
@@ -136,6 +136,9 @@ What the models leave out
   uses three requests (four in ``model-large``).
 * The passing pipeline run has no progress check (see above). Progress is
   shown only in the negative, by finding 3.
+* Only the oldest failed entry of the mode's kind is offered, as in the
+  tracker. How far the tracker's head lags behind a waiting failure is left
+  out, and so are the bank timers that ``pwr_idle`` waits for.
 * Power-down entry is checked up to ``pwr_idle`` and the regional gate.
   ``dfi_cke_n``, power-down exit, self-refresh and both resets are left out.
 * The command FIFO is left out. A request appears in the top's request

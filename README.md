@@ -174,12 +174,20 @@ Open, each in `signoff/pending` with its figure:
 
 ## Known weaknesses
 
-- A stray `dfi_rddata_valid` that arrives in the cycle before a RD is taken
-  as that RD's data, and wrong data returns without an error, although the
-  interface says that a return with no command outstanding is ignored. A
-  scratch bench with stray reads showed it (16 failures in `random` seed 1);
-  the bench sends stray returns only while a channel is idle (`reset_mc`),
-  and the RTL is not yet changed.
+- For two clock edges of a power-up reset a domain runs on its start state,
+  until its reset synchronizer passes the reset on. The bench and the
+  four-state bench hold the design's assertions off over that time, and the
+  four-state simulation checks the outputs only after it.
+- When an older failed command of a replay list still waits for its replay,
+  a later failure of that list is offered about half a cycle later for each
+  finished entry between them. The interface exempts this case, and the
+  pipeline model leaves the head's lag out.
+- The REF after a self-refresh exit comes before new traffic with no cycle
+  to spare: it rests on the top raising `pwr_refresh_due` in the cycle after
+  `pwr_self_refresh` falls, which the specification states.
+- The hit cap bounds runs of consecutive column commands to one bank only.
+  A miss can wait for as long as hits to its bank alternate with hits to
+  other banks, since each command to another bank lifts the cap.
 - The top's whole sign-off needs more memory than the machine's 48 GB while
   its mutant proofs run (processes of about 19 GB each beside the command's
   own 10 GB); run top-signoff-4 had up to 19 GB of swap in use.
