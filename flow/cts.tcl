@@ -38,7 +38,8 @@ report_timing_summary cts_tree
 # small hold margin covers the difference between this estimate and the
 # extracted wires.
 repair_design
-repair_timing -setup_margin 0 -hold_margin [setting HOLD_MARGIN]
+set keep_buffers [expr {[setting REPAIR_KEEP_BUFFERS 0] ? "-skip_buffer_removal" : ""}]
+repair_timing -setup_margin 0 -hold_margin [setting HOLD_MARGIN] {*}$keep_buffers
 
 # DETAILED PLACEMENT
 join_groups

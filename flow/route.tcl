@@ -25,7 +25,8 @@ report_timing_summary global_route_first
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin 0 -hold_margin [setting HOLD_MARGIN]
+set keep_buffers [expr {[setting REPAIR_KEEP_BUFFERS 0] ? "-skip_buffer_removal" : ""}]
+repair_timing -setup_margin 0 -hold_margin [setting HOLD_MARGIN] {*}$keep_buffers
 join_groups
 report_group_fill
 detailed_placement

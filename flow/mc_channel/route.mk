@@ -6,6 +6,10 @@ CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CTS_MAX_SKEW    := 40
 CTS_WIRE_LAYER  := M5
 HOLD_MARGIN     := 5
+# Timing repair keeps every buffer. With the write data's early bound, setup
+# repair took out the port buffer of wbuf_rd_data[193], which sign-off's
+# port buffer rule needs.
+REPAIR_KEEP_BUFFERS := 1
 
 # ROUTING
 CLOCK_ROUTING_LAYERS   := M4-M6
