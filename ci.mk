@@ -23,7 +23,7 @@ ci_layout = DESIGN=$(1) RESULTS_DIR=build/$(1) REPORTS_DIR=$(CI_REPORTS)/$(1) SD
 # Lines that the SDC reader printed between the check script's markers
 ci_sdc_warnings = sed -n '/^SDC READ BEGIN/,/^SDC READ END/p' $(1) | grep -E 'WARNING|ERROR|Warning|Error'
 
-.PHONY: ci ci-function ci-place ci-place-bad-input ci-equivalence ci-early ci-floorplan ci-floorplan-bad-input
+.PHONY: ci ci-function ci-place ci-place-bad-input ci-equivalence ci-early ci-floorplan ci-floorplan-check ci-floorplan-bad-input
 .NOTPARALLEL: ci
 
 ci: ci-function ci-place ci-equivalence ci-early ci-floorplan
@@ -79,13 +79,19 @@ ci-early:
 	exit $$status
 
 # FLOORPLAN
-ci-floorplan: ci-floorplan-bad-input
+# The check runs first, so that the bad input can be held to its results.
+ci-floorplan: ci-floorplan-check ci-floorplan-bad-input
+	@! grep -q '^CHECK .* FAIL' $(CI_REPORTS)/floorplan_check.log
+
+ci-floorplan-check:
 	@mkdir -p $(CI_REPORTS)
 	@$(call ci_layout,$(CI_PARTITION)) scripts/check_floorplan.tcl > $(CI_REPORTS)/floorplan_check.log 2>&1; \
-	  status=$$?; grep -E '^CHECK|passed' $(CI_REPORTS)/floorplan_check.log; exit $$status
+	  grep -E '^CHECK|passed' $(CI_REPORTS)/floorplan_check.log; \
+	  grep -qE '^[0-9]+ passed, [0-9]+ failed' $(CI_REPORTS)/floorplan_check.log
 
-# One north port moved to the south edge must fail the pin check alone.
-ci-floorplan-bad-input:
+# One north port moved to the south edge must fail the pin check, and leave
+# every other check as it is on the unedited layout.
+ci-floorplan-bad-input: ci-floorplan-check
 	@rm -rf build/tests/pin_wrong_edge
 	@mkdir -p build/tests/pin_wrong_edge
 	@BAD_DEF=build/tests/pin_wrong_edge/5_place.def $(LAYOUT) tests/cases/pin_wrong_edge/move_pin.tcl \
@@ -93,7 +99,9 @@ ci-floorplan-bad-input:
 	@if DESIGN=$(CI_PARTITION) FLOORPLAN_DEF=build/tests/pin_wrong_edge/5_place.def $(LAYOUT) scripts/check_floorplan.tcl \
 	  > build/tests/pin_wrong_edge/check.log 2>&1; then echo "the floorplan check passed a bad input"; exit 1; fi
 	@grep -q '^CHECK pin_sides FAIL .*req_valid on south, planned north' build/tests/pin_wrong_edge/check.log
-	@grep -qx '6 passed, 1 failed' build/tests/pin_wrong_edge/check.log
+	@grep -q '^CHECK pin_sides PASS' $(CI_REPORTS)/floorplan_check.log
+	@test "$$(grep -E '^CHECK' build/tests/pin_wrong_edge/check.log | grep -v '^CHECK pin_sides' | awk '{print $$2, $$3}')" = \
+	  "$$(grep -E '^CHECK' $(CI_REPORTS)/floorplan_check.log | grep -v '^CHECK pin_sides' | awk '{print $$2, $$3}')"
 	@echo "floorplan check: bad input rejected as expected"
 
 # TARGETS
