@@ -33,7 +33,19 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [report_file route.congestion_repair.rpt]
 check_placement
 
+# A second setup round on the repaired routes, where the first left misses.
+# The first round's course depends on the placement, and in one top build it
+# stopped at -55.7 ps on a few ring outputs.
 estimate_parasitics -global_routing
+if {[worst_slack -max -corner slow] < 0} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 {*}$keep_buffers
+  join_groups
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [report_file route.congestion_second.rpt]
+  check_placement
+  estimate_parasitics -global_routing
+}
 report_timing_summary global_route
 write_db [stage_file 7_global_route.odb]
 
