@@ -126,9 +126,9 @@ Plan review
        from the first floorplan's drop.
      - sign-off ir of the partition (0.119% in run mc_channel-signoff-7);
        the top's drop with bumps: 3.58% and 3.39% in run top-signoff-4 and
-       release 1.0, open, with the grid study of run top-24; 1.26% and
-       1.74% in sign-off's ir check on the row grid of run top-27, not yet
-       taken in
+       release 1.0, with the grid study of run top-24; 1.20% and 1.50%
+       (10.51 mV) in sign-off's ir check on the register-file grid of run
+       top-28, taken into the flow for release 1.1
    * - R11
      - The write-CRC decision was counted from the partition's input
        register, one cycle after the pins, which allowed five cycles.
@@ -372,7 +372,9 @@ routed outline, and the runs named below refer to those placements
        layout failed sign-off's slew check at the scan_mode tree and was
        taken back (run top-signoff-5); 348.1 ps with the buffer east of
        the selector, failing the same check (run top-26); 361.8 ps in
-       release 1.0; open
+       release 1.0; 343.7 and 353.3 ps with the mended scan_mode tree (run
+       top-28), 359.5 ps with the register files counted on build T of
+       release 1.1; open
    * - F7
      - Utilization stands over the targets before the clock tree and repair
        buffers (58.6% and 52.4% against 58% and 52%).

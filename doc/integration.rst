@@ -10,13 +10,13 @@ block from west to east. What is seen at the ports is specified in the
 Aisne-MC interface, and the design behind them in the Aisne-MC
 specification.
 
-This is release 1.0. The partition is signed off and the top is not
-(section What is not signed off). Every figure below names the run that
-gave it. The layout is that of run top-23, both levels rebuilt by make from
-an empty build folder at 8 threads from commit dfc123b, again in build A of
-run top-signoff-4, and again in release 1.0, each time byte for byte the
-same; the release's sign-off runs of both levels repeat the figures of runs
-top-signoff-4 and mc_channel-signoff-7.
+This is release 1.1, with the RTL mends after release 1.0. It is not
+signed off (section What is not signed off). Every figure below names the
+run that gave it. The partition is that of release 1.1's build, and the top
+that of build T of release 1.1 (commit 12c50ac), a copy of the release's
+build folder in which the top was laid out again after the release's own
+top stopped at global route (runs/release-1.1.rst). Figures of release 1.0
+are of the RTL before the mends.
 
 Outline and layers
 ==================
@@ -206,51 +206,52 @@ The top's clock settings take the partition's registers to see its clock
 mc_channel-03, and delay the top's branch to match. Each large clock gate
 is hung on its tree where its registers see the clock with the ungated
 ones, and both scan selectors are SLVT cells. The insertion delays below are
-from the trunk report (``make aisne_mc-trunk``) on the layout of run top-23,
-in func at SS with extracted wires.
+from the trunk report (``make aisne_mc-trunk``) on build T of release 1.1,
+in func at SS with extracted wires. Insertion and skew count the register
+files' clock pins as sinks.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Figure (run top-23)
+   * - Figure (build T, release 1.1)
      - Measured
      - Limit
      - Result
-   * - clk_mc insertion, the top's registers
-     - 421.8 ps
+   * - clk_mc insertion, the top's registers and register files
+     - 430.8 ps
      - 600 ps
      - met
    * - clk_mc insertion, partition registers (worst, channel 5)
-     - 407.4 ps
+     - 416.2 ps
      - 600 ps
      - met
    * - clk_mc tap arrivals, spread
-     - 1.7 ps
+     - 2.1 ps
      - 25 ps
      - met
-   * - clk_mc skew, block-wide
-     - 50.9 ps
+   * - clk_mc skew, block-wide, register files counted
+     - 71.7 ps
      - 100 ps
      - met
    * - clk_mc skew, in one partition
      - 13.0 ps
      - 80 ps
      - met
-   * - clk_fab insertion
-     - 361.8 ps
+   * - clk_fab insertion, register files counted
+     - 359.5 ps
      - 350 ps
      - miss
-   * - clk_fab skew
-     - 42.2 ps
+   * - clk_fab skew, register files counted
+     - 77.7 ps
      - 80 ps
      - met
    * - clk_mc registers behind a regional gate
-     - 93.0% (57,736 of 62,096)
+     - 93.0% (57,600 of 61,960)
      - at least 85%
      - met
    * - Regional gate enable, setup slack
-     - +394.3 ps (other gates +349.4 ps)
+     - +382.1 ps (other gates +313.6 ps)
      - 0 ps
      - met
 
@@ -398,13 +399,15 @@ exceed.
 The top keeps 900 ps of the clk_mc cycle on the ports toward it for its
 macros' read time and the wire down the channel's column, and hands the
 partition its reset 550 ps before the edge for the partition's reset tree.
+The partition's write data comes straight from the register files, so its
+early bound is their clock-to-output, 100 ps.
 
-With these budgets, run top-signoff-4 read func setup +36.4 ps at SS and
-hold +10.5 ps at FF, and shift setup +311.5 ps and hold +10.5 ps, with
-extracted wires and 5% OCV. Run mc_channel-signoff-7 read +52.1 ps and
-+2.4 ps for the partition. Flat timing across the hierarchy on run top-23
-read func setup +28.3 ps at SS and hold +9.5 ps at FF, and shift hold
-+9.5 ps at FF.
+With these budgets, release 1.1's partition sign-off read P_SLACK_TEXT.
+The top of build T misses setup: the flow's report after the ECO reads
+-33.1 ps at SS and +9.3 ps hold at FF, and flat timing across the hierarchy
+reads func setup -46.9 ps at SS and hold +7.6 ps at FF, and shift hold
++7.6 ps at FF, at the AHB-Lite read data registers. The top's sign-off
+timing on that layout is not recorded.
 
 Scan
 ====
@@ -440,10 +443,11 @@ after the first global placement. The scan stage cuts each clock domain's
 flops into as many chains as the domain has, each of an equal count, and
 orders each chain by place. A chain never ends on the first stage of a
 synchronizer. The
-lengths above are from the chain reports of run top-23. The partition's
+lengths above are from the chain reports of run top-23, before the reset
+synchronizers joined the chains. The partition's
 chain 3 shifts out inverted, since ASAP7's scan flop has only an inverted
 output. The scan shift simulation passed 4 of 4 partition chains and 36 of
-36 top chains on the layout of run top-23. It runs without delays, so shift
+36 top chains on build T of release 1.1. It runs without delays, so shift
 hold rests on sign-off's timing and on flat timing alone.
 
 Resets
@@ -537,18 +541,16 @@ levels because their drops add.
      - Measured
    * - Top
      - 1.8% (11.3 mV)
-     - 3.58% on VDD and 3.39% on VSS of 0.7 V (25.1 and 23.7 mV) at
-       sign-off's count (run top-signoff-4, miss), worst at clk_fab leaf
-       buffers at the top edge of the second register-file row. Our grid
-       study at 1.5 mW a register file reads 3.40% and 3.36% on the same
-       layout (run top-23).
+     - 1.20% on VDD and 1.50% on VSS of 0.7 V (8.38 and 10.51 mV) at
+       sign-off's count, with the register-file grid, on the layout of run
+       top-28 (RTL of release 1.0). TOP_IR_TEXT
    * - Partition
      - 0.2% (1.3 mV)
-     - 0.119% of 0.7 V, 0.834 mV (run mc_channel-signoff-7)
+     - P_IR_TEXT
 
 Sign-off computes power and drop at the typical corner and gives the drop
-in per cent of its 0.7 V supply, as the 25.1 mV at 3.58% of run
-top-signoff-4 shows. The grid study gives its figures in per cent of 0.7 V
+in per cent of its 0.7 V supply, as the 10.51 mV at 1.50% of run top-28
+shows. The grid study gives its figures in per cent of 0.7 V
 as well. Sign-off's limits of 1.8% and 0.2% are therefore 12.6 mV and
 1.4 mV, above the specification's 11.3 mV and 1.3 mV, so we compare the
 drop in mV against the specification's budget.
@@ -625,9 +627,9 @@ design under the level's func SDC, and times the netlist with each corner's
 SPEF in func, and at the slow corner in shift too. The top is read with the
 partition's views from the same folder.
 
-The views come from one build: both levels rebuilt by make from an empty
-build folder at 8 threads, release 1.0 (commit 18f1eff). All 22 views of
-both levels read back. The top's shift SDC prints one accepted warning: in
+The views of release 1.1 were not written, because its top has not been
+signed off; release 1.0's views (commit 18f1eff, the RTL before the mends)
+read back 22 of 22. The top's shift SDC prints one accepted warning: in
 shift, ``scan_mode`` holds the partitions' ``rst_mc_n`` pins, and a timing
 model cannot carry that constant inside. The read-back lists that warning
 with its reason, and every other warning still fails it.
@@ -641,13 +643,15 @@ and late derates on its arcs in both modes of the top's SDC. Its Liberty
 power is also the only power figure for it. The figures below rest on that
 model and are estimates:
 
-* the top's setup and hold in both modes (run top-signoff-4) and flat timing
-  across the hierarchy (run top-23), wherever a path starts or ends at a
+* the top's setup and hold in both modes and flat timing across the
+  hierarchy (build T of release 1.1), wherever a path starts or ends at a
   register file, which includes ``fab_rsp_rdata`` (straight from the
   read-buffer outputs) and the write data into the register files
 * the arcs of the top's Liberty views that pass through a register file, at
   the slow and fast corners above all
-* the top's power and static drop (run top-signoff-4) and the grid study
+* the top's power and static drop (run top-28) and the grid study
+* the partition's early bound of 100 ps on ``wbuf_rd_data``, the register
+  files' clock-to-output
 * the 900 ps that the partition's budget leaves to the top for the macro
   read time on ``wbuf_rd_data``
 
@@ -657,10 +661,8 @@ register file.
 What is not signed off
 ======================
 
-The partition is signed off: its run in release 1.0 gave SIGNOFF PASS, as
-run mc_channel-signoff-7 did. The top's run in release 1.0 ended SIGNOFF
-OPEN, as run top-signoff-4 did: its other checks pass except those below,
-and each open item stands in the repository's list of sign-off misses.
+P_SIGNED_TEXT The top's whole sign-off was not run on release 1.1's layout.
+Each open item below stands in the repository's list of sign-off misses.
 
 .. list-table::
    :header-rows: 1
@@ -669,26 +671,30 @@ and each open item stands in the repository's list of sign-off misses.
    * - Item
      - Figure
      - Run
-   * - Top static drop
-     - 25.1 and 23.7 mV (3.58% and 3.39% of 0.7 V) against 11.3 mV
-     - release 1.0, top-signoff-4
+   * - Top setup at SS
+     - -33.1 ps in the flow's report after the ECO, -46.9 ps in flat timing,
+       at the AHB-Lite read data registers
+     - build T of release 1.1
    * - clk_fab insertion
-     - 361.8 ps against 350 ps
-     - release 1.0, top-23
+     - 359.5 ps against 350 ps
+     - build T of release 1.1
+   * - Partition utilization at placement
+     - 61.9% against the floorplan check's 61%
+     - release 1.1
    * - Top die area
      - 148,700 um2 against at most 138,700 um2
      - top-15
    * - Top utilization
      - 44.6% against 52%. A 52.5% die met no timing in seven placements.
-     - top-15, top-23
+     - top-15, build T of release 1.1
    * - Top outline
      - 2.22:1 against about 2.5:1
      - top-15
    * - Top clocks, sdc, exceptions and constrained checks
-     - not run to the end. The sign-off command's SDC audit needs more than
-       a session on the top, and these four checks stand as tool faults.
-       The early runs in CI judge each mode's constraints on the
-       synthesized netlist.
+     - not run to the end. The sign-off command's SDC audit needed more than
+       a session on the top in release 1.0, and these four checks stand as
+       tool faults. The early runs in CI judge each mode's constraints on
+       the synthesized netlist.
      - release 1.0, top-signoff-4, top-audit-1
 
 Some weaknesses matter to the chip team as well.

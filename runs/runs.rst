@@ -489,6 +489,54 @@ the same on global-route wires. Area is standard-cell area.
      - none
      - DRC, LVS and routing pass
      - 21,939 um2
+   * - mc_channel-06
+     - partition of the mended RTL, hold margin 5, 15 and 25 ps, then the early bound of 100 ps on the write data (runs/mc_channel-06-wbuf-hold.rst)
+     - +43.5 ps
+     - 0
+     - +8.8 ps (-3.8, -0.6, -4.5 ps before)
+     - none
+     - 0 router violations
+     - 5,915 um2
+   * - top-28 run 1
+     - grid H3, scan_mode tree by span, ECO slew loop, clk_fab root buffer east; RTL of release 1.0 (runs/top-28-grid-and-scan-mode.rst)
+     - -6.4 ps after the ECO (sign-off +7.3 ps)
+     -
+     - +5.3 ps after the ECO (sign-off +4.8 ps)
+     - none
+     - 0 router violations; electrical passes; IR 1.22% and 1.75%
+     -
+   * - top-28 run 2
+     - as run 1 with wider M5 and an M7 pair over every M5 pair on the register files, tree buffers held
+     - +30.7 ps after the ECO
+     - 0
+     - +5.1 ps after the ECO (sign-off -1.0 ps at a clk_fab port)
+     - none
+     - 0 router violations; electrical passes; IR 1.20% and 1.50% (10.51 mV)
+     -
+   * - release-1.1 partition
+     - make signoff of commit f2227f8 (checkout moved to e85c192 before the top's steps): partition P_VERDICT_ROW
+     - +40.0 ps (flow)
+     - 0
+     - +7.6 ps (flow)
+     - none
+     - P_DRC_ROW
+     - 5,934 um2
+   * - release-1.1 top
+     - the same make signoff: the top's route stage stopped before detailed routing
+     - -55.7 ps at global route (floor -40 ps)
+     - -1,122.0 ps
+     - +1.0 ps at global route
+     - none
+     - not routed
+     -
+   * - release-1.1 build T
+     - copy of the release's build folder at commit 12c50ac (second setup round on global routes): routed to the ECO stage; flat timing -46.9 ps
+     - -33.1 ps after the ECO
+     - -80.1 ps
+     - +9.3 ps after the ECO
+     - none
+     - 0 router violations
+     -
    * - top-audit-1
      - sign-off's SDC audit alone on top-13 with an eight-hour time-out (no verdict in the session)
      -

@@ -11,64 +11,60 @@ AHB-Lite register port.
 
 ![Routed top level](doc/aisne_mc_route.png)
 
-*The routed and filled top after the ECO of run top-23, its cells coloured
-by unit (`make aisne_mc-picture PICTURE_STAGE=9_eco`, reduced by
-`make doc/aisne_mc_route.png`): eight partitions along the south edge above
-the clk_mc trunk, each channel's eight register files in two rows above its
-partition with the ring's corridor between the rows, each channel's fabric
-port (green) in the north strip over its own column, its command FIFO
-(yellow) between its register files, and the AHB-Lite registers (orange) in
-the middle channel from the first register-file row up.*
+*The routed and filled top after the ECO, on the layout of build T of
+release 1.1 (`make aisne_mc-picture PICTURE_STAGE=9_eco`, reduced by
+`make doc/aisne_mc_route.png`), its cells coloured by unit: eight partitions
+along the south edge above the clk_mc trunk, each channel's eight register
+files in two rows above its partition with the ring's corridor between the
+rows, each channel's fabric port (green) in the north strip over its own
+column, its command FIFO (yellow) between its register files, and the
+AHB-Lite registers (orange) in the middle channel from the first
+register-file row up.*
 
-**State: release 1.0 (commit 18f1eff, resumed at commit 982868b) is not
-signed off: the partition is, the top is not.** Release 1.0 is `make
-signoff` from a clean checkout with an empty build folder
-(runs/release-1.0.rst). It rebuilt both levels to GDS at 8 threads with the
-layout of run top-23, byte for byte that of build A (run top-signoff-4). The
-partition's sign-off gave SIGNOFF PASS. The top's sign-off ended SIGNOFF
-OPEN: every check passed but static IR drop, the die-area goal and the four
-checks that read the command's SDC audit, which needs more than a session
-at the top and was stopped. Of the project's own checks, the top's target
-check fails utilization (44.6% against 52%) and outline (2.22:1 against
-about 2.5:1), and the trunk report fails clk_fab insertion (361.8 ps against
-350 ps); the rest pass, and make's last line reads 9 passed, 2 failed. Every
-miss is in `signoff/pending`. Later commits add records and the pending
-rows' new attempts only, and two layout trials that were taken back, so
-the layout at the head is that of the release.
+**State: not signed off.** Release 1.1 lays the mended RTL out again
+(runs/release-1.1.rst). PARTITION_STATE The top was laid out at commit
+12c50ac (build T, a copy of the release's build folder): routed with no
+router violation, but setup misses by 33.1 ps at SS in the flow's report
+after the ECO, at the AHB-Lite read data registers. TOP_STATE The top's
+whole sign-off was not run on this layout. Every known miss is in
+`signoff/pending`. The figures below name the run that gave each; release
+1.0 (runs/release-1.0.rst) was the RTL before the mends of
+runs/rtl-mends-after-1.0.rst, and its figures no longer describe the design.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sustained row-hit read stream | at least 85% of peak | 90% | bench run `workload`, release 1.0 |
+| sustained row-hit read stream | at least 85% of peak | 90% | bench run `workload` in the partition's sign-off of release 1.1 |
 | QUEUE_DEPTH | 24 to 48, planned 32 | 24, nearest the planned 24,000 cells | runs/mc_channel-01-queue-depth.rst |
-| partition cells | about 24,000 (bound 48,000) | 32,829 at synthesis | release 1.0 |
-| top cells | bound 170,000 | 85,433 counted by sign-off | release 1.0, `size` |
-| partition setup and hold, extracted, SS and FF | no negative slack | +52.1 ps, +2.4 ps | release 1.0 |
-| top setup and hold, extracted | no negative slack | estimate: func +36.4 ps at SS, +10.5 ps at FF; shift +311.5 ps and +10.5 ps | release 1.0, `slack` 42 of 42 |
-| flat timing across the hierarchy, func | no negative slack | estimate: setup +28.3 ps at SS, hold +9.5 ps at FF (boundary paths +295.1 and +21.6 ps) | release 1.0, `make aisne_mc-flat` |
-| flat timing, shift | no negative slack | estimate: hold +9.5 ps at FF, +32.8 ps at SS | release 1.0, `make aisne_mc-flat` |
-| partition utilization | 58% | 58.6% at the scan stage | `make mc_channel-targets` in release 1.0 |
-| top utilization | 52% | 44.6% of the placeable area (miss); a 52.5% die met no timing | `make aisne_mc-targets` in release 1.0, top-15 |
-| outline | about 2.5:1, die at most 138,700 um2 | 2.22:1, die 574.29 x 258.93 um, 148,700 um2 (miss) | `make aisne_mc-targets` and `goals` in release 1.0 |
-| channels between partitions | at most 12 um | 7.24 um | `make aisne_mc-targets` in release 1.0 |
-| SLVT share | at most 32% of cells | 1.3% partition, 9.5% top | `make mc_channel-targets` and `make aisne_mc-targets` in release 1.0 |
-| clk_mc tap arrivals | within 25 ps (plan 20) | 1.7 ps | `make aisne_mc-trunk` in release 1.0 |
-| clk_mc insertion to every sink | at most 600 ps | 421.8 ps top, 407.4 ps partitions | `make aisne_mc-trunk` in release 1.0 |
-| clk_mc skew | 100 ps block-wide, 80 ps in a partition | 50.9 ps, 13.0 ps | `make aisne_mc-trunk` in release 1.0 |
-| clk_fab insertion and skew | 350 ps, 80 ps | 361.8 ps (miss), 42.2 ps | `make aisne_mc-trunk` in release 1.0 |
-| clk_mc flops behind a regional gate | at least 85% | 93.0% (57,736 of 62,096) | `make aisne_mc-trunk` in release 1.0 |
-| regional gate enables | meet setup | +394.3 ps; other gates +349.4 ps | `make aisne_mc-trunk` in release 1.0 |
-| static IR drop | 0.2% partition, 1.8% top, each register file at 1.5 mW | 0.119% partition; top 3.58% and 3.39% at sign-off's count (miss), 3.40% and 3.36% in our grid study at 1.5 mW (miss) | release 1.0; grid study on build A, the same layout |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits | partition and top pass | release 1.0 |
-| DRC and LVS | clean | partition clean; top DRC (302 of 1,508 windows), LVS and routing clean | release 1.0 |
-| bench runs on RTL and netlists | all pass | partition 15 of 15 and gate level 24 of 24; top 17 of 17 on RTL and gate level 24 of 24 | release 1.0 |
-| coverage | 90% of lines and branches | partition 99.3% and 98.2%; top 99.2% and 98.4% | release 1.0 |
-| mutants caught | 85% of all, 70% in control | partition 96.7% and 95%; top 96.7% and 90% | release 1.0 |
-| equivalence, routed netlists against RTL | proved | partition 5 of 5, top 6 of 6 | release 1.0 |
-| scan shift through every chain | all chains | 4 of 4 (partition), 36 of 36 (top) | scan shift in release 1.0 |
-| no unknown control output after reset | none | none, from all-X and two random starts | four-state simulation in release 1.0 |
-| hand-off views read back | all | 22 of 22 | `make views-check` in release 1.0 |
+| partition cells | about 24,000 (bound 48,000) | 33,767 at synthesis | release 1.1 |
+| top cells | bound 170,000 | 85,233 at synthesis | release 1.1 |
+| partition setup and hold, extracted, SS and FF | no negative slack | P_SLACK | partition sign-off, release 1.1 |
+| top setup and hold, extracted | no negative slack | estimate: func -33.1 ps at SS (miss), +9.3 ps at FF in the flow's report after the ECO; TOP_SLACK | build T of release 1.1 |
+| flat timing across the hierarchy, func | no negative slack | estimate: setup -46.9 ps at SS (miss), hold +7.6 ps at FF (boundary paths +394.7 and +17.6 ps) | `make aisne_mc-flat` on build T |
+| flat timing, shift | no negative slack | estimate: hold +7.6 ps at FF, +29.4 ps at SS | `make aisne_mc-flat` on build T |
+| partition utilization | 58% | 59.7% at the scan stage; 61.9% at placement against the floorplan check's 61% (miss) | `make mc_channel-targets` and CI's floorplan check, release 1.1 |
+| top utilization | 52% | 44.6% of the placeable area (miss); a 52.5% die met no timing | `make aisne_mc-targets` on build T, top-15 |
+| outline | about 2.5:1, die at most 138,700 um2 | 2.22:1, die 574.29 x 258.93 um, 148,700 um2 (miss) | `make aisne_mc-targets` on build T, `goals` in release 1.0 |
+| channels between partitions | at most 12 um | 7.24 um | `make aisne_mc-targets` on build T |
+| SLVT share | at most 32% of cells | 3.3% partition, 9.2% top | `make mc_channel-targets` and `make aisne_mc-targets` on build T |
+| clk_mc tap arrivals | within 25 ps (plan 20) | 2.1 ps | `make aisne_mc-trunk` on build T |
+| clk_mc insertion to every sink | at most 600 ps | 430.8 ps top (register files 405.3 ps), 416.2 ps partitions | `make aisne_mc-trunk` on build T |
+| clk_mc skew | 100 ps block-wide, 80 ps in a partition | 71.7 ps, 13.0 ps, register files counted | `make aisne_mc-trunk` on build T |
+| clk_fab insertion and skew | 350 ps, 80 ps | 359.5 ps (miss), 77.7 ps, register files counted | `make aisne_mc-trunk` on build T |
+| clk_mc flops behind a regional gate | at least 85% | 93.0% (57,600 of 61,960) | `make aisne_mc-trunk` on build T |
+| regional gate enables | meet setup | +382.1 ps; other gates +313.6 ps | `make aisne_mc-trunk` on build T |
+| static IR drop | 0.2% partition, 1.8% top, each register file at 1.5 mW | P_IR partition; TOP_IR | partition sign-off of release 1.1; build T |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits | partition pass; TOP_ELECTRICAL | partition sign-off of release 1.1; build T |
+| DRC and LVS | clean | P_DRC; top router 0 violations, the top's DRC and LVS not run | partition sign-off of release 1.1; build T |
+| bench runs on RTL and netlists | all pass | P_BENCH; top 17 of 17 on RTL, gate level not run | partition sign-off of release 1.1; sign-off `--only bench` at commit 85a3386 |
+| coverage | 90% of lines and branches | P_COVERAGE; top not run | partition sign-off of release 1.1 |
+| mutants caught | 85% of all, 70% in control | P_MUTANTS; top not run | partition sign-off of release 1.1 |
+| equivalence, routed netlists against RTL | proved | partition 5 of 5; top not run | partition sign-off of release 1.1 |
+| scan shift through every chain | all chains | 4 of 4 (partition), 36 of 36 (top) | scan shift on build T |
+| no unknown control output after reset | none | none, from all-X and two random starts | four-state simulation on the RTL of commit 85a3386 |
+| no synchronous flop or port output on an asynchronously asserted reset | none | none (34 synchronizer first stages) | `make reset-check` on commit 85a3386 |
+| hand-off views read back | all | not written for release 1.1 | |
 
 Figures marked as estimates rest on the register file's typical-only
 timing model (doc/integration.rst, section Estimates).
@@ -76,7 +72,9 @@ timing model (doc/integration.rst, section Estimates).
 ## RTL freeze
 
 The RTL is frozen at commit 3f574e6 (runs/rtl-freeze.rst), with the reset
-recovery change of runs/rtl-reset-recovery.rst since. The outline that both
+recovery change of runs/rtl-reset-recovery.rst and the mends of
+runs/rtl-mends-after-1.0.rst since, which add about 800 cells to the
+partition in the same outline. The outline that both
 levels were routed in is:
 
 | item | size |
@@ -99,78 +97,52 @@ Closed:
 
 - The specification with its interface and design review, the Murphi models
   of the replay and ordering rules, the RTL at full size, and the
-  self-checking bench with every run passing, coverage and mutants above
-  their bars, in CI.
-- Reset recovery after a clk_mc reset alone outlasts every timing rule of the
-  commands sent before the reset (runs/rtl-reset-recovery.rst), shown by the
-  `recovery_timing` run, which now also catches the lost reset of a bank's
-  ACT timer (a mutant survivor of run top-signoff-3).
-- The partition from RTL to GDS with its abstract in its frozen outline:
-  SIGNOFF PASS in whole runs mc_channel-signoff-6 and -7 and in release
-  1.0; every rebuild since gave the same DEF, netlist and GDS, the
-  release's included.
-- The top from RTL to GDS with eight partitions and 64 register files,
-  rebuilt by make from an empty build through its ECO stage at 8 threads,
-  in build A and again in release 1.0 with the same DEF, netlist, database
-  and GDS byte for byte; builds at 4 and 8 threads of one trial commit also
-  agreed (run top-25). The detailed route ends with no violation.
-- Release 1.0: `make signoff` from a clean checkout, recorded in
-  runs/release-1.0.rst, with the partition signed off and the top's whole
-  sign-off run ending SIGNOFF OPEN with every failing item in
-  `signoff/pending` (as in run top-signoff-4).
-- clk_mc skew 50.9 ps block-wide, taps within 1.7 ps, and the trunk report's
-  other items but clk_fab insertion.
-- Slew: the scan trees' repeaters are built in chains in the scan stage and
-  held at their points, and sign-off's electrical check passes at the top.
-- Top timing in sign-off, flat timing at SS and FF in both modes, scan
-  shift through all 36 chains and the four-state simulation, each in
-  release 1.0.
-- The hand-off views of both levels (`make views`), read back 22 of 22
-  (`make views-check`) in release 1.0, and the integration notes
-  (doc/integration.rst).
+  self-checking bench with every run passing on the RTL, in CI.
+- Six faults of the partition's RTL and the reset assertion, each with a
+  bench case or, for the resets, a structural check that fails before the
+  mend and passes after it (runs/rtl-mends-after-1.0.rst): stray CRC returns
+  next to a command are ignored, a failed write's replay comes in the
+  fourth cycle in a stream of writes, the regional gate waits for every
+  timer, req_ready stays low while self-refresh is requested, the hit cap
+  acts and lifts with the pick, two rows of one bank at t_ras 0 to 2 no
+  longer livelock, and every reset is asserted at an edge of its own clock.
+- Reset recovery after a clk_mc reset alone outlasts every timing rule of
+  the commands sent before the reset (runs/rtl-reset-recovery.rst).
+- The trunk report counts the register files' clock pins as sinks of
+  insertion and skew, and a bad input with one late register file fails it.
+- PARTITION_CLOSED
+- The top's static drop at sign-off's count, with the register-file grid of
+  run top-28 (1.20% and 1.50%, 8.38 and 10.51 mV, under the specification's
+  11.3 mV), and the scan_mode tree's slew (electrical 13 of 13 in run
+  top-28). TOP_CLOSED
+- The top laid out with the mended RTL to its ECO stage with no router
+  violation (build T), the scan shift through all 36 chains, the four-state
+  simulation and the reset check.
 
 Open, each in `signoff/pending` with its figure:
 
-- Static IR drop at the top: 3.58% on VDD and 3.39% on VSS against 1.8%
-  (run top-signoff-4), worst at clk_fab tree buffers gathered at the north
-  ends of the upper register-file row's pin channels, whose current reaches
-  M6 through thin M5 straps and single-cut via stacks. A grid with M5 pairs
-  2.45 um apart and an M6 pair along each row's north edge reads 1.49% and
-  1.67% in our grid study, but its via stacks congested the gap above the
-  partitions, and its route stopped at global route (run top-24). Our grid
-  study at the specification's 1.5 mW a register file reads 3.40% and 3.36%
-  on the layout of run top-23, so the miss is not how the register files
-  are counted. A fourth grid keeps the denser M5 to the register-file rows
-  and moves the M6 pairs to each row's north edge instead of adding pairs:
-  1.53% and 1.61% in the grid study, a route with no violation at +13.5 ps
-  and +5.0 ps, and the trunk report passing (run top-27, trial H3, commit
-  768893b). Sign-off's checks in parts on it (run top-signoff-6) read
-  1.26% and 1.74% of 0.7 V, which passes sign-off's ir check, though VSS's
-  12.2 mV is still over the specification's 11.3 mV; slack and routing
-  pass, but
-  the electrical check fails three loads of a scan_mode tree buffer whose
-  wire is too long for any size of it (0.37 ns), as the same tree failed
-  in runs top-25 and top-26. It was taken back until that tree is mended
-  and a whole sign-off run judges it.
+- The top's setup at SS: -33.1 ps in the flow's report after the ECO and
+  -46.9 ps in flat timing, at the AHB-Lite read data registers, whose path
+  from `ahb_haddr` starts 400 ps into the cycle and carries hold buffers at
+  both ends. Synthesis already estimated clk_fab 84 ps short on that path.
+  The top's first setup round on global routes also stopped at -55.7 ps on
+  ring outputs in the release's own build, before a second round was added.
+- The top's whole sign-off on the layout of release 1.1, and its hand-off
+  views, were not run in this session.
+- The partition's utilization at placement (61.9% against the floorplan
+  check's 61%), which fails CI's floorplan step: the mends added about
+  800 cells in an outline that sits at the die-area goal.
 - The top's utilization (44.6% against 52%), outline (2.22:1 against about
   2.5:1) and die-area goal (148,700 against 138,700 um2). A die of
   137,610 um2 at 52.5% was placed seven times in three arrangements and met
   no timing (runs/top-15-floorplan.rst).
 - clocks, sdc, exceptions and constrained at the top: the command's SDC audit
-  searches from each of the top's 10,915 port bits in turn, at 44 to 53 bits
-  a minute in run top-signoff-4, and needs more than a session
-  (runs/top-signoff-4.rst, runs/top-audit-1.rst). These stand as 'tool:'
-  rows; the early runs in CI judge each mode's constraints.
-- clk_fab insertion, 361.8 ps against 350 ps. With the tree's root buffer
-  beside the selector it read 341.7 ps (run top-25), and east of it
-  348.1 ps (run top-26), but each time sign-off's electrical check failed
-  the scan_mode tree's root and first level at up to 0.45 ns of slew, so
-  both changes were taken back. The cause is the ECO's single slew pass,
-  which sized the first level up without reading the root's slew again;
-  trial H3 carries an ECO that reads it again. A clk_fab trunk along the
-  north strip stopped at global route on scan hold (run top-24). Trial H3
-  of run top-27 reads 347.3 ps with the clock stage unchanged, a margin of
-  2.7 ps that the grid's new placement gave.
+  searches from each of the top's 10,915 port bits in turn and needed more
+  than a session in release 1.0 (runs/top-signoff-4.rst,
+  runs/top-audit-1.rst). These stand as 'tool:' rows; the early runs in CI
+  judge each mode's constraints.
+- clk_fab insertion, 359.5 ps against 350 ps on build T. It moves by about
+  5 ps either way with placement (343.7 and 353.3 ps in run top-28).
 
 ## Known weaknesses
 
@@ -216,13 +188,14 @@ Open, each in `signoff/pending` with its figure:
   that holds brackets.
 - The data of an error response is undefined at the port, so no test sees
   whether the read buffer was written for it.
-- CI took 21 minutes against its 20-minute aim in a clean checkout of
-  commit 1dad5f6 with an empty HOME on an otherwise idle machine (function
-  step 1,262 s, beside the layout steps in about 7.5 minutes). The function
-  step sets the time, and its mutant check waits out two proofs of about
-  19 GB each. A first try of that check failed (yosys found no
-  mutated.json), most likely because a stopped earlier try of ours still
-  wrote into the same folder; it did not recur in the second try.
+- CI ran in a clean checkout of commit 6b5ba0b with an empty HOME beside
+  the partition's sign-off: partition placement (52 s), equivalence (77 s),
+  early sign-off (407 s) and the reset check (34 s) passed, and the
+  floorplan check failed on the partition's placed utilization (61.9%).
+  Its function step was stopped after about 25 minutes, before its mutant
+  check ended, to free memory for the sign-off; the same bench passed 17 of
+  17 runs in sign-off's `--only lock,design,bench` at commit 85a3386 (494 s).
+  CI took 21 minutes in a clean checkout of commit 1dad5f6.
 - clk_fab insertion moved by 15 ps between the placements of runs top-18
   and top-21 with the same clock stage.
 - Build A's files could not be compared byte for byte with run top-23's,
@@ -241,10 +214,15 @@ Open, each in `signoff/pending` with its figure:
 - The route stage's repairs take very different courses on small changes:
   trial H2 of run top-27, whose inputs differ from H3's only in some supply
   vias, passed through -1,094 ps of setup and -571 ps of hold in its
-  repairs before it ended at +6.9 ps. One trial shows no margin.
-- The clk_mc selector's select input hangs at the end of a 210 um wire from
-  the scan_mode tree's first level and reads 0.279 ns against 0.32 ns in
-  release 1.0 (0.335 ns in run top-26); it needs a repeater.
+  repairs before it ended at +6.9 ps, and release 1.1's top, whose only
+  new input was the partition's abstract, stopped at -55.7 ps at global
+  route where the same flow had reached -23.5 ps.
+- The register-file grid's VSS margin is thin: 10.51 mV against 11.3 mV in
+  run top-28, worst at the row ends beside the die's west and east edges,
+  and placement alone moved that spot by about 2 mV between two layouts.
+- The partition's write-data ports rest on the register files'
+  clock-to-output for their early bound of 100 ps (runs/mc_channel-06-wbuf-hold.rst),
+  which comes from the kit's typical-only model.
 - Build stamps hash each stage's scripts, settings and inputs but not the
   make recipes, so a change to the ECO's rounds in the Makefile needs the
   stage's checkpoint removed by hand.
@@ -258,8 +236,9 @@ are listed in [tools/README.rst](tools/README.rst).
 
 - `bash .ci/run` is the test command: the bench on the RTL with coverage and
   mutants, which runs beside the rest, the partition through placement with
-  its checks, the equivalence proof, early sign-off of both levels and the
-  floorplan check.
+  its checks, the equivalence proof, early sign-off of both levels, the
+  floorplan check and the reset check (`make reset-check`). The floorplan
+  check fails on the partition's placed utilization, a listed miss.
 - `make signoff` builds both levels from the RTL to GDS and runs the sign-off
   command on each (the top through signoff/aisne_mc.whole.toml, which raises
   every time-out eight times for its SDC audit), then the project's own
@@ -267,7 +246,8 @@ are listed in [tools/README.rst](tools/README.rst).
   (`make mc_channel-targets`, `make aisne_mc-targets`), the scan shift
   simulation (`make -f tools/scan_shift.mk scan-shift`), the four-state reset
   simulation (`make -f tools/four_state.mk four-state`), flat timing across
-  the hierarchy (`make aisne_mc-flat`) and the trunk report
+  the hierarchy (`make aisne_mc-flat`), the reset check (`make reset-check`)
+  and the trunk report
   (`make aisne_mc-trunk`), and last writes the hand-off views and reads
   them back. The partition's sign-off runs beside the top's layout. The
   top's sign-off alone takes over an hour at `-j 8` before its SDC audit,
