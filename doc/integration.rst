@@ -402,7 +402,7 @@ partition its reset 550 ps before the edge for the partition's reset tree.
 The partition's write data comes straight from the register files, so its
 early bound is their clock-to-output, 100 ps.
 
-With these budgets, release 1.1's partition sign-off read P_SLACK_TEXT.
+With these budgets, release 1.1's partition sign-off read +45.6 ps setup at SS and +7.6 ps hold at FF, in both modes, with extracted wires and 5% OCV.
 The top of build T misses setup: the flow's report after the ECO reads
 -33.1 ps at SS and +9.3 ps hold at FF, and flat timing across the hierarchy
 reads func setup -46.9 ps at SS and hold +7.6 ps at FF, and shift hold
@@ -543,10 +543,10 @@ levels because their drops add.
      - 1.8% (11.3 mV)
      - 1.20% on VDD and 1.50% on VSS of 0.7 V (8.38 and 10.51 mV) at
        sign-off's count, with the register-file grid, on the layout of run
-       top-28 (RTL of release 1.0). TOP_IR_TEXT
+       top-28 (RTL of release 1.0). Not measured on build T of release 1.1, which has the same grid.
    * - Partition
      - 0.2% (1.3 mV)
-     - P_IR_TEXT
+     - 0.112% of 0.7 V, 0.786 mV (release 1.1)
 
 Sign-off computes power and drop at the typical corner and gives the drop
 in per cent of its 0.7 V supply, as the 10.51 mV at 1.50% of run top-28
@@ -661,7 +661,7 @@ register file.
 What is not signed off
 ======================
 
-P_SIGNED_TEXT The top's whole sign-off was not run on release 1.1's layout.
+The partition's whole sign-off in release 1.1 passed every check but record, which failed only because the project's record of figures still held release 1.0's; the record is brought up to date, and a second whole run had not ended at this writing, so the partition is not signed off either. The top's sign-off in parts on build T fails slack (func setup -41.8 ps at SS) and passes electrical. The top's whole sign-off was not run on release 1.1's layout.
 Each open item below stands in the repository's list of sign-off misses.
 
 .. list-table::

@@ -41,7 +41,28 @@ target check. Its layout came out byte for byte the same in three builds
 (the release's, the trial of the route change below, and the trial before
 it).
 
-PARTITION_VERDICT
+Its whole sign-off (20:54 to 22:11, ``-j 4``) ended SIGNOFF FAIL with 27
+checks passed and one failed::
+
+  PASS  slack        30 of 30 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed
+  FAIL  record       17 of 20 items passed
+        fail cell_area_um2: 5887.6, recorded as 5725.1 (within 115)
+        fail synth_cells: 33767, recorded as 32829 (within 657)
+        fail wire_length_um: 3.0259e+05, recorded as 2.7425e+05 (within 5.48e+03)
+  SIGNOFF FAIL mc_channel (not signed off): 27 passed; failed: record
+
+Setup +45.6 ps at SS and hold +7.6 ps at FF, IR drop 0.112% (0.786 mV),
+power 9.21 mW, coverage 99.6% of lines and 98.9% of branches, mutants
+93.3% and 90% in control logic, bench 15 of 15 and gate level 24 of 24.
+The record check compares the run's figures with runs/signoff.csv, which
+still held release 1.0's. Commit 6e61ce9 brings the file to this run's
+figures, and a second whole run of the partition, on the same layout, was
+started at 22:14; it had not ended when this record was written.
 
 Top
 ---
@@ -71,12 +92,43 @@ starts 400 ps into the cycle at the port budget and carries two hold
 buffers at its input and two at its end, which the hold repair put there
 for the port's early bound of 0.
 
-TOP_PARTS
+Sign-off in parts on build T (``--only slack,electrical,routing``, run
+parts_t1, at commit 12c50ac)::
+
+  PASS  electrical   13 of 13 items passed
+  FAIL  slack        35 of 36 items passed
+        fail setup/func/SS: -0.041782 ns (at least 0), ahb_haddr[6] to u_ahb_regs.ahb_hrdata[19]$_DFFE_PP_/D; 8 of 61808 endpoints miss, by 0.1124 ns in all
+
+Synthesis of the top already estimated clk_fab 84 ps short on this path
+(66 ps in a synthesis of the reset change alone, 21 ps before it), so the
+reset change most likely lengthened the AHB-Lite read path, which the
+layout then could not recover. The routing and ir checks on build T had
+not ended when this record was written.
 
 Own checks on build T
 ---------------------
 
-OWN_CHECKS
+================================  ============================================
+check                             result
+================================  ============================================
+trunk report                      FAIL 1 of 10: clk_fab insertion 359.5 ps;
+                                  clk_fab skew 77.7 ps and clk_mc skew 71.7 ps
+                                  with the register files counted, taps 2.1 ps,
+                                  gated share 93.0%
+flat timing                       FAIL: func setup -46.9 ps at SS; hold
+                                  +7.6 ps at FF; shift passes
+target check, partition           PASS 2 of 2: 59.7% at the scan stage, SLVT
+                                  3.3%
+target check, top                 FAIL 2 of 4: utilization 44.6%, outline
+                                  2.22:1 (both listed misses)
+scan shift                        PASS: 4 of 4 and 36 of 36 chains, bad input
+                                  rejected
+four-state simulation             PASS on the RTL of commit 85a3386, bad input
+                                  rejected
+reset check                       PASS, bad input rejected
+floorplan check (CI)              FAIL: partition utilization 61.9% at
+                                  placement against 61%
+================================  ============================================
 
 Not run
 -------

@@ -514,12 +514,12 @@ the same on global-route wires. Area is standard-cell area.
      - 0 router violations; electrical passes; IR 1.20% and 1.50% (10.51 mV)
      -
    * - release-1.1 partition
-     - make signoff of commit f2227f8 (checkout moved to e85c192 before the top's steps): partition P_VERDICT_ROW
+     - make signoff of commit f2227f8 (checkout moved to e85c192 before the top's steps): partition 27 checks pass, record fails on release 1.0's figures in runs/signoff.csv (SIGNOFF FAIL); setup +45.6 ps and hold +7.6 ps in sign-off
      - +40.0 ps (flow)
      - 0
      - +7.6 ps (flow)
      - none
-     - P_DRC_ROW
+     - DRC, LVS and routing pass
      - 5,934 um2
    * - release-1.1 top
      - the same make signoff: the top's route stage stopped before detailed routing

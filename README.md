@@ -22,10 +22,10 @@ AHB-Lite registers (orange) in the middle channel from the first
 register-file row up.*
 
 **State: not signed off.** Release 1.1 lays the mended RTL out again
-(runs/release-1.1.rst). PARTITION_STATE The top was laid out at commit
+(runs/release-1.1.rst). The partition's whole sign-off of release 1.1 passed 27 checks and failed only `record`, because runs/signoff.csv still held release 1.0's figures; with the file brought up to date its whole run was started again and had not ended at this landing, so the partition is not signed off either. The top was laid out at commit
 12c50ac (build T, a copy of the release's build folder): routed with no
 router violation, but setup misses by 33.1 ps at SS in the flow's report
-after the ECO, at the AHB-Lite read data registers. TOP_STATE The top's
+after the ECO, at the AHB-Lite read data registers. Sign-off in parts on that layout fails `slack` (func setup -41.8 ps at SS, 8 endpoints, on the same path) and passes `electrical` 13 of 13. The top's
 whole sign-off was not run on this layout. Every known miss is in
 `signoff/pending`. The figures below name the run that gave each; release
 1.0 (runs/release-1.0.rst) was the RTL before the mends of
@@ -39,8 +39,8 @@ runs/rtl-mends-after-1.0.rst, and its figures no longer describe the design.
 | QUEUE_DEPTH | 24 to 48, planned 32 | 24, nearest the planned 24,000 cells | runs/mc_channel-01-queue-depth.rst |
 | partition cells | about 24,000 (bound 48,000) | 33,767 at synthesis | release 1.1 |
 | top cells | bound 170,000 | 85,233 at synthesis | release 1.1 |
-| partition setup and hold, extracted, SS and FF | no negative slack | P_SLACK | partition sign-off, release 1.1 |
-| top setup and hold, extracted | no negative slack | estimate: func -33.1 ps at SS (miss), +9.3 ps at FF in the flow's report after the ECO; TOP_SLACK | build T of release 1.1 |
+| partition setup and hold, extracted, SS and FF | no negative slack | +45.6 ps, +7.6 ps | partition sign-off, release 1.1 |
+| top setup and hold, extracted | no negative slack | estimate: func -41.8 ps at SS in sign-off (8 endpoints, miss); -33.1 ps at SS and +9.3 ps at FF in the flow's report after the ECO | build T of release 1.1 |
 | flat timing across the hierarchy, func | no negative slack | estimate: setup -46.9 ps at SS (miss), hold +7.6 ps at FF (boundary paths +394.7 and +17.6 ps) | `make aisne_mc-flat` on build T |
 | flat timing, shift | no negative slack | estimate: hold +7.6 ps at FF, +29.4 ps at SS | `make aisne_mc-flat` on build T |
 | partition utilization | 58% | 59.7% at the scan stage; 61.9% at placement against the floorplan check's 61% (miss) | `make mc_channel-targets` and CI's floorplan check, release 1.1 |
@@ -54,12 +54,12 @@ runs/rtl-mends-after-1.0.rst, and its figures no longer describe the design.
 | clk_fab insertion and skew | 350 ps, 80 ps | 359.5 ps (miss), 77.7 ps, register files counted | `make aisne_mc-trunk` on build T |
 | clk_mc flops behind a regional gate | at least 85% | 93.0% (57,600 of 61,960) | `make aisne_mc-trunk` on build T |
 | regional gate enables | meet setup | +382.1 ps; other gates +313.6 ps | `make aisne_mc-trunk` on build T |
-| static IR drop | 0.2% partition, 1.8% top, each register file at 1.5 mW | P_IR partition; TOP_IR | partition sign-off of release 1.1; build T |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits | partition pass; TOP_ELECTRICAL | partition sign-off of release 1.1; build T |
-| DRC and LVS | clean | P_DRC; top router 0 violations, the top's DRC and LVS not run | partition sign-off of release 1.1; build T |
-| bench runs on RTL and netlists | all pass | P_BENCH; top 17 of 17 on RTL, gate level not run | partition sign-off of release 1.1; sign-off `--only bench` at commit 85a3386 |
-| coverage | 90% of lines and branches | P_COVERAGE; top not run | partition sign-off of release 1.1 |
-| mutants caught | 85% of all, 70% in control | P_MUTANTS; top not run | partition sign-off of release 1.1 |
+| static IR drop | 0.2% partition, 1.8% top, each register file at 1.5 mW | 0.112% (0.786 mV) partition; top not measured on build T, 1.20% and 1.50% (8.38 and 10.51 mV) at sign-off's count on the same grid in run top-28 | partition sign-off of release 1.1; run top-28 |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits | partition pass; top passes 13 of 13 | partition sign-off of release 1.1; build T |
+| DRC and LVS | clean | partition DRC and LVS clean; top router 0 violations, the top's DRC and LVS not run | partition sign-off of release 1.1; build T |
+| bench runs on RTL and netlists | all pass | partition 15 of 15 and gate level 24 of 24; top 17 of 17 on RTL, gate level not run | partition sign-off of release 1.1; sign-off `--only bench` at commit 85a3386 |
+| coverage | 90% of lines and branches | partition 99.6% and 98.9%; top not run | partition sign-off of release 1.1 |
+| mutants caught | 85% of all, 70% in control | partition 93.3% and 90%; top not run | partition sign-off of release 1.1 |
 | equivalence, routed netlists against RTL | proved | partition 5 of 5; top not run | partition sign-off of release 1.1 |
 | scan shift through every chain | all chains | 4 of 4 (partition), 36 of 36 (top) | scan shift on build T |
 | no unknown control output after reset | none | none, from all-X and two random starts | four-state simulation on the RTL of commit 85a3386 |
@@ -110,11 +110,15 @@ Closed:
   the commands sent before the reset (runs/rtl-reset-recovery.rst).
 - The trunk report counts the register files' clock pins as sinks of
   insertion and skew, and a bad input with one late register file fails it.
-- PARTITION_CLOSED
+- The partition laid out again from the mended RTL in its frozen outline:
+  27 checks of its whole sign-off in release 1.1 pass, among them slack
+  (+45.6 ps and +7.6 ps), electrical, IR drop (0.112%), DRC, LVS, gate
+  level 24 of 24, coverage and mutants; its record check failed on the
+  stale runs/signoff.csv, which is now brought up to date.
 - The top's static drop at sign-off's count, with the register-file grid of
   run top-28 (1.20% and 1.50%, 8.38 and 10.51 mV, under the specification's
   11.3 mV), and the scan_mode tree's slew (electrical 13 of 13 in run
-  top-28). TOP_CLOSED
+  top-28).
 - The top laid out with the mended RTL to its ECO stage with no router
   violation (build T), the scan shift through all 36 chains, the four-state
   simulation and the reset check.
