@@ -22,13 +22,18 @@ AHB-Lite registers (orange) in the middle channel from the first
 register-file row up.*
 
 **State: not signed off.** Release 1.1 lays the mended RTL out again
-(runs/release-1.1.rst). The partition's whole sign-off of release 1.1 passed 27 checks and failed only `record`, because runs/signoff.csv still held release 1.0's figures; with the file brought up to date its whole run was started again and had not ended at this landing, so the partition is not signed off either. The top was laid out at commit
-12c50ac (build T, a copy of the release's build folder): routed with no
-router violation, but setup misses by 33.1 ps at SS in the flow's report
-after the ECO, at the AHB-Lite read data registers. Sign-off in parts on that layout fails `slack` (func setup -41.8 ps at SS, 8 endpoints, on the same path) and passes `electrical` 13 of 13. The top's
-whole sign-off was not run on this layout. Every known miss is in
-`signoff/pending`. The figures below name the run that gave each; release
-1.0 (runs/release-1.0.rst) was the RTL before the mends of
+(runs/release-1.1.rst). The partition's whole sign-off of release 1.1 passed
+27 checks and failed only `record`, because runs/signoff.csv still held
+release 1.0's figures; with the file brought up to date its whole run was
+started again and had not ended at this landing, so the partition is not
+signed off either. The top was laid out at commit 12c50ac (build T, a copy
+of the release's build folder): routed with no router violation, but setup
+misses by 33.1 ps at SS in the flow's report after the ECO, at the AHB-Lite
+read data registers. Sign-off in parts on that layout fails `slack` (func
+setup -41.8 ps at SS, 8 endpoints, on the same path) and passes `electrical`
+13 of 13. The top's whole sign-off was not run on this layout. Every known
+miss is in `signoff/pending`. The figures below name the run that gave each;
+release 1.0 (runs/release-1.0.rst) was the RTL before the mends of
 runs/rtl-mends-after-1.0.rst, and its figures no longer describe the design.
 
 ## Targets and results
@@ -115,18 +120,19 @@ Closed:
   (+45.6 ps and +7.6 ps), electrical, IR drop (0.112%), DRC, LVS, gate
   level 24 of 24, coverage and mutants; its record check failed on the
   stale runs/signoff.csv, which is now brought up to date.
-- The top's static drop at sign-off's count, with the register-file grid of
-  run top-28 (1.20% and 1.50%, 8.38 and 10.51 mV, under the specification's
-  11.3 mV), and the scan_mode tree's slew (electrical 13 of 13 in run
-  top-28).
+- The top's scan_mode tree's slew: electrical passes 13 of 13 in run top-28
+  and on build T. The register-file grid passes sign-off's IR check on the
+  layout of run top-28 (1.20% and 1.50%, 8.38 and 10.51 mV, under the
+  specification's 11.3 mV); on build T, which has the same grid, it has not
+  been measured yet.
 - The top laid out with the mended RTL to its ECO stage with no router
   violation (build T), the scan shift through all 36 chains, the four-state
   simulation and the reset check.
 
 Open, each in `signoff/pending` with its figure:
 
-- The top's setup at SS: -33.1 ps in the flow's report after the ECO and
-  -46.9 ps in flat timing, at the AHB-Lite read data registers, whose path
+- The top's setup at SS: -41.8 ps in sign-off's slack check in parts,
+  -33.1 ps in the flow's report after the ECO and -46.9 ps in flat timing, at the AHB-Lite read data registers, whose path
   from `ahb_haddr` starts 400 ps into the cycle and carries hold buffers at
   both ends. Synthesis already estimated clk_fab 84 ps short on that path.
   The top's first setup round on global routes also stopped at -55.7 ps on
