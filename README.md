@@ -262,7 +262,8 @@ are listed in [tools/README.rst](tools/README.rst).
   them back. The partition's sign-off runs beside the top's layout. The
   top's sign-off alone takes over an hour at `-j 8` before its SDC audit,
   which must be stopped by hand, and needs swap beside the machine's
-  48 GB and about 15 GB of disk (runs/release-1.0.rst).
+  48 GB and about 15 GB of disk (runs/release-1.0.rst). The partition's
+  takes about 77 minutes at `-j 4` (runs/release-1.1.rst).
   `make signoff SIGNOFF_KEEP=mc_channel-signoff` goes on after a stop in the
   same build folder: layout stages whose inputs are unchanged by content
   are not run again, and a kept level's earlier sign-off stands while its
@@ -286,5 +287,6 @@ are listed in [tools/README.rst](tools/README.rst).
 
 The documents are in `doc/`: the specification, the interface, the design
 review and the model-checking notes. Run records and the table of runs are in
-`runs/`; the sign-off reports' key lines are in runs/release-1.0.rst,
-runs/mc_channel-signoff-7.rst and runs/top-signoff-4.rst.
+`runs/`; the sign-off reports' key lines are in runs/release-1.1.rst, and
+for the RTL before the mends in runs/release-1.0.rst and
+runs/top-signoff-4.rst.
