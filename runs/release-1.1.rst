@@ -96,14 +96,15 @@ Sign-off in parts on build T (``--only slack,electrical,routing``, run
 parts_t1, at commit 12c50ac)::
 
   PASS  electrical   13 of 13 items passed
+  PASS  routing      6 of 6 items passed
   FAIL  slack        35 of 36 items passed
         fail setup/func/SS: -0.041782 ns (at least 0), ahb_haddr[6] to u_ahb_regs.ahb_hrdata[19]$_DFFE_PP_/D; 8 of 61808 endpoints miss, by 0.1124 ns in all
 
 Synthesis of the top already estimated clk_fab 84 ps short on this path
 (66 ps in a synthesis of the reset change alone, 21 ps before it), so the
 reset change most likely lengthened the AHB-Lite read path, which the
-layout then could not recover. The routing and ir checks on build T had
-not ended when this record was written.
+layout then could not recover. The ir check on build T (run parts_t1_ir)
+had not ended when this record was written.
 
 Own checks on build T
 ---------------------

@@ -31,10 +31,11 @@ of the release's build folder): routed with no router violation, but setup
 misses by 33.1 ps at SS in the flow's report after the ECO, at the AHB-Lite
 read data registers. Sign-off in parts on that layout fails `slack` (func
 setup -41.8 ps at SS, 8 endpoints, on the same path) and passes `electrical`
-13 of 13. The top's whole sign-off was not run on this layout. Every known
-miss is in `signoff/pending`. The figures below name the run that gave each;
-release 1.0 (runs/release-1.0.rst) was the RTL before the mends of
-runs/rtl-mends-after-1.0.rst, and its figures no longer describe the design.
+13 of 13 and `routing` 6 of 6. The top's whole sign-off was not run on this
+layout. Every known miss is in `signoff/pending`. The figures below name the
+run that gave each; release 1.0 (runs/release-1.0.rst) was the RTL before
+the mends of runs/rtl-mends-after-1.0.rst, and its figures no longer
+describe the design.
 
 ## Targets and results
 
@@ -61,7 +62,7 @@ runs/rtl-mends-after-1.0.rst, and its figures no longer describe the design.
 | regional gate enables | meet setup | +382.1 ps; other gates +313.6 ps | `make aisne_mc-trunk` on build T |
 | static IR drop | 0.2% partition, 1.8% top, each register file at 1.5 mW | 0.112% (0.786 mV) partition; top not measured on build T, 1.20% and 1.50% (8.38 and 10.51 mV) at sign-off's count on the same grid in run top-28 | partition sign-off of release 1.1; run top-28 |
 | slew, capacitance, port buffers | Liberty's and the SDC's limits | partition pass; top passes 13 of 13 | partition sign-off of release 1.1; build T |
-| DRC and LVS | clean | partition DRC and LVS clean; top router 0 violations, the top's DRC and LVS not run | partition sign-off of release 1.1; build T |
+| DRC and LVS | clean | partition DRC and LVS clean; top routing check 6 of 6 and router 0 violations, the top's DRC and LVS not run | partition sign-off of release 1.1; build T |
 | bench runs on RTL and netlists | all pass | partition 15 of 15 and gate level 24 of 24; top 17 of 17 on RTL, gate level not run | partition sign-off of release 1.1; sign-off `--only bench` at commit 85a3386 |
 | coverage | 90% of lines and branches | partition 99.6% and 98.9%; top not run | partition sign-off of release 1.1 |
 | mutants caught | 85% of all, 70% in control | partition 93.3% and 90%; top not run | partition sign-off of release 1.1 |
