@@ -661,7 +661,7 @@ register file.
 What is not signed off
 ======================
 
-The partition's whole sign-off in release 1.1 passed every check but record, which failed only because the project's record of figures still held release 1.0's; the record is brought up to date, and a second whole run had not ended at this writing, so the partition is not signed off either. The top's sign-off in parts on build T fails slack (func setup -41.8 ps at SS) and passes electrical. The top's whole sign-off was not run on release 1.1's layout.
+The partition's whole sign-off in release 1.1 passed every check but record, which failed only because the project's record of figures still held release 1.0's; the record is brought up to date, and a second whole run had not ended at this writing, so the partition is not signed off either. The top's sign-off in parts on build T fails slack (func setup -41.8 ps at SS) and passes electrical and routing. The top's whole sign-off was not run on release 1.1's layout.
 Each open item below stands in the repository's list of sign-off misses.
 
 .. list-table::
