@@ -60,7 +60,7 @@ describe the design.
 | clk_fab insertion and skew | 350 ps, 80 ps | 359.5 ps (miss), 77.7 ps, register files counted | `make aisne_mc-trunk` on build T |
 | clk_mc flops behind a regional gate | at least 85% | 93.0% (57,600 of 61,960) | `make aisne_mc-trunk` on build T |
 | regional gate enables | meet setup | +382.1 ps; other gates +313.6 ps | `make aisne_mc-trunk` on build T |
-| static IR drop | 0.2% partition, 1.8% top, each register file at 1.5 mW | 0.112% (0.786 mV) partition; top not measured on build T, 1.20% and 1.50% (8.38 and 10.51 mV) at sign-off's count on the same grid in run top-28 | partition sign-off of release 1.1; run top-28 |
+| static IR drop | 0.2% partition, 1.8% top, each register file at 1.5 mW | 0.112% (0.786 mV) partition; top 1.27% and 1.29% of 0.7 V (8.86 and 9.03 mV, under the specification's 11.3 mV) at sign-off's count | partition sign-off of release 1.1; sign-off's `ir` on build T |
 | slew, capacitance, port buffers | Liberty's and the SDC's limits | partition pass; top passes 13 of 13 | partition sign-off of release 1.1; build T |
 | DRC and LVS | clean | partition DRC and LVS clean; top routing check 6 of 6 and router 0 violations, the top's DRC and LVS not run | partition sign-off of release 1.1; build T |
 | bench runs on RTL and netlists | all pass | partition 15 of 15 and gate level 24 of 24; top 17 of 17 on RTL, gate level not run | partition sign-off of release 1.1; sign-off `--only bench` at commit 85a3386 |
@@ -122,10 +122,11 @@ Closed:
   level 24 of 24, coverage and mutants; its record check failed on the
   stale runs/signoff.csv, which is now brought up to date.
 - The top's scan_mode tree's slew: electrical passes 13 of 13 in run top-28
-  and on build T. The register-file grid passes sign-off's IR check on the
-  layout of run top-28 (1.20% and 1.50%, 8.38 and 10.51 mV, under the
-  specification's 11.3 mV); on build T, which has the same grid, it has not
-  been measured yet.
+  and on build T.
+- The top's static drop: with the register-file grid, sign-off's ir check
+  on build T reads 8.86 mV on VDD and 9.03 mV on VSS (1.27% and 1.29% of
+  0.7 V), under the specification's 11.3 mV, with each register file at
+  its Liberty power.
 - The top laid out with the mended RTL to its ECO stage with no router
   violation (build T), the scan shift through all 36 chains, the four-state
   simulation and the reset check.
