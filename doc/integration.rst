@@ -543,7 +543,8 @@ levels because their drops add.
      - 1.8% (11.3 mV)
      - 1.20% on VDD and 1.50% on VSS of 0.7 V (8.38 and 10.51 mV) at
        sign-off's count, with the register-file grid, on the layout of run
-       top-28 (RTL of release 1.0). Not measured on build T of release 1.1, which has the same grid.
+       top-28 (RTL of release 1.0). On build T of release 1.1, 8.86 mV on VDD and 9.03 mV on VSS (1.27%
+       and 1.29% of 0.7 V), sign-off's ir check.
    * - Partition
      - 0.2% (1.3 mV)
      - 0.112% of 0.7 V, 0.786 mV (release 1.1)
@@ -661,7 +662,7 @@ register file.
 What is not signed off
 ======================
 
-The partition's whole sign-off in release 1.1 passed every check but record, which failed only because the project's record of figures still held release 1.0's; the record is brought up to date, and a second whole run had not ended at this writing, so the partition is not signed off either. The top's sign-off in parts on build T fails slack (func setup -41.8 ps at SS) and passes electrical and routing. The top's whole sign-off was not run on release 1.1's layout.
+The partition's whole sign-off in release 1.1 passed every check but record, which failed only because the project's record of figures still held release 1.0's; the record is brought up to date, and a second whole run had not ended at this writing, so the partition is not signed off either. The top's sign-off in parts on build T fails slack (func setup -41.8 ps at SS) and passes electrical, routing and ir. The top's whole sign-off was not run on release 1.1's layout.
 Each open item below stands in the repository's list of sign-off misses.
 
 .. list-table::

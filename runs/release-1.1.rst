@@ -103,8 +103,10 @@ parts_t1, at commit 12c50ac)::
 Synthesis of the top already estimated clk_fab 84 ps short on this path
 (66 ps in a synthesis of the reset change alone, 21 ps before it), so the
 reset change most likely lengthened the AHB-Lite read path, which the
-layout then could not recover. The ir check on build T (run parts_t1_ir)
-had not ended when this record was written.
+layout then could not recover. Sign-off's ir check on build T (run
+parts_t1_ir, with the partition's power from its first whole run) passes:
+worst drop 8.86 mV on VDD and 9.03 mV on VSS (1.27% and 1.29% of 0.7 V),
+under the specification's 11.3 mV.
 
 Own checks on build T
 ---------------------

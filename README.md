@@ -31,11 +31,11 @@ of the release's build folder): routed with no router violation, but setup
 misses by 33.1 ps at SS in the flow's report after the ECO, at the AHB-Lite
 read data registers. Sign-off in parts on that layout fails `slack` (func
 setup -41.8 ps at SS, 8 endpoints, on the same path) and passes `electrical`
-13 of 13 and `routing` 6 of 6. The top's whole sign-off was not run on this
-layout. Every known miss is in `signoff/pending`. The figures below name the
-run that gave each; release 1.0 (runs/release-1.0.rst) was the RTL before
-the mends of runs/rtl-mends-after-1.0.rst, and its figures no longer
-describe the design.
+13 of 13, `routing` 6 of 6 and `ir` 2 of 2. The top's whole sign-off was not
+run on this layout. Every known miss is in `signoff/pending`. The figures
+below name the run that gave each; release 1.0 (runs/release-1.0.rst) was
+the RTL before the mends of runs/rtl-mends-after-1.0.rst, and its figures no
+longer describe the design.
 
 ## Targets and results
 
