@@ -530,7 +530,7 @@ the same on global-route wires. Area is standard-cell area.
      - not routed
      -
    * - release-1.1 build T
-     - copy of the release's build folder at commit 12c50ac (second setup round on global routes): routed to the ECO stage; flat timing -46.9 ps
+     - copy of the release's build folder at commit 12c50ac (second setup round on global routes): routed to the ECO stage; flat timing -46.9 ps; sign-off in parts: slack fails (-41.8 ps at SS), electrical, routing and ir pass (1.27% and 1.29%)
      - -33.1 ps after the ECO
      - -80.1 ps
      - +9.3 ps after the ECO
