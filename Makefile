@@ -193,7 +193,7 @@ export PARTITION_CHANNEL SOUTH_STRIP NORTH_GAP MACRO_CORRIDOR NORTH_EDGE_STRIP M
 export MACRO_HALO CONTROL_PIN_HALF_WIDTH RING_PIN_HALF_HEIGHT
 export PLACE_DENSITY PLACE_OPTIONS PORT_BUFFER ABSTRACT_SDC ABSTRACT_SOURCE PICTURE_GROUPS
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_WIRE_LAYER HOLD_MARGIN REPAIR_KEEP_BUFFERS
-export ECO_HOLD_MARGIN ECO_TREE_PORTS ECO_TREE_FANOUT ECO_TREE_BUFFER ECO_PORT_BUFFERS ECO_PORT_BUFFER_CELL ECO_HOLD_BUFFER ECO_HOLD_LIMIT ECO_SLEW_TARGET \
+export ECO_SETUP_MARGIN ECO_RECOVERY_ALLOWANCE ECO_HOLD_MARGIN ECO_TREE_PORTS ECO_TREE_FANOUT ECO_TREE_BUFFER ECO_PORT_BUFFERS ECO_PORT_BUFFER_CELL ECO_HOLD_BUFFER ECO_HOLD_LIMIT ECO_SLEW_TARGET \
   ECO_REPEAT_PORTS ECO_REPEAT_DISTANCE ECO_REPEAT_BUFFER
 export CLOCK_ROUTING_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_FLOOR ROUTE_HOLD_FLOOR ROUTE_TIME_LIMIT FILL_CELLS
 
@@ -222,7 +222,7 @@ route_values = $(REPAIR_KEEP_BUFFERS) $(CLOCK_ROUTING_LAYERS) $(ROUTE_LAYER_ADJU
 final_values = $(FILL_CELLS)
 eco_values   = $(HOLD_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_TREE_PORTS) $(ECO_TREE_FANOUT) $(ECO_TREE_BUFFER) $(ECO_PORT_BUFFERS) \
   $(ECO_PORT_BUFFER_CELL) $(ECO_HOLD_BUFFER) $(ECO_HOLD_LIMIT) $(ECO_SLEW_TARGET) $(ECO_DRIVE_PORTS) $(ECO_DRIVE_CELL) \
-  $(ECO_REPEAT_PORTS) $(ECO_REPEAT_DISTANCE) $(ECO_REPEAT_BUFFER)
+  $(ECO_REPEAT_PORTS) $(ECO_REPEAT_DISTANCE) $(ECO_REPEAT_BUFFER) $(ECO_SETUP_MARGIN) $(ECO_RECOVERY_ALLOWANCE)
 
 .PHONY: layout synth floorplan pdn scan place cts route final gds eco abstract picture early targets flat trunk FORCE
 
@@ -307,12 +307,13 @@ $(RESULTS_DIR)/%.gds: $(RESULTS_DIR)/%.odb scripts/def_to_gds.py $(EXTRA_GDS)
 # the long wires below it. The pin's net did not route when this was done in
 # one round with the rest. The third sizes again for the slews that the
 # second's larger inputs cause upstream, and reads the func constraints, so
-# that its delay buffers mend func hold as well.
+# that its delay buffers mend func hold as well; before them it takes out
+# delay buffers that setup can't afford and hold can spare.
 $(RESULTS_DIR)/9_eco.odb: $(STAMPS)/eco.sha | $(RESULTS_DIR)/8_final.odb
 	ECO_SDC=constraints/$(DESIGN).shift.sdc ECO_OUTPUT=9_eco_edits.odb ECO_SLEW_TARGET= ECO_REPEAT_DISTANCE= \
-	  $(LAYOUT) flow/eco.tcl > $(LOGS)/9_eco_edits.log 2>&1
+	  ECO_SETUP_MARGIN= $(LAYOUT) flow/eco.tcl > $(LOGS)/9_eco_edits.log 2>&1
 	ECO_SDC=constraints/$(DESIGN).shift.sdc ECO_INPUT=9_eco_edits.odb ECO_OUTPUT=9_eco_drive.odb ECO_TREE_PORTS= \
-	  ECO_PORT_BUFFERS="$(ECO_DRIVE_PORTS)" ECO_PORT_BUFFER_CELL=$(ECO_DRIVE_CELL) \
+	  ECO_PORT_BUFFERS="$(ECO_DRIVE_PORTS)" ECO_PORT_BUFFER_CELL=$(ECO_DRIVE_CELL) ECO_SETUP_MARGIN= \
 	  $(LAYOUT) flow/eco.tcl > $(LOGS)/9_eco_drive.log 2>&1
 	ECO_SDC=$(SDC_FILE) ECO_INPUT=9_eco_drive.odb ECO_TREE_PORTS= ECO_PORT_BUFFERS= \
 	  ECO_REPEAT_DISTANCE= $(LAYOUT) flow/eco.tcl > $(LOGS)/9_eco.log 2>&1

@@ -20,8 +20,82 @@ set extract_name ${tag}_before
 source [file join [file dirname [info script]] extract.tcl]
 report_timing_summary ${tag}_before
 
-# HOLD ENDPOINTS ON THE ROUTED WIRES
+# SETUP ON THE ROUTED WIRES
+# Hold repair before routing works on estimated wires, and the delay buffers
+# that it leaves on a path can outlast their need: on the AHB-Lite read
+# paths of the routed top they held 45 to 60 ps of hold slack while setup
+# missed by 42 ps. Each delay buffer on the worst path of an endpoint under
+# ECO_SETUP_MARGIN is taken out where the hold slack through it, less its own
+# delay at the fast corner and a wire allowance, stays at the hold margin.
+# Buffers in series are judged one after the other, each on the timing that
+# the ones before it left.
 set margin [setting ECO_HOLD_MARGIN [setting HOLD_MARGIN 5]]
+set recovered_nets {}
+set setup_margin [setting ECO_SETUP_MARGIN]
+proc recover_setup {setup_margin wire_allowance} {
+  set block [ord::get_db_block]
+  set ends [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -sort_by_slack \
+    -group_path_count 100000 -endpoint_path_count 1]
+  set candidates {}
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} { continue }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst eq "NULL" || ![regexp {^(hold|eco_hold_)[0-9]+$} [$inst getName]]} { continue }
+      if {[$inst getName] ni $candidates} { lappend candidates [$inst getName] }
+    }
+  }
+  puts "eco: [llength $ends] setup endpoints under $setup_margin ps, [llength $candidates] delay buffers on their worst paths"
+  set recovered 0
+  foreach name $candidates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { continue }
+    set input [get_pins $name/A]
+    set output [get_pins $name/Y]
+    set paths [find_timing_paths -path_delay min -corner fast -through $output]
+    if {![llength $paths]} {
+      puts "eco: $name kept: no hold path through it"
+      continue
+    }
+    set path [lindex $paths 0]
+    set slack [expr {[$path slack] * 1e12}]
+    set arrival_in ""
+    set arrival_out ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_full_name $pin] eq [get_full_name $input]} { set arrival_in [get_property $point arrival] }
+      if {[get_full_name $pin] eq [get_full_name $output]} { set arrival_out [get_property $point arrival] }
+    }
+    if {$arrival_in eq "" || $arrival_out eq ""} { error "no arrival at the pins of $name on its hold path" }
+    set delay [expr {$arrival_out - $arrival_in}]
+    if {$slack - $delay - $wire_allowance < $::margin} {
+      puts [format "eco: %s kept: hold slack %.1f ps through it, delay %.1f ps" $name $slack $delay]
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { lappend ::recovered_nets [$net getName] }
+    }
+    remove_buffers [get_cells $name]
+    incr recovered
+    puts [format "eco: %s taken out: hold slack %.1f ps through it, delay %.1f ps" $name $slack $delay]
+  }
+  return $recovered
+}
+# Taking buffers out of one path can leave another as the worst, so the
+# search runs again while it takes anything out.
+if {$setup_margin ne ""} {
+  set wire_allowance [setting ECO_RECOVERY_ALLOWANCE 3]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set recovered [recover_setup $setup_margin $wire_allowance]
+    puts "eco: setup pass $pass, $recovered delay buffers taken out"
+    if {!$recovered} { break }
+  }
+  report_timing_summary ${tag}_recovered
+}
+
+# HOLD ENDPOINTS ON THE ROUTED WIRES
 set ends [find_timing_paths -path_delay min -corner fast -slack_max $margin \
   -group_path_count 100000 -endpoint_path_count 1]
 set extracted [dict create]
@@ -392,6 +466,10 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
+}
+foreach name $recovered_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set touched $name $net }
 }
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -53,6 +53,13 @@ ECO_HOLD_BUFFER      := BUFx2_ASAP7_75t_L
 # Sign-off's extraction read a clk_fab input port's hold 6 ps below this
 # stage's own, so the ECO repairs hold to 12 ps.
 ECO_HOLD_MARGIN      := 12
+# On the routed top the AHB-Lite read paths missed setup by up to 42 ps in
+# sign-off through delay buffers with 45 to 60 ps of hold to spare (build T
+# of release 1.1), where sign-off read setup 10 ps below this stage. The func
+# round takes such buffers out of the worst paths of endpoints under 20 ps of
+# setup slack, where hold keeps its margin with 3 ps for the rejoined wire.
+ECO_SETUP_MARGIN       := 20
+ECO_RECOVERY_ALLOWANCE := 3
 ECO_HOLD_LIMIT       := 1000
 ECO_SLEW_TARGET      := 224
 ECO_DRIVE_PORTS      :=
