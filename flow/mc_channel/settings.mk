@@ -10,9 +10,9 @@ RESET_INPUTS := rst_mc_n
 CORE_UTILIZATION      := 58
 CORE_ASPECT           := 2.26
 CORE_MARGIN           := 0.54
-# The outline frozen at RTL freeze (flow/mc_channel/outline.tcl)
-FROZEN_CORE_SITES     := 1182
-FROZEN_CORE_ROWS      := 534
+# The frozen outline (flow/mc_channel/outline.tcl)
+FROZEN_CORE_SITES     := 1193
+FROZEN_CORE_ROWS      := 539
 TAP_DISTANCE          := 24
 MIN_ROUTING_LAYER     := M2
 MAX_ROUTING_LAYER     := M6
