@@ -24,11 +24,13 @@ export TRUNK_BUFFER CLOCK_PORT_BUFFER BRANCH_DELAY_BUFFER BRANCH_DELAY_STEP PART
 # left goes to the ECO stage on the routed database.
 CLOCK_ROUTING_LAYERS   := M4-M7
 ROUTE_LAYER_ADJUSTMENT := 0.25
-# With the clk_fab pin's buffer in the clock tree, the fabric and AHB-Lite
-# inputs miss hold by up to 15 ps at global route, in rows that hold repair
-# finds packed; the ECO's func round mends them near the pins.
+# With the clk_fab pin's buffer in the clock tree, the fabric inputs miss
+# hold by up to 23 ps at global route, the worst at the register files'
+# write data (a 50 ps hold time behind a clock 56 ps later than the ports'
+# reference), in rows that hold repair finds packed; the ECO's func round
+# mends them near the pins.
 ROUTE_SETUP_FLOOR      := -40
-ROUTE_HOLD_FLOOR       := -20
+ROUTE_HOLD_FLOOR       := -30
 
 # FINISH
 FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
