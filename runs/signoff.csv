@@ -20,15 +20,15 @@ mc_channel,bench_idle_start_ns,9041
 mc_channel,bench_read_stream_pct,90
 mc_channel,bench_stream_end_ns,6593
 mc_channel,bench_stream_start_ns,893
-mc_channel,cell_area_um2,5887.61
-mc_channel,core_area_um2,9202.72
-mc_channel,die_area_um2,9428.54
+mc_channel,cell_area_um2,5829.7
+mc_channel,core_area_um2,9375.3
+mc_channel,die_area_um2,9603.2
 mc_channel,excepted_endpoints,0
 mc_channel,exceptions,2
-mc_channel,hold_slack_ns,0.007613
+mc_channel,hold_slack_ns,0.0077
 mc_channel,period_ns,1.25
-mc_channel,power_mw,9.20524
-mc_channel,setup_slack_ns,0.045612
+mc_channel,power_mw,9.1872
+mc_channel,setup_slack_ns,0.059643
 mc_channel,synth_cells,33767
 mc_channel,timed_endpoints,30008
-mc_channel,wire_length_um,302594
+mc_channel,wire_length_um,294924
