@@ -62,7 +62,10 @@ ECO_HOLD_MARGIN      := 12
 # setup slack, where hold keeps its margin with 3 ps for the rejoined wire.
 ECO_SETUP_MARGIN       := 20
 ECO_RECOVERY_ALLOWANCE := 3
-ECO_HOLD_LIMIT       := 1000
+# The flow repairs hold to 5 ps and the ECO to 12 ps, so every shift-mode
+# scan input between the two comes to the ECO: 2,751 on the routed top of
+# run top-29, nearly all of them between 0 and 12 ps.
+ECO_HOLD_LIMIT       := 3000
 ECO_SLEW_TARGET      := 224
 ECO_DRIVE_PORTS      :=
 ECO_DRIVE_CELL       := BUFx16f_ASAP7_75t_SL
