@@ -3,10 +3,11 @@
 # north ends, and their current reached M6 through M5 pairs 5 um apart
 # (3.58% of drop in run top-signoff-4). Over the two register-file rows only,
 # two more pairs stand between two core pairs, each a quarter of the pitch
-# from one of them, wherever a gap between register files holds it. The gap above the
-# partitions keeps its tracks: a grid that was as dense everywhere congested
-# it (run top-24). Each new strap takes the via stacks of a core strap of its
-# net that runs through the rows, moved over to it.
+# from one of them, wherever a gap between register files holds it clear of
+# the rows' ends. The gap above the partitions keeps its tracks: a grid that
+# was as dense everywhere congested it (run top-24). Each new strap takes
+# the via stacks of a core strap of its net that runs through the rows,
+# moved over to it.
 set fractions {0.25 0.75}
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -15,6 +16,10 @@ set m5 [[ord::get_db_tech] findLayer M5]
 set strap_width [expr {round(0.12 * $dbu)}]
 set pair_step [expr {round(0.192 * $dbu)}]
 set margin [expr {round(0.3 * $dbu)}]
+# Rows, and the rails on them, stop at the register files' halo, so a strap
+# whose via stack goes down to the rails stands that far and its margin
+# inside a gap: nearer, the stack's M2 shapes end beside the rails' ends.
+set halo [expr {round([setting MACRO_HALO 0] * $dbu)}]
 
 set macro_boxes {}
 set partition_x {}
@@ -99,7 +104,7 @@ for {set base $first_left} {$base < [$core xMax]} {incr base $pitch} {
     set fits 0
     foreach gap $gaps {
       lassign $gap from to
-      if {$left >= $from + $margin && $left + $pair_step + $strap_width <= $to - $margin} { set fits 1 }
+      if {$left >= $from + $halo + $margin && $left + $pair_step + $strap_width <= $to - $halo - $margin} { set fits 1 }
     }
     if {!$fits} { continue }
     foreach name {VSS VDD} offset [list 0 $pair_step] {
