@@ -992,7 +992,13 @@ module aisne_mc_tb;
       logic [23:0] address;
       command = dfi_cmd[4*c +: 4];
       bank = dfi_bank[4*c +: 4];
-      if (!$isunknown({command, dfi_cke_n[c]})) begin
+      // Until the checks start, a channel may still show its start state on
+      // DFI (the first clk_mc edges of the power-up reset), so nothing seen
+      // then counts as a self-refresh entry or exit.
+      if (!checks_enabled) begin
+        sr_entered[c] = 1'b0;
+        sr_awaiting_ref[c] = 1'b0;
+      end else if (!$isunknown({command, dfi_cke_n[c]})) begin
         if (cke_n_seen[c] === 1'b1 && dfi_cke_n[c] === 1'b0 && sr_entered[c]) begin
           sr_entered[c] = 1'b0;
           sr_awaiting_ref[c] = 1'b1;
