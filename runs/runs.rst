@@ -537,6 +537,54 @@ the same on global-route wires. Area is standard-cell area.
      - none
      - 0 router violations
      -
+   * - mc_channel-07
+     - partition's outline frozen again at 58% of the mended netlist, 1193 sites by 539 rows; build R2 from an empty folder at commit 3122656 (runs/mc_channel-07-outline.rst)
+     - +43.1 ps (flow), +59.6 ps in sign-off
+     - 0
+     - +7.7 ps (flow and sign-off)
+     - none
+     - 0 router violations; placed at 60.7%
+     - 5,877 um2
+   * - mc_channel-signoff-8
+     - whole sign-off of build R2's partition: SIGNOFF OPEN, 27 passed, open the die-area goal (runs/mc_channel-signoff-8.rst)
+     - +59.6 ps
+     - 0
+     - +7.7 ps
+     - none
+     - DRC, LVS, IR 0.097% and 0.108%
+     - 5,829.7 um2 (sign-off)
+   * - top-29
+     - top around the new partition (build R2): stopped at the global-route hold floor, then at the ECO guard, then left 1,308 router violations on VDD at M2 (runs/top-29-new-outline.rst)
+     - +16.1 ps after the ECO
+     - 0
+     - +12.0 ps after the ECO
+     - none
+     - 1,308 router violations (grid)
+     - 114,093 um2
+   * - top-30
+     - top-29 again from its grid, local M5 pairs clear of the rows' ends; ECO setup recovery took out 7 delay buffers (runs/top-30-grid-halo.rst)
+     - +10.2 ps after the ECO; +19.2 ps in sign-off
+     - 0
+     - +12.0 ps after the ECO; +11.3 ps in sign-off
+     - none
+     - 0 router violations; trunk report, flat timing, scan shift and views pass
+     - 114,032 um2
+   * - top-signoff-6
+     - whole sign-off of build R2's top at commit 768be27: SIGNOFF FAIL, 21 passed; slack, ir and gatesim failed on inputs corrected since, the SDC audit stopped by hand (runs/top-signoff-6.rst)
+     - +19.2 ps
+     - 0
+     - +11.3 ps
+     - none
+     - DRC (314 windows), LVS and routing pass
+     - 21,498 um2 of cells (sign-off)
+   * - top_gatesim, top_ir
+     - bench and gate level of build R2's top on the mended bench (commit 452747e): 17 of 17 and 24 of 24; slack and ir on the new bump list (commit 3493625)
+     - +19.2 ps (slack 36 of 36)
+     -
+     -
+     -
+     - IR 1.35% and 1.76% (9.46 and 12.3 mV)
+     -
    * - top-audit-1
      - sign-off's SDC audit alone on top-13 with an eight-hour time-out (no verdict in the session)
      -
