@@ -10,20 +10,20 @@ block from west to east. What is seen at the ports is specified in the
 Aisne-MC interface, and the design behind them in the Aisne-MC
 specification.
 
-This is release 1.1, with the RTL mends after release 1.0. It is not
-signed off (section What is not signed off). Every figure below names the
-run that gave it. The partition is that of release 1.1's build, and the top
-that of build T of release 1.1 (commit 12c50ac), a copy of the release's
-build folder in which the top was laid out again after the release's own
-top stopped at global route (runs/release-1.1.rst). Figures of release 1.0
-are of the RTL before the mends.
+This is release 1.2: the RTL mends after release 1.0, with the partition's
+outline frozen again at 58% of the mended netlist. It is not signed off
+(section What is not signed off). Every figure below names the run that
+gave it. Both levels are those of build R2 of release 1.2
+(runs/release-1.2.rst), laid out from an empty build folder. Figures of
+release 1.0 are of the RTL before the mends.
 
 Outline and layers
 ==================
 
-Both levels were routed in the outline fixed at RTL freeze, as the RTL
-freeze record gives it. Coordinates are from the south-west corner of the
-die.
+Both levels were routed in the outline that the partition was frozen to at
+58% of the mended netlist (runs/mc_channel-07-outline.rst); the top's
+floorplan is drawn from the partition's. Coordinates are from the
+south-west corner of the die.
 
 .. list-table::
    :header-rows: 1
@@ -32,22 +32,22 @@ die.
    * - Item
      - Size
    * - Top die
-     - 574.29 x 258.93 um (2.22:1, 148,700 um2)
+     - 577.854 x 260.280 um (2.22:1, 150,404 um2)
    * - Top core
-     - 569.97 x 254.61 um, 2.16 um margin on every side
+     - 573.53 x 255.96 um, 2.16 um margin on every side
    * - Partition
-     - 64.908 x 145.260 um (core 63.83 x 144.18 um)
+     - 65.502 x 146.610 um (core 64.422 x 145.530 um)
    * - Partition pitch
-     - 72.144 um, with channels of 7.236 um between partitions
+     - 72.576 um, with channels of 7.074 um between partitions
    * - South strip (clk_mc trunk)
      - 8.0 um under the partitions
    * - Gap above the partitions
-     - 8.74 um
+     - 9.55 um
    * - Register-file rows
-     - two rows of 28 um (y 164.16 to 192.16 um and 200.16 to 228.16 um)
+     - two rows of 28 um (y 166.32 to 194.32 um and 202.32 to 230.32 um)
        with an 8 um corridor for the ring between them
    * - North strip
-     - 28.6 um, with a 3 um band of port buffers under the north edge
+     - 27.8 um, with a 3 um band of port buffers under the north edge
 
 Channel c sits in column c, counted from the west. Its partition, its eight
 register files (write buffer in the west half, read buffer in the east half)
@@ -62,28 +62,28 @@ channel's north and south pins.
      - Column, x in um
      - Partition, y in um
    * - 0
-     - 2.160 to 67.068
-     - 10.16 to 155.42
+     - 2.160 to 67.662
+     - 10.16 to 156.77
    * - 1
-     - 74.304 to 139.212
+     - 74.736 to 140.238
      - same
    * - 2
-     - 146.448 to 211.356
+     - 147.312 to 212.814
      - same
    * - 3
-     - 218.592 to 283.500
+     - 219.888 to 285.390
      - same
    * - 4
-     - 290.736 to 355.644
+     - 292.464 to 357.966
      - same
    * - 5
-     - 362.880 to 427.788
+     - 365.040 to 430.542
      - same
    * - 6
-     - 435.024 to 499.932
+     - 437.616 to 503.118
      - same
    * - 7
-     - 507.168 to 572.076
+     - 510.192 to 575.694
      - same
 
 .. list-table::
@@ -136,7 +136,7 @@ are in the LEF view.
      - Place
    * - South
      - ``clk_mc``
-     - centre of the edge (x about 287.1 um)
+     - centre of the edge (x about 288.9 um)
    * - South
      - ``dfi_`` slice of channel c
      - under column c
@@ -155,7 +155,7 @@ are in the LEF view.
      - middle of the edge, within 12 um of its centre
    * - West
      - ``ring_in``
-     - within 20 um of the corridor's centre height (y 176.16 to 216.16 um)
+     - within 20 um of the corridor's centre height (y 178.32 to 218.32 um)
    * - East
      - ``ring_out``
      - same height as ``ring_in``
@@ -206,7 +206,7 @@ The top's clock settings take the partition's registers to see its clock
 mc_channel-03, and delay the top's branch to match. Each large clock gate
 is hung on its tree where its registers see the clock with the ungated
 ones, and both scan selectors are SLVT cells. The insertion delays below are
-from the trunk report (``make aisne_mc-trunk``) on build T of release 1.1,
+from the trunk report (``make aisne_mc-trunk``) on build R2 of release 1.2,
 in func at SS with extracted wires. Insertion and skew count the register
 files' clock pins as sinks.
 
@@ -214,36 +214,36 @@ files' clock pins as sinks.
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Figure (build T, release 1.1)
+   * - Figure (build R2, release 1.2)
      - Measured
      - Limit
      - Result
    * - clk_mc insertion, the top's registers and register files
-     - 430.8 ps
+     - 429.0 ps
      - 600 ps
      - met
-   * - clk_mc insertion, partition registers (worst, channel 5)
-     - 416.2 ps
+   * - clk_mc insertion, partition registers (worst, channel 2)
+     - 414.9 ps
      - 600 ps
      - met
    * - clk_mc tap arrivals, spread
-     - 2.1 ps
+     - 1.9 ps
      - 25 ps
      - met
    * - clk_mc skew, block-wide, register files counted
-     - 71.7 ps
+     - 58.9 ps
      - 100 ps
      - met
    * - clk_mc skew, in one partition
-     - 13.0 ps
+     - 13.8 ps
      - 80 ps
      - met
    * - clk_fab insertion, register files counted
-     - 359.5 ps
+     - 332.4 ps
      - 350 ps
-     - miss
+     - met
    * - clk_fab skew, register files counted
-     - 77.7 ps
+     - 53.3 ps
      - 80 ps
      - met
    * - clk_mc registers behind a regional gate
@@ -251,7 +251,7 @@ files' clock pins as sinks.
      - at least 85%
      - met
    * - Regional gate enable, setup slack
-     - +382.1 ps (other gates +313.6 ps)
+     - +340.0 ps (other gates +267.1 ps)
      - 0 ps
      - met
 
@@ -402,12 +402,12 @@ partition its reset 550 ps before the edge for the partition's reset tree.
 The partition's write data comes straight from the register files, so its
 early bound is their clock-to-output, 100 ps.
 
-With these budgets, release 1.1's partition sign-off read +45.6 ps setup at SS and +7.6 ps hold at FF, in both modes, with extracted wires and 5% OCV.
-The top of build T misses setup: the flow's report after the ECO reads
--33.1 ps at SS and +9.3 ps hold at FF, and flat timing across the hierarchy
-reads func setup -46.9 ps at SS and hold +7.6 ps at FF, and shift hold
-+7.6 ps at FF, at the AHB-Lite read data registers. The top's sign-off
-timing on that layout is not recorded.
+With these budgets, the partition's sign-off in build R2 read +59.6 ps
+setup at SS and +7.7 ps hold at FF (run mc_channel-signoff-8), and the
+top's sign-off in parts +19.2 ps and +11.3 ps (run top_fig), with extracted
+wires and 5% OCV. Flat timing across the hierarchy reads func setup
++10.3 ps at SS and hold +7.7 ps at FF, and shift hold +7.7 ps at FF
+(``make aisne_mc-flat`` on build R2).
 
 Scan
 ====
@@ -541,13 +541,14 @@ levels because their drops add.
      - Measured
    * - Top
      - 1.8% (11.3 mV)
-     - 1.20% on VDD and 1.50% on VSS of 0.7 V (8.38 and 10.51 mV) at
-       sign-off's count, with the register-file grid, on the layout of run
-       top-28 (RTL of release 1.0). On build T of release 1.1, 8.86 mV on VDD and 9.03 mV on VSS (1.27%
-       and 1.29% of 0.7 V), sign-off's ir check.
+     - 1.35% on VDD and 1.76% on VSS of 0.7 V (9.46 and 12.3 mV) at
+       sign-off's count, on build R2 (run top_ir): sign-off's 1.8% passes,
+       and VSS is over the specification's 11.3 mV, worst at a clk_fab leaf
+       buffer at (543.0, 255.4) um, the north-east corner.
    * - Partition
      - 0.2% (1.3 mV)
-     - 0.112% of 0.7 V, 0.786 mV (release 1.1)
+     - 0.097% on VDD and 0.108% on VSS of 0.7 V, 0.681 and 0.756 mV
+       (run mc_channel-signoff-8)
 
 Sign-off computes power and drop at the typical corner and gives the drop
 in per cent of its 0.7 V supply, as the 10.51 mV at 1.50% of run top-28
@@ -558,8 +559,8 @@ drop in mV against the specification's budget.
 
 The specification counts each register file at 1.5 mW. Sign-off counts it at
 its Liberty power, about 5.0 mW on the workload. Run top-signoff-4 read
-438.6 mW for the block on the workload at TT, with each partition at the
-9.1 mW of its own run.
+438.6 mW for the block on the workload at TT, and the sign-off in parts on
+build R2 437.4 mW, with each partition at the 9.187 mW of its own run.
 
 Flip-chip bumps feed M9 in a checkerboard of VDD and VSS. The grid is
 centred on the die, and its south-west bump is VDD. The bump list that
@@ -628,9 +629,8 @@ design under the level's func SDC, and times the netlist with each corner's
 SPEF in func, and at the slow corner in shift too. The top is read with the
 partition's views from the same folder.
 
-The views of release 1.1 were not written, because its top has not been
-signed off; release 1.0's views (commit 18f1eff, the RTL before the mends)
-read back 22 of 22. The top's shift SDC prints one accepted warning: in
+The views of build R2 of release 1.2 read back 22 of 22 (``make views
+views-check``). The top's shift SDC prints one accepted warning: in
 shift, ``scan_mode`` holds the partitions' ``rst_mc_n`` pins, and a timing
 model cannot carry that constant inside. The read-back lists that warning
 with its reason, and every other warning still fails it.
@@ -645,12 +645,12 @@ power is also the only power figure for it. The figures below rest on that
 model and are estimates:
 
 * the top's setup and hold in both modes and flat timing across the
-  hierarchy (build T of release 1.1), wherever a path starts or ends at a
+  hierarchy (build R2 of release 1.2), wherever a path starts or ends at a
   register file, which includes ``fab_rsp_rdata`` (straight from the
   read-buffer outputs) and the write data into the register files
 * the arcs of the top's Liberty views that pass through a register file, at
   the slow and fast corners above all
-* the top's power and static drop (run top-28) and the grid study
+* the top's power and static drop (build R2 of release 1.2) and the grid study
 * the partition's early bound of 100 ps on ``wbuf_rd_data``, the register
   files' clock-to-output
 * the 900 ps that the partition's budget leaves to the top for the macro
@@ -662,8 +662,15 @@ register file.
 What is not signed off
 ======================
 
-The partition's whole sign-off in release 1.1 passed every check but record, which failed only because the project's record of figures still held release 1.0's; the record is brought up to date, and a second whole run had not ended at this writing, so the partition is not signed off either. The top's sign-off in parts on build T fails slack (func setup -41.8 ps at SS) and passes electrical, routing and ir. The top's whole sign-off was not run on release 1.1's layout.
-Each open item below stands in the repository's list of sign-off misses.
+The partition's whole sign-off in build R2 ends SIGNOFF OPEN: 27 checks
+pass, and its die-area goal is open (run mc_channel-signoff-8). The top's
+whole sign-off in build R2 (run top-signoff-6) ended SIGNOFF FAIL with 21
+checks passed; its failures of slack, ir and gatesim came from a stale
+pending row, the bump list of the earlier die and a bench monitor, each
+corrected since and passing in a run of its own (top_fig, top_ir,
+top_gatesim), and its SDC audit was stopped by hand. No level is signed
+off. Each open item below stands in the repository's list of sign-off
+misses.
 
 .. list-table::
    :header-rows: 1
@@ -672,31 +679,32 @@ Each open item below stands in the repository's list of sign-off misses.
    * - Item
      - Figure
      - Run
-   * - Top setup at SS
-     - -33.1 ps in the flow's report after the ECO, -46.9 ps in flat timing,
-       at the AHB-Lite read data registers
-     - build T of release 1.1
-   * - clk_fab insertion
-     - 359.5 ps against 350 ps
-     - build T of release 1.1
-   * - Partition utilization at placement
-     - 61.9% against the floorplan check's 61%
-     - release 1.1
+   * - Partition die area
+     - 9,603.2 um2 against at most 9,430 um2, a goal drawn at 58% of the
+       RTL at freeze
+     - mc_channel-signoff-8
    * - Top die area
-     - 148,700 um2 against at most 138,700 um2
-     - top-15
+     - 150,404 um2 against at most 138,700 um2
+     - top-signoff-6, top-15
    * - Top utilization
-     - 44.6% against 52%. A 52.5% die met no timing in seven placements.
-     - top-15, build T of release 1.1
+     - 44.4% against 52%. A 52.5% die met no timing in seven placements.
+     - top-15, build R2
    * - Top outline
      - 2.22:1 against about 2.5:1
-     - top-15
+     - top-15, build R2
    * - Top clocks, sdc, exceptions and constrained checks
-     - not run to the end. The sign-off command's SDC audit needed more than
-       a session on the top in release 1.0, and these four checks stand as
-       tool faults. The early runs in CI judge each mode's constraints on
-       the synthesized netlist.
-     - release 1.0, top-signoff-4, top-audit-1
+     - not run to the end. The sign-off command's SDC audit was stopped by
+       hand after 39 minutes at about half of its first passes; these four
+       checks stand as tool rows. The early runs in CI judge each mode's
+       constraints on the synthesized netlist.
+     - top-signoff-6
+   * - Top static drop on VSS
+     - 12.3 mV against the specification's 11.3 mV (sign-off's 1.8% of
+       0.7 V passes)
+     - top_ir
+   * - The top's whole sign-off on the current commit
+     - not run
+     -
 
 Some weaknesses matter to the chip team as well.
 

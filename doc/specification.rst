@@ -895,8 +895,9 @@ spacing.
 Outline at 52%
 ~~~~~~~~~~~~~~
 
-The outline above gives the top 44.6% and 2.22:1, against 52% and about
-2.5:1. At RTL freeze the top was measured at 85,160 cells and 15,835 um2 with
+The routed outline (die 577.854 x 260.280 um, each partition 65.502 x
+146.610 um at 58% of the mended netlist) gives the top 44.4% and 2.22:1,
+against 52% and about 2.5:1. At RTL freeze the top was measured at 85,160 cells and 15,835 um2 with
 every flop at its scan twin and a buffer at every port, which at 52% needs a
 die of at most 138,700 um2. We drew that die, 568.188 x 242.19 um (2.35:1),
 with abutting macro rows, 10 um pin channels, the ring over the rows,

@@ -11,8 +11,8 @@ AHB-Lite register port.
 
 ![Routed top level](doc/aisne_mc_route.png)
 
-*The routed and filled top after the ECO, on the layout of build T of
-release 1.1 (`make aisne_mc-picture PICTURE_STAGE=9_eco`, reduced by
+*The routed and filled top after the ECO, on the layout of build R2 of
+release 1.2 (`make aisne_mc-picture PICTURE_STAGE=9_eco`, reduced by
 `make doc/aisne_mc_route.png`), its cells coloured by unit: eight partitions
 along the south edge above the clk_mc trunk, each channel's eight register
 files in two rows above its partition with the ring's corridor between the
@@ -21,56 +21,60 @@ column, its command FIFO (yellow) between its register files, and the
 AHB-Lite registers (orange) in the middle channel from the first
 register-file row up.*
 
-**State: not signed off.** Release 1.1 lays the mended RTL out again
-(runs/release-1.1.rst). The partition's whole sign-off of release 1.1 passed
-27 checks and failed only `record`, because runs/signoff.csv still held
-release 1.0's figures; with the file brought up to date its whole run was
-started again and had not ended at this landing, so the partition is not
-signed off either. The top was laid out at commit 12c50ac (build T, a copy
-of the release's build folder): routed with no router violation, but setup
-misses by 33.1 ps at SS in the flow's report after the ECO, at the AHB-Lite
-read data registers. Sign-off in parts on that layout fails `slack` (func
-setup -41.8 ps at SS, 8 endpoints, on the same path) and passes `electrical`
-13 of 13, `routing` 6 of 6 and `ir` 2 of 2. The top's whole sign-off was not
-run on this layout. Every known miss is in `signoff/pending`. The figures
-below name the run that gave each; release 1.0 (runs/release-1.0.rst) was
-the RTL before the mends of runs/rtl-mends-after-1.0.rst, and its figures no
-longer describe the design.
+**State: not signed off.** Release 1.2 (runs/release-1.2.rst) lays both
+levels out again from an empty build folder (build R2) after the
+partition's outline was frozen again at 58% of the mended netlist. The
+partition's whole sign-off ends SIGNOFF OPEN: 27 checks pass, and the one
+open item is the specification's die-area goal, which was drawn from the
+RTL at freeze (run mc_channel-signoff-8). The top is routed with no router
+violation; sign-off in parts on it passes slack (func setup +19.2 ps at SS,
+hold +11.3 ps at FF), electrical, power and ir (but its VSS drop, 12.3 mV,
+is over the specification's 11.3 mV), and the project's own checks pass but
+for the top's utilization and outline. The top's whole sign-off (run top-signoff-6) ended SIGNOFF FAIL with 21
+checks passed. Its three failures came from inputs that it read at its
+start and that were corrected during it: a pending row for slack under
+which nothing failed any more, the bump list of the die before the new
+outline (ir), and a bench monitor that took DFI values from the power-up
+reset (gatesim, 24 of 24 with the mended bench in run top_gatesim). Its SDC
+audit was stopped by hand after 39 minutes. Every known
+miss is in `signoff/pending`. The figures below name the run that gave
+each.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sustained row-hit read stream | at least 85% of peak | 90% | bench run `workload` in the partition's sign-off of release 1.1 |
+| sustained row-hit read stream | at least 85% of peak | 90% | bench run `workload` in run mc_channel-signoff-8 |
 | QUEUE_DEPTH | 24 to 48, planned 32 | 24, nearest the planned 24,000 cells | runs/mc_channel-01-queue-depth.rst |
-| partition cells | about 24,000 (bound 48,000) | 33,767 at synthesis | release 1.1 |
-| top cells | bound 170,000 | 85,233 at synthesis | release 1.1 |
-| partition setup and hold, extracted, SS and FF | no negative slack | +45.6 ps, +7.6 ps | partition sign-off, release 1.1 |
-| top setup and hold, extracted | no negative slack | estimate: func -41.8 ps at SS in sign-off (8 endpoints, miss); -33.1 ps at SS and +9.3 ps at FF in the flow's report after the ECO | build T of release 1.1 |
-| flat timing across the hierarchy, func | no negative slack | estimate: setup -46.9 ps at SS (miss), hold +7.6 ps at FF (boundary paths +394.7 and +17.6 ps) | `make aisne_mc-flat` on build T |
-| flat timing, shift | no negative slack | estimate: hold +7.6 ps at FF, +29.4 ps at SS | `make aisne_mc-flat` on build T |
-| partition utilization | 58% | 59.7% at the scan stage; 61.9% at placement against the floorplan check's 61% (miss) | `make mc_channel-targets` and CI's floorplan check, release 1.1 |
-| top utilization | 52% | 44.6% of the placeable area (miss); a 52.5% die met no timing | `make aisne_mc-targets` on build T, top-15 |
-| outline | about 2.5:1, die at most 138,700 um2 | 2.22:1, die 574.29 x 258.93 um, 148,700 um2 (miss) | `make aisne_mc-targets` on build T, `goals` in release 1.0 |
-| channels between partitions | at most 12 um | 7.24 um | `make aisne_mc-targets` on build T |
-| SLVT share | at most 32% of cells | 3.3% partition, 9.2% top | `make mc_channel-targets` and `make aisne_mc-targets` on build T |
-| clk_mc tap arrivals | within 25 ps (plan 20) | 2.1 ps | `make aisne_mc-trunk` on build T |
-| clk_mc insertion to every sink | at most 600 ps | 430.8 ps top (register files 405.3 ps), 416.2 ps partitions | `make aisne_mc-trunk` on build T |
-| clk_mc skew | 100 ps block-wide, 80 ps in a partition | 71.7 ps, 13.0 ps, register files counted | `make aisne_mc-trunk` on build T |
-| clk_fab insertion and skew | 350 ps, 80 ps | 359.5 ps (miss), 77.7 ps, register files counted | `make aisne_mc-trunk` on build T |
-| clk_mc flops behind a regional gate | at least 85% | 93.0% (57,600 of 61,960) | `make aisne_mc-trunk` on build T |
-| regional gate enables | meet setup | +382.1 ps; other gates +313.6 ps | `make aisne_mc-trunk` on build T |
-| static IR drop | 0.2% partition, 1.8% top, each register file at 1.5 mW | 0.112% (0.786 mV) partition; top 1.27% and 1.29% of 0.7 V (8.86 and 9.03 mV, under the specification's 11.3 mV) at sign-off's count | partition sign-off of release 1.1; sign-off's `ir` on build T |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits | partition pass; top passes 13 of 13 | partition sign-off of release 1.1; build T |
-| DRC and LVS | clean | partition DRC and LVS clean; top routing check 6 of 6 and router 0 violations, the top's DRC and LVS not run | partition sign-off of release 1.1; build T |
-| bench runs on RTL and netlists | all pass | partition 15 of 15 and gate level 24 of 24; top 17 of 17 on RTL, gate level not run | partition sign-off of release 1.1; sign-off `--only bench` at commit 85a3386 |
-| coverage | 90% of lines and branches | partition 99.6% and 98.9%; top not run | partition sign-off of release 1.1 |
-| mutants caught | 85% of all, 70% in control | partition 93.3% and 90%; top not run | partition sign-off of release 1.1 |
-| equivalence, routed netlists against RTL | proved | partition 5 of 5; top not run | partition sign-off of release 1.1 |
-| scan shift through every chain | all chains | 4 of 4 (partition), 36 of 36 (top) | scan shift on build T |
-| no unknown control output after reset | none | none, from all-X and two random starts | four-state simulation on the RTL of commit 85a3386 |
-| no synchronous flop or port output on an asynchronously asserted reset | none | none (34 synchronizer first stages) | `make reset-check` on commit 85a3386 |
-| hand-off views read back | all | not written for release 1.1 | |
+| partition cells | about 24,000 (bound 48,000) | 33,767 at synthesis | mc_channel-signoff-8 |
+| top cells | bound 170,000 | 85,254 at synthesis | sign-off in parts on build R2 (top_fig) |
+| partition setup and hold, extracted, SS and FF | no negative slack | +59.6 ps, +7.7 ps | mc_channel-signoff-8 |
+| top setup and hold, extracted | no negative slack | estimate: func +19.2 ps at SS, +11.3 ps at FF | sign-off in parts on build R2 (top_fig) |
+| flat timing across the hierarchy, func | no negative slack | estimate: setup +10.3 ps at SS, hold +7.7 ps at FF (boundary paths +338.5 and +23.2 ps) | `make aisne_mc-flat` on build R2 |
+| flat timing, shift | no negative slack | estimate: hold +7.7 ps at FF, +26.7 ps at SS | `make aisne_mc-flat` on build R2 |
+| partition utilization | 58% | 58.6% at the scan stage, 60.7% at placement (floorplan check limit 61%) | `make mc_channel-targets` on build R2, CI |
+| partition die | at most 9,430 um2 | 9,603.2 um2 (miss, open: the goal was drawn at 58% of the RTL at freeze) | mc_channel-signoff-8 |
+| top utilization | 52% | 44.4% of the placeable area (miss); a 52.5% die met no timing | `make aisne_mc-targets` on build R2, top-15 |
+| outline | about 2.5:1, die at most 138,700 um2 | 2.22:1, die 577.854 x 260.280 um, 150,404 um2 (miss) | `make aisne_mc-targets` and top_fig on build R2 |
+| channels between partitions | at most 12 um | 7.07 um | `make aisne_mc-targets` on build R2 |
+| SLVT share | at most 32% of cells | 5.4% partition, 9.1% top | `make mc_channel-targets` and `make aisne_mc-targets` on build R2 |
+| clk_mc tap arrivals | within 25 ps (plan 20) | 1.9 ps | `make aisne_mc-trunk` on build R2 |
+| clk_mc insertion to every sink | at most 600 ps | 429.0 ps top (register files 404.9 ps), 414.9 ps partitions | `make aisne_mc-trunk` on build R2 |
+| clk_mc skew | 100 ps block-wide, 80 ps in a partition | 58.9 ps, 13.8 ps, register files counted | `make aisne_mc-trunk` on build R2 |
+| clk_fab insertion and skew | 350 ps, 80 ps | 332.4 ps, 53.3 ps, register files counted | `make aisne_mc-trunk` on build R2 |
+| clk_mc flops behind a regional gate | at least 85% | 93.0% (57,600 of 61,960) | `make aisne_mc-trunk` on build R2 |
+| regional gate enables | meet setup | +340.0 ps; other gates +267.1 ps | `make aisne_mc-trunk` on build R2 |
+| static IR drop | 0.2% partition, 1.8% top, each register file at 1.5 mW | partition 0.097% and 0.108%; top 1.35% on VDD and 1.76% on VSS of 0.7 V at sign-off's count (9.46 and 12.3 mV): VSS over the specification's 11.3 mV (miss) | mc_channel-signoff-8; top_ir on build R2 |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits | partition 13 of 13; top 13 of 13 | mc_channel-signoff-8; top_fig |
+| DRC and LVS | clean | partition DRC and LVS pass; top DRC (314 of 1,566 windows) and LVS pass, router 0 violations | mc_channel-signoff-8; build R2 |
+| bench runs on RTL and netlists | all pass | partition 15 of 15 and gate level 24 of 24; top 17 of 17 on RTL and gate level 24 of 24 with the mended bench | mc_channel-signoff-8; top_gatesim (top-signoff-6 failed 8 of 24 on the old bench) |
+| coverage | 90% of lines and branches | partition 99.6% and 98.9%; top 99.2% and 98.6% | mc_channel-signoff-8; top-signoff-6 |
+| mutants caught | 85% of all, 70% in control | partition 93.3% and 90%; top 96.7% and 85% | mc_channel-signoff-8; top-signoff-6 |
+| equivalence, routed netlists against RTL | proved | partition 5 of 5; top 6 of 6 | mc_channel-signoff-8; top-signoff-6 |
+| scan shift through every chain | all chains | 4 of 4 (partition), 36 of 36 (top) | scan shift on build R2 |
+| no unknown control output after reset | none | none, from all-X and two random starts | four-state simulation on build R2's checkout |
+| no synchronous flop or port output on an asynchronously asserted reset | none | none (34 synchronizer first stages) | `make reset-check` on build R2's checkout, CI |
+| hand-off views read back | all | 22 of 22 | `make views views-check` on build R2 |
 
 Figures marked as estimates rest on the register file's typical-only
 timing model (doc/integration.rst, section Estimates).
@@ -79,21 +83,22 @@ timing model (doc/integration.rst, section Estimates).
 
 The RTL is frozen at commit 3f574e6 (runs/rtl-freeze.rst), with the reset
 recovery change of runs/rtl-reset-recovery.rst and the mends of
-runs/rtl-mends-after-1.0.rst since, which add about 800 cells to the
-partition in the same outline. The outline that both
-levels were routed in is:
+runs/rtl-mends-after-1.0.rst since. The mends added about 800 cells to the
+partition, so its outline was frozen again at 58% of the mended netlist
+(runs/mc_channel-07-outline.rst). The outline that both levels were routed
+in is:
 
 | item | size |
 |---|---|
-| partition | 64.908 x 145.260 um |
-| top die | 574.29 x 258.93 um (2.22:1), core 569.97 x 254.61 um |
-| channels between partitions | 7.236 um, on a pitch of 72.144 um |
+| partition | 65.502 x 146.610 um (core 64.422 x 145.530 um) |
+| top die | 577.854 x 260.280 um (2.22:1), core 573.53 x 255.96 um |
+| channels between partitions | 7.074 um, on a pitch of 72.576 um |
 | south strip (clk_mc trunk) | 8.0 um |
-| gap above the partitions | 8.74 um |
+| gap above the partitions | 9.55 um |
 | register file rows | two rows of 28 um with an 8 um corridor for the ring |
-| north strip | 28.6 um, with a 3 um band of port buffers under the north edge |
+| north strip | 27.8 um, with a 3 um band of port buffers under the north edge |
 
-It gives 58.6% in the partition and 44.6% of the top's placeable area, at
+It gives 58.6% in the partition and 44.4% of the top's placeable area, at
 2.22:1. A die at 52.5% and 2.35:1 was placed seven times in three
 arrangements and met no timing (runs/top-15-floorplan.rst).
 
@@ -116,45 +121,38 @@ Closed:
   the commands sent before the reset (runs/rtl-reset-recovery.rst).
 - The trunk report counts the register files' clock pins as sinks of
   insertion and skew, and a bad input with one late register file fails it.
-- The partition laid out again from the mended RTL in its frozen outline:
-  27 checks of its whole sign-off in release 1.1 pass, among them slack
-  (+45.6 ps and +7.6 ps), electrical, IR drop (0.112%), DRC, LVS, gate
-  level 24 of 24, coverage and mutants; its record check failed on the
-  stale runs/signoff.csv, which is now brought up to date.
-- The top's scan_mode tree's slew: electrical passes 13 of 13 in run top-28
-  and on build T.
-- The top's static drop: with the register-file grid, sign-off's ir check
-  on build T reads 8.86 mV on VDD and 9.03 mV on VSS (1.27% and 1.29% of
-  0.7 V), under the specification's 11.3 mV, with each register file at
-  its Liberty power.
-- The top laid out with the mended RTL to its ECO stage with no router
-  violation (build T), the scan shift through all 36 chains, the four-state
-  simulation and the reset check.
+- The partition in its new outline: its whole sign-off ends SIGNOFF OPEN
+  with 27 checks passed, open only on the die-area goal (run
+  mc_channel-signoff-8), and CI's floorplan check reads 60.7% at placement.
+- The top's setup at the AHB-Lite read data registers: the ECO's func round
+  takes out delay buffers that setup can't afford and hold can spare
+  (runs/top-30-grid-halo.rst); sign-off's slack in parts reads +19.2 ps
+  and +11.3 ps, and flat timing +10.3 ps and +7.7 ps.
+- clk_fab insertion: 332.4 ps on build R2, and the whole trunk report
+  passes.
+- The top laid out to its ECO stage with no router violation (build R2),
+  the scan shift through all 36 chains, the four-state simulation, the reset
+  check, flat timing and the hand-off views (22 of 22).
 
 Open, each in `signoff/pending` with its figure:
 
-- The top's setup at SS: -41.8 ps in sign-off's slack check in parts,
-  -33.1 ps in the flow's report after the ECO and -46.9 ps in flat timing, at the AHB-Lite read data registers, whose path
-  from `ahb_haddr` starts 400 ps into the cycle and carries hold buffers at
-  both ends. Synthesis already estimated clk_fab 84 ps short on that path.
-  The top's first setup round on global routes also stopped at -55.7 ps on
-  ring outputs in the release's own build, before a second round was added.
-- The top's whole sign-off on the layout of release 1.1, and its hand-off
-  views, were not run in this session.
-- The partition's utilization at placement (61.9% against the floorplan
-  check's 61%), which fails CI's floorplan step: the mends added about
-  800 cells in an outline that sits at the die-area goal.
-- The top's utilization (44.6% against 52%), outline (2.22:1 against about
-  2.5:1) and die-area goal (148,700 against 138,700 um2). A die of
+- The partition's die-area goal: 9,603.2 um2 against 9,430 um2. The goal
+  holds the outline frozen at 58% of the RTL at freeze; the mended RTL
+  needs more at the specification's 58%.
+- The top's whole sign-off on the current commit. Run top-signoff-6
+  failed only on the three inputs corrected since, each of which passes in
+  a run of its own (top_fig, top_ir and top_gatesim), and its SDC audit was
+  stopped by hand after 39 minutes, so clocks, sdc, exceptions and
+  constrained stand as 'tool:' rows: the audit had sped up to about 300
+  port bits a minute and may end in a run of its own of two to three
+  hours, which this session did not leave.
+- The top's static drop on VSS: 12.3 mV (1.76% of 0.7 V) against the
+  specification's 11.3 mV, at a clk_fab leaf buffer in the north-east
+  corner (run top_ir); sign-off's 1.8% passes. VDD reads 9.46 mV.
+- The top's utilization (44.4% against 52%), outline (2.22:1 against about
+  2.5:1) and die-area goal (150,404 against 138,700 um2). A die of
   137,610 um2 at 52.5% was placed seven times in three arrangements and met
   no timing (runs/top-15-floorplan.rst).
-- clocks, sdc, exceptions and constrained at the top: the command's SDC audit
-  searches from each of the top's 10,915 port bits in turn and needed more
-  than a session in release 1.0 (runs/top-signoff-4.rst,
-  runs/top-audit-1.rst). These stand as 'tool:' rows; the early runs in CI
-  judge each mode's constraints.
-- clk_fab insertion, 359.5 ps against 350 ps on build T. It moves by about
-  5 ps either way with placement (343.7 and 353.3 ps in run top-28).
 
 ## Known weaknesses
 
@@ -200,14 +198,9 @@ Open, each in `signoff/pending` with its figure:
   that holds brackets.
 - The data of an error response is undefined at the port, so no test sees
   whether the read buffer was written for it.
-- CI ran in a clean checkout of commit 6b5ba0b with an empty HOME beside
-  the partition's sign-off: partition placement (52 s), equivalence (77 s),
-  early sign-off (407 s) and the reset check (34 s) passed, and the
-  floorplan check failed on the partition's placed utilization (61.9%).
-  Its function step was stopped after about 25 minutes, before its mutant
-  check ended, to free memory for the sign-off; the same bench passed 17 of
-  17 runs in sign-off's `--only lock,design,bench` at commit 85a3386 (494 s).
-  CI took 21 minutes in a clean checkout of commit 1dad5f6.
+- CI passed 6 of 6 steps in a clean checkout of commit 936f8cd with an
+  empty HOME in 27 minutes, beside the partition's layout and sign-off
+  (function step 1,611 s), over the 20-minute aim.
 - clk_fab insertion moved by 15 ps between the placements of runs top-18
   and top-21 with the same clock stage.
 - Build A's files could not be compared byte for byte with run top-23's,
@@ -223,7 +216,11 @@ Open, each in `signoff/pending` with its figure:
   configuration is not among those inputs: the kept run rests on commits
   18f1eff and 982868b having the same configuration files, which they have
   (the second changes only the Makefile).
-- The route stage's repairs take very different courses on small changes:
+- The route stage's repairs take very different courses on small changes.
+  In build R2 a change to the register-file grid alone took the first hold
+  round on global routes through -457.8 ps of hold on 8,746 endpoints
+  (runs/top-30-grid-halo.rst), where the same flow had ended at -23.2 ps
+  (runs/top-29-new-outline.rst). Earlier:
   trial H2 of run top-27, whose inputs differ from H3's only in some supply
   vias, passed through -1,094 ps of setup and -571 ps of hold in its
   repairs before it ended at +6.9 ps, and release 1.1's top, whose only
@@ -232,6 +229,22 @@ Open, each in `signoff/pending` with its figure:
 - The register-file grid's VSS margin is thin: 10.51 mV against 11.3 mV in
   run top-28, worst at the row ends beside the die's west and east edges,
   and placement alone moved that spot by about 2 mV between two layouts.
+  Build R2 has 90 local M5 pairs in the rows, where build T had 106, since
+  a pair now keeps clear of the rows' ends.
+- The partition's mutant check in run mc_channel-signoff-8 lists survivors
+  12 (a bit of `bank_write_hit_next`) and 103 (the value after
+  `enqueue_select` inverted, in the queue's conflict logic), which
+  runs/mutant-survivors.rst does not treat; neither has a test or a proof.
+- Run mc_channel-signoff-8 ran the bench before its self-refresh monitor
+  was mended (commit 452747e); the mend only stops the monitor from reading
+  DFI before the checks start, and the partition's own gate-level runs
+  passed with the old monitor.
+- Sign-off reads its pending list and its bump list when a run starts:
+  run top-signoff-6 failed slack and ir on files that were corrected while
+  it ran.
+- The top's ECO adds about 750 delay buffers for shift hold, because the
+  flow repairs hold to 5 ps and the ECO to 12 ps; in run top-29 it took
+  3,403, over the earlier guard of 1,000 endpoints, which is now 3,000.
 - The partition's write-data ports rest on the register files'
   clock-to-output for their early bound of 100 ps (runs/mc_channel-06-wbuf-hold.rst),
   which comes from the kit's typical-only model.
@@ -249,8 +262,7 @@ are listed in [tools/README.rst](tools/README.rst).
 - `bash .ci/run` is the test command: the bench on the RTL with coverage and
   mutants, which runs beside the rest, the partition through placement with
   its checks, the equivalence proof, early sign-off of both levels, the
-  floorplan check and the reset check (`make reset-check`). The floorplan
-  check fails on the partition's placed utilization, a listed miss.
+  floorplan check and the reset check (`make reset-check`).
 - `make signoff` builds both levels from the RTL to GDS and runs the sign-off
   command on each (the top through signoff/aisne_mc.whole.toml, which raises
   every time-out eight times for its SDC audit), then the project's own
@@ -289,6 +301,6 @@ are listed in [tools/README.rst](tools/README.rst).
 
 The documents are in `doc/`: the specification, the interface, the design
 review and the model-checking notes. Run records and the table of runs are in
-`runs/`; the sign-off reports' key lines are in runs/release-1.1.rst, and
-for the RTL before the mends in runs/release-1.0.rst and
-runs/top-signoff-4.rst.
+`runs/`; the sign-off reports' key lines are in runs/release-1.2.rst,
+runs/mc_channel-signoff-8.rst and runs/top-signoff-6.rst, and for the RTL
+before the mends in runs/release-1.0.rst and runs/top-signoff-4.rst.
