@@ -374,7 +374,9 @@ routed outline, and the runs named below refer to those placements
        the selector, failing the same check (run top-26); 361.8 ps in
        release 1.0; 343.7 and 353.3 ps with the mended scan_mode tree (run
        top-28), 359.5 ps with the register files counted on build T of
-       release 1.1; open
+       release 1.1; 332.4 ps on build R2 of release 1.2, where the trunk
+       report passes every item; closed on that layout, and it still moves
+       with placement
    * - F7
      - Utilization stands over the targets before the clock tree and repair
        buffers (58.6% and 52.4% against 58% and 52%).

@@ -447,7 +447,7 @@ lengths above are from the chain reports of run top-23, before the reset
 synchronizers joined the chains. The partition's
 chain 3 shifts out inverted, since ASAP7's scan flop has only an inverted
 output. The scan shift simulation passed 4 of 4 partition chains and 36 of
-36 top chains on build T of release 1.1. It runs without delays, so shift
+36 top chains on build R2 of release 1.2. It runs without delays, so shift
 hold rests on sign-off's timing and on flat timing alone.
 
 Resets
