@@ -30,15 +30,16 @@ RTL at freeze (run mc_channel-signoff-8). The top is routed with no router
 violation; sign-off in parts on it passes slack (func setup +19.2 ps at SS,
 hold +11.3 ps at FF), electrical, power and ir (but its VSS drop, 12.3 mV,
 is over the specification's 11.3 mV), and the project's own checks pass but
-for the top's utilization and outline. The top's whole sign-off (run top-signoff-6) ended SIGNOFF FAIL with 21
-checks passed. Its three failures came from inputs that it read at its
+for the top's utilization and outline. The top's whole sign-off (run
+top-signoff-6) ended SIGNOFF FAIL with 21 checks passed. Its three failures came from inputs that it read at its
 start and that were corrected during it: a pending row for slack under
 which nothing failed any more, the bump list of the die before the new
 outline (ir), and a bench monitor that took DFI values from the power-up
 reset (gatesim, 24 of 24 with the mended bench in run top_gatesim). Its SDC
-audit was stopped by hand after 39 minutes. Every known
-miss is in `signoff/pending`. The figures below name the run that gave
-each.
+audit was stopped by hand after 39 minutes. Every known miss is in
+`signoff/pending`. The figures below name the run that gave each; all are
+of build R2, whose layout comes from commit de2c7a5 and whose runs span
+commits 3122656 to 3493625, as runs/release-1.2.rst lists them.
 
 ## Targets and results
 
