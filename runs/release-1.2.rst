@@ -41,4 +41,5 @@ self-refresh monitor (452747e).
 
 CI passed 6 of 6 steps in a clean checkout of commit 936f8cd with an empty
 HOME in 27 minutes (function step 1,611 s), with the floorplan check at
-60.7%.
+60.7%, and again at commit aae9f1d, with the mended bench, in 28 minutes
+(function step 1,679 s).

@@ -199,9 +199,10 @@ Open, each in `signoff/pending` with its figure:
   that holds brackets.
 - The data of an error response is undefined at the port, so no test sees
   whether the read buffer was written for it.
-- CI passed 6 of 6 steps in a clean checkout of commit 936f8cd with an
-  empty HOME in 27 minutes, beside the partition's layout and sign-off
-  (function step 1,611 s), over the 20-minute aim.
+- CI passed 6 of 6 steps in a clean checkout of commit aae9f1d, with the
+  mended bench, and an empty HOME in 28 minutes beside sign-off runs
+  (function step 1,679 s), over the 20-minute aim; earlier the same at
+  commit 936f8cd in 27 minutes.
 - clk_fab insertion moved by 15 ps between the placements of runs top-18
   and top-21 with the same clock stage.
 - Build A's files could not be compared byte for byte with run top-23's,
