@@ -269,6 +269,12 @@ then hold a miss to another row of that bank for as long as the stream lasts.
 A sequential stream changes bank group with each burst, and the cap does not
 affect it.
 
+A replay's column command counts in its bank's streak like any other. The
+pick sends a replay ahead of the cap (section The one-cycle pick), so a replay
+can take a streak past the cap, and the queued hits of that bank then wait for
+the cap to lift. A replay that waits is not other work for the cap, which
+counts queued requests only.
+
 Refresh
 -------
 

@@ -2151,6 +2151,7 @@ module aisne_mc_tb;
       program_settings(default_settings());
     end
 
+    replays_in_hit_streaks();
     replays_in_write_stream();
 
     // Last, because a stray write CRC taken as the write's can leave the
@@ -3854,6 +3855,224 @@ module aisne_mc_tb;
         end
         wait (background_threads == 0);
         wait_drained(8'hFF, 2000, "hit cap cases");
+      end
+    end
+    program_settings(default_settings());
+  endtask
+
+  // HIT CAP ACROSS WRITE REPLAYS
+  // Follows one channel's commands as watch_hit_cap does, for a case of
+  // writes of which some fail their CRC. A column command that serves no
+  // request of the case still waiting is a replay. It counts in the streak of
+  // its bank like any column command, but the pick sends a replay ahead of the
+  // cap, so only a queued request's column command must stay within the cap.
+  // Each replay made while another request waited is also sorted by where it
+  // fell: below the cap in a streak of its own bank, at or past the cap in
+  // that streak, or after a streak of another bank with the next column
+  // command going to the replay's bank.
+  task automatic watch_replay_streak(int c, int cap, logic [23:0] addresses [$], int limit,
+                                     output int below_cap, output int past_cap, output int other_bank);
+    logic [23:0] pending [$];
+    int          rows [16];
+    int          streak_bank;
+    int          streak;
+    int          replay_bank;
+    int          reported;
+    int          waited;
+    logic [3:0]  command;
+    logic [3:0]  bank;
+    pending = addresses;
+    for (int b = 0; b < 16; b++) begin
+      rows[b] = -1;
+    end
+    streak_bank = -1;
+    streak = 0;
+    replay_bank = -1;
+    reported = 0;
+    below_cap = 0;
+    past_cap = 0;
+    other_bank = 0;
+    for (waited = 0; waited < limit && pending.size() > 0; waited++) begin
+      @(negedge clk_mc);
+      command = dfi_cmd[4*c +: 4];
+      bank = dfi_bank[4*c +: 4];
+      if ($isunknown(command)) begin
+        continue;
+      end
+      case (command)
+        4'(DFI_ACT): begin
+          rows[bank] = int'(dfi_row[14*c +: 14]);
+        end
+        4'(DFI_PRE): begin
+          int hits;
+          hits = 0;
+          foreach (pending[index]) begin
+            if (mc_reference_model::bank_of(pending[index]) == int'(bank)
+                && mc_reference_model::row_of(pending[index]) == rows[bank]) begin
+              hits++;
+            end
+          end
+          if (hits > 0 && !(streak_bank == int'(bank) && streak >= cap) && reported < 3) begin
+            fail($sformatf("replays in write streams, hit cap %0d: channel %0d precharged bank %0d with its streak at %0d, below the cap, while %0d writes hit its open row",
+                           cap, c, bank, streak_bank == int'(bank) ? streak : 0, hits));
+            reported++;
+          end
+          rows[bank] = -1;
+          if (streak_bank == int'(bank)) begin
+            streak = 0;
+          end
+        end
+        4'(DFI_PREA): begin
+          for (int b = 0; b < 16; b++) begin
+            rows[b] = -1;
+          end
+          streak = 0;
+        end
+        4'(DFI_RD), 4'(DFI_WR): begin
+          logic [23:0] address;
+          bit          others;
+          int          served;
+          address = {rows[bank][13:0], bank[3:2], dfi_column[6*c +: 6], bank[1:0]};
+          others = 1'b0;
+          served = -1;
+          foreach (pending[index]) begin
+            if (pending[index] == address && served < 0) begin
+              served = index;
+            end else if (mc_reference_model::bank_of(pending[index]) != int'(bank)
+                         || mc_reference_model::row_of(pending[index]) != rows[bank]) begin
+              others = 1'b1;
+            end
+          end
+          if (replay_bank >= 0 && replay_bank == int'(bank) && served >= 0) begin
+            other_bank++;
+          end
+          replay_bank = -1;
+          if (served < 0 && others && streak > 0) begin
+            if (streak_bank != int'(bank)) begin
+              replay_bank = bank;
+            end else if (streak < cap) begin
+              below_cap++;
+            end else begin
+              past_cap++;
+            end
+          end
+          if (!others) begin
+            streak = 0;
+          end else if (streak_bank == int'(bank)) begin
+            streak++;
+          end else begin
+            streak = 1;
+          end
+          streak_bank = bank;
+          if (served >= 0 && others && streak > cap && reported < 3) begin
+            fail($sformatf("replays in write streams, hit cap %0d: channel %0d sent column command %0d in a row to bank %0d while another request waited",
+                           cap, c, streak, bank));
+            reported++;
+          end
+          if (served >= 0) begin
+            pending.delete(served);
+          end
+        end
+        default: ;
+      endcase
+    end
+    if (pending.size() > 0) begin
+      fail($sformatf("replays in write streams, hit cap %0d: channel %0d left %0d writes of the case without a column command after %0d cycles",
+                     cap, c, pending.size(), limit));
+    end
+  endtask
+
+  // Write streams with one failed write CRC each, at the reset latencies, so
+  // a replay reaches the pick about 22 cycles after its WR. In the first four
+  // rounds a failing write to bank 5 leads a write to another row of bank 5
+  // and 30 writes to its own row. The replay then falls in the stream's own
+  // streak, below the cap at cap 16 and past it at cap 8 or less (caps 16 - c,
+  // 4 + c, 16 and 8 on channel c). In the last eight rounds the failing write
+  // goes to bank 9 and is followed by k writes to bank 5 of the same group, 18
+  // writes to the failed write's row and one to another row of bank 9, at cap
+  // 16. With k from 7 to 10, the replay falls in the streak of bank 9 for a
+  // small k, and for one k it goes right after the last write to bank 5, so
+  // the hits to bank 9 after it start a new streak. Each kind is aimed at
+  // twice or more on every channel and a refresh can spoil one round, so one
+  // of each kind is required.
+  task automatic replays_in_hit_streaks();
+    settings_t s;
+    int        below_cap [CHANNELS];
+    int        past_cap [CHANNELS];
+    int        other_bank [CHANNELS];
+    s = default_settings();
+    set_shaping(8'hFF, 0, 100);
+    for (int c = 0; c < CHANNELS; c++) begin
+      below_cap[c] = 0;
+      past_cap[c] = 0;
+      other_bank[c] = 0;
+    end
+    for (int round = 0; round < 12; round++) begin
+      int          caps [CHANNELS];
+      logic [23:0] addresses [CHANNELS][$];
+      for (int c = 0; c < CHANNELS; c++) begin
+        caps[c] = round == 0 ? 16 - c : round == 1 ? 4 + c : round == 3 ? 8 : 16;
+        s.hit_cap = caps[c];
+        ahb_write(REG_RETRY, register_value(s, REG_RETRY));
+        ahb_write(REG_COMMIT, 32'(1 << c));
+        wait_commit(8'(1 << c));
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        int row;
+        row = 900 + 4 * round;
+        if (round < 4) begin
+          addresses[c].push_back(make_address(row, 1, 0, 1));
+          addresses[c].push_back(make_address(row + 1, 1, 0, 1));
+          for (int column = 1; column <= 30; column++) begin
+            addresses[c].push_back(make_address(row, 1, column, 1));
+          end
+        end else begin
+          int stream;
+          stream = 7 + (round + c) % 4;
+          addresses[c].push_back(make_address(row, 2, 0, 1));
+          for (int column = 0; column < stream; column++) begin
+            addresses[c].push_back(make_address(row + 2, 1, column, 1));
+          end
+          for (int column = 1; column <= 18; column++) begin
+            addresses[c].push_back(make_address(row, 2, column, 1));
+          end
+          addresses[c].push_back(make_address(row + 1, 2, 0, 1));
+        end
+        inject_errors(c, 0, 1);
+        foreach (addresses[c][index]) begin
+          push_request(c, 1'b1, addresses[c][index]);
+        end
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        automatic int channel = c;
+        fork
+          begin
+            int below;
+            int past;
+            int other;
+            watch_replay_streak(channel, caps[channel], addresses[channel], 1000, below, past, other);
+            below_cap[channel] += below;
+            past_cap[channel] += past;
+            other_bank[channel] += other;
+            background_threads--;
+          end
+        join_none
+        background_threads++;
+      end
+      wait (background_threads == 0);
+      wait_drained(8'hFF, 2000, "write streams with a failed write CRC");
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (device_wr_errors_left[c] != 0) begin
+          fail($sformatf("channel %0d: write CRC error injected for a replay in a write stream not consumed", c));
+        end
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      note($sformatf("channel %0d: write replays in streams, %0d below the cap in their bank's streak, %0d at or past it, %0d after another bank's streak",
+                     c, below_cap[c], past_cap[c], other_bank[c]));
+      if (below_cap[c] == 0 || past_cap[c] == 0 || other_bank[c] == 0) begin
+        fail($sformatf("bench: channel %0d missed a kind of write replay in the streams (%0d below the cap, %0d past it, %0d after another bank)",
+                       c, below_cap[c], past_cap[c], other_bank[c]));
       end
     end
     program_settings(default_settings());
