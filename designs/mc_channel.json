@@ -62,7 +62,8 @@
       "+test=reset_fab",
       "+test=regs",
       "+test=modes",
-      "+test=recovery_timing"
+      "+test=recovery_timing",
+      "+test=queue"
     ]
   },
   "spec": "doc/specification.rst",

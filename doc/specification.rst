@@ -1095,7 +1095,8 @@ last line.
      - the same with DBI off and other latencies and timings
    * - ``crc_replay``
      - injected read and write CRC errors, same-address order across replays,
-       and the four-cycle write-CRC decision
+       the four-cycle write-CRC decision, and the hit cap across write
+       replays in streams of writes
    * - ``retry_limit``
      - a permanent fault on one lane, error responses, ``ERROR_COUNT``,
        ``IRQ_STATUS`` and ``fab_irq``
@@ -1118,6 +1119,16 @@ last line.
      - a lone write then a read of its address and the reverse, watermarks at
        their extremes, mode changes under turnaround timers, and a failed
        write behind a queue of dependent reads
+   * - ``recovery_timing``
+     - a clk_mc reset during row-miss and write streams and during a refresh
+       just after shorter timings were committed: reset recovery keeps every
+       timing rule of the commands sent before the reset, and the data
+       written before it survives
+   * - ``queue``
+     - same-address order for a pair in the lowest slots under other traffic,
+       with and without a failed CRC on the first of the pair, no PRE while a
+       write hits the open row in every slot layout, and the number of
+       requests that an idle queue admits after held slots are freed
 
 Each run also checks, throughout, that each accepted request is answered
 once with the data that the reference model gives, and that no DFI

@@ -4388,6 +4388,290 @@ module aisne_mc_tb;
     short_tras_cases();
   endtask
 
+  // TEST: REQUEST QUEUE
+  // Same address with the younger request in the slot above the older one.
+  // Each case starts from an empty queue, so the first request takes slot 0
+  // and the second slot 1.
+  //
+  // A read after a write in read mode: reads Q0 and Q1 hit an open row and
+  // leave slots 0 and 1 free again, while reads P2 to P5 wait in slots 2 to
+  // 5 for a PRE that tRAS 127 holds back. Write W and then a read of its
+  // address come once Q0 and Q1 are answered. The P reads keep read mode, so
+  // W waits, and the read must return the data of W.
+  task automatic read_after_queued_write(int round);
+    settings_t slow;
+    slow = default_settings();
+    slow.t_rcd = 63;
+    slow.t_rp = 63;
+    slow.t_ras = 127;
+    slow.t_rc = 127;
+    program_settings(slow);
+    set_shaping(8'hFF, 0, 100);
+    for (int c = 0; c < CHANNELS; c++) begin
+      push_request(c, 1'b0, make_address(700 + 4 * round, 0, 0, 1));
+      push_request(c, 1'b0, make_address(701 + 4 * round, 0, 0, 2));
+    end
+    wait_drained(8'hFF, 2000, "reads that open the rows of a read after a queued write");
+    for (int c = 0; c < CHANNELS; c++) begin
+      push_request(c, 1'b0, make_address(700 + 4 * round, 0, 1, 1));
+      push_request(c, 1'b0, make_address(700 + 4 * round, 0, 2, 1));
+      for (int column = 0; column < 4; column++) begin
+        push_request(c, 1'b0, make_address(702 + 4 * round, 0, column, 2));
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      automatic int channel = c;
+      automatic int row = 700 + 4 * round;
+      fork
+        begin
+          while (request_queue[channel].size() != 0 || presenting[channel] || outstanding_reads[channel] > 4) begin
+            @(posedge clk_fab);
+          end
+          push_request(channel, 1'b1, make_address(row, 0, 3, 1));
+          push_request(channel, 1'b0, make_address(row, 0, 3, 1));
+          background_threads--;
+        end
+      join_none
+      background_threads++;
+    end
+    wait (background_threads == 0);
+    wait_drained(8'hFF, 3000, "read after a queued write of its address");
+    program_settings(default_settings());
+  endtask
+
+  // A write after a read, and a write after a write, each to a closed row so
+  // that the second request enters while the first waits for its ACT. The
+  // first one's burst fails its CRC once. The second request must reach the
+  // device only after the first has passed, so the read returns the data
+  // from before the write and the later write's data remain.
+  task automatic replayed_first_of_pair(bit write_first, int round);
+    set_shaping(8'hFF, 0, 100);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (write_first) begin
+        inject_errors(c, 0, 1);
+      end else begin
+        inject_errors(c, 1, 0);
+      end
+      push_request(c, write_first, make_address(720 + 2 * round, 3, c, 0));
+      push_request(c, 1'b1, make_address(720 + 2 * round, 3, c, 0));
+    end
+    wait_drained(8'hFF, 2000, write_first ? "write after a replayed write" : "write after a replayed read");
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (device_rd_errors_left[c] != 0 || device_wr_errors_left[c] != 0) begin
+        fail($sformatf("bench: channel %0d did not consume the CRC error injected for the %s pair", c,
+                       write_first ? "write-write" : "read-write"));
+        inject_errors(c, -device_rd_errors_left[c], -device_wr_errors_left[c]);
+      end
+      push_request(c, 1'b0, make_address(720 + 2 * round, 3, c, 0));
+    end
+    wait_drained(8'hFF, 2000, "read of a pair's address");
+  endtask
+
+  // Write hits that must hold bank 7 open. tRCD 63 keeps every WR back until
+  // all 23 requests are queued, and tRAS 3 frees the PRE soon after each ACT,
+  // so only the pending write hit to bank 7 holds back the PRE for the miss
+  // to that bank. In layout 0 the hit to bank 7 takes slot 0, hits to bank 0
+  // the slots above it, and the miss comes 21st. In layout 1 the miss
+  // follows the hit at once and the hits to bank 0 enter while both wait.
+  // The hit cap is off, so no streak allows the PRE.
+  function automatic string open_row_case(int layout);
+    if (layout == 0) begin
+      return "write hit to bank 7 below write hits to bank 0, miss to bank 7 later";
+    end
+    return "write hit and miss to bank 7 ahead of write hits to bank 0";
+  endfunction
+
+  task automatic watch_open_row(int c, int layout, logic [23:0] addresses [$], int limit);
+    logic [23:0] pending [$];
+    int          rows [16];
+    int          reported;
+    int          waited;
+    logic [3:0]  command;
+    logic [3:0]  bank;
+    pending = addresses;
+    for (int b = 0; b < 16; b++) begin
+      rows[b] = -1;
+    end
+    reported = 0;
+    for (waited = 0; waited < limit && pending.size() > 0; waited++) begin
+      @(negedge clk_mc);
+      command = dfi_cmd[4*c +: 4];
+      bank = dfi_bank[4*c +: 4];
+      if ($isunknown(command)) begin
+        continue;
+      end
+      case (command)
+        4'(DFI_ACT): begin
+          rows[bank] = int'(dfi_row[14*c +: 14]);
+        end
+        4'(DFI_PRE): begin
+          int hits;
+          hits = 0;
+          foreach (pending[index]) begin
+            if (mc_reference_model::bank_of(pending[index]) == int'(bank)
+                && mc_reference_model::row_of(pending[index]) == rows[bank]) begin
+              hits++;
+            end
+          end
+          if (hits > 0 && reported < 3) begin
+            fail($sformatf("%s: channel %0d precharged bank %0d with the hit cap off while %0d writes hit its open row",
+                           open_row_case(layout), c, bank, hits));
+            reported++;
+          end
+          rows[bank] = -1;
+        end
+        4'(DFI_PREA): begin
+          for (int b = 0; b < 16; b++) begin
+            rows[b] = -1;
+          end
+        end
+        4'(DFI_RD), 4'(DFI_WR): begin
+          logic [23:0] address;
+          int          served;
+          address = {rows[bank][13:0], bank[3:2], dfi_column[6*c +: 6], bank[1:0]};
+          served = -1;
+          foreach (pending[index]) begin
+            if (pending[index] == address && served < 0) begin
+              served = index;
+            end
+          end
+          if (served >= 0) begin
+            pending.delete(served);
+          end
+        end
+        default: ;
+      endcase
+    end
+    if (pending.size() > 0) begin
+      fail($sformatf("%s: channel %0d left %0d writes of the case without a WR after %0d cycles",
+                     open_row_case(layout), c, pending.size(), limit));
+    end
+  endtask
+
+  task automatic open_row_cases();
+    settings_t s;
+    s = default_settings();
+    s.t_rcd = 63;
+    s.t_ras = 3;
+    s.hit_cap = 0;
+    program_settings(s);
+    set_shaping(8'hFF, 0, 100);
+    for (int round = 0; round < 4; round++) begin
+      logic [23:0] addresses [CHANNELS][$];
+      int          layout;
+      int          row;
+      layout = round % 2;
+      row = 740 + 4 * round;
+      for (int c = 0; c < CHANNELS; c++) begin
+        addresses[c].push_back(make_address(row, 1, 0, 3));
+        if (layout == 1) begin
+          addresses[c].push_back(make_address(row + 1, 1, 0, 3));
+        end
+        for (int column = 0; column < 21; column++) begin
+          if (layout == 0 && column == 19) begin
+            addresses[c].push_back(make_address(row + 1, 1, 0, 3));
+          end
+          addresses[c].push_back(make_address(row + 2, 0, column, 0));
+        end
+        foreach (addresses[c][index]) begin
+          push_request(c, 1'b1, addresses[c][index]);
+        end
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        automatic int channel = c;
+        automatic int case_layout = layout;
+        fork
+          begin
+            watch_open_row(channel, case_layout, addresses[channel], 1000);
+            background_threads--;
+          end
+        join_none
+        background_threads++;
+      end
+      wait (background_threads == 0);
+      wait_drained(8'hFF, 2000, "write hits holding bank 7 open");
+    end
+    program_settings(default_settings());
+  endtask
+
+  // Slots held for a younger request. Nine writes to one row take slots 0 to
+  // 8 while tRCD 63 holds every WR back, and two writes to one address take
+  // slots 9 and 10, so slot 9 is held until its write passes its CRC. After
+  // six rounds an idle channel must still queue QUEUE_DEPTH - 3 requests,
+  // 21 at the least legal depth of 24: reads R0 to R19 to one row of bank 14
+  // and then read Z to bank 3. Z's ACT goes ahead of row hits, so it must
+  // reach DFI while tRCD still holds the first RD to bank 14.
+  task automatic watch_admission(int c, int limit);
+    bit         opened;
+    logic [3:0] command;
+    logic [3:0] bank;
+    opened = 1'b0;
+    for (int waited = 0; waited < limit; waited++) begin
+      @(negedge clk_mc);
+      command = dfi_cmd[4*c +: 4];
+      bank = dfi_bank[4*c +: 4];
+      if (command == 4'(DFI_ACT) && bank == 4'd3 && dfi_row[14*c +: 14] == 14'd781) begin
+        opened = 1'b1;
+      end
+      if ((command == 4'(DFI_RD) || command == 4'(DFI_WR)) && bank == 4'd14) begin
+        if (!opened) begin
+          fail($sformatf("channel %0d sent its first RD to bank 14 before the ACT of the 21st request, which an idle queue must hold after its held slots were freed",
+                         c));
+        end
+        return;
+      end
+    end
+    fail($sformatf("channel %0d sent no column command to bank 14 within %0d cycles of the admission probe", c, limit));
+  endtask
+
+  task automatic held_slot_cases();
+    settings_t s;
+    s = default_settings();
+    s.t_rcd = 63;
+    program_settings(s);
+    set_shaping(8'hFF, 0, 100);
+    for (int round = 0; round < 6; round++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int column = 0; column < 10; column++) begin
+          push_request(c, 1'b1, make_address(760 + round, 2, column, 1));
+        end
+        push_request(c, 1'b1, make_address(760 + round, 2, 9, 1));
+      end
+      wait_drained(8'hFF, 2000, "held slot 9");
+    end
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      automatic int channel = c;
+      fork
+        begin
+          watch_admission(channel, 1000);
+          background_threads--;
+        end
+      join_none
+      background_threads++;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int column = 0; column < 20; column++) begin
+        push_request(c, 1'b0, make_address(780, 3, column, 2));
+      end
+      push_request(c, 1'b0, make_address(781, 0, 0, 3));
+    end
+    wait (background_threads == 0);
+    wait_drained(8'hFF, 2000, "admission after held slots");
+    program_settings(default_settings());
+  endtask
+
+  task automatic test_queue();
+    watchdog_ns = $realtime + 60000.0;
+    for (int round = 0; round < 2; round++) begin
+      read_after_queued_write(round);
+      replayed_first_of_pair(1'b0, round);
+      replayed_first_of_pair(1'b1, round);
+    end
+    open_row_cases();
+    held_slot_cases();
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -4415,6 +4699,7 @@ module aisne_mc_tb;
       "regs": test_regs();
       "modes": test_modes();
       "recovery_timing": test_recovery_timing();
+      "queue": test_queue();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     wait_drained(8'hFF, 20000, "end of run");
