@@ -174,18 +174,6 @@ Open, each in `signoff/pending` with its figure:
 - The top's whole sign-off needs more memory than the machine's 48 GB while
   its mutant proofs run (processes of about 19 GB each beside the command's
   own 10 GB); run top-signoff-4 had up to 19 GB of swap in use.
-- Of the mutant check's six survivors (runs/mutant-survivors.rst), the
-  bench now catches the top's lost reset of a bank's ACT timer, which
-  sign-off's mutant check no longer lists (run top-signoff-4), and a formal
-  proof shows the top's lost reset of the
-  tracker's empty flag equivalent. Three stay open because a proof that each
-  needs is undecided after 3,000 s: the partition's column timer reload
-  (which also rests on the interface's rule that DRAM timings are committed
-  only while the channel holds no request), the partition's slot release
-  counted twice, and the top's check of read list entry 14. The top's
-  repeated rebuild report changes only the release FIFOs' contents and
-  timing, which no rule of the interface bounds, and has neither a test nor
-  a proof.
 - The bench cannot override QUEUE_DEPTH, so the watermark extremes of review
   row R1 run only at the chosen depth of 24.
 - Equivalence is proved with scan_en at 0 and the scan outputs left out; 80
@@ -233,10 +221,21 @@ Open, each in `signoff/pending` with its figure:
   and placement alone moved that spot by about 2 mV between two layouts.
   Build R2 has 90 local M5 pairs in the rows, where build T had 106, since
   a pair now keeps clear of the rows' ends.
-- The partition's mutant check in run mc_channel-signoff-8 lists survivors
-  12 (a bit of `bank_write_hit_next`) and 103 (the value after
-  `enqueue_select` inverted, in the queue's conflict logic), which
-  runs/mutant-survivors.rst does not treat; neither has a test or a proof.
+- Of the mutant check's survivors on the mended RTL
+  (runs/mutant-survivors-2.rst), the bench now catches four, each seen to
+  fail with the mutant applied by hand: the partition's bank write-hit
+  summary (12) and conflict pair (103), and the top's hit cap across
+  replays (0) and held-slot count (109). A formal proof shows the top's
+  lost reset of the tracker's empty flag (92) equivalent. Two partition
+  survivors stay open because a proof that each needs is undecided after
+  3,000 s (runs/mutant-survivors.rst): the column timer reload (2), which
+  also rests on the interface's rule that DRAM timings are committed only
+  while the channel holds no request, and the slot release counted twice
+  (102), which a probe of every bench run never saw differ. The top's
+  repeated rebuild report (102) changes only the release FIFOs' contents
+  and timing, which no rule of the interface bounds, and has neither a
+  test nor a proof. Slot 23's source of the write-hit summary cannot be
+  reached at the queue depth of 24.
 - Run mc_channel-signoff-8 ran the bench before its self-refresh monitor
   was mended (commit 452747e); the mend only stops the monitor from reading
   DFI before the checks start, and the partition's own gate-level runs
