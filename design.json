@@ -79,8 +79,7 @@
       "+test=reset_fab",
       "+test=regs",
       "+test=modes",
-      "+test=recovery_timing",
-      "+test=queue"
+      "+test=recovery_timing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -62,8 +62,7 @@
       "+test=reset_fab",
       "+test=regs",
       "+test=modes",
-      "+test=recovery_timing",
-      "+test=queue"
+      "+test=recovery_timing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1117,18 +1117,17 @@ last line.
        the ring's one-cycle latency
    * - ``modes``
      - a lone write then a read of its address and the reverse, watermarks at
-       their extremes, mode changes under turnaround timers, and a failed
-       write behind a queue of dependent reads
+       their extremes, mode changes under turnaround timers, a failed write
+       behind a queue of dependent reads, the hit cap, two rows of one bank
+       at short tRAS, same-address order for a pair in the lowest queue
+       slots under other traffic, no PRE while a write hits the open row in
+       every slot layout, and the number of requests that an idle queue
+       admits after held slots are freed
    * - ``recovery_timing``
      - a clk_mc reset during row-miss and write streams and during a refresh
        just after shorter timings were committed: reset recovery keeps every
        timing rule of the commands sent before the reset, and the data
        written before it survives
-   * - ``queue``
-     - same-address order for a pair in the lowest slots under other traffic,
-       with and without a failed CRC on the first of the pair, no PRE while a
-       write hits the open row in every slot layout, and the number of
-       requests that an idle queue admits after held slots are freed
 
 Each run also checks, throughout, that each accepted request is answered
 once with the data that the reference model gives, and that no DFI

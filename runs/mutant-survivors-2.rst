@@ -68,7 +68,7 @@ the RTL.
    * - mc_channel 12
      - specification, Row commands, row hits and the hit cap: no PRE to a
        bank while a pending request of the mode hits its open row
-     - ``open_row_cases`` in run ``queue``: tRCD 63, tRAS 3, cap off, 23
+     - ``open_row_cases`` in run ``modes``: tRCD 63, tRAS 3, cap off, 23
        writes a round in two slot layouts, and ``watch_open_row``
      - the OR of the enqueue term: 3 failures; the OR of each slot 0 to 22:
        4 to 20 failures, first "channel 0 precharged bank 7 with the hit cap
@@ -77,7 +77,7 @@ the RTL.
      - interface, Where requests meet (Same address), and specification,
        Same-address rules
      - ``read_after_queued_write`` and ``replayed_first_of_pair`` in run
-       ``queue``: the pair in slots 0 and 1 under other traffic, with and
+       ``modes``: the pair in slots 0 and 1 under other traffic, with and
        without a failed CRC on the first of the pair
      - 8 failures, first "channel 0 read tag 9 address 0af00d returned
        00ef2e..., expected c05f66... (last write)"
@@ -94,15 +94,17 @@ the RTL.
      - specification, Request queue and Throughput: ``req_ready`` is high
        after a cycle with at most QUEUE_DEPTH - 4 slots taken, and held
        slots count until the tracker is done
-     - ``held_slot_cases`` and ``watch_admission`` in run ``queue``: six
+     - ``held_slot_cases`` and ``watch_admission`` in run ``modes``: six
        held releases of slot 9, then 21 reads, of which the 21st must reach
        its ACT before the first RD of the other 20
      - 1 failure, "channel 5 sent its first RD to bank 14 before the ACT of
        the 21st request, which an idle queue must hold after its held slots
        were freed"
 
-The new run ``queue`` takes about 13 us of simulated time and 1.2 to 1.6 s
-of wall time; the new rounds of ``crc_replay`` about 4.4 us.
+The new queue cases add about 13 us of simulated time and 1.2 to 1.6 s of
+wall time to run ``modes``, and the new rounds of ``crc_replay`` about
+4.4 us. They were first a run of their own, which sign-off's design check
+refused, since it allows at most 12 bench runs (run ci-5 below).
 
 Survivors without a check
 -------------------------
@@ -132,3 +134,27 @@ Weaknesses
   the mutant's effect on ``streak_closed`` is not tested.
 * The mutant check draws its sample from the RTL's text, so another seed
   would test other mutants.
+
+Sign-off's mutant check on the new bench
+----------------------------------------
+
+Run ci-5 is the test command in a clean checkout of commit 064c74c with an
+empty HOME and an empty build folder. Its function step ran sign-off's
+bench, coverage and mutant checks on the top with the queue cases still as
+a 13th run, which the design check failed ("13 runs (at most 12)"). The
+bench and mutant checks still ran to their end::
+
+  PASS  bench        18 of 18 items passed, 681 s
+  PASS  mutants      2 of 2 items passed, 1643 s
+        note: survivor 92 (control): rtl/mc_replay_tracker.sv:387: ...
+        note: survivor 102 (control): rtl/mc_entry_tracker.sv:123: ...
+
+==================  =====================  =====================
+top figure          top-signoff-6          ci-5
+==================  =====================  =====================
+all mutants         96.7% (29 of 30)       100% (30 of 30)
+control mutants     85% (17 of 20)         90% (18 of 20)
+survivors           0, 92, 102, 109        92, 102
+==================  =====================  =====================
+
+The queue cases then moved into run ``modes``, which passes on the RTL.

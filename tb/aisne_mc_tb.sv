@@ -4386,6 +4386,7 @@ module aisne_mc_tb;
 
     hit_cap_cases();
     short_tras_cases();
+    queue_cases();
   endtask
 
   // TEST: REQUEST QUEUE
@@ -4661,7 +4662,7 @@ module aisne_mc_tb;
     program_settings(default_settings());
   endtask
 
-  task automatic test_queue();
+  task automatic queue_cases();
     watchdog_ns = $realtime + 60000.0;
     for (int round = 0; round < 2; round++) begin
       read_after_queued_write(round);
@@ -4699,7 +4700,6 @@ module aisne_mc_tb;
       "regs": test_regs();
       "modes": test_modes();
       "recovery_timing": test_recovery_timing();
-      "queue": test_queue();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     wait_drained(8'hFF, 20000, "end of run");
