@@ -158,3 +158,24 @@ survivors           0, 92, 102, 109        92, 102
 ==================  =====================  =====================
 
 The queue cases then moved into run ``modes``, which passes on the RTL.
+
+Run part_bench9 is sign-off's function checks on the partition at commit
+739164b, whose bench is the final one (``signoff run signoff/mc_channel.toml
+--only lock,design,bench,coverage,mutants,gatesim -j 4``)::
+
+  PASS  bench        15 of 15 items passed, 2420 s
+  PASS  gatesim      24 of 24 items passed, 3044 s
+  PASS  mutants      2 of 2 items passed, 3222 s
+        note: survivor 2 (all): rtl/mc_bank_timers.sv:49: 'start > decremented' stuck at 1, ...
+        note: survivor 102 (control): rtl/mc_request_queue.sv:307: u_request_queue.issued[8] stuck at 0 in '~issued[i]', ...
+
+======================  =====================  =====================
+partition figure        mc_channel-signoff-8   part_bench9
+======================  =====================  =====================
+all mutants             93.3% (28 of 30, 2     96.7% (29 of 30, 2
+                        proved equivalent)     proved equivalent)
+control mutants         90% (18 of 20)         95% (19 of 20)
+survivors               2, 12, 102, 103        2, 102
+lines, branches         99.6%, 98.9%           99.553%, 98.867%
+======================  =====================  =====================
+
