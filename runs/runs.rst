@@ -585,6 +585,38 @@ the same on global-route wires. Area is standard-cell area.
      -
      - IR 1.35% and 1.76% (9.46 and 12.3 mV)
      -
+   * - grid-r2
+     - grid study of build R2 at 1.5 and 6.5 mW a register file: VSS 1.96% and 2.09%, worst at clk_fab leaves in the north strip's top rows (runs/top-grid-r2.rst)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-signoff-7
+     - whole sign-off of build R2's top at commit 6c2e7b0, the SDC audit run to its end (12,724 s): SIGNOFF FAIL, 27 passed; record failed on the audit's four figures, missing from runs/signoff.csv; open: levels, goals (runs/top-signoff-7.rst)
+     - +19.2 ps
+     - 0
+     - +11.3 ps
+     - none
+     - DRC (314 windows), LVS and routing pass; clocks, sdc, exceptions and constrained pass
+     - 21,498 um2 of cells (sign-off)
+   * - part_bench9
+     - the partition's bench, coverage, mutant and gate-level checks on the final bench (commit 739164b): survivors 2 and 102 (runs/mutant-survivors-2.rst)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-31 (trial)
+     - local M5 pairs through the north strip: A routed with 180 M3 violations at the top rail, VSS 11.8 mV in sign-off's ir (v1a_ir); B stopped at global route (runs/top-31-north-strip-trial.rst)
+     - A +17.5 ps after the ECO; B -127.6 ps at global route
+     -
+     - A +10.4 ps; B -43.7 ps
+     - none
+     - A 180 router violations
+     -
    * - top-audit-1
      - sign-off's SDC audit alone on top-13 with an eight-hour time-out (no verdict in the session)
      -
