@@ -2001,7 +2001,8 @@ module aisne_mc_tb;
   // in ten corrupted on the wire. The device models judge each replay: when
   // every condition of the interface holds in the fourth cycle after the
   // failing dfi_wrcrc_valid, the replay must be on dfi_cmd in that cycle.
-  // The interface bounds no read reissue, so reads get no such case.
+  // Read replays are held to the same cycle only by the tracker's assertion
+  // read_replay_in_time, which checks the offer to the pick, not dfi_cmd.
   task automatic replays_in_write_stream();
     set_shaping(8'hFF, 0, 100);
     -> replay_tracking_start;
