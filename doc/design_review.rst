@@ -301,7 +301,7 @@ trunk's reach (about 400 ps of 600) and M7 over the partition row, which
 neither the trunk nor the ring uses. The fixes went into the floorplan that
 run top-15 placed seven times; it met no timing, so the layout keeps the
 routed outline, and the runs named below refer to those placements
-(runs/top-15-floorplan.rst).
+(run top-15).
 
 .. list-table::
    :header-rows: 1
@@ -390,4 +390,4 @@ routed outline, and the runs named below refer to those placements
        requirements, at the smallest queue depth.
      - minor
      - The Floorplan section states the size and its causes.
-     - synthesis cell counts (runs/rtl-freeze.rst)
+     - synthesis cell counts (the record of the RTL freeze)

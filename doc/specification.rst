@@ -914,7 +914,7 @@ Seven placements of three arrangements did not meet timing: the best read
 hold ends, after the clock tree, because the regions of channel logic fill
 about two thirds of their rows, and the buffers of the wires between them
 and the cells of no region have only the narrow strips between the columns.
-Run top-15 (runs/top-15-floorplan.rst) gives each arrangement's figures and
+Run top-15 gives each arrangement's figures and
 cause. The layout keeps the outline above, and the utilization, the outline
 and the die-area goal stay open.
 
@@ -1035,8 +1035,8 @@ supply pin, with an M7 pair over the outer two; each gap between register
 files, pin channels included, has its own M5 pair and M7 pair, so the rails
 there reach the grid over their own via stacks. M6 has three pairs a macro
 row, which leaves nine tenths of its tracks over the rows to the ring, and
-six M7 pairs over each partition tap its M6 supply pins. runs/top-15-grid.rst
-gives the study's figures.
+six M7 pairs over each partition tap its M6 supply pins. The grid record of
+run top-15 gives the study's figures.
 
 Throughput
 ----------
