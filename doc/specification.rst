@@ -1095,8 +1095,10 @@ last line.
      - the same with DBI off and other latencies and timings
    * - ``crc_replay``
      - injected read and write CRC errors, same-address order across replays,
-       the four-cycle write-CRC decision, and the hit cap across write
-       replays in streams of writes
+       the four-cycle write-CRC decision, the hit cap across write replays
+       in streams of writes, and the replay in the fourth cycle after a
+       failed write CRC in a stream of writes and after a failed read return
+       in a stream of reads
    * - ``retry_limit``
      - a permanent fault on one lane, error responses, ``ERROR_COUNT``,
        ``IRQ_STATUS`` and ``fab_irq``

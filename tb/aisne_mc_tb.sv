@@ -331,6 +331,7 @@ module aisne_mc_tb;
   int   stray_reads_wanted [CHANNELS];  // unsolicited read returns still to hand to the device
   bit   controller_in_reset = 1'b0;
   int   write_error_percent = 0;        // random write CRC errors per 100 bursts, 0 for none
+  int   read_error_percent = 0;         // random read CRC errors per 100 bursts, 0 for none
   int   stray_read_offset [CHANNELS];   // one read return this many cycles after the next ACT, -1 for none
   bit   stray_crc_at_write [CHANNELS];  // one write CRC in the cycle of the next WR
   event device_control_update;
@@ -852,6 +853,7 @@ module aisne_mc_tb;
         stray_crc_at_write[c] = 1'b0;
       end
       u_device[c].wr_crc_error_percent = write_error_percent;
+      u_device[c].rd_crc_error_percent = read_error_percent;
       u_device[c].controller_reset = controller_in_reset;
     end
 
@@ -1996,27 +1998,31 @@ module aisne_mc_tb;
     end
   endtask
 
-  // Replays in a stream of 300 writes a channel, one row a bank, offered back
-  // to back so that a WR goes nearly every cycle, with about one write burst
-  // in ten corrupted on the wire. The device models judge each replay: when
-  // every condition of the interface holds in the fourth cycle after the
-  // failing dfi_wrcrc_valid, the replay must be on dfi_cmd in that cycle.
-  // Read replays are held to the same cycle only by the tracker's assertion
-  // read_replay_in_time, which checks the offer to the pick, not dfi_cmd.
-  task automatic replays_in_write_stream();
+  // Replays in a stream of 300 requests of one kind a channel, one row a
+  // bank, offered back to back so that a column command goes nearly every
+  // cycle, with about one burst in ten corrupted on the wire. Writes alone
+  // keep the channel in write drain, reads alone in read mode. The device
+  // models judge each replay: when every condition of the interface holds in
+  // the fourth cycle after the failing dfi_wrcrc_valid or dfi_rddata_valid,
+  // the replay must be on dfi_cmd in that cycle.
+  task automatic replays_in_stream(bit write, int row);
+    string kind;
+    kind = write ? "write" : "read";
     set_shaping(8'hFF, 0, 100);
     -> replay_tracking_start;
     #0;
-    write_error_percent = 10;
+    write_error_percent = write ? 10 : 0;
+    read_error_percent = write ? 0 : 10;
     -> device_control_update;
     #0;
     for (int c = 0; c < CHANNELS; c++) begin
       for (int index = 0; index < 300; index++) begin
-        push_request(c, 1'b1, 24'((140 << 10) + index));
+        push_request(c, write, 24'((row << 10) + index));
       end
     end
-    wait_drained(8'hFF, 6000, "write stream with corrupted write CRCs");
+    wait_drained(8'hFF, 6000, $sformatf("%s stream with corrupted %s CRCs", kind, kind));
     write_error_percent = 0;
+    read_error_percent = 0;
     -> device_control_update;
     #0;
     wait_mc(60);
@@ -2024,16 +2030,24 @@ module aisne_mc_tb;
     -> replay_summary_request;
     wait (replay_summaries_done == CHANNELS);
     for (int c = 0; c < CHANNELS; c++) begin
-      note($sformatf("channel %0d: %0d write replays, %0d met every condition in the fourth cycle, %0d of them late",
-                     c, replays_tracked[c], replays_checked[c], replays_late[c]));
+      note($sformatf("channel %0d: %0d %s replays, %0d met every condition in the fourth cycle, %0d of them late",
+                     c, replays_tracked[c], kind, replays_checked[c], replays_late[c]));
       if (replays_late[c] != 0 || replays_early[c] != 0) begin
-        fail($sformatf("channel %0d: %0d of %0d write replays that met every condition were late, %0d early, first: %s",
-                       c, replays_late[c], replays_checked[c], replays_early[c], replay_report[c]));
+        fail($sformatf("channel %0d: %0d of %0d %s replays that met every condition were late, %0d early, first: %s",
+                       c, replays_late[c], replays_checked[c], kind, replays_early[c], replay_report[c]));
       end
       if (replays_checked[c] < 8) begin
-        fail($sformatf("bench: channel %0d had only %0d write replays that met every condition", c, replays_checked[c]));
+        fail($sformatf("bench: channel %0d had only %0d %s replays that met every condition", c, replays_checked[c], kind));
       end
     end
+  endtask
+
+  task automatic replays_in_write_stream();
+    replays_in_stream(1'b1, 140);
+  endtask
+
+  task automatic replays_in_read_stream();
+    replays_in_stream(1'b0, 141);
   endtask
 
   // TEST: CRC REPLAY
@@ -2154,6 +2168,7 @@ module aisne_mc_tb;
 
     replays_in_hit_streaks();
     replays_in_write_stream();
+    replays_in_read_stream();
 
     // Last, because a stray write CRC taken as the write's can leave the
     // write without an answer.

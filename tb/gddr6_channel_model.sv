@@ -91,16 +91,19 @@ module gddr6_channel_model #(
   longint stray_crcs_at_write = 0;
   longint stray_read_due = NEVER;
 
-  // Random write CRC errors, about wr_crc_error_percent in 100 bursts. Each
-  // address fails at most once, so every failure has exactly one replay, the
-  // next WR to its address. With track_write_replays set, a replay must be
-  // on dfi_cmd in the fourth cycle after its failing dfi_wrcrc_valid when, in
-  // that cycle, its bank is open at its row with every rule of its WR met, no
-  // earlier failed write still waits for its replay, and no refresh runs (no
-  // PREA within the service time after it). The bench sends writes only
-  // while tracking, so the channel stays in write drain.
+  // Random CRC errors, about wr_crc_error_percent in 100 write bursts and
+  // rd_crc_error_percent in 100 read bursts, each with one wire bit flipped.
+  // Each address fails at most once, so every failure has exactly one
+  // replay, the next WR or RD to its address. With track_replay_cycles set,
+  // a replay must be on dfi_cmd in the fourth cycle after its failing
+  // dfi_wrcrc_valid or dfi_rddata_valid when, in that cycle, its bank is open
+  // at its row with every rule of its command met, no earlier failed command
+  // of its kind still waits for its replay, and no refresh runs (no PREA
+  // within the service time after it). The bench sends one kind only while
+  // tracking, so the channel stays in write drain or in read mode.
   int     wr_crc_error_percent = 0;         // 0 for none
-  bit     track_write_replays = 1'b0;
+  int     rd_crc_error_percent = 0;         // 0 for none
+  bit     track_replay_cycles = 1'b0;
   int     replay_refresh_window = 45;       // refresh service time, cycles
   longint replays_tracked = 0;
   longint replays_checked = 0;
@@ -183,13 +186,14 @@ module gddr6_channel_model #(
   } crc_entry_t;
 
   typedef struct {
-    longint    crc_cycle;
+    bit        write;
+    longint    crc_cycle;                   // cycle of the failing return
     bit [23:0] key;
     bit        rules_met;
     bit        earlier_waiting;
     longint    replay;
     bit        judged;
-  } failed_write_t;
+  } failed_command_t;
 
   read_entry_t  pending_reads [$];
   write_entry_t pending_writes [$];
@@ -197,7 +201,7 @@ module gddr6_channel_model #(
   longint       returned_bursts = 0;
   longint       received_bursts = 0;
   longint       last_crc_return = NEVER;
-  failed_write_t failed_writes [$];
+  failed_command_t failed_commands [$];
   bit           failed_keys [bit [23:0]];
   longint       prea_cycles [$];
 
@@ -375,6 +379,26 @@ module gddr6_channel_model #(
     return 1'b1;
   endfunction
 
+  // The same for a RD.
+  function automatic bit read_rules_met(int bank, int row);
+    int group;
+    group = bank % 4;
+    if (previous_cke_n !== 1'b0 || !bank_open[bank] || open_row[bank] != row) begin
+      return 1'b0;
+    end
+    if (too_soon(last_ref, t_rfc) || too_soon(last_pd_exit, t_xp) || too_soon(last_sr_exit, t_xs)
+        || too_soon(last_act[bank], t_rcd)) begin
+      return 1'b0;
+    end
+    for (int other = 0; other < 4; other++) begin
+      if (too_soon(last_column_group[other], (other == group) ? t_ccdl : t_ccds)
+          || too_soon(last_wr_group[other], (other == group) ? t_wtrl : t_wtrs)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // Draws a number only when enabled, so runs without strays keep their random sequence.
   function automatic bit stray_now(bit quiet);
     return stray_spacing > 0 && quiet && cycles >= longint'(init_delay) && dfi_cke_n === 1'b0 && !controller_reset
@@ -489,6 +513,7 @@ module gddr6_channel_model #(
           entry.key = memory_key(bank, open_row[bank], column);
           entry.data = peek(bank, open_row[bank], column);
           pending_reads.push_back(entry);
+          note_replay(1'b0, entry.key);
         end else begin
           write_entry_t entry;
           wr_count++;
@@ -506,12 +531,7 @@ module gddr6_channel_model #(
             stray_crc_cycle = cycles;
             stray_crc_at_write = 1'b0;
           end
-          foreach (failed_writes[index]) begin
-            if (failed_writes[index].key == entry.key && failed_writes[index].replay == NEVER) begin
-              failed_writes[index].replay = cycles;
-              break;
-            end
-          end
+          note_replay(1'b1, entry.key);
         end
       end
 
@@ -528,7 +548,7 @@ module gddr6_channel_model #(
 
       PREA: begin
         prea_count++;
-        if (track_write_replays) begin
+        if (track_replay_cycles) begin
           prea_cycles.push_back(cycles);
         end
         for (int each = 0; each < 16; each++) begin
@@ -578,25 +598,37 @@ module gddr6_channel_model #(
   endtask
 
   // REPLAY TIMING
-  // Judges each failed write once the service time after its fourth cycle
+  // The first WR or RD to a failed address after its failure is its replay.
+  function automatic void note_replay(bit write, bit [23:0] key);
+    foreach (failed_commands[index]) begin
+      if (failed_commands[index].write == write && failed_commands[index].key == key
+          && failed_commands[index].replay == NEVER) begin
+        failed_commands[index].replay = cycles;
+        break;
+      end
+    end
+  endfunction
+
+  // Judges each failed command once the service time after its fourth cycle
   // has passed, when a refresh that held that cycle has shown its PREA.
   function automatic void judge_replays();
-    foreach (failed_writes[index]) begin
-      failed_write_t entry;
-      longint        slot;
-      bit            refresh_near;
-      string         detail;
-      entry = failed_writes[index];
+    foreach (failed_commands[index]) begin
+      failed_command_t entry;
+      longint          slot;
+      bit              refresh_near;
+      string           failure;
+      string           detail;
+      entry = failed_commands[index];
       slot = entry.crc_cycle + 4;
       if (entry.judged || cycles < slot + longint'(replay_refresh_window)) begin
         continue;
       end
-      failed_writes[index].judged = 1'b1;
-      detail = $sformatf("write CRC of bank %0d row %0d column %0d failed in cycle %0d, replay WR in cycle %0d",
-                         entry.key[23:20], entry.key[19:6], entry.key[5:0], entry.crc_cycle, entry.replay);
+      failed_commands[index].judged = 1'b1;
+      failure = $sformatf("%s CRC of bank %0d row %0d column %0d failed in cycle %0d", entry.write ? "write" : "read",
+                          entry.key[23:20], entry.key[19:6], entry.key[5:0], entry.crc_cycle);
+      detail = $sformatf("%s, replay %s in cycle %0d", failure, entry.write ? "WR" : "RD", entry.replay);
       if (entry.replay == NEVER) begin
-        detail = $sformatf("write CRC of bank %0d row %0d column %0d failed in cycle %0d, no replay WR by cycle %0d",
-                           entry.key[23:20], entry.key[19:6], entry.key[5:0], entry.crc_cycle, cycles);
+        detail = $sformatf("%s, no replay %s by cycle %0d", failure, entry.write ? "WR" : "RD", cycles);
       end
       if (entry.replay != NEVER && entry.replay < slot) begin
         replays_early++;
@@ -615,18 +647,18 @@ module gddr6_channel_model #(
         if (entry.replay != slot) begin
           replays_late++;
           if (replay_report == "") begin
-            replay_report = $sformatf("%s, expected in cycle %0d with its bank open, every rule of its WR met and no failed write waiting",
-                                      detail, slot);
+            replay_report = $sformatf("%s, expected in cycle %0d with its bank open, every rule of its %s met and no failed %s waiting",
+                                      detail, slot, entry.write ? "WR" : "RD", entry.write ? "write" : "read");
           end
         end
       end
     end
   endfunction
 
-  // Starts following failed writes afresh.
+  // Starts following failed commands afresh.
   function void track_replays(bit enable);
-    track_write_replays = enable;
-    failed_writes.delete();
+    track_replay_cycles = enable;
+    failed_commands.delete();
     failed_keys.delete();
     prea_cycles.delete();
     replays_tracked = 0;
@@ -742,13 +774,18 @@ module gddr6_channel_model #(
     end
 
     // Replay conditions in the fourth cycle, before this cycle's command
-    foreach (failed_writes[index]) begin
-      if (failed_writes[index].crc_cycle + 4 == cycles) begin
-        failed_writes[index].rules_met = write_rules_met(int'(failed_writes[index].key[23:20]),
-                                                         int'(failed_writes[index].key[19:6]));
+    foreach (failed_commands[index]) begin
+      if (failed_commands[index].crc_cycle + 4 == cycles) begin
+        int bank;
+        int row;
+        bank = int'(failed_commands[index].key[23:20]);
+        row = int'(failed_commands[index].key[19:6]);
+        failed_commands[index].rules_met = failed_commands[index].write ? write_rules_met(bank, row)
+                                                                        : read_rules_met(bank, row);
         for (int earlier = 0; earlier < index; earlier++) begin
-          if (failed_writes[earlier].replay == NEVER) begin
-            failed_writes[index].earlier_waiting = 1'b1;
+          if (failed_commands[earlier].write == failed_commands[index].write
+              && failed_commands[earlier].replay == NEVER) begin
+            failed_commands[index].earlier_waiting = 1'b1;
           end
         end
       end
@@ -799,6 +836,17 @@ module gddr6_channel_model #(
       if (rd_crc_error_count > 0) begin
         rd_crc_error_count--;
         crc = crc ^ (16'h0001 << (returned_bursts % 16));
+      end else if (rd_crc_error_percent > 0 && !failed_keys.exists(entry.key)
+                   && $urandom_range(99) < rd_crc_error_percent) begin
+        int error_byte;
+        error_byte = int'(returned_bursts % 32);
+        wire_data[8*error_byte] = ~wire_data[8*error_byte];
+        failed_keys[entry.key] = 1'b1;
+        if (track_replay_cycles) begin
+          failed_commands.push_back('{write: 1'b0, crc_cycle: cycles, key: entry.key, rules_met: 1'b0, earlier_waiting: 1'b0,
+                                      replay: NEVER, judged: 1'b0});
+          replays_tracked++;
+        end
       end
       if (stuck_lane_error) begin
         crc[7:0] = ~crc[7:0];
@@ -838,9 +886,9 @@ module gddr6_channel_model #(
       last_crc_return = cycles;
       dfi_wrcrc_valid <= 1'b1;
       dfi_wrcrc <= response.crc;
-      if (response.failed && track_write_replays) begin
-        failed_writes.push_back('{crc_cycle: cycles, key: response.key, rules_met: 1'b0, earlier_waiting: 1'b0, replay: NEVER,
-                                    judged: 1'b0});
+      if (response.failed && track_replay_cycles) begin
+        failed_commands.push_back('{write: 1'b1, crc_cycle: cycles, key: response.key, rules_met: 1'b0, earlier_waiting: 1'b0,
+                                    replay: NEVER, judged: 1'b0});
         replays_tracked++;
       end
     end else if (stray_crc_cycle == cycles) begin
