@@ -2007,7 +2007,10 @@ module aisne_mc_tb;
   // the replay must be on dfi_cmd in that cycle.
   task automatic replays_in_stream(bit write, int row);
     string kind;
-    kind = write ? "write" : "read";
+    kind = "read";
+    if (write) begin
+      kind = "write";
+    end
     set_shaping(8'hFF, 0, 100);
     -> replay_tracking_start;
     #0;

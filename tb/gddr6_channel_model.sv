@@ -618,17 +618,25 @@ module gddr6_channel_model #(
       bit              refresh_near;
       string           failure;
       string           detail;
+      string           kind;
+      string           command;
       entry = failed_commands[index];
+      kind = "read";
+      command = "RD";
+      if (entry.write) begin
+        kind = "write";
+        command = "WR";
+      end
       slot = entry.crc_cycle + 4;
       if (entry.judged || cycles < slot + longint'(replay_refresh_window)) begin
         continue;
       end
       failed_commands[index].judged = 1'b1;
-      failure = $sformatf("%s CRC of bank %0d row %0d column %0d failed in cycle %0d", entry.write ? "write" : "read",
+      failure = $sformatf("%s CRC of bank %0d row %0d column %0d failed in cycle %0d", kind,
                           entry.key[23:20], entry.key[19:6], entry.key[5:0], entry.crc_cycle);
-      detail = $sformatf("%s, replay %s in cycle %0d", failure, entry.write ? "WR" : "RD", entry.replay);
+      detail = $sformatf("%s, replay %s in cycle %0d", failure, command, entry.replay);
       if (entry.replay == NEVER) begin
-        detail = $sformatf("%s, no replay %s by cycle %0d", failure, entry.write ? "WR" : "RD", cycles);
+        detail = $sformatf("%s, no replay %s by cycle %0d", failure, command, cycles);
       end
       if (entry.replay != NEVER && entry.replay < slot) begin
         replays_early++;
@@ -648,7 +656,7 @@ module gddr6_channel_model #(
           replays_late++;
           if (replay_report == "") begin
             replay_report = $sformatf("%s, expected in cycle %0d with its bank open, every rule of its %s met and no failed %s waiting",
-                                      detail, slot, entry.write ? "WR" : "RD", entry.write ? "write" : "read");
+                                      detail, slot, command, kind);
           end
         end
       end
