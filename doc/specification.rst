@@ -1104,8 +1104,10 @@ last line.
      - ``fab_rsp_ready`` held low under read and write traffic, across gate
        closure, then released
    * - ``power``
-     - power-down, self-refresh during traffic, gating, and a request in each
-       cycle around power-down entry
+     - power-down, self-refresh during traffic, gating, a request in each
+       cycle around power-down entry, and a read that wakes a gated channel
+       after an access with a long tRAS, tRC or tWR, whose PRE, ACT and RD
+       must follow the power-down exit without waiting out those rules again
    * - ``reset_mc``
      - ``rst_mc_n`` alone in mid-traffic, with a gated channel and with a
        channel in self-refresh, and a request in the first cycle after it

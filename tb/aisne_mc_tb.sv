@@ -2843,6 +2843,7 @@ module aisne_mc_tb;
     self_refresh_with_refresh_due();
     self_refresh_from_power_down_with_request();
     refresh_spacing_across_gate_closure();
+    wake_across_bank_timers();
   endtask
 
   // Self-refresh requested while the channel winds down with refreshes due.
@@ -3043,6 +3044,139 @@ module aisne_mc_tb;
       end
     end
     program_settings(s);
+  endtask
+
+  // A request that wakes a gated channel while one bank timer of its last
+  // access would still run if the gate had frozen it. Each channel opens row
+  // 750 of one bank and leaves it open: channels 0 and 1 read with tRAS 110,
+  // 2 and 3 read with tRC 127, and 4 to 7 write with tWR 63. pd_idle is 4, so
+  // power-down comes some 40 cycles after the access, long before the rule
+  // runs out. Once pwr_idle is set the channel waits another 150 cycles, by
+  // which time every rule has passed, and a read of row 751 wakes it. Its PRE
+  // must come exactly tXP after the power-down exit, its ACT tRP after the PRE
+  // and its RD tRCD after the ACT, unless a rule counted from the commands
+  // before the gate closed ends later. A gate that froze a running bank timer
+  // delays one of them by the frozen remainder.
+  task automatic wake_across_bank_timers();
+    settings_t s;
+    settings_t long_ras;
+    settings_t long_rc;
+    settings_t long_wr;
+    longint    ref_start [CHANNELS];
+    longint    exit_cycle [CHANNELS];
+    longint    command_cycle [CHANNELS][3];   // PRE, ACT and RD of the waking read
+    bit        entered;
+
+    s = default_settings();
+    s.pd_idle = 4;
+    s.refresh_interval = 2047;
+    long_ras = s;
+    long_ras.t_ras = 110;
+    long_ras.t_rc = 120;
+    long_rc = s;
+    long_rc.t_rc = 127;
+    long_wr = s;
+    long_wr.t_wr = 63;
+    program_settings(long_ras, 8'h03);
+    program_settings(long_rc, 8'h0C);
+    program_settings(long_wr, 8'hF0);
+
+    // Start just after a REF, so none falls in the case
+    for (int c = 0; c < CHANNELS; c++) begin
+      ref_start[c] = device_ref_count[c];
+    end
+    for (int cycle = 0; cycle < 2500; cycle++) begin
+      entered = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        entered &= device_ref_count[c] != ref_start[c];
+      end
+      if (entered) begin
+        break;
+      end
+      @(posedge clk_mc);
+    end
+    wait_mc(s.t_rfc + 20);
+
+    // Open the row and let the gate close
+    for (int c = 0; c < CHANNELS; c++) begin
+      push_request(c, c >= 4, make_address(750, 1, c, c % 4));
+    end
+    wait_drained(8'hFF, 2000, "access before the gate closes");
+    wait_status(0, 8'hFF, 8'hFF, 400, "pwr_idle after an access with a long bank rule");
+    wait_mc(150);
+
+    // Wake each channel with a read of another row of the same bank
+    for (int c = 0; c < CHANNELS; c++) begin
+      automatic int channel = c;
+      exit_cycle[c] = -1;
+      for (int step = 0; step < 3; step++) begin
+        command_cycle[c][step] = -1;
+      end
+      fork
+        begin
+          int step;
+          bit asleep;
+          step = 0;
+          asleep = 1'b0;
+          for (int cycle = 0; cycle < 1000 && step < 3; cycle++) begin
+            @(negedge clk_mc);
+            if (exit_cycle[channel] < 0) begin
+              if (asleep && dfi_cke_n[channel] === 1'b0) begin
+                exit_cycle[channel] = mc_cycle;
+              end
+              asleep = dfi_cke_n[channel] === 1'b1;
+            end else if (dfi_cmd[4*channel +: 4] == (step == 0 ? DFI_PRE : step == 1 ? DFI_ACT : DFI_RD)
+                         && dfi_bank[4*channel +: 4] == 4'(4 + channel % 4)) begin
+              command_cycle[channel][step] = mc_cycle;
+              step++;
+            end
+          end
+          background_threads--;
+        end
+      join_none
+      background_threads++;
+    end
+    begin
+      longint access_act [CHANNELS];
+      longint access_column [CHANNELS];
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (!device_in_power_down[c]) begin
+          fail($sformatf("bench: channel %0d not in power-down before the read that wakes it", c));
+        end
+        access_act[c] = last_command_cycle[c][DFI_ACT];
+        access_column[c] = last_command_cycle[c][c >= 4 ? DFI_WR : DFI_RD];
+        push_request(c, 1'b0, make_address(751, 1, c, c % 4));
+      end
+      wait (background_threads == 0);
+      wait_drained(8'hFF, 2000, "read that wakes the channel");
+
+      for (int c = 0; c < CHANNELS; c++) begin
+        settings_t t;
+        longint    bound [3];
+        string     rule;
+        t = c < 2 ? long_ras : c < 4 ? long_rc : long_wr;
+        rule = c < 2 ? "tRAS 110" : c < 4 ? "tRC 127" : "tWR 63";
+        if (exit_cycle[c] < 0 || command_cycle[c][2] < 0) begin
+          fail($sformatf("channel %0d: no power-down exit, PRE, ACT and RD seen for the read that wakes it", c));
+          continue;
+        end
+        bound[0] = max_of(max_of(exit_cycle[c] + t.t_xp, access_act[c] + t.t_ras), access_column[c] + (c >= 4 ? t.t_wr : t.t_rtp));
+        bound[1] = max_of(command_cycle[c][0] + t.t_rp, access_act[c] + t.t_rc);
+        bound[2] = command_cycle[c][1] + t.t_rcd;
+        for (int step = 0; step < 3; step++) begin
+          string name;
+          name = step == 0 ? "PRE" : step == 1 ? "ACT" : "RD";
+          if (command_cycle[c][step] > bound[step]) begin
+            fail($sformatf("channel %0d with %s: %s of the waking read %0d cycles after the power-down exit, bound %0d",
+                           c, rule, name, command_cycle[c][step] - exit_cycle[c], bound[step] - exit_cycle[c]));
+          end
+        end
+        note($sformatf("channel %0d with %s: PRE %0d, ACT %0d and RD %0d cycles after the power-down exit, tXP %0d",
+                       c, rule, command_cycle[c][0] - exit_cycle[c], command_cycle[c][1] - exit_cycle[c],
+                       command_cycle[c][2] - exit_cycle[c], t.t_xp));
+      end
+    end
+    program_settings(default_settings());
   endtask
 
   function automatic int max_of(int a, int b);
