@@ -10,18 +10,20 @@ block from west to east. What is seen at the ports is specified in the
 Aisne-MC interface, and the design behind them in the Aisne-MC
 specification.
 
-This is release 1.2: the RTL mends after release 1.0, with the partition's
+This is release 1.3: the RTL mends after release 1.0, with the partition's
 outline frozen again at 58% of the mended netlist. It is not signed off
 (section What is not signed off). Every figure below names the run that
-gave it. Both levels are those of build R2 of release 1.2
-(runs/release-1.2.rst), laid out from an empty build folder. Figures of
-release 1.0 are of the RTL before the mends.
+gave it. Release 1.3 built both levels again from an empty build folder
+(build R3), from the same layout inputs as build R2 of release 1.2, and
+every layout, timing and own-check figure came out equal, so figures that
+name build R2 hold for build R3. Figures of release 1.0 are of the RTL
+before the mends.
 
 Outline and layers
 ==================
 
 Both levels were routed in the outline that the partition was frozen to at
-58% of the mended netlist (runs/mc_channel-07-outline.rst); the top's
+58% of the mended netlist (run mc_channel-07); the top's
 floorplan is drawn from the partition's. Coordinates are from the
 south-west corner of the die.
 
@@ -427,15 +429,15 @@ The block has 36 scan chains, all shifted by scan_clk at 100 MHz with
      - Clock domain in func
    * - ``scan_in``, ``scan_out`` bits 0 to 31
      - 4 a partition
-     - 1,804, 1,804, 1,804 and 1,805
+     - 1,800 each
      - clk_mc behind the channel's regional gate
    * - bits 32 and 33
      - 2
-     - 10,215 each
+     - 10,228 each
      - clk_fab registers of the top
    * - bits 34 and 35
      - 2
-     - 2,164 each
+     - 2,180 each
      - clk_mc registers of the top
 
 Scan flops are swapped in after the floorplan, and the chains are stitched
@@ -443,8 +445,8 @@ after the first global placement. The scan stage cuts each clock domain's
 flops into as many chains as the domain has, each of an equal count, and
 orders each chain by place. A chain never ends on the first stage of a
 synchronizer. The
-lengths above are from the chain reports of run top-23, before the reset
-synchronizers joined the chains. The partition's
+lengths above are from the scan stage's chain reports of build R3 of
+release 1.3. The partition's
 chain 3 shifts out inverted, since ASAP7's scan flop has only an inverted
 output. The scan shift simulation passed 4 of 4 partition chains and 36 of
 36 top chains on build R2 of release 1.2. It runs without delays, so shift
@@ -662,15 +664,16 @@ register file.
 What is not signed off
 ======================
 
-The partition's whole sign-off in build R2 ends SIGNOFF OPEN: 27 checks
-pass, and its die-area goal is open (run mc_channel-signoff-8). The top's
-whole sign-off in build R2 (run top-signoff-6) ended SIGNOFF FAIL with 21
-checks passed; its failures of slack, ir and gatesim came from a stale
-pending row, the bump list of the earlier die and a bench monitor, each
-corrected since and passing in a run of its own (top_fig, top_ir,
-top_gatesim), and its SDC audit was stopped by hand. No level is signed
-off. Each open item below stands in the repository's list of sign-off
-misses.
+The partition's whole sign-off ends SIGNOFF OPEN: every check passes but
+its die-area goal (runs mc_channel-signoff-8 on build R2 and
+mc_channel-signoff-9 on build R3). The top's whole sign-off was last run on
+build R2 (run top-signoff-7). It passed 27 checks, the SDC audit's four
+among them, and ended SIGNOFF FAIL on its record check alone, because the
+audit's figures had not been recorded before; its goals and levels are
+open on the die areas. On build R3 the top was signed off in parts, every
+check but the audit's four (run top-parts-r3): 24 checks pass, among them slack, electrical, ir, DRC, LVS, routing and record, and levels and goals are open on the die areas. No level is
+signed off. Each open item below stands in the repository's list of
+sign-off misses.
 
 .. list-table::
    :header-rows: 1
@@ -682,29 +685,25 @@ misses.
    * - Partition die area
      - 9,603.2 um2 against at most 9,430 um2, a goal drawn at 58% of the
        RTL at freeze
-     - mc_channel-signoff-8
+     - mc_channel-signoff-9
    * - Top die area
      - 150,404 um2 against at most 138,700 um2
-     - top-signoff-6, top-15
+     - top-signoff-7, top-15
    * - Top utilization
      - 44.4% against 52%. A 52.5% die met no timing in seven placements.
      - top-15, build R2
    * - Top outline
      - 2.22:1 against about 2.5:1
      - top-15, build R2
-   * - Top clocks, sdc, exceptions and constrained checks
-     - not run to the end. The sign-off command's SDC audit was stopped by
-       hand after 39 minutes at about half of its first passes; these four
-       checks stand as tool rows. The early runs in CI judge each mode's
-       constraints on the synthesized netlist.
-     - top-signoff-6
    * - Top static drop on VSS
      - 12.3 mV against the specification's 11.3 mV (sign-off's 1.8% of
-       0.7 V passes)
-     - top_ir
-   * - The top's whole sign-off on the current commit
-     - not run
-     -
+       0.7 V passes), at clk_fab leaf buffers in the north strip's top rows
+     - top_ir, top-signoff-7, grid-r2
+   * - Top whole sign-off
+     - not run on build R3; run top-signoff-7 failed its record check on
+       the SDC audit's four figures, which are recorded now and wait for the
+       next whole run (not a row of the list)
+     - top-signoff-7
 
 Some weaknesses matter to the chip team as well.
 

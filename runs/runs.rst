@@ -617,6 +617,30 @@ the same on global-route wires. Area is standard-cell area.
      - none
      - A 180 router violations
      -
+   * - mc_channel-signoff-9
+     - release 1.3: the partition laid out again from an empty build folder (build R3) and signed off whole: SIGNOFF OPEN, 26 passed, open the die-area goal, lock not applicable in that checkout (runs/mc_channel-signoff-9.rst)
+     - +59.6 ps
+     - 0
+     - +7.7 ps
+     - none
+     - DRC, LVS, IR 0.097% and 0.108%
+     - 5,829.7 um2 (sign-off)
+   * - top-r3
+     - release 1.3: the top laid out again from an empty build folder (build R3), the same figures as top-30 (runs/release-1.3.rst)
+     - +10.2 ps after the ECO
+     - 0
+     - +12.0 ps after the ECO
+     - none
+     - 0 router violations; trunk report, flat timing, scan shift and views pass
+     - 114,032 um2
+   * - top-parts-r3
+     - sign-off in parts of build R3's top, every check but the SDC audit's four, bench of commit c8d4dcd: SIGNOFF PARTIAL, 24 passed, open: levels, goals; not run: clocks, sdc, exceptions, constrained (runs/release-1.3.rst)
+     - +19.2 ps
+     - 0
+     - +11.3 ps
+     - none
+     - DRC (314 windows), LVS and routing pass; IR 1.35% and 1.76%
+     - 21,498 um2 of cells (sign-off)
    * - top-audit-1
      - sign-off's SDC audit alone on top-13 with an eight-hour time-out (no verdict in the session)
      -

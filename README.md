@@ -12,7 +12,7 @@ AHB-Lite register port.
 ![Routed top level](doc/aisne_mc_route.png)
 
 *The routed and filled top after the ECO, on the layout of build R2 of
-release 1.2 (`make aisne_mc-picture PICTURE_STAGE=9_eco`, reduced by
+release 1.2, which build R3 of release 1.3 repeats (`make aisne_mc-picture PICTURE_STAGE=9_eco`, reduced by
 `make doc/aisne_mc_route.png`), its cells coloured by unit: eight partitions
 along the south edge above the clk_mc trunk, each channel's eight register
 files in two rows above its partition with the ring's corridor between the
@@ -21,61 +21,65 @@ column, its command FIFO (yellow) between its register files, and the
 AHB-Lite registers (orange) in the middle channel from the first
 register-file row up.*
 
-**State: not signed off.** Release 1.2 (runs/release-1.2.rst) lays both
-levels out again from an empty build folder (build R2) after the
-partition's outline was frozen again at 58% of the mended netlist. The
-partition's whole sign-off ends SIGNOFF OPEN: 27 checks pass, and the one
-open item is the specification's die-area goal, which was drawn from the
-RTL at freeze (run mc_channel-signoff-8). The top is routed with no router
-violation; sign-off in parts on it passes slack (func setup +19.2 ps at SS,
-hold +11.3 ps at FF), electrical, power and ir (but its VSS drop, 12.3 mV,
-is over the specification's 11.3 mV), and the project's own checks pass but
-for the top's utilization and outline. The top's whole sign-off (run
-top-signoff-6) ended SIGNOFF FAIL with 21 checks passed. Its three failures came from inputs that it read at its
-start and that were corrected during it: a pending row for slack under
-which nothing failed any more, the bump list of the die before the new
-outline (ir), and a bench monitor that took DFI values from the power-up
-reset (gatesim, 24 of 24 with the mended bench in run top_gatesim). Its SDC
-audit was stopped by hand after 39 minutes. Every known miss is in
-`signoff/pending`. The figures below name the run that gave each; all are
-of build R2, whose layout comes from commit de2c7a5 and whose runs span
-commits 3122656 to 3493625, as runs/release-1.2.rst lists them.
+**State: not signed off.** Release 1.3 (runs/release-1.3.rst)
+builds both levels again with `make signoff` from an empty build folder
+(build R3, 8 threads). Nothing that the layout reads has changed since
+build R2 of release 1.2 (layout of commit de2c7a5), and every layout,
+timing and own-check figure of build R3 equals build R2's. The partition's
+whole sign-off ends SIGNOFF OPEN: every check passes but the
+specification's die-area goal, which was drawn from the RTL at freeze (run
+mc_channel-signoff-9). The top's whole sign-off was not run on build R3,
+because it takes about four hours. Its sign-off in parts on build R3 (run
+top-parts-r3, every check but the four that read the SDC audit) passes 24 checks, among them slack (func setup +19.2 ps at SS, hold +11.3 ps at FF), electrical, ir, DRC, LVS, routing, record, bench 17 of 17 and gate level 24 of 24, and leaves levels and goals open on the die areas (SIGNOFF PARTIAL, since four checks were not run).
+The last whole run of the top (top-signoff-7, on build R2 at commit
+6c2e7b0) passed 27 checks, the SDC audit's four among them, and ended
+SIGNOFF FAIL on its record check alone, because the audit's figures had
+never been measured. They are now in runs/signoff.csv, and a whole run
+would judge them again. The top's VSS drop, 12.3 mV, passes sign-off's
+1.8% but is over the specification's 11.3 mV. The project's own checks
+pass but for the top's utilization and outline. Every known miss is in
+`signoff/pending`. The figures below name the run that gave each. The
+partition's sign-off ran the bench of commit 05d581a, and the top's in parts
+that of commit c8d4dcd, with the read-stream replay case. The wake-up case
+of commit a4e6ac4 came after both; on the final bench, test command run
+ci-9 at commit a4db3e0 passed 6 of 6 steps in a clean worktree with an empty HOME in about 49 minutes beside that sign-off (function step 2,920 s).
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sustained row-hit read stream | at least 85% of peak | 90% | bench run `workload` in run mc_channel-signoff-8 |
-| QUEUE_DEPTH | 24 to 48, planned 32 | 24, nearest the planned 24,000 cells | runs/mc_channel-01-queue-depth.rst |
-| partition cells | about 24,000 (bound 48,000) | 33,767 at synthesis | mc_channel-signoff-8 |
-| top cells | bound 170,000 | 85,254 at synthesis | sign-off in parts on build R2 (top_fig) |
-| partition setup and hold, extracted, SS and FF | no negative slack | +59.6 ps, +7.7 ps | mc_channel-signoff-8 |
-| top setup and hold, extracted | no negative slack | estimate: func +19.2 ps at SS, +11.3 ps at FF | sign-off in parts on build R2 (top_fig) |
-| flat timing across the hierarchy, func | no negative slack | estimate: setup +10.3 ps at SS, hold +7.7 ps at FF (boundary paths +338.5 and +23.2 ps) | `make aisne_mc-flat` on build R2 |
-| flat timing, shift | no negative slack | estimate: hold +7.7 ps at FF, +26.7 ps at SS | `make aisne_mc-flat` on build R2 |
-| partition utilization | 58% | 58.6% at the scan stage, 60.7% at placement (floorplan check limit 61%) | `make mc_channel-targets` on build R2, CI |
-| partition die | at most 9,430 um2 | 9,603.2 um2 (miss, open: the goal was drawn at 58% of the RTL at freeze) | mc_channel-signoff-8 |
-| top utilization | 52% | 44.4% of the placeable area (miss); a 52.5% die met no timing | `make aisne_mc-targets` on build R2, top-15 |
-| outline | about 2.5:1, die at most 138,700 um2 | 2.22:1, die 577.854 x 260.280 um, 150,404 um2 (miss) | `make aisne_mc-targets` and top_fig on build R2 |
-| channels between partitions | at most 12 um | 7.07 um | `make aisne_mc-targets` on build R2 |
-| SLVT share | at most 32% of cells | 5.4% partition, 9.1% top | `make mc_channel-targets` and `make aisne_mc-targets` on build R2 |
-| clk_mc tap arrivals | within 25 ps (plan 20) | 1.9 ps | `make aisne_mc-trunk` on build R2 |
-| clk_mc insertion to every sink | at most 600 ps | 429.0 ps top (register files 404.9 ps), 414.9 ps partitions | `make aisne_mc-trunk` on build R2 |
-| clk_mc skew | 100 ps block-wide, 80 ps in a partition | 58.9 ps, 13.8 ps, register files counted | `make aisne_mc-trunk` on build R2 |
-| clk_fab insertion and skew | 350 ps, 80 ps | 332.4 ps, 53.3 ps, register files counted | `make aisne_mc-trunk` on build R2 |
-| clk_mc flops behind a regional gate | at least 85% | 93.0% (57,600 of 61,960) | `make aisne_mc-trunk` on build R2 |
-| regional gate enables | meet setup | +340.0 ps; other gates +267.1 ps | `make aisne_mc-trunk` on build R2 |
-| static IR drop | 0.2% partition, 1.8% top, each register file at 1.5 mW | partition 0.097% and 0.108%; top 1.35% on VDD and 1.76% on VSS of 0.7 V at sign-off's count (9.46 and 12.3 mV): VSS over the specification's 11.3 mV (miss) | mc_channel-signoff-8; top_ir on build R2 |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits | partition 13 of 13; top 13 of 13 | mc_channel-signoff-8; top_fig |
-| DRC and LVS | clean | partition DRC and LVS pass; top DRC (314 of 1,566 windows) and LVS pass, router 0 violations | mc_channel-signoff-8; build R2 |
-| bench runs on RTL and netlists | all pass | partition 15 of 15 and gate level 24 of 24; top 17 of 17 on RTL and gate level 24 of 24 with the mended bench | mc_channel-signoff-8; top_gatesim (top-signoff-6 failed 8 of 24 on the old bench) |
-| coverage | 90% of lines and branches | partition 99.6% and 98.9%; top 99.2% and 98.6% | mc_channel-signoff-8; top-signoff-6 |
-| mutants caught | 85% of all, 70% in control | partition 93.3% and 90%; top 96.7% and 85% | mc_channel-signoff-8; top-signoff-6 |
-| equivalence, routed netlists against RTL | proved | partition 5 of 5; top 6 of 6 | mc_channel-signoff-8; top-signoff-6 |
-| scan shift through every chain | all chains | 4 of 4 (partition), 36 of 36 (top) | scan shift on build R2 |
-| no unknown control output after reset | none | none, from all-X and two random starts | four-state simulation on build R2's checkout |
-| no synchronous flop or port output on an asynchronously asserted reset | none | none (34 synchronizer first stages) | `make reset-check` on build R2's checkout, CI |
-| hand-off views read back | all | 22 of 22 | `make views views-check` on build R2 |
+| sustained row-hit read stream | at least 85% of peak | 90% | bench run `workload` in run mc_channel-signoff-9 |
+| QUEUE_DEPTH | 24 to 48, planned 32 | 24, nearest the planned 24,000 cells | run mc_channel-01 |
+| partition cells | about 24,000 (bound 48,000) | 33,767 at synthesis | mc_channel-signoff-9 |
+| top cells | bound 170,000 | 85,254 at synthesis | top-parts-r3 |
+| partition setup and hold, extracted, SS and FF | no negative slack | +59.6 ps, +7.7 ps | mc_channel-signoff-9 |
+| top setup and hold, extracted | no negative slack | estimate: func +19.2 ps at SS, +11.3 ps at FF | top-parts-r3 |
+| flat timing across the hierarchy, func | no negative slack | estimate: setup +10.3 ps at SS, hold +7.7 ps at FF (boundary paths +338.5 and +23.2 ps) | `make aisne_mc-flat` on build R3 |
+| flat timing, shift | no negative slack | estimate: hold +7.7 ps at FF, +26.7 ps at SS | `make aisne_mc-flat` on build R3 |
+| partition utilization | 58% | 58.6% at the scan stage, 60.7% at placement (floorplan check limit 61%) | `make mc_channel-targets` on build R3; CI |
+| partition die | at most 9,430 um2 | 9,603.2 um2 (miss, open: the goal was drawn at 58% of the RTL at freeze) | mc_channel-signoff-9 |
+| top utilization | 52% | 44.4% of the placeable area (miss); a 52.5% die met no timing | `make aisne_mc-targets` on build R3; top-15 |
+| outline | about 2.5:1, die at most 138,700 um2 | 2.22:1, die 577.854 x 260.280 um, 150,404 um2 (miss) | `make aisne_mc-targets` and top-parts-r3 |
+| channels between partitions | at most 12 um | 7.07 um | `make aisne_mc-targets` on build R3 |
+| SLVT share | at most 32% of cells | 5.4% partition, 9.1% top | `make mc_channel-targets` and `make aisne_mc-targets` on build R3 |
+| clk_mc tap arrivals | within 25 ps (plan 20) | 1.9 ps | `make aisne_mc-trunk` on build R3 |
+| clk_mc insertion to every sink | at most 600 ps | 429.0 ps top (register files 404.9 ps), 414.9 ps partitions | `make aisne_mc-trunk` on build R3 |
+| clk_mc skew | 100 ps block-wide, 80 ps in a partition | 58.9 ps, 13.8 ps, register files counted | `make aisne_mc-trunk` on build R3 |
+| clk_fab insertion and skew | 350 ps, 80 ps | 332.4 ps, 53.3 ps, register files counted | `make aisne_mc-trunk` on build R3 |
+| clk_mc flops behind a regional gate | at least 85% | 93.0% (57,600 of 61,960) | `make aisne_mc-trunk` on build R3 |
+| regional gate enables | meet setup | +340.0 ps; other gates +267.1 ps | `make aisne_mc-trunk` on build R3 |
+| static IR drop | 0.2% partition, 1.8% top, each register file at 1.5 mW | partition 0.097% and 0.108%; top 1.35% on VDD and 1.76% on VSS of 0.7 V at sign-off's count (9.46 and 12.3 mV): VSS over the specification's 11.3 mV (miss) | mc_channel-signoff-9; top-parts-r3 |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits | partition 13 of 13; top 13 of 13 | mc_channel-signoff-9; top-parts-r3 |
+| DRC and LVS | clean | partition DRC and LVS pass; top DRC (314 of 1,566 windows) and LVS pass, router 0 violations | mc_channel-signoff-9; top-parts-r3 |
+| top constraints (SDC audit: clocks, sdc, exceptions, constrained) | pass | pass, 13, 22, 3 and 19 items | top-signoff-7 on build R2 (not run on build R3) |
+| bench runs on RTL and netlists | all pass | partition 15 of 15 and gate level 24 of 24; top 17 of 17 and gate level 24 of 24 | mc_channel-signoff-9; top-parts-r3 |
+| coverage | 90% of lines and branches | partition 99.6% and 98.9%; top 99.2% and 98.6% | mc_channel-signoff-9; top-parts-r3 |
+| mutants caught | 85% of all, 70% in control | partition 96.7% and 95% (survivors 2 and 102); top 100% and 90% (survivors 92 and 102) | mc_channel-signoff-9; top-parts-r3 |
+| equivalence, routed netlists against RTL | proved | partition 5 of 5; top 6 of 6 | mc_channel-signoff-9; top-parts-r3 |
+| scan shift through every chain | all chains | 4 of 4 (partition), 36 of 36 (top) | scan shift on build R3 |
+| no unknown control output after reset | none | none, from all-X and two random starts | four-state simulation in release 1.3 |
+| no synchronous flop or port output on an asynchronously asserted reset | none | none (34 synchronizer first stages) | `make reset-check` in release 1.3; CI |
+| hand-off views read back | all | 22 of 22 | `make views views-check` on build R3 |
 
 Figures marked as estimates rest on the register file's typical-only
 timing model (doc/integration.rst, section Estimates).
@@ -116,23 +120,30 @@ Closed:
   next to a command are ignored, a failed write's replay comes in the
   fourth cycle in a stream of writes, the regional gate waits for every
   timer, req_ready stays low while self-refresh is requested, the hit cap
-  acts and lifts with the pick, two rows of one bank at t_ras 0 to 2 no
-  longer livelock, and every reset is asserted at an edge of its own clock.
+  acts and lifts with the pick, two requests to two rows of one bank are
+  served at t_ras 0 to 2, and every reset is asserted at an edge of its own
+  clock. The bench also judges read replays in a stream of reads, and a
+  channel woken after its gate closed while a bank rule still ran.
 - Reset recovery after a clk_mc reset alone outlasts every timing rule of
   the commands sent before the reset (runs/rtl-reset-recovery.rst).
 - The trunk report counts the register files' clock pins as sinks of
   insertion and skew, and a bad input with one late register file fails it.
-- The partition in its new outline: its whole sign-off ends SIGNOFF OPEN
-  with 27 checks passed, open only on the die-area goal (run
-  mc_channel-signoff-8), and CI's floorplan check reads 60.7% at placement.
+- The partition in its new outline: its whole sign-off ends SIGNOFF OPEN,
+  open only on the die-area goal (runs mc_channel-signoff-8 and
+  mc_channel-signoff-9), and CI's floorplan check reads 60.7% at placement.
 - The top's setup at the AHB-Lite read data registers: the ECO's func round
   takes out delay buffers that setup can't afford and hold can spare
   (runs/top-30-grid-halo.rst); sign-off's slack in parts reads +19.2 ps
   and +11.3 ps, and flat timing +10.3 ps and +7.7 ps.
-- clk_fab insertion: 332.4 ps on build R2, and the whole trunk report
-  passes.
-- The top laid out to its ECO stage with no router violation (build R2),
-  the scan shift through all 36 chains, the four-state simulation, the reset
+- clk_fab insertion: 332.4 ps on builds R2 and R3, and the whole trunk
+  report passes.
+- The top's constraints: in run top-signoff-7 sign-off's SDC audit ran to
+  its end for the first time (12,724 s) and clocks, sdc, exceptions and
+  constrained pass, as do slack, electrical, ir, DRC, LVS and routing.
+- Four mutant survivors of the mended RTL now have bench checks that catch
+  them (runs/mutant-survivors-2.rst).
+- The top laid out to its ECO stage with no router violation (builds R2
+  and R3), the scan shift through all 36 chains, the four-state simulation, the reset
   check, flat timing and the hand-off views (22 of 22).
 
 Open, each in `signoff/pending` with its figure:
@@ -140,16 +151,18 @@ Open, each in `signoff/pending` with its figure:
 - The partition's die-area goal: 9,603.2 um2 against 9,430 um2. The goal
   holds the outline frozen at 58% of the RTL at freeze; the mended RTL
   needs more at the specification's 58%.
-- The top's whole sign-off on the current commit. Run top-signoff-6
-  failed only on the three inputs corrected since, each of which passes in
-  a run of its own (top_fig, top_ir and top_gatesim), and its SDC audit was
-  stopped by hand after 39 minutes, so clocks, sdc, exceptions and
-  constrained stand as 'tool:' rows: the audit had sped up to about 300
-  port bits a minute and may end in a run of its own of two to three
-  hours, which this session did not leave.
+- The top's whole sign-off on the current layout. Run top-signoff-7 failed
+  only its record check, on the SDC audit's four figures, which were then
+  recorded in runs/signoff.csv. This is not a pending row: it waits for the
+  next whole run of about four hours, which release 1.3 left out.
 - The top's static drop on VSS: 12.3 mV (1.76% of 0.7 V) against the
-  specification's 11.3 mV, at a clk_fab leaf buffer in the north-east
-  corner (run top_ir); sign-off's 1.8% passes. VDD reads 9.46 mV.
+  specification's 11.3 mV, at clk_fab leaf buffers gathered in the north
+  strip's top rows (runs top_ir and top-signoff-7); sign-off's 1.8% passes.
+  VDD reads 9.46 mV. The register files' count is not the cause (run
+  grid-r2, runs/top-grid-r2.rst). Local M5 pairs through the north strip
+  took the north-east spot to 11.8 mV in a trial, with the worst cell
+  moved to the north-west corner, and their layout did not yet route
+  cleanly (runs/top-31-north-strip-trial.rst).
 - The top's utilization (44.4% against 52%), outline (2.22:1 against about
   2.5:1) and die-area goal (150,404 against 138,700 um2). A die of
   137,610 um2 at 52.5% was placed seven times in three arrangements and met
@@ -176,8 +189,12 @@ Open, each in `signoff/pending` with its figure:
   own 10 GB); run top-signoff-4 had up to 19 GB of swap in use.
 - The bench cannot override QUEUE_DEPTH, so the watermark extremes of review
   row R1 run only at the chosen depth of 24.
-- Equivalence is proved with scan_en at 0 and the scan outputs left out; 80
-  of the partition's 22,084 compare points rest on 20,000 random cycles.
+- Equivalence is proved with scan_en at 0 and the scan outputs left out; 31
+  of the partition's 22,087 compare points rest on 20,000 random cycles
+  (run mc_channel-signoff-9).
+- Sign-off's lock check applies only in a checkout with the locked limits
+  beside it; in run mc_channel-signoff-9 it did not apply, and
+  `signoff lock` in the same checkout passed.
 - ASAP7 has no LVS deck: sign-off traces the GDS's metal and vias to the
   cells' pins.
 - The scan shift and four-state simulations run without delays, so shift
@@ -187,25 +204,9 @@ Open, each in `signoff/pending` with its figure:
   that holds brackets.
 - The data of an error response is undefined at the port, so no test sees
   whether the read buffer was written for it.
-- CI passed 6 of 6 steps in a clean checkout of commit aae9f1d, with the
-  mended bench, and an empty HOME in 28 minutes beside sign-off runs
-  (function step 1,679 s), over the 20-minute aim; earlier the same at
-  commit 936f8cd in 27 minutes.
+- CI takes about 28 minutes, over the 20-minute aim: run ci-9 took about 49 minutes beside an eight-core sign-off run, and run ci-6 alone beside lighter runs about 28 minutes (function step 1,663 s).
 - clk_fab insertion moved by 15 ps between the placements of runs top-18
   and top-21 with the same clock stage.
-- Build A's files could not be compared byte for byte with run top-23's,
-  whose builds are gone; its flow timing, trunk report and sign-off figures
-  equal run top-23's.
-- Run mc_channel-signoff-7 ran in a checkout that had no lock folder beside
-  it, so its lock check compared nothing; runs mc_channel-signoff-6 and
-  top-signoff-4 and both levels in release 1.0 compared the lock and passed.
-- Release 1.0's first part stopped when the machine's disk filled up with
-  our own layout trials in other build folders (runs top-26 and top-27).
-  It went on with `SIGNOFF_KEEP`, which kept the partition's sign-off
-  because every input that its report lists was unchanged. The sign-off
-  configuration is not among those inputs: the kept run rests on commits
-  18f1eff and 982868b having the same configuration files, which they have
-  (the second changes only the Makefile).
 - The route stage's repairs take very different courses on small changes.
   In build R2 a change to the register-file grid alone took the first hold
   round on global routes through -457.8 ps of hold on 8,746 endpoints
@@ -216,11 +217,6 @@ Open, each in `signoff/pending` with its figure:
   repairs before it ended at +6.9 ps, and release 1.1's top, whose only
   new input was the partition's abstract, stopped at -55.7 ps at global
   route where the same flow had reached -23.5 ps.
-- The register-file grid's VSS margin is thin: 10.51 mV against 11.3 mV in
-  run top-28, worst at the row ends beside the die's west and east edges,
-  and placement alone moved that spot by about 2 mV between two layouts.
-  Build R2 has 90 local M5 pairs in the rows, where build T had 106, since
-  a pair now keeps clear of the rows' ends.
 - Of the mutant check's survivors on the mended RTL
   (runs/mutant-survivors-2.rst), the bench now catches four, each seen to
   fail with the mutant applied by hand: the partition's bank write-hit
@@ -236,13 +232,17 @@ Open, each in `signoff/pending` with its figure:
   and timing, which no rule of the interface bounds, and has neither a
   test nor a proof. Slot 23's source of the write-hit summary cannot be
   reached at the queue depth of 24.
-- Run mc_channel-signoff-8 ran the bench before its self-refresh monitor
-  was mended (commit 452747e); the mend only stops the monitor from reading
-  DFI before the checks start, and the partition's own gate-level runs
-  passed with the old monitor.
-- Sign-off reads its pending list and its bump list when a run starts:
-  run top-signoff-6 failed slack and ir on files that were corrected while
-  it ran.
+- Sign-off reads its pending list and its bump list when a run starts, so
+  a change to either during a run is not seen by it.
+- Read replays are judged only where every condition of the interface
+  holds in the fourth cycle; about one failed read in eight misses a rule
+  there (mostly tCCDL) and is not judged, and no case reaches a failed read
+  in write drain or a read that fails twice in a stream.
+- The wake-up case covers a gate closed from power-down only, with tRAS,
+  tRC and tWR outlasting power-down entry; a gate closed from the idle
+  state or self-refresh, and the group and channel rules (tFAW, tWTR,
+  tRTW, tRRD, tCCD), are not exercised. The bench sees the gate's closure
+  only as pwr_idle in STATUS.
 - The top's ECO adds about 750 delay buffers for shift hold, because the
   flow repairs hold to 5 ps and the ECO to 12 ps; in run top-29 it took
   3,403, over the earlier guard of 1,000 endpoints, which is now 3,000.
@@ -275,10 +275,12 @@ are listed in [tools/README.rst](tools/README.rst).
   and the trunk report
   (`make aisne_mc-trunk`), and last writes the hand-off views and reads
   them back. The partition's sign-off runs beside the top's layout. The
-  top's sign-off alone takes over an hour at `-j 8` before its SDC audit,
-  which must be stopped by hand, and needs swap beside the machine's
-  48 GB and about 15 GB of disk (runs/release-1.0.rst). The partition's
-  takes about 77 minutes at `-j 4` (runs/release-1.1.rst).
+  top's sign-off takes about 3 hours 50 minutes at `-j 8`, of which its SDC
+  audit, one process a mode, takes 3 hours 30 minutes (run top-signoff-7),
+  and it needs swap beside the machine's 48 GB and about 15 GB of disk
+  (runs/release-1.0.rst). The partition's layout takes about 4 minutes, its
+  sign-off 80 to 145 minutes at `-j 4`, and the top's layout about 2 hours
+  20 minutes at 8 threads (runs/release-1.3.rst).
   `make signoff SIGNOFF_KEEP=mc_channel-signoff` goes on after a stop in the
   same build folder: layout stages whose inputs are unchanged by content
   are not run again, and a kept level's earlier sign-off stands while its
@@ -302,6 +304,6 @@ are listed in [tools/README.rst](tools/README.rst).
 
 The documents are in `doc/`: the specification, the interface, the design
 review and the model-checking notes. Run records and the table of runs are in
-`runs/`; the sign-off reports' key lines are in runs/release-1.2.rst,
-runs/mc_channel-signoff-8.rst and runs/top-signoff-6.rst, and for the RTL
+`runs/`; the sign-off reports' key lines are in runs/release-1.3.rst,
+runs/mc_channel-signoff-9.rst and runs/top-signoff-7.rst, and for the RTL
 before the mends in runs/release-1.0.rst and runs/top-signoff-4.rst.
