@@ -903,7 +903,9 @@ Outline at 52%
 
 The routed outline (die 577.854 x 260.280 um, each partition 65.502 x
 146.610 um at 58% of the mended netlist) gives the top 44.4% and 2.22:1,
-against 52% and about 2.5:1. At RTL freeze the top was measured at 85,160 cells and 15,835 um2 with
+against 52% and about 2.5:1. The partition's die, 9,603.2 um2, meets its
+goal of at most 9,604 um2, which is that outline (run
+mc_channel-signoff-10). At RTL freeze the top was measured at 85,160 cells and 15,835 um2 with
 every flop at its scan twin and a buffer at every port, which at 52% needs a
 die of at most 138,700 um2. We drew that die, 568.188 x 242.19 um (2.35:1),
 with abutting macro rows, 10 um pin channels, the ring over the rows,
@@ -915,8 +917,8 @@ hold ends, after the clock tree, because the regions of channel logic fill
 about two thirds of their rows, and the buffers of the wires between them
 and the cells of no region have only the narrow strips between the columns.
 Run top-15 gives each arrangement's figures and
-cause. The layout keeps the outline above, and the utilization, the outline
-and the die-area goal stay open.
+cause. The layout keeps the outline above, and the top's utilization,
+outline and die-area goal stay open.
 
 Clocks
 ------

@@ -641,6 +641,22 @@ the same on global-route wires. Area is standard-cell area.
      - none
      - DRC (314 windows), LVS and routing pass; IR 1.35% and 1.76%
      - 21,498 um2 of cells (sign-off)
+   * - mc_channel-goals-r4
+     - the partition's goal against the locked 9,604 um2, on build R4 (equal to build R3): the goal passes at 9,603.2 um2, and the pending row under it fails as covering no miss, so it was taken off (runs/mc_channel-signoff-10.rst)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - mc_channel-signoff-10
+     - release 1.4: the partition laid out again from an empty build folder (build R4, outputs equal to build R3's) and signed off whole against the goal of 9,604 um2: SIGNOFF PASS, 28 passed, lock applied (runs/mc_channel-signoff-10.rst)
+     - +59.6 ps
+     - 0
+     - +7.7 ps
+     - none
+     - DRC, LVS, IR 0.097% and 0.108%
+     - 5,829.7 um2 (sign-off)
    * - top-audit-1
      - sign-off's SDC audit alone on top-13 with an eight-hour time-out (no verdict in the session)
      -

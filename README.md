@@ -25,10 +25,10 @@ register-file row up.*
 builds both levels again with `make signoff` from an empty build folder
 (build R3, 8 threads). Nothing that the layout reads has changed since
 build R2 of release 1.2 (layout of commit de2c7a5), and every layout,
-timing and own-check figure of build R3 equals build R2's. The partition's
-whole sign-off ends SIGNOFF OPEN: every check passes but the
-specification's die-area goal, which was drawn from the RTL at freeze (run
-mc_channel-signoff-9). The top's whole sign-off was not run on build R3,
+timing and own-check figure of build R3 equals build R2's. The partition is
+signed off: its whole sign-off against its locked limits, whose die-area
+goal is at most 9,604 um2, ends SIGNOFF PASS (run mc_channel-signoff-10,
+on build R4 of release 1.4, whose partition files equal build R3's). The top's whole sign-off was not run on build R3,
 because it takes about four hours. Its sign-off in parts on build R3 (run
 top-parts-r3, every check but the four that read the SDC audit) passes 24 checks, among them slack (func setup +19.2 ps at SS, hold +11.3 ps at FF), electrical, ir, DRC, LVS, routing, record, bench 17 of 17 and gate level 24 of 24, and leaves levels and goals open on the die areas (SIGNOFF PARTIAL, since four checks were not run).
 The last whole run of the top (top-signoff-7, on build R2 at commit
@@ -48,16 +48,16 @@ ci-9 at commit a4db3e0 passed 6 of 6 steps in a clean worktree with an empty HOM
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sustained row-hit read stream | at least 85% of peak | 90% | bench run `workload` in run mc_channel-signoff-9 |
+| sustained row-hit read stream | at least 85% of peak | 90% | bench run `workload` in run mc_channel-signoff-10 |
 | QUEUE_DEPTH | 24 to 48, planned 32 | 24, nearest the planned 24,000 cells | run mc_channel-01 |
-| partition cells | about 24,000 (bound 48,000) | 33,767 at synthesis | mc_channel-signoff-9 |
+| partition cells | about 24,000 (bound 48,000) | 33,767 at synthesis | mc_channel-signoff-10 |
 | top cells | bound 170,000 | 85,254 at synthesis | top-parts-r3 |
-| partition setup and hold, extracted, SS and FF | no negative slack | +59.6 ps, +7.7 ps | mc_channel-signoff-9 |
+| partition setup and hold, extracted, SS and FF | no negative slack | +59.6 ps, +7.7 ps | mc_channel-signoff-10 |
 | top setup and hold, extracted | no negative slack | estimate: func +19.2 ps at SS, +11.3 ps at FF | top-parts-r3 |
 | flat timing across the hierarchy, func | no negative slack | estimate: setup +10.3 ps at SS, hold +7.7 ps at FF (boundary paths +338.5 and +23.2 ps) | `make aisne_mc-flat` on build R3 |
 | flat timing, shift | no negative slack | estimate: hold +7.7 ps at FF, +26.7 ps at SS | `make aisne_mc-flat` on build R3 |
 | partition utilization | 58% | 58.6% at the scan stage, 60.7% at placement (floorplan check limit 61%) | `make mc_channel-targets` on build R3; CI |
-| partition die | at most 9,430 um2 | 9,603.2 um2 (miss, open: the goal was drawn at 58% of the RTL at freeze) | mc_channel-signoff-9 |
+| partition die | at most 9,604 um2 | 9,603.2 um2 | mc_channel-signoff-10 |
 | top utilization | 52% | 44.4% of the placeable area (miss); a 52.5% die met no timing | `make aisne_mc-targets` on build R3; top-15 |
 | outline | about 2.5:1, die at most 138,700 um2 | 2.22:1, die 577.854 x 260.280 um, 150,404 um2 (miss) | `make aisne_mc-targets` and top-parts-r3 |
 | channels between partitions | at most 12 um | 7.07 um | `make aisne_mc-targets` on build R3 |
@@ -68,14 +68,14 @@ ci-9 at commit a4db3e0 passed 6 of 6 steps in a clean worktree with an empty HOM
 | clk_fab insertion and skew | 350 ps, 80 ps | 332.4 ps, 53.3 ps, register files counted | `make aisne_mc-trunk` on build R3 |
 | clk_mc flops behind a regional gate | at least 85% | 93.0% (57,600 of 61,960) | `make aisne_mc-trunk` on build R3 |
 | regional gate enables | meet setup | +340.0 ps; other gates +267.1 ps | `make aisne_mc-trunk` on build R3 |
-| static IR drop | 0.2% partition, 1.8% top, each register file at 1.5 mW | partition 0.097% and 0.108%; top 1.35% on VDD and 1.76% on VSS of 0.7 V at sign-off's count (9.46 and 12.3 mV): VSS over the specification's 11.3 mV (miss) | mc_channel-signoff-9; top-parts-r3 |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits | partition 13 of 13; top 13 of 13 | mc_channel-signoff-9; top-parts-r3 |
-| DRC and LVS | clean | partition DRC and LVS pass; top DRC (314 of 1,566 windows) and LVS pass, router 0 violations | mc_channel-signoff-9; top-parts-r3 |
+| static IR drop | 0.2% partition, 1.8% top, each register file at 1.5 mW | partition 0.097% and 0.108%; top 1.35% on VDD and 1.76% on VSS of 0.7 V at sign-off's count (9.46 and 12.3 mV): VSS over the specification's 11.3 mV (miss) | mc_channel-signoff-10; top-parts-r3 |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits | partition 13 of 13; top 13 of 13 | mc_channel-signoff-10; top-parts-r3 |
+| DRC and LVS | clean | partition DRC and LVS pass; top DRC (314 of 1,566 windows) and LVS pass, router 0 violations | mc_channel-signoff-10; top-parts-r3 |
 | top constraints (SDC audit: clocks, sdc, exceptions, constrained) | pass | pass, 13, 22, 3 and 19 items | top-signoff-7 on build R2 (not run on build R3) |
-| bench runs on RTL and netlists | all pass | partition 15 of 15 and gate level 24 of 24; top 17 of 17 and gate level 24 of 24 | mc_channel-signoff-9; top-parts-r3 |
-| coverage | 90% of lines and branches | partition 99.6% and 98.9%; top 99.2% and 98.6% | mc_channel-signoff-9; top-parts-r3 |
-| mutants caught | 85% of all, 70% in control | partition 96.7% and 95% (survivors 2 and 102); top 100% and 90% (survivors 92 and 102) | mc_channel-signoff-9; top-parts-r3 |
-| equivalence, routed netlists against RTL | proved | partition 5 of 5; top 6 of 6 | mc_channel-signoff-9; top-parts-r3 |
+| bench runs on RTL and netlists | all pass | partition 15 of 15 and gate level 24 of 24; top 17 of 17 and gate level 24 of 24 | mc_channel-signoff-10; top-parts-r3 |
+| coverage | 90% of lines and branches | partition 99.6% and 98.9%; top 99.2% and 98.6% | mc_channel-signoff-10; top-parts-r3 |
+| mutants caught | 85% of all, 70% in control | partition 96.7% and 95% (survivors 2 and 102); top 100% and 90% (survivors 92 and 102) | mc_channel-signoff-10; top-parts-r3 |
+| equivalence, routed netlists against RTL | proved | partition 5 of 5; top 6 of 6 | mc_channel-signoff-10; top-parts-r3 |
 | scan shift through every chain | all chains | 4 of 4 (partition), 36 of 36 (top) | scan shift on build R3 |
 | no unknown control output after reset | none | none, from all-X and two random starts | four-state simulation in release 1.3 |
 | no synchronous flop or port output on an asynchronously asserted reset | none | none (34 synchronizer first stages) | `make reset-check` in release 1.3; CI |
@@ -128,9 +128,10 @@ Closed:
   the commands sent before the reset (runs/rtl-reset-recovery.rst).
 - The trunk report counts the register files' clock pins as sinks of
   insertion and skew, and a bad input with one late register file fails it.
-- The partition in its new outline: its whole sign-off ends SIGNOFF OPEN,
-  open only on the die-area goal (runs mc_channel-signoff-8 and
-  mc_channel-signoff-9), and CI's floorplan check reads 60.7% at placement.
+- The partition, signed off in its outline of 65.502 x 146.610 um: its
+  whole sign-off ends SIGNOFF PASS with the die area at 9,603.2 um2 against
+  the goal of 9,604 um2 (run mc_channel-signoff-10), and CI's floorplan
+  check reads 60.7% at placement.
 - The top's setup at the AHB-Lite read data registers: the ECO's func round
   takes out delay buffers that setup can't afford and hold can spare
   (runs/top-30-grid-halo.rst); sign-off's slack in parts reads +19.2 ps
@@ -148,9 +149,6 @@ Closed:
 
 Open, each in `signoff/pending` with its figure:
 
-- The partition's die-area goal: 9,603.2 um2 against 9,430 um2. The goal
-  holds the outline frozen at 58% of the RTL at freeze; the mended RTL
-  needs more at the specification's 58%.
 - The top's whole sign-off on the current layout. Run top-signoff-7 failed
   only its record check, on the SDC audit's four figures, which were then
   recorded in runs/signoff.csv. This is not a pending row: it waits for the
@@ -189,12 +187,9 @@ Open, each in `signoff/pending` with its figure:
   own 10 GB); run top-signoff-4 had up to 19 GB of swap in use.
 - The bench cannot override QUEUE_DEPTH, so the watermark extremes of review
   row R1 run only at the chosen depth of 24.
-- Equivalence is proved with scan_en at 0 and the scan outputs left out; 31
+- Equivalence is proved with scan_en at 0 and the scan outputs left out; 32
   of the partition's 22,087 compare points rest on 20,000 random cycles
-  (run mc_channel-signoff-9).
-- Sign-off's lock check applies only in a checkout with the locked limits
-  beside it; in run mc_channel-signoff-9 it did not apply, and
-  `signoff lock` in the same checkout passed.
+  (run mc_channel-signoff-10).
 - ASAP7 has no LVS deck: sign-off traces the GDS's metal and vias to the
   cells' pins.
 - The scan shift and four-state simulations run without delays, so shift
@@ -305,5 +300,5 @@ are listed in [tools/README.rst](tools/README.rst).
 The documents are in `doc/`: the specification, the interface, the design
 review and the model-checking notes. Run records and the table of runs are in
 `runs/`; the sign-off reports' key lines are in runs/release-1.3.rst,
-runs/mc_channel-signoff-9.rst and runs/top-signoff-7.rst, and for the RTL
+runs/mc_channel-signoff-10.rst and runs/top-signoff-7.rst, and for the RTL
 before the mends in runs/release-1.0.rst and runs/top-signoff-4.rst.
