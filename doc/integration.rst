@@ -10,14 +10,14 @@ block from west to east. What is seen at the ports is specified in the
 Aisne-MC interface, and the design behind them in the Aisne-MC
 specification.
 
-This is release 1.3: the RTL mends after release 1.0, with the partition's
-outline frozen again at 58% of the mended netlist. It is not signed off
-(section What is not signed off). Every figure below names the run that
-gave it. Release 1.3 built both levels again from an empty build folder
-(build R3), from the same layout inputs as build R2 of release 1.2, and
-every layout, timing and own-check figure came out equal, so figures that
-name build R2 hold for build R3. Figures of release 1.0 are of the RTL
-before the mends.
+This is release 1.4: the RTL mends after release 1.0, with the partition's
+outline frozen again at 58% of the mended netlist. The partition is signed
+off; the top is not (section What is not signed off). Every figure below
+names the run that gave it. Release 1.4 built both levels again from an
+empty build folder (build R4), from the same layout inputs as build R2 of
+release 1.2, and its layouts equal build R3's byte for byte, so figures
+that name build R2 or R3 hold for build R4. Figures of release 1.0 are of
+the RTL before the mends.
 
 Outline and layers
 ==================
@@ -666,13 +666,10 @@ What is not signed off
 
 The partition is signed off: its whole sign-off ends SIGNOFF PASS, with
 its die area of 9,603.2 um2 within the goal of at most 9,604 um2 (run
-mc_channel-signoff-10). The top's whole sign-off was last run on
-build R2 (run top-signoff-7). It passed 27 checks, the SDC audit's four
-among them, and ended SIGNOFF FAIL on its record check alone, because the
-audit's figures had not been recorded before; its goals and levels are
-open on the die areas. On build R3 the top was signed off in parts, every
-check but the audit's four (run top-parts-r3): 24 checks pass, among them slack, electrical, ir, DRC, LVS, routing and record, and levels and goals are open on the die areas. The top is not
-signed off. Each open item below stands in the repository's list of
+mc_channel-signoff-10). The top's whole sign-off on build R4 ends SIGNOFF
+OPEN (run top-signoff-8): 29 checks pass, among them the SDC audit's four,
+slack, electrical, ir, DRC, LVS, routing, levels and record, and only its
+die-area goal is open. The top is not signed off. Each open item below stands in the repository's list of
 sign-off misses.
 
 .. list-table::
@@ -695,11 +692,6 @@ sign-off misses.
      - 12.3 mV against the specification's 11.3 mV (sign-off's 1.8% of
        0.7 V passes), at clk_fab leaf buffers in the north strip's top rows
      - top_ir, top-signoff-7, grid-r2
-   * - Top whole sign-off
-     - not run on build R3; run top-signoff-7 failed its record check on
-       the SDC audit's four figures, which are recorded now and wait for the
-       next whole run (not a row of the list)
-     - top-signoff-7
 
 Some weaknesses matter to the chip team as well.
 

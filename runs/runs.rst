@@ -657,6 +657,22 @@ the same on global-route wires. Area is standard-cell area.
      - none
      - DRC, LVS, IR 0.097% and 0.108%
      - 5,829.7 um2 (sign-off)
+   * - top-r4
+     - release 1.4: the top laid out again from an empty build folder (build R4, 11 threads), outputs equal to build R3's (runs/release-1.4.rst)
+     - +10.2 ps after the ECO
+     - 0
+     - +12.0 ps after the ECO
+     - none
+     - 0 router violations; trunk report, flat timing, scan shift and views pass
+     - 114,032 um2
+   * - top-signoff-8
+     - whole sign-off of build R4's top at commit f75dea0: SIGNOFF OPEN, 29 passed, open: goals (die area); the SDC audit's four, levels and record pass (runs/top-signoff-8.rst)
+     - +19.2 ps
+     - 0
+     - +11.3 ps
+     - none
+     - DRC (314 windows), LVS and routing pass; IR 1.35% and 1.76%
+     - 21,498 um2 of cells (sign-off)
    * - top-audit-1
      - sign-off's SDC audit alone on top-13 with an eight-hour time-out (no verdict in the session)
      -

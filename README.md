@@ -12,7 +12,7 @@ AHB-Lite register port.
 ![Routed top level](doc/aisne_mc_route.png)
 
 *The routed and filled top after the ECO, on the layout of build R2 of
-release 1.2, which build R3 of release 1.3 repeats (`make aisne_mc-picture PICTURE_STAGE=9_eco`, reduced by
+release 1.2, which builds R3 and R4 repeat byte for byte (`make aisne_mc-picture PICTURE_STAGE=9_eco`, reduced by
 `make doc/aisne_mc_route.png`), its cells coloured by unit: eight partitions
 along the south edge above the clk_mc trunk, each channel's eight register
 files in two rows above its partition with the ring's corridor between the
@@ -21,28 +21,21 @@ column, its command FIFO (yellow) between its register files, and the
 AHB-Lite registers (orange) in the middle channel from the first
 register-file row up.*
 
-**State: not signed off.** Release 1.3 (runs/release-1.3.rst)
-builds both levels again with `make signoff` from an empty build folder
-(build R3, 8 threads). Nothing that the layout reads has changed since
-build R2 of release 1.2 (layout of commit de2c7a5), and every layout,
-timing and own-check figure of build R3 equals build R2's. The partition is
-signed off: its whole sign-off against its locked limits, whose die-area
-goal is at most 9,604 um2, ends SIGNOFF PASS (run mc_channel-signoff-10,
-on build R4 of release 1.4, whose partition files equal build R3's). The top's whole sign-off was not run on build R3,
-because it takes about four hours. Its sign-off in parts on build R3 (run
-top-parts-r3, every check but the four that read the SDC audit) passes 24 checks, among them slack (func setup +19.2 ps at SS, hold +11.3 ps at FF), electrical, ir, DRC, LVS, routing, record, bench 17 of 17 and gate level 24 of 24, and leaves levels and goals open on the die areas (SIGNOFF PARTIAL, since four checks were not run).
-The last whole run of the top (top-signoff-7, on build R2 at commit
-6c2e7b0) passed 27 checks, the SDC audit's four among them, and ended
-SIGNOFF FAIL on its record check alone, because the audit's figures had
-never been measured. They are now in runs/signoff.csv, and a whole run
-would judge them again. The top's VSS drop, 12.3 mV, passes sign-off's
-1.8% but is over the specification's 11.3 mV. The project's own checks
-pass but for the top's utilization and outline. Every known miss is in
-`signoff/pending`. The figures below name the run that gave each. The
-partition's sign-off ran the bench of commit 05d581a, and the top's in parts
-that of commit c8d4dcd, with the read-stream replay case. The wake-up case
-of commit a4e6ac4 came after both; on the final bench, test command run
-ci-9 at commit a4db3e0 passed 6 of 6 steps in a clean worktree with an empty HOME in about 49 minutes beside that sign-off (function step 2,920 s).
+**State: the partition is signed off; the top is not.** Release 1.4
+(runs/release-1.4.rst) builds both levels again from an empty build folder
+(build R4) and runs each level's whole sign-off on it. Nothing that the
+layout reads has changed since build R2 of release 1.2 (layout of commit
+de2c7a5), and build R4's layouts equal build R3's byte for byte. The
+partition's whole sign-off against its locked limits, whose die-area goal
+is at most 9,604 um2, ends SIGNOFF PASS (run mc_channel-signoff-10). The
+top's whole sign-off ends SIGNOFF OPEN (run top-signoff-8): 29 checks pass, among them the SDC audit's four (clocks, sdc, exceptions, constrained), slack (func setup +19.2 ps at SS, hold +11.3 ps at FF), electrical, ir, DRC, LVS, routing, levels, record, bench 17 of 17 and gate level 24 of 24, and only goals is open, on the top's die area.
+The top's VSS drop, 12.3 mV, passes sign-off's 1.8% but is over the
+specification's 11.3 mV. The project's own checks pass but for the top's
+utilization and outline. Every known miss is in `signoff/pending`. The
+figures below name the run that gave each. Both sign-off runs used the
+bench of commit f75dea0, which is the final bench; test command run ci-10
+at commit fa968c5 passed 6 of 6 steps in a clean worktree with an empty
+HOME in 32 minutes beside the top's sign-off (function step 1,927 s).
 
 ## Targets and results
 
@@ -51,35 +44,35 @@ ci-9 at commit a4db3e0 passed 6 of 6 steps in a clean worktree with an empty HOM
 | sustained row-hit read stream | at least 85% of peak | 90% | bench run `workload` in run mc_channel-signoff-10 |
 | QUEUE_DEPTH | 24 to 48, planned 32 | 24, nearest the planned 24,000 cells | run mc_channel-01 |
 | partition cells | about 24,000 (bound 48,000) | 33,767 at synthesis | mc_channel-signoff-10 |
-| top cells | bound 170,000 | 85,254 at synthesis | top-parts-r3 |
+| top cells | bound 170,000 | 85,254 at synthesis | top-signoff-8 |
 | partition setup and hold, extracted, SS and FF | no negative slack | +59.6 ps, +7.7 ps | mc_channel-signoff-10 |
-| top setup and hold, extracted | no negative slack | estimate: func +19.2 ps at SS, +11.3 ps at FF | top-parts-r3 |
-| flat timing across the hierarchy, func | no negative slack | estimate: setup +10.3 ps at SS, hold +7.7 ps at FF (boundary paths +338.5 and +23.2 ps) | `make aisne_mc-flat` on build R3 |
-| flat timing, shift | no negative slack | estimate: hold +7.7 ps at FF, +26.7 ps at SS | `make aisne_mc-flat` on build R3 |
-| partition utilization | 58% | 58.6% at the scan stage, 60.7% at placement (floorplan check limit 61%) | `make mc_channel-targets` on build R3; CI |
+| top setup and hold, extracted | no negative slack | estimate: func +19.2 ps at SS, +11.3 ps at FF | top-signoff-8 |
+| flat timing across the hierarchy, func | no negative slack | estimate: setup +10.3 ps at SS, hold +7.7 ps at FF (boundary paths +338.5 and +23.2 ps) | `make aisne_mc-flat` on build R4 |
+| flat timing, shift | no negative slack | estimate: hold +7.7 ps at FF, +26.7 ps at SS | `make aisne_mc-flat` on build R4 |
+| partition utilization | 58% | 58.6% at the scan stage, 60.7% at placement (floorplan check limit 61%) | `make mc_channel-targets` on build R4; CI |
 | partition die | at most 9,604 um2 | 9,603.2 um2 | mc_channel-signoff-10 |
-| top utilization | 52% | 44.4% of the placeable area (miss); a 52.5% die met no timing | `make aisne_mc-targets` on build R3; top-15 |
-| outline | about 2.5:1, die at most 138,700 um2 | 2.22:1, die 577.854 x 260.280 um, 150,404 um2 (miss) | `make aisne_mc-targets` and top-parts-r3 |
-| channels between partitions | at most 12 um | 7.07 um | `make aisne_mc-targets` on build R3 |
-| SLVT share | at most 32% of cells | 5.4% partition, 9.1% top | `make mc_channel-targets` and `make aisne_mc-targets` on build R3 |
-| clk_mc tap arrivals | within 25 ps (plan 20) | 1.9 ps | `make aisne_mc-trunk` on build R3 |
-| clk_mc insertion to every sink | at most 600 ps | 429.0 ps top (register files 404.9 ps), 414.9 ps partitions | `make aisne_mc-trunk` on build R3 |
-| clk_mc skew | 100 ps block-wide, 80 ps in a partition | 58.9 ps, 13.8 ps, register files counted | `make aisne_mc-trunk` on build R3 |
-| clk_fab insertion and skew | 350 ps, 80 ps | 332.4 ps, 53.3 ps, register files counted | `make aisne_mc-trunk` on build R3 |
-| clk_mc flops behind a regional gate | at least 85% | 93.0% (57,600 of 61,960) | `make aisne_mc-trunk` on build R3 |
-| regional gate enables | meet setup | +340.0 ps; other gates +267.1 ps | `make aisne_mc-trunk` on build R3 |
-| static IR drop | 0.2% partition, 1.8% top, each register file at 1.5 mW | partition 0.097% and 0.108%; top 1.35% on VDD and 1.76% on VSS of 0.7 V at sign-off's count (9.46 and 12.3 mV): VSS over the specification's 11.3 mV (miss) | mc_channel-signoff-10; top-parts-r3 |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits | partition 13 of 13; top 13 of 13 | mc_channel-signoff-10; top-parts-r3 |
-| DRC and LVS | clean | partition DRC and LVS pass; top DRC (314 of 1,566 windows) and LVS pass, router 0 violations | mc_channel-signoff-10; top-parts-r3 |
-| top constraints (SDC audit: clocks, sdc, exceptions, constrained) | pass | pass, 13, 22, 3 and 19 items | top-signoff-7 on build R2 (not run on build R3) |
-| bench runs on RTL and netlists | all pass | partition 15 of 15 and gate level 24 of 24; top 17 of 17 and gate level 24 of 24 | mc_channel-signoff-10; top-parts-r3 |
-| coverage | 90% of lines and branches | partition 99.6% and 98.9%; top 99.2% and 98.6% | mc_channel-signoff-10; top-parts-r3 |
-| mutants caught | 85% of all, 70% in control | partition 96.7% and 95% (survivors 2 and 102); top 100% and 90% (survivors 92 and 102) | mc_channel-signoff-10; top-parts-r3 |
-| equivalence, routed netlists against RTL | proved | partition 5 of 5; top 6 of 6 | mc_channel-signoff-10; top-parts-r3 |
-| scan shift through every chain | all chains | 4 of 4 (partition), 36 of 36 (top) | scan shift on build R3 |
-| no unknown control output after reset | none | none, from all-X and two random starts | four-state simulation in release 1.3 |
-| no synchronous flop or port output on an asynchronously asserted reset | none | none (34 synchronizer first stages) | `make reset-check` in release 1.3; CI |
-| hand-off views read back | all | 22 of 22 | `make views views-check` on build R3 |
+| top utilization | 52% | 44.4% of the placeable area (miss); a 52.5% die met no timing | `make aisne_mc-targets` on build R4; top-15 |
+| outline | about 2.5:1, die at most 138,700 um2 | 2.22:1, die 577.854 x 260.280 um, 150,404 um2 (miss) | `make aisne_mc-targets` and top-signoff-8 |
+| channels between partitions | at most 12 um | 7.07 um | `make aisne_mc-targets` on build R4 |
+| SLVT share | at most 32% of cells | 5.4% partition, 9.1% top | `make mc_channel-targets` and `make aisne_mc-targets` on build R4 |
+| clk_mc tap arrivals | within 25 ps (plan 20) | 1.9 ps | `make aisne_mc-trunk` on build R4 |
+| clk_mc insertion to every sink | at most 600 ps | 429.0 ps top (register files 404.9 ps), 414.9 ps partitions | `make aisne_mc-trunk` on build R4 |
+| clk_mc skew | 100 ps block-wide, 80 ps in a partition | 58.9 ps, 13.8 ps, register files counted | `make aisne_mc-trunk` on build R4 |
+| clk_fab insertion and skew | 350 ps, 80 ps | 332.4 ps, 53.3 ps, register files counted | `make aisne_mc-trunk` on build R4 |
+| clk_mc flops behind a regional gate | at least 85% | 93.0% (57,600 of 61,960) | `make aisne_mc-trunk` on build R4 |
+| regional gate enables | meet setup | +340.0 ps; other gates +267.1 ps | `make aisne_mc-trunk` on build R4 |
+| static IR drop | 0.2% partition, 1.8% top, each register file at 1.5 mW | partition 0.097% and 0.108%; top 1.35% on VDD and 1.76% on VSS of 0.7 V at sign-off's count (9.46 and 12.3 mV): VSS over the specification's 11.3 mV (miss) | mc_channel-signoff-10; top-signoff-8 |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits | partition 13 of 13; top 13 of 13 | mc_channel-signoff-10; top-signoff-8 |
+| DRC and LVS | clean | partition DRC and LVS pass; top DRC (314 of 1,566 windows) and LVS pass, router 0 violations | mc_channel-signoff-10; top-signoff-8 |
+| top constraints (SDC audit: clocks, sdc, exceptions, constrained) | pass | pass, 13, 22, 3 and 19 items | top-signoff-8 |
+| bench runs on RTL and netlists | all pass | partition 15 of 15 and gate level 24 of 24; top 17 of 17 and gate level 24 of 24 | mc_channel-signoff-10; top-signoff-8 |
+| coverage | 90% of lines and branches | partition 99.6% and 98.9%; top 99.2% and 98.6% | mc_channel-signoff-10; top-signoff-8 |
+| mutants caught | 85% of all, 70% in control | partition 96.7% and 95% (survivors 2 and 102); top 100% and 90% (survivors 92 and 102) | mc_channel-signoff-10; top-signoff-8 |
+| equivalence, routed netlists against RTL | proved | partition 5 of 5; top 6 of 6 | mc_channel-signoff-10; top-signoff-8 |
+| scan shift through every chain | all chains | 4 of 4 (partition), 36 of 36 (top) | scan shift on build R4 |
+| no unknown control output after reset | none | none, from all-X and two random starts | four-state simulation in release 1.4 |
+| no synchronous flop or port output on an asynchronously asserted reset | none | none (34 synchronizer first stages) | `make reset-check` in release 1.4; CI |
+| hand-off views read back | all | 22 of 22 | `make views views-check` on build R4 |
 
 Figures marked as estimates rest on the register file's typical-only
 timing model (doc/integration.rst, section Estimates).
@@ -134,25 +127,19 @@ Closed:
   check reads 60.7% at placement.
 - The top's setup at the AHB-Lite read data registers: the ECO's func round
   takes out delay buffers that setup can't afford and hold can spare
-  (runs/top-30-grid-halo.rst); sign-off's slack in parts reads +19.2 ps
-  and +11.3 ps, and flat timing +10.3 ps and +7.7 ps.
-- clk_fab insertion: 332.4 ps on builds R2 and R3, and the whole trunk
+  (runs/top-30-grid-halo.rst); sign-off's slack reads +19.2 ps at SS and
+  +11.3 ps at FF (run top-signoff-8), and flat timing +10.3 ps and +7.7 ps.
+- clk_fab insertion: 332.4 ps on builds R2 to R4, and the whole trunk
   report passes.
-- The top's constraints: in run top-signoff-7 sign-off's SDC audit ran to
-  its end for the first time (12,724 s) and clocks, sdc, exceptions and
-  constrained pass, as do slack, electrical, ir, DRC, LVS and routing.
+- The top's whole sign-off on build R4 (run top-signoff-8): SIGNOFF OPEN, 29 passed, with only its die-area goal open: slack, electrical, ir, DRC, LVS, routing, the SDC audit's four checks run to their end, levels on the partition's PASS, and record.
 - Four mutant survivors of the mended RTL now have bench checks that catch
   them (runs/mutant-survivors-2.rst).
 - The top laid out to its ECO stage with no router violation (builds R2
-  and R3), the scan shift through all 36 chains, the four-state simulation, the reset
+  to R4), the scan shift through all 36 chains, the four-state simulation, the reset
   check, flat timing and the hand-off views (22 of 22).
 
 Open, each in `signoff/pending` with its figure:
 
-- The top's whole sign-off on the current layout. Run top-signoff-7 failed
-  only its record check, on the SDC audit's four figures, which were then
-  recorded in runs/signoff.csv. This is not a pending row: it waits for the
-  next whole run of about four hours, which release 1.3 left out.
 - The top's static drop on VSS: 12.3 mV (1.76% of 0.7 V) against the
   specification's 11.3 mV, at clk_fab leaf buffers gathered in the north
   strip's top rows (runs top_ir and top-signoff-7); sign-off's 1.8% passes.
@@ -199,7 +186,11 @@ Open, each in `signoff/pending` with its figure:
   that holds brackets.
 - The data of an error response is undefined at the port, so no test sees
   whether the read buffer was written for it.
-- CI takes about 28 minutes, over the 20-minute aim: run ci-9 took about 49 minutes beside an eight-core sign-off run, and run ci-6 alone beside lighter runs about 28 minutes (function step 1,663 s).
+- CI takes about 30 minutes, over the 20-minute aim: run ci-10 took 32
+  minutes beside the top's whole sign-off (function step 1,927 s). In that
+  run the machine's out-of-memory killer stopped the mutant check's spread
+  proof, so its survivors were not tried for differences that no output
+  uses; the check passed on its figures and said so in a note.
 - clk_fab insertion moved by 15 ps between the placements of runs top-18
   and top-21 with the same clock stage.
 - The route stage's repairs take very different courses on small changes.
@@ -299,6 +290,6 @@ are listed in [tools/README.rst](tools/README.rst).
 
 The documents are in `doc/`: the specification, the interface, the design
 review and the model-checking notes. Run records and the table of runs are in
-`runs/`; the sign-off reports' key lines are in runs/release-1.3.rst,
-runs/mc_channel-signoff-10.rst and runs/top-signoff-7.rst, and for the RTL
+`runs/`; the sign-off reports' key lines are in runs/release-1.4.rst,
+runs/mc_channel-signoff-10.rst and runs/top-signoff-8.rst, and for the RTL
 before the mends in runs/release-1.0.rst and runs/top-signoff-4.rst.
