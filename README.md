@@ -190,7 +190,9 @@ Open, each in `signoff/pending` with its figure:
   minutes beside the top's whole sign-off (function step 1,927 s). In that
   run the machine's out-of-memory killer stopped the mutant check's spread
   proof, so its survivors were not tried for differences that no output
-  uses; the check passed on its figures and said so in a note.
+  uses; the check passed on its figures and said so in a note. The same
+  happened in the top's whole sign-off (run top-signoff-8), beside the
+  partition's sign-off.
 - clk_fab insertion moved by 15 ps between the placements of runs top-18
   and top-21 with the same clock stage.
 - The route stage's repairs take very different courses on small changes.
